@@ -1,0 +1,575 @@
+=========================
+Carpinus-DET specification
+=========================
+
+Carpinus-DET is the soft-output detector array of a hard-disk read-channel
+SoC. It takes sectors of equalized 6-bit samples from the sample buffer and
+returns one 6-bit log-likelihood ratio (LLR) per bit to the LDPC decoder. Eight
+identical engines each decode one sector at a time. An engine turns the five
+samples around every bit into the 16 branch metrics of an eight-state trellis
+with a small network, and then runs a max-log forward-backward (BCJR)
+recursion over 128-bit sliding windows.
+
+The engines sit in eight hardened partitions (``det_part``, instances
+``u_part_0`` to ``u_part_7``) on the switched supply VDD_DET. The top
+(``carpinus_det``) stays on the always-on supply VDD. It holds the sector
+dispatcher, the sample fan-out, the LLR collector, the isolation clamps, the
+control registers, the weight bridge and the power sequencer. The kit is
+ASAP7, and the array runs at 900 MHz.
+
+Ports and registers are specified in the Carpinus-DET interface description.
+This document gives the function, the engine's schedule, the arithmetic,
+clocks and resets, power sequencing, the modes and the floorplan.
+
+Data formats
+============
+
+Sample beats
+------------
+
+A sample beat is 64 bits wide.
+
+============  =========================================================
+Bits          Contents
+============  =========================================================
+47:0          Eight samples, sample ``i`` in bits ``6i+5:6i``, two's
+              complement. Sample 0 is the earliest.
+61:48         Sector tag. Bits 52:48 (the five low tag bits) select the
+              weight set.
+62            ``first``: the first beat of a sector
+63            ``last``: the last beat of a sector
+============  =========================================================
+
+A sector of N bits is N/8 beats. N must be a multiple of 8 and at least 8.
+There is no upper limit, because the engine counts bits only inside a window.
+A beat with both ``first`` and ``last`` set is a one-beat sector.
+
+LLR beats
+---------
+
+An LLR beat has the same layout. Bits 47:0 hold eight LLRs in bit order, LLR
+``i`` in bits ``6i+5:6i``, two's complement in the range -31 to +31. A
+positive LLR favours a 1. The tag is the sector's tag, ``first`` marks the
+beat with the sector's first eight LLRs and ``last`` the beat with its last
+eight. The LLR beats of one sector leave in bit order. Beats of different
+sectors may interleave.
+
+Arithmetic
+==========
+
+The model in ``model/`` is the bit-exact reference for everything in this
+section.
+
+Sample window
+-------------
+
+For bit ``k`` of a sector of N samples ``x``, the network sees the window
+``(x[k-2], x[k-1], x[k], x[k+1], x[k+2])``, where a sample with an index
+outside 0 to N-1 reads as 0.
+
+Network
+-------
+
+A weight set holds, for ``HIDDEN`` hidden neurons (3 to 5; the design uses 4)
+and 16 outputs:
+
+============  ======  ==============================================
+Field         Width   Meaning
+============  ======  ==============================================
+``w[j][i]``   4       hidden weight, neuron ``j``, window tap ``i``
+``b[j]``      4       hidden bias
+``a[m][j]``   4       output weight, output ``m``, neuron ``j``
+``c[m]``      4       output bias
+============  ======  ==============================================
+
+Every field is two's complement. For each bit the network computes:
+
+.. code-block:: text
+
+   u[j]  = 16*b[j] + sum(i = 0..4) w[j][i] * window[i]      (12-bit signed)
+   h[j]  = min(15, max(0, u[j]) >> 4)                       (4-bit unsigned)
+   v[m]  = 8*c[m] + sum(j < HIDDEN) a[m][j] * h[j]          (11-bit signed)
+   bm[m] = min(15, max(0, v[m] >>> 3))                      (4-bit unsigned)
+
+``>>>`` is an arithmetic shift. The sums cannot overflow the stated widths:
+``|u| <= 128 + 5*8*32 = 1408`` and ``|v| <= 64 + 5*8*15 = 664``.
+
+Trellis
+-------
+
+The trellis has eight states. State ``s`` holds the last three bits, the
+newest in bit 0. From state ``s``, input bit ``d`` leads to state
+``next(s, d) = ((s << 1) | d) & 7``, along branch ``m = 2*s + d``, whose
+metric is ``bm[m]``. Larger metrics are more likely.
+
+State metrics are 8-bit and wrap modulo 256. Two metrics are compared by the
+sign of their 8-bit difference:
+
+.. code-block:: text
+
+   maxm(x, y) = x  if ((x - y) mod 256) < 128,  else y
+
+Modulo comparison gives the true maximum while every pair of compared values
+lies within 127 of each other. Any state is reached from any other in exactly
+three steps, so after three steps the spread of a metric vector is at most
+``3 * 15 = 45``, and before that at most ``15 * k`` from an equal start. An
+add-compare-select step compares values whose spread is at most
+``45 + 15 = 60``, and the LLR compares sums whose spread is at most
+``45 + 15 + 45 = 105``. Both are under 128, so 8 bits suffice and no
+normalization is needed.
+
+Recursions
+----------
+
+Bits are grouped into windows of 128. Window ``w`` of a sector holds bits
+``128w`` to ``128w + 127``. The last window, ``K - 1`` with
+``K = ceil(N / 128)``, holds ``N - 128(K - 1)`` valid bits. The other bits of
+that window are invalid.
+
+Forward metrics ``A[k]`` run through the whole sector:
+
+.. code-block:: text
+
+   A[0] = 0 (all states)
+   A[k+1][t] = maxm over the two (s, d) with next(s, d) = t of (A[k][s] + bm[k][2s+d])
+
+Backward metrics of window ``w`` start from a seed at bit ``128(w+1)``. The
+seed is all zeros when ``w`` is the sector's last window. Otherwise it is the
+warm-up result of window ``w + 1``. For ``k`` from ``128w + 127`` down to
+``128w``:
+
+.. code-block:: text
+
+   B[k] = 0 (all states)                                        if k >= N
+   B[k][s] = maxm over d of (B[k+1][next(s, d)] + bm[k][2s+d])   otherwise
+
+The warm-up result of window ``v`` is found the same way, from all zeros at
+bit ``128(v+1)`` down to bit ``128v``, with metrics held at zero through
+invalid bits. It is ``C[128v]``.
+
+LLR
+---
+
+For each valid bit ``k``:
+
+.. code-block:: text
+
+   L(d) = maxm over s of (A[k][s] + bm[k][2s+d] + B[k+1][next(s, d)])   (mod 256)
+   LLR[k] = clamp((L(1) - L(0)) as 8-bit signed, -31, +31)
+
+Engine
+======
+
+Data flow
+---------
+
+=============  =====================  ================================================
+Unit           Module                 Function
+=============  =====================  ================================================
+input          ``det_input``          16-beat sample FIFO, one credit per freed beat,
+                                      one sample per cycle to the window
+window         ``det_window``         five-sample window, zeros outside the sector
+network        ``det_network``        hidden layer and 16 quantized outputs
+weights        ``det_weights``        weight SRAM, sector-start load, broadcast merge
+branch-metric  ``det_bm_buffer``      four 128x64 SRAMs, one window each
+recursion      ``det_acs``            one eight-state step per cycle; three instances:
+                                      forward, warm-up and backward
+forward        ``det_alpha_buffer``   two 128x64 SRAMs, one window of ``A`` each
+metrics
+LLR            ``det_llr``            pipelined LLR from ``A``, ``bm`` and ``B``
+reorder        ``det_reorder``        128 x 6-bit buffer, back into bit order
+output         ``det_output``         eight LLRs a beat, 2-entry skid toward the top
+control        ``det_control``        windows, slots, SRAM addresses and enables
+=============  =====================  ================================================
+
+The engine advances one bit per cycle. Each branch-metric word holds the 16
+metrics of one bit, ``bm[m]`` in bits ``4m+3:4m``. Each forward-metric word
+holds ``A[k]`` for the eight states, state ``s`` in bits ``8s+7:8s``. Both are
+stored at the bit's index within its window.
+
+Window slots
+------------
+
+The network writes windows one after another into the four branch-metric
+SRAMs in rotation. Windows are numbered in the engine without regard to
+sectors, so window ``n`` uses branch-metric SRAM ``n mod 4`` and
+forward-metric SRAM ``n mod 2``. Each window carries its tag, whether it is
+its sector's first or last window, and its count of valid bits.
+
+The recursion units work in slots of 128 cycles. A window passes three
+stages, one slot each:
+
+======  ==========================================================
+Stage   Work on window ``n``
+======  ==========================================================
+WU      warm-up reads ``n`` backward from all zeros; its result seeds
+        the backward unit for window ``n - 1``
+FW      forward reads ``n`` forward and writes ``A`` to forward-metric
+        SRAM ``n mod 2``
+BW      backward reads ``n`` backward with ``A`` from that SRAM; the LLR
+        unit gives the window's LLRs in reverse bit order
+======  ==========================================================
+
+In steady state slot ``t`` holds window ``t - 1`` in WU, ``t - 2`` in FW and
+``t - 3`` in BW, while the network writes window ``t``. Every SRAM then serves
+exactly one unit in each slot.
+
+At the start of a slot every window moves one stage on. WU takes the newest
+complete window, that is, one whose last valid bit the network has written.
+If no window is complete, WU holds a bubble. A slot starts under these rules:
+
+#. The previous slot has ended.
+#. If the network's current window is not complete, the slot starts only when
+   the previous window was its sector's last window, and some stage still
+   holds a window. WU then takes a bubble. This lets a sector drain while the
+   next sector's samples are late, without waiting for them.
+#. Otherwise the slot waits for the current window to complete.
+
+A slot never starts with every stage empty. The rules keep the backward
+unit's seed ready: when window ``n`` enters BW, window ``n + 1`` has already
+passed WU, unless ``n`` is its sector's last window, whose seed is zero.
+
+The network may write the first bit of window ``n`` only when window
+``n - 4`` has left BW. A sector's last window always takes a full slot in each
+stage, however few valid bits it has, so the rotation of SRAMs and of reorder
+addresses never changes. The network writes nothing for invalid bits, the
+warm-up and backward units hold zero metrics through them, and the output
+unit drops their LLRs.
+
+SRAM access offsets
+-------------------
+
+Within a slot the cycles are numbered ``c = 0`` to 127. An access at offset
+``c`` presents its address in cycle ``c``, and the registered read data is
+used in cycle ``c + 2``.
+
+===============  ===========================  ==============================
+Unit             Branch-metric SRAM           Forward-metric SRAM
+===============  ===========================  ==============================
+network          writes bit ``c`` whenever
+                 it is produced (any cycle)
+warm-up          reads address ``127 - c``
+                 at ``c``
+forward          reads address ``c`` at ``c``  writes address ``c`` at ``c + 2``
+backward         reads address ``127 - c``     reads address ``127 - c`` at
+                 at ``c``                      ``c + 2``
+===============  ===========================  ==============================
+
+The forward unit's last two writes fall in cycles 0 and 1 of the next slot.
+The backward unit reads that SRAM only from cycle 2, and its own last two
+reads fall in cycles 0 and 1 of the slot after, before the forward unit
+writes that SRAM again from cycle 2. Every branch-metric access of a slot ends
+in cycle 127, so the network can write a freed SRAM from the next cycle. No
+SRAM ever sees two accesses in one cycle, and the RTL asserts this for each
+SRAM.
+
+Stalls
+------
+
+The engine has two freezes.
+
+* Output. When the output skid has no free entry for a beat that could be
+  completed in the next cycle, the advance enable falls for the next cycle and
+  every stage holds, SRAM accesses included. The enable is a register, so it
+  drives clock gates directly.
+* Input. While samples of the current sector are still due and the FIFO is
+  empty, only the input, window and network hold. After a sector's last sample
+  the window feeds zeros for the last two bits and the engine drains with no
+  further input. The network also holds while the branch-metric SRAM of its
+  next window is not free.
+
+The weight SRAM, its sector-start loads and its merges are outside both
+freezes and always end in a fixed number of cycles.
+
+Sectors in one engine
+---------------------
+
+An engine takes the first beat of its next sector as soon as the previous
+sector's last beat has been accepted. The next sector's first bit enters the
+network once the network holds no bit of the previous sector and the new
+sector's weight set has been loaded. Both happen while the network waits for
+the SRAM of the next window, so sector overlap costs no throughput.
+
+A 36,000-bit sector is 282 windows, the last with 32 valid bits, so it holds
+an engine for 282 x 128 = 36,096 cycles of input. With every engine busy the
+array delivers at most 8 x 36,000 / 36,096 x 1,000 = 7,979 LLRs per 1,000
+cycles.
+
+Drain time
+----------
+
+With ``llr_ready`` high, an engine's ``busy`` falls within 1,000 clk_det
+cycles after the last beat of its last sector reaches the partition. The bound
+covers 16 beats in the FIFO (128 cycles), a wait for a free SRAM (128), the
+three stages (384), the reorder buffer (128) and the pipelines.
+
+Weights
+=======
+
+The weight SRAM (``fakeram7_64x256``) holds 32 sets of two 256-bit lines.
+Set ``s`` occupies lines ``2s`` and ``2s + 1``. Within a set the 512 bits are
+numbered from bit 0 of line ``2s`` to bit 255 of line ``2s + 1``. The fields
+stand at fixed places, whatever ``HIDDEN`` is:
+
+==============  ======================  ==========
+Field           Bits                    Count
+==============  ======================  ==========
+``w[j][i]``     ``20j + 4i`` + 3:0      5 x 5
+``b[j]``        ``100 + 4j`` + 3:0      5
+``a[m][j]``     ``120 + 20m + 4j`` + 3:0  16 x 5
+``c[m]``        ``440 + 4m`` + 3:0      16
+unused          511:504                 8
+==============  ======================  ==========
+
+Fields of neurons ``j >= HIDDEN`` are ignored. At ``HIDDEN = 5`` the set uses
+504 of its 512 bits.
+
+Firmware writes weights as 32-bit words by AHB-Lite broadcast. Word ``q``
+(0 to 15) of set ``s`` holds set bits ``32q + 31:32q`` and reaches every
+partition on ``cfg_addr = 16s + q``. The SRAM has no write mask, so each word
+is merged into its line by a read, a merge and a write. A merge and a
+sector-start load of the same SRAM never overlap: whichever comes second waits
+for the first, and each ends within 4 cycles. The weight bridge leaves at
+least 16 clk_det cycles between words, so a merge always ends before the next
+word arrives. A weight change takes effect at the next sector that starts in
+that engine.
+
+Top
+===
+
+Dispatcher
+----------
+
+The dispatcher holds an input skid buffer, a table of open sectors with one
+entry for each engine, and one credit counter for each engine. A sector is
+open from its first beat to its last. Each engine's counter starts at 16, one
+credit for each FIFO beat, falls for each beat sent and rises for each
+``smp_credit`` pulse.
+
+The beat at the head of the skid buffer is handled as follows.
+
+=======================================  ======================================
+Beat                                     Action
+=======================================  ======================================
+first beat, detector on, not stopping,   sent to the lowest-numbered engine with
+tag not open, an engine with no open     no open sector, when that engine has a
+sector                                   credit; the sector opens
+later beat, tag open                     sent to that sector's engine when it
+                                         has a credit; a last beat closes the
+                                         sector
+first beat whose tag is already open     discarded
+first beat when every engine has an      discarded
+open sector
+first beat while stopping for a drain,   discarded
+or while the detector is off
+later beat whose tag is not open         discarded
+=======================================  ======================================
+
+A discarded beat is accepted and dropped, and sets the sticky ``DISCARD``
+status bit, so no beat can hang the stream. A beat waits only for a credit,
+which a running engine always returns. While the clk_det logic is in reset,
+``smp_ready`` is low.
+
+Each assertion of a partition's reset closes that engine's open sector,
+returns its credits to 16 and flushes its collector skid. Later beats of a
+closed sector's tag are discarded as unknown.
+
+Fan-out and collector
+---------------------
+
+The fan-out carries each beat with a one-hot engine select through two
+register stages, the second duplicated for the west and east halves, so that
+no wire between registers is longer than 250 um. The partitions register
+their inputs.
+
+The collector registers each partition's clamped outputs beside the
+partition, holds its LLR beats in a 4-entry skid, merges partitions 0 to 3
+and 4 to 7 round-robin in two pipelined halves, merges the halves and drives
+``llr_valid`` and ``llr_data`` from a register. ``llr_ready`` to each
+partition comes from a register. The collector passes one beat a cycle.
+
+Clamps
+------
+
+Every partition output (``llr_valid``, ``llr_data``, ``smp_credit``,
+``busy`` and ``scan_out``) passes one AND gate on VDD that forces it to 0
+while the clamp enable is high. The clamp enable is the sequencer's
+isolation register gated by ``test_mode``, so the clamps are open during
+scan test.
+
+Power sequence
+==============
+
+The power sequencer runs on clk_det under ``det_rst_n``. It owns
+``pwr_req``, the isolation register, the partitions' ``rst_n`` and the
+dispatcher's stop request. ``pwr_ack`` and ``pwr_good`` are synchronized on
+clk_det.
+
+Firmware issues power-up and power-down as separate commands (``POWER_CMD``
+register). Each command crosses to clk_det by a request and acknowledge
+handshake and is taken once. The on or off state is held only in the
+sequencer, so a reset of the hclk domain issues no command and never moves the
+supply, the isolation or the engines.
+
+=============  ==================================  ===================================
+State          Outputs                             Leaves when
+=============  ==================================  ===================================
+``OFF``        isolation on, ``rst_n`` low,        power-up command and ``pwr_ack``
+               ``pwr_req`` low                     low: to ``REQUEST``
+``REQUEST``    ``pwr_req`` high                    ``pwr_ack`` and ``pwr_good`` high:
+                                                   to ``RESET``
+``RESET``      ``rst_n`` low, isolation on         ``RESET_CYCLES`` cycles: to
+                                                   ``RELEASE``
+``RELEASE``    ``rst_n`` high, isolation on        4 cycles: to ``ON``
+``ON``         isolation off, dispatcher enabled   power-down command: to ``STOP``
+``STOP``       dispatcher stop request             dispatcher acknowledges: to
+                                                   ``DRAIN``
+``DRAIN``      first beats discarded               empty for 16 cycles, or timeout:
+                                                   to ``ISOLATE``
+``ISOLATE``    isolation on, ``rst_n`` low         next cycle: to ``DROP``
+``DROP``       ``pwr_req`` low                     ``pwr_ack`` low: to ``OFF``
+=============  ==================================  ===================================
+
+The drain is decided on clk_det after the dispatcher has acknowledged the
+stop, so a first beat already in flight is either in the tag table or has
+been discarded. Empty means no open sector, an empty fan-out, every
+partition's ``busy`` low and an empty collector, held for 16 cycles, which is
+longer than the time that ``busy`` takes to reach the sequencer. A timeout of
+``DRAIN_TIMEOUT`` x 16 cycles ends the drain and sets the sticky
+``DRAIN_TIMEOUT`` status bit.
+
+A fall of ``pwr_good`` in ``RESET``, ``RELEASE``, ``ON``, ``STOP`` or
+``DRAIN`` turns isolation on and asserts ``rst_n`` within three clk_det cycles
+of the edge, sets the sticky ``POWER_LOST`` status bit and goes to ``DROP``.
+From that edge the top's first registers and credit counters ignore the
+partitions. VDD_DET must stay valid for at least 10 ns after ``pwr_good``
+falls.
+
+A power-down command in ``REQUEST`` or ``RESET`` goes to ``ISOLATE``. A
+power-up command in any state but ``OFF``, or a power-down command in
+``OFF`` or ``DROP``, is taken and ignored. Sticky status bits clear when a
+power-up command is taken in ``OFF``. After power-up, firmware reloads the
+weights.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+========  ==========  =====================  ==================================
+Clock     Port        Period                 Domain
+========  ==========  =====================  ==================================
+clk_det   clk_det     1.111 ns; 10 ns in     partitions, dispatcher, fan-out,
+                      scan shift             collector, weight broadcast,
+                                             power sequencer
+hclk      hclk        2.0 ns; 10 ns in scan  AHB-Lite slave, registers, hclk
+                      shift                  side of the crossings
+========  ==========  =====================  ==================================
+
+The clocks are asynchronous. Every crossing goes through ``det_sync``, a
+two-stage synchronizer, or a handshake qualified by one:
+
+=========================  =========  ======================================
+Crossing                   Direction  Scheme
+=========================  =========  ======================================
+power command              hclk to    request and acknowledge, command held
+                           clk_det    stable while the request is high
+weight word                hclk to    request and acknowledge, address and
+                           clk_det    data held stable while the request is
+                                      high
+status bits                clk_det    one synchronizer per bit
+                           to hclk
+``pwr_ack``, ``pwr_good``  outside    synchronizer on clk_det
+``det_rst_n``, ``hresetn`` outside    synchronizer in their own domain
+=========================  =========  ======================================
+
+The registers that hold a command, a weight address or weight data are not
+reset, so a reset of either side cannot change them while the other side
+samples them.
+
+Resets
+------
+
+No ASAP7 scan flip-flop has an asynchronous reset, so every reset is
+synchronized and applied synchronously.
+
+================  ===============  ====================  ==========================
+Reset             Domain           Minimum length        What it does alone
+================  ===============  ====================  ==========================
+``det_rst_n``     clk_det at the   4 clk_det cycles      sequencer to ``OFF``:
+                  top                                    isolation on, partitions
+                                                         in reset, ``pwr_req`` low,
+                                                         all at one edge; tags
+                                                         closed, credits to 16,
+                                                         fan-out and collector
+                                                         emptied
+``hresetn``       hclk             4 hclk cycles         registers to their reset
+                                                         values; no command is
+                                                         issued; supply, isolation
+                                                         and engines keep running
+``rst_n``         partition        2 clk_det cycles      engine emptied; SRAM
+                  (from the                              contents kept
+                  sequencer)
+================  ===============  ====================  ==========================
+
+Each port reset passes a two-stage synchronizer, so the logic behind it leaves
+reset two or three cycles after the port rises. The lengths above cover that
+synchronizer and the one cycle that clears every register. Every pipeline and
+handshake on clk_det is cleared by one cycle of reset, and each handshake
+with hclk recovers by itself:
+
+* After ``det_rst_n``, a command or weight word whose request is already high
+  is acknowledged. A power command so found is dropped, so the sequencer waits
+  for a new power-up command. A weight word so found is broadcast to
+  partitions that are in reset, which ignore it.
+* After ``hresetn``, a request in flight falls. A command or word that the
+  clk_det side had already seen is carried out, and one it had not seen is
+  lost. No reset creates a command.
+
+No port accepts a transfer while the logic behind it is in reset.
+``smp_ready`` is low. The AHB-Lite slave captures every address phase, and
+holds a transfer captured while the hclk logic is still in reset with wait
+states until the reset has ended, then completes it normally. The partition
+registers ``rst_n`` once and accepts transfers from the second cycle after
+``rst_n`` rises, which the sequencer's 4-cycle ``RELEASE`` covers.
+
+Modes
+-----
+
+==============  ==============  ================================================
+Mode            Name            What differs
+==============  ==============  ================================================
+functional      ``func``        both clocks at speed, isolation off
+detector off    ``det_off``     isolation on at the clamp enables; in the
+                                partition, ``rst_n`` held low
+scan shift      ``scan_shift``  ``scan_en`` and ``test_mode`` at 1, both clocks
+                                at 10 ns, clamps open, ``pwr_req`` high
+==============  ==============  ================================================
+
+``test_mode`` forces ``pwr_req`` high after its register, so a shifting
+sequencer never asks for VDD_DET to be removed. VDD_DET must be good before
+shifting starts. Every flip-flop is a scan flip-flop. Each partition has two
+chains, which form top chains 0 to 15 (partition ``p`` has chains ``2p`` and
+``2p + 1``). Chain 16 holds the top's clk_det flip-flops and chain 17 its hclk
+flip-flops. No chain ends on a synchronizer's first stage. Clock gates are
+the kit's ICG with ``scan_en`` on their test enable.
+
+Floorplan
+=========
+
+The die is about 957 um by 194 um. The eight partitions, 104 um by 164 um
+each, stand in one row, all in R0, 10 um apart, because samples enter every
+partition from the north and LLRs leave it to the south. A 14.5 um strip
+along the north edge holds the dispatcher at the centre, the sample fan-out
+and the weight broadcast. A 15.5 um strip along the south edge holds the
+clamps and first registers beside each partition, the collector and the
+output register at the centre. A 45 um block at the west end holds the
+registers, the weight bridge, the sequencer and the scan ports.
+
+Inside a partition the SRAMs stand along the west and east edges with their
+pins facing the logic, in data-flow order from north to south: the weight
+SRAM at the north-east corner, the four branch-metric SRAMs on the west edge
+and the two forward-metric SRAMs on the east edge below the weight SRAM.
+Input, window and network take the north part, the recursion units the
+middle, and the LLR, reorder and output units the south.
