@@ -10,37 +10,37 @@ in ``_n``.
 Top ports
 =========
 
-=================  ===  =====  ======  =======================================
-Port               Dir  Width  Clock   Function
-=================  ===  =====  ======  =======================================
-``clk_det``        in   1              detector clock, 900 MHz
-``det_rst_n``      in   1      async   clk_det domain reset
-``hclk``           in   1              AHB-Lite clock, 500 MHz
-``hresetn``        in   1      async   hclk domain reset
-``smp_valid``      in   1      clk_det sample beat valid
-``smp_ready``      out  1      clk_det sample beat ready
-``smp_data``       in   64     clk_det sample beat
-``llr_valid``      out  1      clk_det LLR beat valid
-``llr_ready``      in   1      clk_det LLR beat ready
-``llr_data``       out  64     clk_det LLR beat
-``ahb_hsel``       in   1      hclk    AHB-Lite select
-``ahb_haddr``      in   12     hclk    byte address
-``ahb_htrans``     in   2      hclk    transfer type
-``ahb_hwrite``     in   1      hclk    write
-``ahb_hsize``      in   3      hclk    transfer size
-``ahb_hwdata``     in   32     hclk    write data
-``ahb_hready``     in   1      hclk    bus ready
-``ahb_hreadyout``  out  1      hclk    slave ready
-``ahb_hrdata``     out  32     hclk    read data
-``ahb_hresp``      out  1      hclk    error response
-``pwr_req``        out  1      clk_det request for VDD_DET
-``pwr_ack``        in   1      async   supply switched as requested
-``pwr_good``       in   1      async   VDD_DET valid
-``scan_en``        in   1              scan shift enable
-``test_mode``      in   1              scan test mode
-``scan_in``        in   18             scan chain inputs
-``scan_out``       out  18             scan chain outputs
-=================  ===  =====  ======  =======================================
+=================  ===  =====  =======  =======================================
+Port               Dir  Width  Clock    Function
+=================  ===  =====  =======  =======================================
+``clk_det``        in   1               detector clock, 900 MHz
+``det_rst_n``      in   1      async    clk_det domain reset
+``hclk``           in   1               AHB-Lite clock, 500 MHz
+``hresetn``        in   1      async    hclk domain reset
+``smp_valid``      in   1      clk_det  sample beat valid
+``smp_ready``      out  1      clk_det  sample beat ready
+``smp_data``       in   64     clk_det  sample beat
+``llr_valid``      out  1      clk_det  LLR beat valid
+``llr_ready``      in   1      clk_det  LLR beat ready
+``llr_data``       out  64     clk_det  LLR beat
+``ahb_hsel``       in   1      hclk     AHB-Lite select
+``ahb_haddr``      in   12     hclk     byte address
+``ahb_htrans``     in   2      hclk     transfer type
+``ahb_hwrite``     in   1      hclk     write
+``ahb_hsize``      in   3      hclk     transfer size
+``ahb_hwdata``     in   32     hclk     write data
+``ahb_hready``     in   1      hclk     bus ready
+``ahb_hreadyout``  out  1      hclk     slave ready
+``ahb_hrdata``     out  32     hclk     read data
+``ahb_hresp``      out  1      hclk     error response
+``pwr_req``        out  1      clk_det  request for VDD_DET
+``pwr_ack``        in   1      async    supply switched as requested
+``pwr_good``       in   1      async    VDD_DET valid
+``scan_en``        in   1               scan shift enable
+``test_mode``      in   1               scan test mode
+``scan_in``        in   18              scan chain inputs
+``scan_out``       out  18              scan chain outputs
+=================  ===  =====  =======  =======================================
 
 Sample and LLR streams
 ======================
@@ -62,20 +62,22 @@ no LLR is lost however long ``llr_ready`` stays low.
 Where requests meet
 -------------------
 
-================================================  ===============================
-Case                                              Outcome
-================================================  ===============================
-first beat in the cycle after the same engine's   accepted; the engine takes it
-last beat                                         as its next sector
-first beat in the cycle in which the sequencer    decided on clk_det after the
-asks the dispatcher to stop                       stop is acknowledged: either
-                                                  the sector is opened and
-                                                  drained whole, or the beat is
-                                                  discarded
-two first beats for the last free engine          the first one opens; the second
-                                                  is discarded
-beat of a sector whose engine is reset            discarded as an unknown tag
-================================================  ===============================
++------------------------------------------------+------------------------------------+
+| Case                                           | Outcome                            |
++================================================+====================================+
+| first beat in the cycle after the same         | accepted; the engine takes it as   |
+| engine's last beat                             | its next sector                    |
++------------------------------------------------+------------------------------------+
+| first beat in the cycle in which the sequencer | decided on clk_det after the stop  |
+| asks the dispatcher to stop                    | is acknowledged: either the sector |
+|                                                | is opened and drained whole, or    |
+|                                                | the beat is discarded              |
++------------------------------------------------+------------------------------------+
+| two first beats for the last free engine       | the first one opens; the second is |
+|                                                | discarded                          |
++------------------------------------------------+------------------------------------+
+| beat of a sector whose engine is reset         | discarded as an unknown tag        |
++------------------------------------------------+------------------------------------+
 
 AHB-Lite slave
 ==============
@@ -99,19 +101,19 @@ wait states until the hclk logic has left reset and then completes normally.
 Registers
 =========
 
-========  ================  ======  ===========  ==================================
-Offset    Name              Access  Reset        Fields
-========  ================  ======  ===========  ==================================
-0x000     ``ID``            RO      0x43440100   identification
-0x004     ``POWER_CMD``     WO      0            bit 0 ``UP``, bit 1 ``DOWN``
-0x008     ``STATUS``        RO      see below    state and sticky flags
-0x00C     ``RESET_CYCLES``  RW      16           7:0 partition reset length in
-                                                 clk_det cycles, values under 4
-                                                 act as 4
-0x010     ``DRAIN_TIMEOUT`` RW      0xFFFF       15:0 drain timeout in units of 16
-                                                 clk_det cycles
-0x800     ``WEIGHT``        WO                   512 words, 0x800 to 0xFFC
-========  ================  ======  ===========  ==================================
+========  =================  ======  ===========  ==================================
+Offset    Name               Access  Reset        Fields
+========  =================  ======  ===========  ==================================
+0x000     ``ID``             RO      0x43440100   identification
+0x004     ``POWER_CMD``      WO      0            bit 0 ``UP``, bit 1 ``DOWN``
+0x008     ``STATUS``         RO      see below    state and sticky flags
+0x00C     ``RESET_CYCLES``   RW      16           7:0 partition reset length in
+                                                  clk_det cycles, values under 4
+                                                  act as 4
+0x010     ``DRAIN_TIMEOUT``  RW      0xFFFF       15:0 drain timeout in units of 16
+                                                  clk_det cycles
+0x800     ``WEIGHT``         WO                   512 words, 0x800 to 0xFFC
+========  =================  ======  ===========  ==================================
 
 POWER_CMD
 ---------

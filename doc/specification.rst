@@ -1,6 +1,6 @@
-=========================
+==========================
 Carpinus-DET specification
-=========================
+==========================
 
 Carpinus-DET is the soft-output detector array of a hard-disk read-channel
 SoC. It takes sectors of equalized 6-bit samples from the sample buffer and
@@ -19,7 +19,8 @@ ASAP7, and the array runs at 900 MHz.
 
 Ports and registers are specified in the Carpinus-DET interface description.
 This document gives the function, the engine's schedule, the arithmetic,
-clocks and resets, power sequencing, the modes and the floorplan.
+clocks and resets, power sequencing, the modes, the floorplan, the power grid
+and the budgets, with the derivation of each size and margin.
 
 Data formats
 ============
@@ -163,24 +164,23 @@ Engine
 Data flow
 ---------
 
-=============  =====================  ================================================
-Unit           Module                 Function
-=============  =====================  ================================================
-input          ``det_input``          16-beat sample FIFO, one credit per freed beat,
-                                      one sample per cycle to the window
-window         ``det_window``         five-sample window, zeros outside the sector
-network        ``det_network``        hidden layer and 16 quantized outputs
-weights        ``det_weights``        weight SRAM, sector-start load, broadcast merge
-branch-metric  ``det_bm_buffer``      four 128x64 SRAMs, one window each
-recursion      ``det_acs``            one eight-state step per cycle; three instances:
-                                      forward, warm-up and backward
-forward        ``det_alpha_buffer``   two 128x64 SRAMs, one window of ``A`` each
-metrics
-LLR            ``det_llr``            pipelined LLR from ``A``, ``bm`` and ``B``
-reorder        ``det_reorder``        128 x 6-bit buffer, back into bit order
-output         ``det_output``         eight LLRs a beat, 2-entry skid toward the top
-control        ``det_control``        windows, slots, SRAM addresses and enables
-=============  =====================  ================================================
+===============  =====================  ================================================
+Unit             Module                 Function
+===============  =====================  ================================================
+input            ``det_input``          16-beat sample FIFO, one credit per freed beat,
+                                        one sample per cycle to the window
+window           ``det_window``         five-sample window, zeros outside the sector
+network          ``det_network``        hidden layer and 16 quantized outputs
+weights          ``det_weights``        weight SRAM, sector-start load, broadcast merge
+branch metrics   ``det_bm_buffer``      four 128x64 SRAMs, one window each
+recursion        ``det_acs``            one eight-state step per cycle; three instances:
+                                        forward, warm-up and backward
+forward metrics  ``det_alpha_buffer``   two 128x64 SRAMs, one window of ``A`` each
+LLR              ``det_llr``            pipelined LLR from ``A``, ``bm`` and ``B``
+reorder          ``det_reorder``        128 x 6-bit buffer, back into bit order
+output           ``det_output``         eight LLRs a beat, 2-entry skid toward the top
+control          ``det_control``        windows, slots, SRAM addresses and enables
+===============  =====================  ================================================
 
 The engine advances one bit per cycle. Each branch-metric word holds the 16
 metrics of one bit, ``bm[m]`` in bits ``4m+3:4m``. Each forward-metric word
@@ -243,17 +243,18 @@ Within a slot the cycles are numbered ``c = 0`` to 127. An access at offset
 ``c`` presents its address in cycle ``c``, and the registered read data is
 used in cycle ``c + 2``.
 
-===============  ===========================  ==============================
-Unit             Branch-metric SRAM           Forward-metric SRAM
-===============  ===========================  ==============================
-network          writes bit ``c`` whenever
-                 it is produced (any cycle)
-warm-up          reads address ``127 - c``
-                 at ``c``
-forward          reads address ``c`` at ``c``  writes address ``c`` at ``c + 2``
-backward         reads address ``127 - c``     reads address ``127 - c`` at
-                 at ``c``                      ``c + 2``
-===============  ===========================  ==============================
+===============  ==============================  ==============================
+Unit             Branch-metric SRAM              Forward-metric SRAM
+===============  ==============================  ==============================
+network          writes bit ``c`` whenever it
+                 is produced (any cycle)
+warm-up          reads address ``127 - c`` at
+                 ``c``
+forward          reads address ``c`` at ``c``    writes address ``c`` at
+                                                 ``c + 2``
+backward         reads address ``127 - c`` at    reads address ``127 - c`` at
+                 ``c``                           ``c + 2``
+===============  ==============================  ==============================
 
 The forward unit's last two writes fall in cycles 0 and 1 of the next slot.
 The backward unit reads that SRAM only from cycle 2, and its own last two
@@ -311,15 +312,15 @@ Set ``s`` occupies lines ``2s`` and ``2s + 1``. Within a set the 512 bits are
 numbered from bit 0 of line ``2s`` to bit 255 of line ``2s + 1``. The fields
 stand at fixed places, whatever ``HIDDEN`` is:
 
-==============  ======================  ==========
-Field           Bits                    Count
-==============  ======================  ==========
-``w[j][i]``     ``20j + 4i`` + 3:0      5 x 5
-``b[j]``        ``100 + 4j`` + 3:0      5
-``a[m][j]``     ``120 + 20m + 4j`` + 3:0  16 x 5
-``c[m]``        ``440 + 4m`` + 3:0      16
-unused          511:504                 8
-==============  ======================  ==========
+==============  ==========================  ==========
+Field           Bits                        Count
+==============  ==========================  ==========
+``w[j][i]``     ``20j + 4i`` + 3:0          5 x 5
+``b[j]``        ``100 + 4j`` + 3:0          5
+``a[m][j]``     ``120 + 20m + 4j`` + 3:0    16 x 5
+``c[m]``        ``440 + 4m`` + 3:0          16
+unused          511:504                     8
+==============  ==========================  ==========
 
 Fields of neurons ``j >= HIDDEN`` are ignored. At ``HIDDEN = 5`` the set uses
 504 of its 512 bits.
@@ -348,22 +349,26 @@ credit for each FIFO beat, falls for each beat sent and rises for each
 
 The beat at the head of the skid buffer is handled as follows.
 
-=======================================  ======================================
-Beat                                     Action
-=======================================  ======================================
-first beat, detector on, not stopping,   sent to the lowest-numbered engine with
-tag not open, an engine with no open     no open sector, when that engine has a
-sector                                   credit; the sector opens
-later beat, tag open                     sent to that sector's engine when it
-                                         has a credit; a last beat closes the
-                                         sector
-first beat whose tag is already open     discarded
-first beat when every engine has an      discarded
-open sector
-first beat while stopping for a drain,   discarded
-or while the detector is off
-later beat whose tag is not open         discarded
-=======================================  ======================================
++------------------------------------------+------------------------------------------+
+| Beat                                     | Action                                   |
++==========================================+==========================================+
+| first beat, detector on, not stopping,   | sent to the lowest-numbered engine with  |
+| tag not open, an engine with no open     | no open sector, when that engine has a   |
+| sector                                   | credit; the sector opens                 |
++------------------------------------------+------------------------------------------+
+| later beat, tag open                     | sent to that sector's engine when it has |
+|                                          | a credit; a last beat closes the sector  |
++------------------------------------------+------------------------------------------+
+| first beat whose tag is already open     | discarded                                |
++------------------------------------------+------------------------------------------+
+| first beat when every engine has an open | discarded                                |
+| sector                                   |                                          |
++------------------------------------------+------------------------------------------+
+| first beat while stopping for a drain,   | discarded                                |
+| or while the detector is off             |                                          |
++------------------------------------------+------------------------------------------+
+| later beat whose tag is not open         | discarded                                |
++------------------------------------------+------------------------------------------+
 
 A discarded beat is accepted and dropped, and sets the sticky ``DISCARD``
 status bit, so no beat can hang the stream. A beat waits only for a credit,
@@ -470,19 +475,19 @@ hclk      hclk        2.0 ns; 10 ns in scan  AHB-Lite slave, registers, hclk
 The clocks are asynchronous. Every crossing goes through ``det_sync``, a
 two-stage synchronizer, or a handshake qualified by one:
 
-=========================  =========  ======================================
-Crossing                   Direction  Scheme
-=========================  =========  ======================================
-power command              hclk to    request and acknowledge, command held
-                           clk_det    stable while the request is high
-weight word                hclk to    request and acknowledge, address and
-                           clk_det    data held stable while the request is
-                                      high
-status bits                clk_det    one synchronizer per bit
-                           to hclk
-``pwr_ack``, ``pwr_good``  outside    synchronizer on clk_det
-``det_rst_n``, ``hresetn`` outside    synchronizer in their own domain
-=========================  =========  ======================================
+===========================  =========  ======================================
+Crossing                     Direction  Scheme
+===========================  =========  ======================================
+power command                hclk to    request and acknowledge, command held
+                             clk_det    stable while the request is high
+weight word                  hclk to    request and acknowledge, address and
+                             clk_det    data held stable while the request is
+                                        high
+status bits                  clk_det    one synchronizer per bit
+                             to hclk
+``pwr_ack``, ``pwr_good``    outside    synchronizer on clk_det
+``det_rst_n``, ``hresetn``   outside    synchronizer in their own domain
+===========================  =========  ======================================
 
 The registers that hold a command, a weight address or weight data are not
 reset, so a reset of either side cannot change them while the other side
@@ -558,14 +563,111 @@ the kit's ICG with ``scan_en`` on their test enable.
 Floorplan
 =========
 
-The die is about 957 um by 194 um. The eight partitions, 104 um by 164 um
-each, stand in one row, all in R0, 10 um apart, because samples enter every
-partition from the north and LLRs leave it to the south. A 14.5 um strip
-along the north edge holds the dispatcher at the centre, the sample fan-out
-and the weight broadcast. A 15.5 um strip along the south edge holds the
-clamps and first registers beside each partition, the collector and the
-output register at the centre. A 45 um block at the west end holds the
-registers, the weight bridge, the sequencer and the scan ports.
+The die is about 957 um by 194 um (4.9:1), with the sample buffer on its
+north edge and the LDPC decoder on its south edge. The eight partitions,
+104 um by 164 um each, stand in one row, all in R0, 10 um apart, because
+samples enter every partition from the north and LLRs leave it to the south.
+A 14.5 um strip along the north edge holds the dispatcher at the centre, the
+sample fan-out and the weight broadcast. A 15.5 um strip along the south edge
+holds the collector and the output register at the centre. A 45 um block at
+the west end holds the registers, the weight bridge, the sequencer and the
+pins of the west edge.
+
+The clamp on each partition output and the top's first register behind it
+stand in the strip beside that output's pin. Those of ``llr_valid`` and
+``llr_data`` are in the south strip, and those of ``smp_credit`` and ``busy``
+in the north strip, where the clamps of ``scan_out`` also stand.
+
+============================  ===========================  ===============
+Region                        x (um)                       y (um)
+============================  ===========================  ===============
+west block                    0 to 45                      0 to 194
+partition ``p`` (0 to 7)      55 + 114p to 159 + 114p      15.5 to 179.5
+south strip                   45 to 957                    0 to 15.5
+north strip                   45 to 957                    179.5 to 194
+============================  ===========================  ===============
+
+The width is 45 + 10 + 8 x 104 + 7 x 10 = 957 um, that is, the west block, a
+channel, and eight partitions with seven channels between them. The height is
+15.5 + 164 + 14.5 = 194 um. Top signals use M1 to M7, and M8 and M9 carry only
+power.
+
+Partition size
+--------------
+
+A partition must end at 53% utilization after routing, counted as the area of
+its cells and SRAMs over its whole outline. The SRAM areas are the kit's LEF
+sizes. The cell area is the estimate of 27,000 cells at an average of
+0.1626 um2.
+
+================================================  ==========  ==========
+Item                                              Area (um2)  Of 17,056
+================================================  ==========  ==========
+six ``fakeram7_128x64``, 16.72 um x 21.6 um each  2,167       12.7%
+one ``fakeram7_64x256``, 33.25 um x 46.8 um       1,556       9.1%
+27,000 synthesized cells                          4,390       25.7%
+total after synthesis                             8,113       47.6%
+SRAM hold buffers                                 256         1.5%
+scan, clock tree and timing repair                671         3.9%
+total after routing                               9,040       53.0%
+================================================  ==========  ==========
+
+The seven SRAMs have 702 inputs besides their clocks: 73 on each 128x64
+(7 address, 64 data, write and chip enable) and 264 on the 64x256. Each input
+needs about five buffers of 0.0729 um2 (``BUFx2``) to meet the SRAM's hold
+time at every corner. This figure is an estimate, because the SRAM timing
+comes from typical-only models. The remaining 671 um2, 15% of the cell area,
+covers scan, which adds 0.0729 um2 to each flip-flop (``DFFHQNx1`` to
+``SDFHx1``), the clock tree and repair. The first synthesis gives the real
+cell and flip-flop counts, and the first placement and routing of the
+partition give the real growth. If you change ``HIDDEN``, the cell count is
+the figure that moves.
+
+The area fixes the product of the partition's width ``w`` and height ``h`` at
+17,056 um2. With the west block, eight channels and 30 um of strips, an
+outline of 5:1 needs 125 + 8w = 5(h + 30). This gives h = 162.7 um and
+w = 104.8 um, and 104 um by 164 um keeps the area exactly. The SRAMs then fit
+their edges with room to spare. The four 128x64 SRAMs take 86.4 um of the west
+edge, and the 64x256 with two 128x64 SRAMs below it take 90.0 um of the east
+edge.
+
+Strips, west block and channels
+-------------------------------
+
+Over a partition only M7 is free to the top, and M7 runs north-south, so
+every long east-west wire of the top runs in a strip, on M4 and M6. M2 is left
+to the strip's own cells. Each strip is high enough that its long wires take
+less than half of its M4 and M6 tracks (48 nm and 64 nm pitch). The other half
+is left to vias of the grid, pin access and the wires that turn into the
+partition pins. The busiest cut of each strip is as follows.
+
+=====  ======  ======  ====================================================  =====
+Strip  Height  Tracks  Long wires at the busiest cut                         Share
+=====  ======  ======  ====================================================  =====
+north  14.5    528     about 220: the beat and engine selects into and out   42%
+                       of a second fan-out stage (2 x 68), the weight
+                       broadcast (42), scan (26), and resets, ``busy`` and
+                       ``smp_credit`` (about 15)
+south  15.5    564     about 200: three LLR buses of 66 bits beside the      35%
+                       merge of one half
+=====  ======  ======  ====================================================  =====
+
+The south strip is 1 um taller for its cells. Beside each partition it holds
+the first registers, the ``llr_ready`` register and a 4-entry skid, about 330
+scan flip-flops of 0.3645 um2, which fill about 1 um of rows along the
+partition's 114 um pitch.
+
+The west block holds the hclk domain, the weight bridge and the power
+sequencer, and brings 129 pins to the west edge: 86 of AHB-Lite, 3 of the
+power handshake, ``hclk``, ``hresetn`` and 38 of scan. Its cells need a small
+part of its 8,730 um2. Its 45 um width is a first estimate that brings the
+outline to 4.9:1, and the first synthesis of the top gives its cell area.
+
+The channels are 10 um wide, 2 um under the specification's limit of 12 um,
+and hold no logic.
+
+Inside a partition
+------------------
 
 Inside a partition the SRAMs stand along the west and east edges with their
 pins facing the logic, in data-flow order from north to south: the weight
@@ -573,3 +675,167 @@ SRAM at the north-east corner, the four branch-metric SRAMs on the west edge
 and the two forward-metric SRAMs on the east edge below the weight SRAM.
 Input, window and network take the north part, the recursion units the
 middle, and the LLR, reorder and output units the south.
+
+Every pin of the kit's SRAMs lies on the macro's west edge, on M4, and the
+macro obstructs M1 to M4. The SRAMs on the east edge therefore stand in R0 and
+those on the west edge are mirrored (MY), so that all pins face the logic, and
+the partition's M5 and M6 wires cross over them. A partition routes on M1 to
+M6 and carries its VDD_DET and VSS pins on M6 straps.
+
+Power grid
+==========
+
+Bumps
+-----
+
+The supplies enter only through bumps of VDD, VDD_DET and VSS, which are the
+grid's only feed points (``power.sources`` in the sign-off configuration).
+The bumps stand on a 50 um grid centred on the die, in 19 columns at
+x = 28.5 + 50c um (c = 0 to 18) and 4 rows at y = 22 + 50r um (r = 0 to 3),
+76 bumps in all. Each column carries one net, so along every row each net
+has every third bump.
+
+===========  =========  ============================  =====
+Columns      Net        x of the columns (um)         Bumps
+===========  =========  ============================  =====
+c mod 3 = 0  VSS        28.5, 178.5, ... 928.5        28
+c mod 3 = 1  VDD        78.5, 228.5, ... 828.5        24
+c mod 3 = 2  VDD_DET    128.5, 278.5, ... 878.5       24
+===========  =========  ============================  =====
+
+VSS returns the current of both supplies, so it takes seven columns,
+including both end columns. VDD_DET then has a column over partition 7, and
+no point of the partition row lies more than 78.5 um along the die from a
+VDD_DET column. The four rows all lie over the partition row, 6.5 um from the
+south strip and 7.5 um from the north strip. No bump lies over a strip, and
+the only bump column over the west block is VSS.
+
+Straps
+------
+
+* M9 runs north-south. Every bump column has an M9 strap of its own net
+  centred on its bumps, so every bump centre lies on a strap of its own net.
+* M8 runs east-west. Over the partition row its straps carry VDD_DET and VSS,
+  and over the strips and the west block VDD and VSS.
+* The VDD M9 straps run the whole height of the die. They cross the
+  partition row with no via to its M8 straps and join the M8 VDD straps of
+  both strips, which have no bump of their own. The west block's VDD grid
+  joins the M8 VDD straps of both strips.
+* The VDD_DET M9 straps join the M8 VDD_DET straps over the partition row.
+  The VSS M9 straps join the M8 VSS straps everywhere, so the VSS of the
+  partitions and that of the top are one net in metal.
+* The top reaches each partition's M6 supply pins with M7 stubs from its M8
+  VDD_DET and VSS straps. No VDD shape reaches below M8 over a partition, and
+  the partitions route only to M6, so every partition grid joins VDD_DET
+  only.
+
+IR drop
+-------
+
+Static drop in a resistive grid is proportional to the current drawn, and so
+at a fixed supply to the power. The specification's limit of 3% at 1.25 times
+the workload's power is therefore 3% / 1.25 = 2.4% at the workload's own
+power, with all eight engines decoding random-data sectors. At a partition's
+cells the drops of the two levels add, so the 2.4% is shared between them.
+
+=========================  ==========================================  =====
+Level                      Path                                        Limit
+=========================  ==========================================  =====
+partition (``det_part``)   from its M6 supply pins to its cells        0.8%
+top (``carpinus_det``)     from the bumps through M9, M8 and M7 to     1.6%
+                           the partition pins and the top's cells
+both, at a partition cell                                              2.4%
+=========================  ==========================================  =====
+
+The top takes the larger share because its current runs tens of microns along
+the M8 straps to the nearest bump column of its net, and through the thin M9
+straps, while a partition's current runs only from its M6 straps down to the
+rails. Each limit holds on every supply net of its level. VDD feeds only the
+top's cells, which see only the top's share.
+
+The analysis takes the cells' power from the activity of the top testbench's
+workload run (``+test=workload``), and adds 1.5 mW for each 128x64 SRAM and
+3 mW for the 64x256, that is, 12 mW a partition and 96 mW for the array. The
+drops come from the ir check of each level's sign-off run.
+
+Budgets
+=======
+
+Timing
+------
+
+Every timing target holds at SS, 0.63 V and 100 C with 5% on-chip variation,
+early and late, on cells and nets, and hold is also met at FF. Setup uncertainty
+is 30 ps on clk_det and 60 ps on hclk, and hold uncertainty 8 ps on both. The
+SRAM models are typical-only, so SRAM cells get a further 10% derate, and
+every slack on a path to or from an SRAM is an estimate. At most 25% of the
+cells of each level are SLVT.
+
+Port budgets
+------------
+
+Each port budget is an external delay, counted from the mean clock arrival at
+the registers behind the ports. The path inside then gets the period less the
+external delay and the setup uncertainty. The minimum external delay is 0 on
+every port, so hold is checked against a source or a sink that changes right
+at the clock edge.
+
+The top's budgets are the specification's locked limits.
+
+=============================  =======  ========  ======  ==========================================
+Ports                          Clock    External  Inside  Register at the ports
+=============================  =======  ========  ======  ==========================================
+``smp_*``, both directions     clk_det  500 ps    581 ps  dispatcher's input skid, north centre
+``llr_*``, both directions     clk_det  445 ps    636 ps  collector's output register, south centre
+``ahb_*``, both directions     hclk     1.0 ns    940 ps  AHB-Lite slave, west block
+=============================  =======  ========  ======  ==========================================
+
+``pwr_ack``, ``pwr_good``, ``det_rst_n`` and ``hresetn`` are asynchronous and
+go straight to a synchronizer, so they have no budget. ``pwr_req`` comes from
+a register and is read asynchronously by the power controller. The scan ports
+have no budget in the limits, and the scan shift mode's 10 ns period leaves
+them ample time.
+
+A partition's budgets follow from what stands outside its pins, and hold in
+every mode.
+
+=========  ========  ======  =================================================
+Ports      External  Inside  Outside the partition
+=========  ========  ======  =================================================
+inputs     550 ps    531 ps  clock-to-output of the top register that drives
+                             the pin, and up to 250 um of buffered wire
+outputs    600 ps    481 ps  the clamp gate, the wire to the top's first
+                             register in the strip, and that register's setup
+=========  ========  ======  =================================================
+
+Every partition input that is timed at speed must therefore come from a top
+register at most 250 um of wire from its pin. The fan-out's second stage is
+such a register for ``smp_valid`` and ``smp_data``, and the collector's
+``llr_ready`` register stands beside the partition. The weight broadcast and
+the partition's ``rst_n`` also need registers placed so that no partition is
+farther than 250 um of wire from the last one. Every partition output comes
+from a flip-flop beside its pin, so the 481 ps inside are mostly margin for
+the skew between the partition's clock tree and the top's. Neither level's
+sign-off compares the two budgets, so the flat timing script times these paths
+whole.
+
+Targets
+-------
+
+Each target is given once above, and the table says where and what measures
+it. The throughput target is given only here.
+
+=====================  ===============================  ===================================
+Target                 Given in                         Measured by
+=====================  ===============================  ===================================
+clocks and corners     Clocks, Timing                   sign-off of each level in every
+                                                        mode, flat timing script
+port budgets           Port budgets                     sign-off of each level
+utilization            Partition size                   CI floorplan check
+channels               Strips, west block and channels  CI floorplan check
+SLVT share             Timing                           own script
+static IR drop         IR drop                          sign-off ir check of each level
+throughput             at least 7,900 LLRs per 1,000    top testbench, workload run
+                       clk_det cycles; ceiling in       (``FIGURE llr_per_kcycle``)
+                       Sectors in one engine
+=====================  ===============================  ===================================
