@@ -581,15 +581,17 @@ in the north strip, where the clamps of ``scan_out`` also stand.
 ============================  ===========================  ===============
 Region                        x (um)                       y (um)
 ============================  ===========================  ===============
-west block                    0 to 45                      0 to 194
-partition ``p`` (0 to 7)      55 + 114p to 159 + 114p      15.5 to 179.5
-south strip                   45 to 957                    0 to 15.5
-north strip                   45 to 957                    179.5 to 194
+south strip                   0 to 957                     0 to 15.5
+west block                    0 to 45                      15.5 to 179.5
+partition ``p`` (0 to 7)      50 + 114p to 154 + 114p      15.5 to 179.5
+north strip                   0 to 957                     179.5 to 194
 ============================  ===========================  ===============
 
-The width is 45 + 10 + 8 x 104 + 7 x 10 = 957 um, that is, the west block, a
-channel, and eight partitions with seven channels between them. The height is
-15.5 + 164 + 14.5 = 194 um. Top signals use M1 to M7, and M8 and M9 carry only
+The strips run the whole length of the die, and the west block fills the
+west end between them. The width is 45 + 5 + 8 x 104 + 7 x 10 + 5 = 957 um,
+that is, the west block and eight partitions with seven channels between
+them and 5 um at each end of the row. The height is 15.5 + 164 + 14.5 =
+194 um. Top signals use M1 to M7, and M8 and M9 carry only
 power.
 
 Partition size
@@ -624,8 +626,8 @@ partition give the real growth. If you change ``HIDDEN``, the cell count is
 the figure that moves.
 
 The area fixes the product of the partition's width ``w`` and height ``h`` at
-17,056 um2. With the west block, eight channels and 30 um of strips, an
-outline of 5:1 needs 125 + 8w = 5(h + 30). This gives h = 162.7 um and
+17,056 um2. With the west block, the channels, the ends of the row and
+30 um of strips, an outline of 5:1 needs 125 + 8w = 5(h + 30). This gives h = 162.7 um and
 w = 104.8 um, and 104 um by 164 um keeps the area exactly. The SRAMs then fit
 their edges with room to spare. The four 128x64 SRAMs take 86.4 um of the west
 edge, and the 64x256 with two 128x64 SRAMs below it take 90.0 um of the east
@@ -660,7 +662,7 @@ partition's 114 um pitch.
 The west block holds the hclk domain, the weight bridge and the power
 sequencer, and brings 129 pins to the west edge: 86 of AHB-Lite, 3 of the
 power handshake, ``hclk``, ``hresetn`` and 38 of scan. Its cells need a small
-part of its 8,730 um2. Its 45 um width is a first estimate that brings the
+part of its 7,380 um2. Its 45 um width is a first estimate that brings the
 outline to 4.9:1, and the first synthesis of the top gives its cell area.
 
 The channels are 10 um wide, 2 um under the specification's limit of 12 um,
