@@ -211,10 +211,8 @@ module det_collect (
   assign llr_data = out_data_q;
 
   // Report an empty collector to the sequencer
-  always_comb begin
-    all_empty = !(|first_valid_q) && !(|skid_request) && !(|half_valid_q) && !(|mid_valid_q)
-                && !(|mid_spare_valid_q) && !out_valid_q && !out_spare_valid_q;
-  end
+  assign all_empty = !(|first_valid_q) && !(|skid_request) && !(|half_valid_q) && !(|mid_valid_q)
+                     && !(|mid_spare_valid_q) && !out_valid_q && !out_spare_valid_q;
 
   always_ff @(posedge clk_det) begin
     if (!reset_n)

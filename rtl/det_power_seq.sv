@@ -103,7 +103,7 @@ module det_power_seq (
     .sync_out (request_det)
   );
 
-  // Take each command once; a power-up waits in OFF until pwr_ack is low
+  // Take each command once, holding a power-up in OFF until pwr_ack is low
   assign cmd_new = request_det && !ack_q;
   assign cmd_wait = !cmd_down && state_q == Off && pwr_ack_det;
   assign cmd_take = cmd_new && armed_q && !cmd_wait;

@@ -140,7 +140,8 @@ module det_regs (
                       || (ahb_hwrite && (select_live[SelId] || select_live[SelStatus]))
                       || (ahb_hwrite && select_live[SelWeight] && !on_hclk);
 
-  // Capture every address phase; these registers are not reset so that a transfer begun while the hclk logic is still in reset is kept
+  // Capture every address phase
+  // These registers are not reset, to keep a transfer that begins while the hclk logic is still in reset.
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
       addr_valid_q <= transfer;
@@ -183,7 +184,7 @@ module det_regs (
   end
 
   // Answer each transfer with OKAY, wait states or a two-cycle ERROR
-  // A transfer that starts while the synchronized reset is still low waits for up to three cycles, which covers the synchronizer.
+  // A transfer that begins while the synchronized reset is still low waits for three cycles, which covers the synchronizer.
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
       hresp_q <= 1'b0;
@@ -251,7 +252,7 @@ module det_regs (
       cmd_request_q <= 1'b0;
   end
 
-  // The command registers are not reset, so neither reset can move them while clk_det samples them
+  // Keep the command registers out of reset, because clk_det may be sampling them
   always_ff @(posedge hclk) begin
     if (cmd_issue) begin
       cmd_down_q <= ahb_hwdata[1];

@@ -40,7 +40,7 @@ module det_weight_bridge (
       request_q <= 1'b0;
   end
 
-  // The word registers are not reset, so neither reset can move them while clk_det samples them
+  // Keep the word registers out of reset, because clk_det may be sampling them
   always_ff @(posedge hclk) begin
     if (word_write) begin
       index_q <= word_index;
