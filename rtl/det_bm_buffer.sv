@@ -20,9 +20,9 @@ module det_bm_buffer (
   input  logic [1:0]  bw_sram,
   input  logic [6:0]  bw_addr,
 
-  input  logic [1:0]  wu_data_sram,
-  input  logic [1:0]  fw_data_sram,
-  input  logic [1:0]  bw_data_sram,
+  input  logic [3:0]  wu_data_select,
+  input  logic [3:0]  fw_data_select,
+  input  logic [3:0]  bw_data_select,
   output logic [63:0] wu_metrics,
   output logic [63:0] fw_metrics,
   output logic [63:0] bw_metrics
@@ -78,9 +78,16 @@ module det_bm_buffer (
     );
   end
 
-  // Route each SRAM's data to the unit that read it
-  assign wu_metrics = rdata[wu_data_sram];
-  assign fw_metrics = rdata[fw_data_sram];
-  assign bw_metrics = rdata[bw_data_sram];
+  // Route each SRAM's data to the unit that read it, by one-hot selects
+  always_comb begin
+    wu_metrics = '0;
+    fw_metrics = '0;
+    bw_metrics = '0;
+    for (int i = 0; i < 4; i++) begin
+      wu_metrics = wu_metrics | (rdata[i] & {64{wu_data_select[i]}});
+      fw_metrics = fw_metrics | (rdata[i] & {64{fw_data_select[i]}});
+      bw_metrics = bw_metrics | (rdata[i] & {64{bw_data_select[i]}});
+    end
+  end
 
 endmodule

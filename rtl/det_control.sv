@@ -25,17 +25,17 @@ module det_control (
   output logic        wu_step,
   output logic        wu_load,
   output logic        wu_keep,
-  output logic [1:0]  wu_data_sram,
+  output logic [3:0]  wu_data_select,
   output logic        fw_step,
   output logic        fw_load,
-  output logic [1:0]  fw_data_sram,
+  output logic [3:0]  fw_data_select,
   output logic [6:0]  fw_alpha_addr,
   output logic        fw_alpha_sram,
   output logic        bw_step,
   output logic        bw_load,
   output logic        bw_keep,
   output logic        bw_zero_seed,
-  output logic [1:0]  bw_data_sram,
+  output logic [3:0]  bw_data_select,
   output logic [6:0]  bw_alpha_addr,
   output logic        bw_alpha_sram,
 
@@ -201,13 +201,14 @@ module det_control (
       wu_sram_1    <= wu_window;
       wu_load      <= wu_load_1;
       wu_keep      <= wu_keep_1;
-      wu_data_sram <= wu_sram_1;
+      wu_data_select <= 4'd1 << wu_sram_1;
 
       fw_load_1     <= (slot_cycle == 7'd0) & first_table[fw_window];
       fw_sram_1     <= fw_window;
       fw_cycle_1    <= slot_cycle;
       fw_load       <= fw_load_1;
-      fw_data_sram  <= fw_sram_1;
+      fw_data_select <= 4'd1 << fw_sram_1;
+      fw_alpha_sram  <= fw_sram_1[0];
       fw_cycle_2    <= fw_cycle_1;
 
       bw_load_1     <= (slot_cycle == 7'd0);
@@ -218,16 +219,15 @@ module det_control (
       bw_load       <= bw_load_1;
       bw_keep       <= bw_keep_1;
       bw_zero_seed  <= bw_zero_1;
-      bw_data_sram  <= bw_sram_1;
+      bw_data_select <= 4'd1 << bw_sram_1;
+      bw_alpha_sram  <= bw_sram_1[0];
       bw_cycle_2    <= bw_cycle_1;
     end
   end
 
   // Write forward metrics and read them back for the backward step at offset c + 2
   assign fw_alpha_addr = fw_cycle_2;
-  assign fw_alpha_sram = fw_data_sram[0];
   assign bw_alpha_addr = ~bw_cycle_2;
-  assign bw_alpha_sram = bw_data_sram[0];
 
   assign busy = wu_valid | fw_valid | bw_valid | (window_busy != 4'd0)
               | wu_step_1 | wu_step | fw_step_1 | fw_step | bw_step_1 | bw_step;

@@ -27,7 +27,7 @@ module det_input (
 
   logic [63:0] entry [DEPTH];
   logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [4:0]  count;
   logic [2:0]  sample_index;
 
@@ -81,14 +81,14 @@ module det_input (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       count         <= '0;
       sample_index  <= '0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 4'd1;
       if (pop)
-        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       if (sample_take)
         sample_index <= sample_index + 3'd1;
       if (push && !pop)
@@ -114,8 +114,14 @@ module det_input (
     end
   end
 
+  // Select the head beat with a one-hot pointer, which keeps the select fanout low
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      head = head | (entry[i] & {64{read_select[i]}});
+  end
+
   // Select the next sample of the head beat
-  assign head         = entry[read_pointer];
   assign sample_ready = (count != 5'd0);
   assign sample       = head[6*sample_index +: 6];
   assign sample_first = head[62] & (sample_index == 3'd0);

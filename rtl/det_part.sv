@@ -164,17 +164,17 @@ module det_part #(
   logic        wu_step;
   logic        wu_load;
   logic        wu_keep;
-  logic [1:0]  wu_data_sram;
+  logic [3:0]  wu_data_select;
   logic        fw_step;
   logic        fw_load;
-  logic [1:0]  fw_data_sram;
+  logic [3:0]  fw_data_select;
   logic [6:0]  fw_alpha_addr;
   logic        fw_alpha_sram;
   logic        bw_step;
   logic        bw_load;
   logic        bw_keep;
   logic        bw_zero_seed;
-  logic [1:0]  bw_data_sram;
+  logic [3:0]  bw_data_select;
   logic [6:0]  bw_alpha_addr;
   logic        bw_alpha_sram;
   logic [13:0] bw_tag;
@@ -184,46 +184,46 @@ module det_part #(
   logic        control_busy;
 
   det_control u_control (
-    .clk           (clk_det),
-    .reset_n       (reset_n),
-    .advance       (advance),
-    .net_write     (net_write),
-    .net_index     (net_index),
-    .net_first     (net_first),
-    .net_last      (net_last),
-    .net_tag       (net_tag),
-    .net_sram      (net_sram),
-    .window_free   (window_free),
-    .wu_read       (wu_read),
-    .wu_sram       (wu_sram),
-    .wu_addr       (wu_addr),
-    .fw_read       (fw_read),
-    .fw_sram       (fw_sram),
-    .fw_addr       (fw_addr),
-    .bw_read       (bw_read),
-    .bw_sram       (bw_sram),
-    .bw_addr       (bw_addr),
-    .wu_step       (wu_step),
-    .wu_load       (wu_load),
-    .wu_keep       (wu_keep),
-    .wu_data_sram  (wu_data_sram),
-    .fw_step       (fw_step),
-    .fw_load       (fw_load),
-    .fw_data_sram  (fw_data_sram),
-    .fw_alpha_addr (fw_alpha_addr),
-    .fw_alpha_sram (fw_alpha_sram),
-    .bw_step       (bw_step),
-    .bw_load       (bw_load),
-    .bw_keep       (bw_keep),
-    .bw_zero_seed  (bw_zero_seed),
-    .bw_data_sram  (bw_data_sram),
-    .bw_alpha_addr (bw_alpha_addr),
-    .bw_alpha_sram (bw_alpha_sram),
-    .bw_tag        (bw_tag),
-    .bw_first      (bw_first),
-    .bw_last       (bw_last),
-    .bw_last_index (bw_last_index),
-    .busy          (control_busy)
+    .clk            (clk_det),
+    .reset_n        (reset_n),
+    .advance        (advance),
+    .net_write      (net_write),
+    .net_index      (net_index),
+    .net_first      (net_first),
+    .net_last       (net_last),
+    .net_tag        (net_tag),
+    .net_sram       (net_sram),
+    .window_free    (window_free),
+    .wu_read        (wu_read),
+    .wu_sram        (wu_sram),
+    .wu_addr        (wu_addr),
+    .fw_read        (fw_read),
+    .fw_sram        (fw_sram),
+    .fw_addr        (fw_addr),
+    .bw_read        (bw_read),
+    .bw_sram        (bw_sram),
+    .bw_addr        (bw_addr),
+    .wu_step        (wu_step),
+    .wu_load        (wu_load),
+    .wu_keep        (wu_keep),
+    .wu_data_select (wu_data_select),
+    .fw_step        (fw_step),
+    .fw_load        (fw_load),
+    .fw_data_select (fw_data_select),
+    .fw_alpha_addr  (fw_alpha_addr),
+    .fw_alpha_sram  (fw_alpha_sram),
+    .bw_step        (bw_step),
+    .bw_load        (bw_load),
+    .bw_keep        (bw_keep),
+    .bw_zero_seed   (bw_zero_seed),
+    .bw_data_select (bw_data_select),
+    .bw_alpha_addr  (bw_alpha_addr),
+    .bw_alpha_sram  (bw_alpha_sram),
+    .bw_tag         (bw_tag),
+    .bw_first       (bw_first),
+    .bw_last        (bw_last),
+    .bw_last_index  (bw_last_index),
+    .busy           (control_busy)
   );
 
   // Branch-metric SRAMs
@@ -232,29 +232,29 @@ module det_part #(
   logic [63:0] bw_metrics;
 
   det_bm_buffer u_bm_buffer (
-    .clk          (clk_det),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .advance      (advance),
-    .net_write    (net_write),
-    .net_sram     (net_sram),
-    .net_addr     (net_index),
-    .net_data     (net_metrics),
-    .wu_read      (wu_read),
-    .wu_sram      (wu_sram),
-    .wu_addr      (wu_addr),
-    .fw_read      (fw_read),
-    .fw_sram      (fw_sram),
-    .fw_addr      (fw_addr),
-    .bw_read      (bw_read),
-    .bw_sram      (bw_sram),
-    .bw_addr      (bw_addr),
-    .wu_data_sram (wu_data_sram),
-    .fw_data_sram (fw_data_sram),
-    .bw_data_sram (bw_data_sram),
-    .wu_metrics   (wu_metrics),
-    .fw_metrics   (fw_metrics),
-    .bw_metrics   (bw_metrics)
+    .clk            (clk_det),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .advance        (advance),
+    .net_write      (net_write),
+    .net_sram       (net_sram),
+    .net_addr       (net_index),
+    .net_data       (net_metrics),
+    .wu_read        (wu_read),
+    .wu_sram        (wu_sram),
+    .wu_addr        (wu_addr),
+    .fw_read        (fw_read),
+    .fw_sram        (fw_sram),
+    .fw_addr        (fw_addr),
+    .bw_read        (bw_read),
+    .bw_sram        (bw_sram),
+    .bw_addr        (bw_addr),
+    .wu_data_select (wu_data_select),
+    .fw_data_select (fw_data_select),
+    .bw_data_select (bw_data_select),
+    .wu_metrics     (wu_metrics),
+    .fw_metrics     (fw_metrics),
+    .bw_metrics     (bw_metrics)
   );
 
   // Recursion units; each uses only the metric that it passes on

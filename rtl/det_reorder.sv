@@ -33,18 +33,17 @@ module det_reorder (
   logic        read_active;
   logic [6:0]  read_index;
   logic        read_reverse;
+  logic [6:0]  read_addr;
   logic [13:0] read_tag;
   logic        read_first;
   logic        read_last;
   logic [6:0]  read_last_index;
 
   logic [6:0]  write_addr;
-  logic [6:0]  read_addr;
   logic        window_done;
 
   // Alternate the address direction per window, so each read frees the slot that the next window writes
   assign write_addr  = write_reverse ? write_count : ~write_count;
-  assign read_addr   = read_reverse ? ~read_index : read_index;
   assign window_done = in_valid & (write_count == 7'd127);
 
   for (genvar i = 0; i < 128; i++) begin : g_entry
@@ -88,16 +87,20 @@ module det_reorder (
   end
 
   // Read a finished window out in bit order, whether or not another follows
+  // Count the read address up or down, so no logic sits before the entry select
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_active <= 1'b0;
       read_index  <= '0;
+      read_addr   <= '0;
     end else if (advance) begin
       if (window_done) begin
         read_active <= 1'b1;
         read_index  <= '0;
+        read_addr   <= write_reverse ? 7'd127 : 7'd0;
       end else if (read_active) begin
         read_index <= read_index + 7'd1;
+        read_addr  <= read_reverse ? read_addr - 7'd1 : read_addr + 7'd1;
         if (read_index == 7'd127)
           read_active <= 1'b0;
       end

@@ -113,11 +113,12 @@ module det_weights (
     assign ram_wdata[32*k +: 32] = (word_addr[2:0] == 3'(k)) ? word_data : ram_rdata[32*k +: 32];
   end
 
-  // Check that the port serves one access per cycle
+  // Check that the port serves one access per cycle, and that words come far enough apart
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(merge_start && load_start));
       assert (!((merge_start || load_start) && state != IDLE));
+      assert (!(cfg_valid && (word_pending || state == MERGE_WAIT || state == MERGE_WRITE)));
     end
   end
 
