@@ -1,0 +1,73 @@
+# det_part timing constraints
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+if {$mode ni {func det_off scan_shift}} {
+  error "det_part.sdc: unknown mode $mode"
+}
+
+set_cmd_units -time ps -capacitance fF
+
+# Detector clock
+set clk_det_period 1111
+if {$mode eq "scan_shift"} {
+  set clk_det_period 10000
+}
+create_clock -name clk_det -period $clk_det_period [get_ports clk_det]
+set_clock_uncertainty -setup 30 [get_clocks clk_det]
+set_clock_uncertainty -hold 8 [get_clocks clk_det]
+
+# Mode settings
+if {$mode eq "det_off"} {
+  # Hold the partition in reset, as the sequencer leaves it before VDD_DET falls
+  set_case_analysis 0 [get_ports rst_n]
+}
+if {$mode eq "scan_shift"} {
+  # Select the scan input of every flop, so that only shift paths are timed
+  set_case_analysis 1 [get_ports scan_en]
+  # Open the clock gates and hold the test controls as the tester drives them during shift
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Derates, drivers and loads
+source flow/constraints/common.tcl
+
+# Derate the SRAMs further, since their models are typical-only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_det]
+set input_budget 550
+set output_budget 600
+
+# Reset from the power sequencer
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Sample stream from the fan-out, credits back to the dispatcher
+set_input_delay {*}$outside -max $input_budget [get_ports {smp_valid smp_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {smp_valid smp_data[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports smp_credit]
+set_output_delay {*}$outside -min 0 [get_ports smp_credit]
+
+# Weight broadcast and engine status
+set_input_delay {*}$outside -max $input_budget [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports busy]
+set_output_delay {*}$outside -min 0 [get_ports busy]
+
+# LLR stream to the collector
+set_input_delay {*}$outside -max $input_budget [get_ports llr_ready]
+set_input_delay {*}$outside -min 0 [get_ports llr_ready]
+set_output_delay {*}$outside -max $output_budget [get_ports {llr_valid llr_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {llr_valid llr_data[*]}]
+
+# Scan and test controls
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

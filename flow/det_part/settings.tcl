@@ -1,0 +1,35 @@
+# det_part flow settings
+
+# Floorplan
+set die_width 104
+set die_height 164
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# Supplies
+set power_net VDD_DET
+set ground_net VSS
+
+# Routing, which stays below the top's M7
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Pin edges by interface
+set pin_edges {
+  north {clk_det rst_n smp_* cfg_* busy smp_credit scan_* test_mode}
+  south {llr_*}
+}
+
+# SRAM columns in data-flow order, north to south: instance pattern, master and orientation.
+# Orientations put every SRAM's pin edge toward the logic.
+set sram_columns {
+  east {{*weight* fakeram7_64x256 R0} {*alpha_buffer* fakeram7_128x64 R0} {*alpha_buffer* fakeram7_128x64 R0}}
+  west {{*bm_buffer* fakeram7_128x64 MY} {*bm_buffer* fakeram7_128x64 MY} {*bm_buffer* fakeram7_128x64 MY} {*bm_buffer* fakeram7_128x64 MY}}
+}
+
+# Utilization of cells and SRAMs over the core: the placed estimate and the routed target
+set placed_utilization 48
+set routed_utilization 53
+
+# SLVT share of the cells, in percent
+set slvt_share_limit 25

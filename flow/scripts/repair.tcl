@@ -1,0 +1,24 @@
+# Repair stage
+
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/place.tcl
+read_db $::env(BUILD_DIR)/3_1_global_place.odb
+source flow/scripts/read_libraries.tcl
+source flow/scripts/read_constraints.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Buffer every port, so that the top sees one buffer's pin at each
+buffer_ports -inputs -outputs
+
+# Fix slew, capacitance and fanout, then setup at the slow corner
+repair_design
+repair_timing -setup
+
+# Connect the new buffers' supply pins
+global_connect
+source flow/scripts/check_supplies.tcl
+
+write_db $::env(BUILD_DIR)/3_2_repair.odb
