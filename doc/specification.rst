@@ -598,40 +598,46 @@ Partition size
 --------------
 
 A partition must end at 53% utilization after routing, counted as the area of
-its cells and SRAMs over its whole outline. The SRAM areas are the kit's LEF
-sizes. The cell area is the estimate of 27,000 cells at an average of
-0.1626 um2.
+its cells and SRAMs over its core. The core stands 1.08 um inside the 104 um
+by 164 um outline and holds 599 rows of 1,885 sites (0.27 um by 0.054 um), or
+16,462 um2. The SRAM areas are the kit's LEF sizes. The cell area is the
+estimate of 27,000 cells at an average of 0.1626 um2.
 
 ================================================  ==========  ==========
-Item                                              Area (um2)  Of 17,056
+Item                                              Area (um2)  Of 16,462
 ================================================  ==========  ==========
-six ``fakeram7_128x64``, 16.72 um x 21.6 um each  2,167       12.7%
-one ``fakeram7_64x256``, 33.25 um x 46.8 um       1,556       9.1%
-27,000 synthesized cells                          4,390       25.7%
-total after synthesis                             8,113       47.6%
-SRAM hold buffers                                 256         1.5%
-scan, clock tree and timing repair                671         3.9%
-total after routing                               9,040       53.0%
+six ``fakeram7_128x64``, 16.72 um x 21.6 um each  2,167       13.2%
+one ``fakeram7_64x256``, 33.25 um x 46.8 um       1,556       9.5%
+27,000 synthesized cells                          4,390       26.7%
+total after synthesis                             8,113       49.3%
+SRAM hold buffers                                 256         1.6%
+scan, clock tree and timing repair                356         2.2%
+total after routing                               8,725       53.0%
 ================================================  ==========  ==========
 
 The seven SRAMs have 702 inputs besides their clocks: 73 on each 128x64
 (7 address, 64 data, write and chip enable) and 264 on the 64x256. Each input
 needs about five buffers of 0.0729 um2 (``BUFx2``) to meet the SRAM's hold
 time at every corner. This figure is an estimate, because the SRAM timing
-comes from typical-only models. The remaining 671 um2, 15% of the cell area,
-covers scan, which adds 0.0729 um2 to each flip-flop (``DFFHQNx1`` to
-``SDFHx1``), the clock tree and repair. The first synthesis gives the real
-cell and flip-flop counts, and the first placement and routing of the
-partition give the real growth. If you change ``HIDDEN``, the cell count is
-the figure that moves.
+comes from typical-only models.
 
-The area fixes the product of the partition's width ``w`` and height ``h`` at
-17,056 um2. With the west block, the channels, the ends of the row and
-30 um of strips, an outline of 5:1 needs 125 + 8w = 5(h + 30). This gives h = 162.7 um and
-w = 104.8 um, and 104 um by 164 um keeps the area exactly. The SRAMs then fit
-their edges with room to spare. The four 128x64 SRAMs take 86.4 um of the west
-edge, and the 64x256 with two 128x64 SRAMs below it take 90.0 um of the east
-edge.
+The remaining 356 um2, 8% of the cell area, covers scan, which adds
+0.0729 um2 to each flip-flop (``DFFHQNx1`` to ``SDFHx1``), the clock tree and
+repair. That is less than scan alone takes if a sixth of the cells are
+flip-flops, so the outline holds only if the synthesized cells come in under
+the estimate. The first synthesis (``make det_part-synth``) gives the real
+cell and flip-flop counts, and the floorplan check (``make det_part-check``)
+reports the core share after placement beside the placed estimate of 48%.
+The share after routing comes from the routed partition. If you change
+``HIDDEN``, the cell count is the figure that moves.
+
+The shape of the outline follows from the die's 5:1. With the west block,
+the channels, the ends of the row and 30 um of strips, the die is 5:1 when
+125 + 8w = 5(h + 30) for a partition of width ``w`` and height ``h``. For an
+outline of 17,056 um2 this gives h = 162.7 um and w = 104.8 um, and 104 um by
+164 um keeps that area exactly. The SRAMs then fit their edges with room to
+spare. The four 128x64 SRAMs take 86.4 um of the west edge, and the 64x256
+with two 128x64 SRAMs below it take 90.0 um of the east edge.
 
 Strips, west block and channels
 -------------------------------
@@ -833,9 +839,9 @@ Target                 Given in                         Measured by
 clocks and corners     Clocks, Timing                   sign-off of each level in every
                                                         mode, flat timing script
 port budgets           Port budgets                     sign-off of each level
-utilization            Partition size                   CI floorplan check
-channels               Strips, west block and channels  CI floorplan check
-SLVT share             Timing                           own script
+utilization            Partition size                   floorplan check of the partition
+channels               Strips, west block and channels  floorplan check of the top
+SLVT share             Timing                           floorplan check of each level
 static IR drop         IR drop                          sign-off ir check of each level
 throughput             at least 7,900 LLRs per 1,000    top testbench, workload run
                        clk_det cycles; ceiling in       (``FIGURE llr_per_kcycle``)
