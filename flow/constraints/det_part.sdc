@@ -25,9 +25,9 @@ if {$mode eq "det_off"} {
   set_case_analysis 0 [get_ports rst_n]
 }
 if {$mode eq "scan_shift"} {
-  # Select the scan input of every flop, so that only shift paths are timed
+  # Select every flop's scan input and open every clock gate, so that only shift paths are timed
   set_case_analysis 1 [get_ports scan_en]
-  # Open the clock gates and hold the test controls as the tester drives them during shift
+  # Hold test mode high as the tester does through shift; at the top it opens the clamps
   set_case_analysis 1 [get_ports test_mode]
 }
 

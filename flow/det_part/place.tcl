@@ -1,6 +1,7 @@
 # det_part placement settings
 
-# Placement: cells and SRAMs at about 48% of the core, so 0.60 leaves the placer room to spread
+# Target density: the cells fill about 38% of the rows outside the SRAMs, so 0.60 packs them
+# toward their SRAMs and pins while leaving room for the tree and hold buffers
 set place_density 0.60
 
 # Cells kept out of repair: those that the platform bars, ICGs and the flop with no scan twin

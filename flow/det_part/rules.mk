@@ -18,12 +18,13 @@ PART_PARAMS ?=
 PART_STAGE = mkdir -p $(PART)/logs && LEVEL=det_part BUILD_DIR=$(PART) \
   /usr/bin/time -f "$(1): %e s, %M KB" $(OPENROAD) -log $(PART)/logs/$(1).log flow/scripts/$(2)
 
-.PHONY: det_part-synth det_part-floorplan det_part-place det_part-check det_part-early det_part-ci det_part-image det_part-clean
+.PHONY: det_part-synth det_part-floorplan det_part-tap det_part-pdn det_part-scan det_part-place \
+  det_part-global-place det_part-repair det_part-legalize det_part-check det_part-early det_part-ci det_part-image det_part-clean
 
-# Synthesis
+# Synthesis; the SDC is read from the floorplan on, since ABC takes its period from config.mk
 det_part-synth: $(PART)/1_synth.v
 
-$(PART)/1_synth.v: flow/det_part/config.mk $(PART_VERILOG) $(PART_SDC)
+$(PART)/1_synth.v: flow/det_part/config.mk $(PART_VERILOG)
 	rm -rf $(PART_ORFS)
 	mkdir -p $(PART)
 	/usr/bin/time -f "1_synth: %e s, %M KB" $(MAKE) -C $(FLOW_HOME) \
@@ -38,6 +39,9 @@ $(PART)/1_synth.v: flow/det_part/config.mk $(PART_VERILOG) $(PART_SDC)
 
 # Floorplan: outline, SRAMs and pins, taps, power grid, scan flops
 det_part-floorplan: $(PART)/2_floorplan.odb
+det_part-tap: $(PART)/2_2_tap.odb
+det_part-pdn: $(PART)/2_3_pdn.odb
+det_part-scan: $(PART)/2_4_scan.odb
 
 $(PART)/2_1_floorplan.odb: $(PART)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/read_libraries.tcl flow/scripts/read_constraints.tcl \
   flow/det_part/floorplan.tcl flow/det_part/settings.tcl $(PART_SDC)
@@ -57,6 +61,9 @@ $(PART)/2_floorplan.odb: $(PART)/2_4_scan.odb
 
 # Placement: timing-driven global placement, repair at the slow corner, legalization
 det_part-place: $(PART)/3_place.odb
+det_part-global-place: $(PART)/3_1_global_place.odb
+det_part-repair: $(PART)/3_2_repair.odb
+det_part-legalize: $(PART)/3_3_legalize.odb
 
 $(PART)/3_1_global_place.odb: $(PART)/2_floorplan.odb flow/scripts/global_place.tcl flow/scripts/read_libraries.tcl \
   flow/scripts/read_constraints.tcl flow/det_part/place.tcl $(PART_SDC)
@@ -89,6 +96,7 @@ det_part-image: $(PART)/3_place.png
 
 $(PART)/3_place.png: $(PART)/3_place.odb flow/scripts/save_image.tcl
 	LEVEL=det_part BUILD_DIR=$(PART) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/save_image.tcl
+	@echo "Layout picture: $@"
 
 det_part-clean:
 	rm -rf $(PART)

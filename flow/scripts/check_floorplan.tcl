@@ -151,7 +151,7 @@ foreach {edge column} $sram_columns {
       lappend problems "$name ($master) stands where the $edge column wants $pattern ($wanted_master)"
     }
     if {$orient ne $wanted_orient} {
-      lappend problems "$name is $orient, not $wanted_orient, so its pins do not face the logic"
+      lappend problems "$name is $orient, not $wanted_orient"
     }
   }
   if {[$core yMax] - [lindex $members 0 0] > $edge_tolerance} {

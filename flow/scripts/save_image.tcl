@@ -1,8 +1,15 @@
 # Layout picture of the placed level
 
+source flow/$::env(LEVEL)/settings.tcl
 read_db $::env(BUILD_DIR)/3_place.odb
 
-# Show cells, SRAMs and pins, without the grid's straps
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 640 $::env(BUILD_DIR)/3_place.png
+# Drop the grid's straps from this session, so that cells, SRAMs and pins show through.
+# The database is not written back.
+foreach name [list $power_net $ground_net] {
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+
+# Render without a display; the web renderer works where the Qt one cannot write
+save_image -web -width 400 [file normalize $::env(BUILD_DIR)/3_place.png]
