@@ -12,7 +12,8 @@ PART_SDC := flow/constraints/det_part.sdc flow/constraints/common.tcl
 # DFFHQx4 has no scan twin.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Top-level parameters for a synthesis trial, such as HIDDEN=3
+# Top-level parameters for a synthesis trial in a folder of its own, for example
+#   make build/det_part_hidden3/1_synth.v PART=build/det_part_hidden3 PART_PARAMS="HIDDEN 3"
 PART_PARAMS ?=
 
 PART_STAGE = mkdir -p $(PART)/logs && LEVEL=det_part BUILD_DIR=$(PART) \
