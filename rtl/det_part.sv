@@ -20,21 +20,25 @@ module det_part #(
   input  logic        llr_ready,
 
   input  logic        scan_en,
+  input  logic        test_mode,
   // Scan is stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        test_mode,
   input  logic [1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]  scan_out
 );
 
+  logic reset_q;
   logic reset_n;
   logic advance;
 
   // Register the reset once
   always_ff @(posedge clk_det) begin
-    reset_n <= rst_n;
+    reset_q <= rst_n;
   end
+
+  // Take the reset straight from the port in test mode, so that a scan pattern sets it for the capture cycle
+  assign reset_n = test_mode ? rst_n : reset_q;
 
   // Input to window
   logic        sample_take;

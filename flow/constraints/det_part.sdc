@@ -20,6 +20,14 @@ set_clock_uncertainty -setup 30 [get_clocks clk_det]
 set_clock_uncertainty -hold 8 [get_clocks clk_det]
 
 # Mode settings
+if {$mode ne "scan_shift"} {
+  # Hold test mode low outside scan test; it only selects the reset bypass for capture
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode ne "scan_shift" && [info exists ::SIGNOFF_MODE]} {
+  # Hold scan enable low at sign-off; the flow leaves it free so that shift paths get hold repair
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {$mode eq "det_off"} {
   # Hold the partition in reset, as the sequencer leaves it before VDD_DET falls
   set_case_analysis 0 [get_ports rst_n]

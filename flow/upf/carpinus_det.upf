@@ -1,0 +1,43 @@
+# Carpinus-DET power intent
+upf_version 2.1
+
+# Supplies
+create_supply_port VDD
+create_supply_port VDD_DET
+create_supply_port VSS
+create_supply_net VDD
+create_supply_net VDD_DET
+create_supply_net VSS
+connect_supply_net VDD -ports VDD
+connect_supply_net VDD_DET -ports VDD_DET
+connect_supply_net VSS -ports VSS
+
+create_supply_set SS_AON -function {power VDD} -function {ground VSS}
+create_supply_set SS_DET -function {power VDD_DET} -function {ground VSS}
+
+# Always-on top and the switched partitions
+create_power_domain PD_AON -include_scope -supply {primary SS_AON}
+create_power_domain PD_DET -supply {primary SS_DET} -elements {
+  u_part_0 u_part_1 u_part_2 u_part_3 u_part_4 u_part_5 u_part_6 u_part_7
+}
+
+# VDD_DET is switched by the package regulator, not on chip, so the domain has no switch
+add_power_state SS_AON -state ON {-supply_expr {power == `{FULL_ON, 0.63} && ground == `{FULL_ON, 0.0}}}
+add_power_state SS_DET -state ON {-supply_expr {power == `{FULL_ON, 0.63} && ground == `{FULL_ON, 0.0}}}
+add_power_state SS_DET -state OFF {-supply_expr {power == `{OFF} && ground == `{FULL_ON, 0.0}}}
+
+create_power_state_group PST_DET
+add_power_state -group PST_DET -state RUN {-logic_expr {SS_AON == ON && SS_DET == ON}}
+add_power_state -group PST_DET -state DETECTOR_OFF {-logic_expr {SS_AON == ON && SS_DET == OFF}}
+
+# Clamp every partition output to 0 in the parent, on VDD.
+# The clamps are the AND2 cells that det_clamp instantiates, so the strategy maps them instead of inserting new ones.
+set_isolation ISO_DET -domain PD_DET -applies_to outputs \
+  -isolation_supply SS_AON -clamp_value 0 \
+  -isolation_signal clamp_enable -isolation_sense high \
+  -location parent
+use_interface_cell ISO_DET_CELLS -strategy ISO_DET -domain PD_DET \
+  -lib_cells {AND2x2_ASAP7_75t_R}
+
+# The partitions' inputs come from always-on logic at the same voltage, so no level shifters are needed
+set_level_shifter NO_SHIFT_DET -domain PD_DET -applies_to both -rule both -no_shift
