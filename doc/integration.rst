@@ -24,7 +24,8 @@ Liberty  timing model of the top at the slow and the fast corner
 netlist  Verilog of the top and of ``det_part``, with scan
 SPEF     parasitics of the top and of ``det_part`` at each corner
 SDC      one file for each mode: ``func``, ``det_off`` and ``scan_shift``
-UPF      the two power domains, their supply nets and supply states
+UPF      the always-on and detector domains, their supplies and power
+         states, and the isolation strategy that the clamps implement
 =======  ====================================================================
 
 The partitions' SRAM models are typical-only, so their paths inside the block

@@ -537,7 +537,9 @@ No port accepts a transfer while the logic behind it is in reset.
 holds a transfer captured while the hclk logic is still in reset with wait
 states until the reset has ended, then completes it normally. The partition
 registers ``rst_n`` once and accepts transfers from the second cycle after
-``rst_n`` rises, which the sequencer's 4-cycle ``RELEASE`` covers.
+``rst_n`` rises, which the sequencer's 4-cycle ``RELEASE`` covers. While
+``test_mode`` is high that register is bypassed, so that a scan pattern sets
+the engine's reset for the capture cycle.
 
 Modes
 -----
