@@ -8,3 +8,66 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
+
+# Modes, all from one SDC, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/carpinus_det.sdc"]
+
+[[mode]]
+name = "det_off"
+sdc = ["flow/constraints/carpinus_det.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/constraints/carpinus_det.sdc"]
+
+[files]
+synth = "build/carpinus_det/1_synth.v"
+odb = "build/carpinus_det/3_place.odb"
+
+# The partition, by the abstract of its floorplan until it writes its own views
+[[macro]]
+name = "det_part"
+lef = "build/carpinus_det/abstract/det_part.lef"
+
+# Feed points under the 76 bumps, as the top's power grid stage writes them
+[power]
+mode = "func"
+sources.VSS = [["M9", 28.5, 16.0], ["M9", 28.5, 22.0], ["M9", 28.5, 28.0], ["M9", 20.9, 16.0], ["M9", 20.9, 22.0], ["M9", 20.9, 28.0], ["M9", 36.1, 16.0], ["M9", 36.1, 22.0], ["M9", 36.1, 28.0], ["M9", 28.5, 66.0], ["M9", 28.5, 72.0], ["M9", 28.5, 78.0], ["M9", 20.9, 66.0], ["M9", 20.9, 72.0], ["M9", 20.9, 78.0], ["M9", 36.1, 66.0], ["M9", 36.1, 72.0], ["M9", 36.1, 78.0], ["M9", 28.5, 116.0], ["M9", 28.5, 122.0], ["M9", 28.5, 128.0], ["M9", 20.9, 116.0], ["M9", 20.9, 122.0], ["M9", 20.9, 128.0], ["M9", 36.1, 116.0], ["M9", 36.1, 122.0], ["M9", 36.1, 128.0], ["M9", 28.5, 166.0], ["M9", 28.5, 172.0], ["M9", 28.5, 178.0], ["M9", 20.9, 166.0], ["M9", 20.9, 172.0], ["M9", 20.9, 178.0], ["M9", 36.1, 166.0], ["M9", 36.1, 172.0], ["M9", 36.1, 178.0], ["M9", 178.5, 16.0], ["M9", 178.5, 22.0], ["M9", 178.5, 28.0], ["M9", 170.9, 16.0], ["M9", 170.9, 22.0], ["M9", 170.9, 28.0], ["M9", 186.1, 16.0], ["M9", 186.1, 22.0], ["M9", 186.1, 28.0], ["M9", 178.5, 66.0], ["M9", 178.5, 72.0], ["M9", 178.5, 78.0], ["M9", 170.9, 66.0], ["M9", 170.9, 72.0], ["M9", 170.9, 78.0], ["M9", 186.1, 66.0], ["M9", 186.1, 72.0], ["M9", 186.1, 78.0], ["M9", 178.5, 116.0], ["M9", 178.5, 122.0], ["M9", 178.5, 128.0], ["M9", 170.9, 116.0], ["M9", 170.9, 122.0], ["M9", 170.9, 128.0], ["M9", 186.1, 116.0], ["M9", 186.1, 122.0], ["M9", 186.1, 128.0], ["M9", 178.5, 166.0], ["M9", 178.5, 172.0], ["M9", 178.5, 178.0], ["M9", 170.9, 166.0], ["M9", 170.9, 172.0], ["M9", 170.9, 178.0], ["M9", 186.1, 166.0], ["M9", 186.1, 172.0], ["M9", 186.1, 178.0], ["M9", 328.5, 16.0], ["M9", 328.5, 22.0], ["M9", 328.5, 28.0], ["M9", 320.9, 16.0], ["M9", 320.9, 22.0], ["M9", 320.9, 28.0], ["M9", 336.1, 16.0], ["M9", 336.1, 22.0], ["M9", 336.1, 28.0], ["M9", 328.5, 66.0], ["M9", 328.5, 72.0], ["M9", 328.5, 78.0], ["M9", 320.9, 66.0], ["M9", 320.9, 72.0], ["M9", 320.9, 78.0], ["M9", 336.1, 66.0], ["M9", 336.1, 72.0], ["M9", 336.1, 78.0], ["M9", 328.5, 116.0], ["M9", 328.5, 122.0], ["M9", 328.5, 128.0], ["M9", 320.9, 116.0], ["M9", 320.9, 122.0], ["M9", 320.9, 128.0], ["M9", 336.1, 116.0], ["M9", 336.1, 122.0], ["M9", 336.1, 128.0], ["M9", 328.5, 166.0], ["M9", 328.5, 172.0], ["M9", 328.5, 178.0], ["M9", 320.9, 166.0], ["M9", 320.9, 172.0], ["M9", 320.9, 178.0], ["M9", 336.1, 166.0], ["M9", 336.1, 172.0], ["M9", 336.1, 178.0], ["M9", 478.5, 16.0], ["M9", 478.5, 22.0], ["M9", 478.5, 28.0], ["M9", 470.9, 16.0], ["M9", 470.9, 22.0], ["M9", 470.9, 28.0], ["M9", 486.1, 16.0], ["M9", 486.1, 22.0], ["M9", 486.1, 28.0], ["M9", 478.5, 66.0], ["M9", 478.5, 72.0], ["M9", 478.5, 78.0], ["M9", 470.9, 66.0], ["M9", 470.9, 72.0], ["M9", 470.9, 78.0], ["M9", 486.1, 66.0], ["M9", 486.1, 72.0], ["M9", 486.1, 78.0], ["M9", 478.5, 116.0], ["M9", 478.5, 122.0], ["M9", 478.5, 128.0], ["M9", 470.9, 116.0], ["M9", 470.9, 122.0], ["M9", 470.9, 128.0], ["M9", 486.1, 116.0], ["M9", 486.1, 122.0], ["M9", 486.1, 128.0], ["M9", 478.5, 166.0], ["M9", 478.5, 172.0], ["M9", 478.5, 178.0], ["M9", 470.9, 166.0], ["M9", 470.9, 172.0], ["M9", 470.9, 178.0], ["M9", 486.1, 166.0], ["M9", 486.1, 172.0], ["M9", 486.1, 178.0], ["M9", 628.5, 16.0], ["M9", 628.5, 22.0], ["M9", 628.5, 28.0], ["M9", 620.9, 16.0], ["M9", 620.9, 22.0], ["M9", 620.9, 28.0], ["M9", 636.1, 16.0], ["M9", 636.1, 22.0], ["M9", 636.1, 28.0], ["M9", 628.5, 66.0], ["M9", 628.5, 72.0], ["M9", 628.5, 78.0], ["M9", 620.9, 66.0], ["M9", 620.9, 72.0], ["M9", 620.9, 78.0], ["M9", 636.1, 66.0], ["M9", 636.1, 72.0], ["M9", 636.1, 78.0], ["M9", 628.5, 116.0], ["M9", 628.5, 122.0], ["M9", 628.5, 128.0], ["M9", 620.9, 116.0], ["M9", 620.9, 122.0], ["M9", 620.9, 128.0], ["M9", 636.1, 116.0], ["M9", 636.1, 122.0], ["M9", 636.1, 128.0], ["M9", 628.5, 166.0], ["M9", 628.5, 172.0], ["M9", 628.5, 178.0], ["M9", 620.9, 166.0], ["M9", 620.9, 172.0], ["M9", 620.9, 178.0], ["M9", 636.1, 166.0], ["M9", 636.1, 172.0], ["M9", 636.1, 178.0], ["M9", 778.5, 16.0], ["M9", 778.5, 22.0], ["M9", 778.5, 28.0], ["M9", 770.9, 16.0], ["M9", 770.9, 22.0], ["M9", 770.9, 28.0], ["M9", 786.1, 16.0], ["M9", 786.1, 22.0], ["M9", 786.1, 28.0], ["M9", 778.5, 66.0], ["M9", 778.5, 72.0], ["M9", 778.5, 78.0], ["M9", 770.9, 66.0], ["M9", 770.9, 72.0], ["M9", 770.9, 78.0], ["M9", 786.1, 66.0], ["M9", 786.1, 72.0], ["M9", 786.1, 78.0], ["M9", 778.5, 116.0], ["M9", 778.5, 122.0], ["M9", 778.5, 128.0], ["M9", 770.9, 116.0], ["M9", 770.9, 122.0], ["M9", 770.9, 128.0], ["M9", 786.1, 116.0], ["M9", 786.1, 122.0], ["M9", 786.1, 128.0], ["M9", 778.5, 166.0], ["M9", 778.5, 172.0], ["M9", 778.5, 178.0], ["M9", 770.9, 166.0], ["M9", 770.9, 172.0], ["M9", 770.9, 178.0], ["M9", 786.1, 166.0], ["M9", 786.1, 172.0], ["M9", 786.1, 178.0], ["M9", 928.5, 16.0], ["M9", 928.5, 22.0], ["M9", 928.5, 28.0], ["M9", 920.9, 16.0], ["M9", 920.9, 22.0], ["M9", 920.9, 28.0], ["M9", 936.1, 16.0], ["M9", 936.1, 22.0], ["M9", 936.1, 28.0], ["M9", 928.5, 66.0], ["M9", 928.5, 72.0], ["M9", 928.5, 78.0], ["M9", 920.9, 66.0], ["M9", 920.9, 72.0], ["M9", 920.9, 78.0], ["M9", 936.1, 66.0], ["M9", 936.1, 72.0], ["M9", 936.1, 78.0], ["M9", 928.5, 116.0], ["M9", 928.5, 122.0], ["M9", 928.5, 128.0], ["M9", 920.9, 116.0], ["M9", 920.9, 122.0], ["M9", 920.9, 128.0], ["M9", 936.1, 116.0], ["M9", 936.1, 122.0], ["M9", 936.1, 128.0], ["M9", 928.5, 166.0], ["M9", 928.5, 172.0], ["M9", 928.5, 178.0], ["M9", 920.9, 166.0], ["M9", 920.9, 172.0], ["M9", 920.9, 178.0], ["M9", 936.1, 166.0], ["M9", 936.1, 172.0], ["M9", 936.1, 178.0]]
+sources.VDD = [["M9", 78.5, 16.0], ["M9", 78.5, 22.0], ["M9", 78.5, 28.0], ["M9", 70.9, 16.0], ["M9", 70.9, 22.0], ["M9", 70.9, 28.0], ["M9", 86.1, 16.0], ["M9", 86.1, 22.0], ["M9", 86.1, 28.0], ["M9", 78.5, 66.0], ["M9", 78.5, 72.0], ["M9", 78.5, 78.0], ["M9", 70.9, 66.0], ["M9", 70.9, 72.0], ["M9", 70.9, 78.0], ["M9", 86.1, 66.0], ["M9", 86.1, 72.0], ["M9", 86.1, 78.0], ["M9", 78.5, 116.0], ["M9", 78.5, 122.0], ["M9", 78.5, 128.0], ["M9", 70.9, 116.0], ["M9", 70.9, 122.0], ["M9", 70.9, 128.0], ["M9", 86.1, 116.0], ["M9", 86.1, 122.0], ["M9", 86.1, 128.0], ["M9", 78.5, 166.0], ["M9", 78.5, 172.0], ["M9", 78.5, 178.0], ["M9", 70.9, 166.0], ["M9", 70.9, 172.0], ["M9", 70.9, 178.0], ["M9", 86.1, 166.0], ["M9", 86.1, 172.0], ["M9", 86.1, 178.0], ["M9", 228.5, 16.0], ["M9", 228.5, 22.0], ["M9", 228.5, 28.0], ["M9", 220.9, 16.0], ["M9", 220.9, 22.0], ["M9", 220.9, 28.0], ["M9", 236.1, 16.0], ["M9", 236.1, 22.0], ["M9", 236.1, 28.0], ["M9", 228.5, 66.0], ["M9", 228.5, 72.0], ["M9", 228.5, 78.0], ["M9", 220.9, 66.0], ["M9", 220.9, 72.0], ["M9", 220.9, 78.0], ["M9", 236.1, 66.0], ["M9", 236.1, 72.0], ["M9", 236.1, 78.0], ["M9", 228.5, 116.0], ["M9", 228.5, 122.0], ["M9", 228.5, 128.0], ["M9", 220.9, 116.0], ["M9", 220.9, 122.0], ["M9", 220.9, 128.0], ["M9", 236.1, 116.0], ["M9", 236.1, 122.0], ["M9", 236.1, 128.0], ["M9", 228.5, 166.0], ["M9", 228.5, 172.0], ["M9", 228.5, 178.0], ["M9", 220.9, 166.0], ["M9", 220.9, 172.0], ["M9", 220.9, 178.0], ["M9", 236.1, 166.0], ["M9", 236.1, 172.0], ["M9", 236.1, 178.0], ["M9", 378.5, 16.0], ["M9", 378.5, 22.0], ["M9", 378.5, 28.0], ["M9", 370.9, 16.0], ["M9", 370.9, 22.0], ["M9", 370.9, 28.0], ["M9", 386.1, 16.0], ["M9", 386.1, 22.0], ["M9", 386.1, 28.0], ["M9", 378.5, 66.0], ["M9", 378.5, 72.0], ["M9", 378.5, 78.0], ["M9", 370.9, 66.0], ["M9", 370.9, 72.0], ["M9", 370.9, 78.0], ["M9", 386.1, 66.0], ["M9", 386.1, 72.0], ["M9", 386.1, 78.0], ["M9", 378.5, 116.0], ["M9", 378.5, 122.0], ["M9", 378.5, 128.0], ["M9", 370.9, 116.0], ["M9", 370.9, 122.0], ["M9", 370.9, 128.0], ["M9", 386.1, 116.0], ["M9", 386.1, 122.0], ["M9", 386.1, 128.0], ["M9", 378.5, 166.0], ["M9", 378.5, 172.0], ["M9", 378.5, 178.0], ["M9", 370.9, 166.0], ["M9", 370.9, 172.0], ["M9", 370.9, 178.0], ["M9", 386.1, 166.0], ["M9", 386.1, 172.0], ["M9", 386.1, 178.0], ["M9", 528.5, 16.0], ["M9", 528.5, 22.0], ["M9", 528.5, 28.0], ["M9", 520.9, 16.0], ["M9", 520.9, 22.0], ["M9", 520.9, 28.0], ["M9", 536.1, 16.0], ["M9", 536.1, 22.0], ["M9", 536.1, 28.0], ["M9", 528.5, 66.0], ["M9", 528.5, 72.0], ["M9", 528.5, 78.0], ["M9", 520.9, 66.0], ["M9", 520.9, 72.0], ["M9", 520.9, 78.0], ["M9", 536.1, 66.0], ["M9", 536.1, 72.0], ["M9", 536.1, 78.0], ["M9", 528.5, 116.0], ["M9", 528.5, 122.0], ["M9", 528.5, 128.0], ["M9", 520.9, 116.0], ["M9", 520.9, 122.0], ["M9", 520.9, 128.0], ["M9", 536.1, 116.0], ["M9", 536.1, 122.0], ["M9", 536.1, 128.0], ["M9", 528.5, 166.0], ["M9", 528.5, 172.0], ["M9", 528.5, 178.0], ["M9", 520.9, 166.0], ["M9", 520.9, 172.0], ["M9", 520.9, 178.0], ["M9", 536.1, 166.0], ["M9", 536.1, 172.0], ["M9", 536.1, 178.0], ["M9", 678.5, 16.0], ["M9", 678.5, 22.0], ["M9", 678.5, 28.0], ["M9", 670.9, 16.0], ["M9", 670.9, 22.0], ["M9", 670.9, 28.0], ["M9", 686.1, 16.0], ["M9", 686.1, 22.0], ["M9", 686.1, 28.0], ["M9", 678.5, 66.0], ["M9", 678.5, 72.0], ["M9", 678.5, 78.0], ["M9", 670.9, 66.0], ["M9", 670.9, 72.0], ["M9", 670.9, 78.0], ["M9", 686.1, 66.0], ["M9", 686.1, 72.0], ["M9", 686.1, 78.0], ["M9", 678.5, 116.0], ["M9", 678.5, 122.0], ["M9", 678.5, 128.0], ["M9", 670.9, 116.0], ["M9", 670.9, 122.0], ["M9", 670.9, 128.0], ["M9", 686.1, 116.0], ["M9", 686.1, 122.0], ["M9", 686.1, 128.0], ["M9", 678.5, 166.0], ["M9", 678.5, 172.0], ["M9", 678.5, 178.0], ["M9", 670.9, 166.0], ["M9", 670.9, 172.0], ["M9", 670.9, 178.0], ["M9", 686.1, 166.0], ["M9", 686.1, 172.0], ["M9", 686.1, 178.0], ["M9", 828.5, 16.0], ["M9", 828.5, 22.0], ["M9", 828.5, 28.0], ["M9", 820.9, 16.0], ["M9", 820.9, 22.0], ["M9", 820.9, 28.0], ["M9", 836.1, 16.0], ["M9", 836.1, 22.0], ["M9", 836.1, 28.0], ["M9", 828.5, 66.0], ["M9", 828.5, 72.0], ["M9", 828.5, 78.0], ["M9", 820.9, 66.0], ["M9", 820.9, 72.0], ["M9", 820.9, 78.0], ["M9", 836.1, 66.0], ["M9", 836.1, 72.0], ["M9", 836.1, 78.0], ["M9", 828.5, 116.0], ["M9", 828.5, 122.0], ["M9", 828.5, 128.0], ["M9", 820.9, 116.0], ["M9", 820.9, 122.0], ["M9", 820.9, 128.0], ["M9", 836.1, 116.0], ["M9", 836.1, 122.0], ["M9", 836.1, 128.0], ["M9", 828.5, 166.0], ["M9", 828.5, 172.0], ["M9", 828.5, 178.0], ["M9", 820.9, 166.0], ["M9", 820.9, 172.0], ["M9", 820.9, 178.0], ["M9", 836.1, 166.0], ["M9", 836.1, 172.0], ["M9", 836.1, 178.0]]
+sources.VDD_DET = [["M9", 128.5, 16.0], ["M9", 128.5, 22.0], ["M9", 128.5, 28.0], ["M9", 120.9, 16.0], ["M9", 120.9, 22.0], ["M9", 120.9, 28.0], ["M9", 136.1, 16.0], ["M9", 136.1, 22.0], ["M9", 136.1, 28.0], ["M9", 128.5, 66.0], ["M9", 128.5, 72.0], ["M9", 128.5, 78.0], ["M9", 120.9, 66.0], ["M9", 120.9, 72.0], ["M9", 120.9, 78.0], ["M9", 136.1, 66.0], ["M9", 136.1, 72.0], ["M9", 136.1, 78.0], ["M9", 128.5, 116.0], ["M9", 128.5, 122.0], ["M9", 128.5, 128.0], ["M9", 120.9, 116.0], ["M9", 120.9, 122.0], ["M9", 120.9, 128.0], ["M9", 136.1, 116.0], ["M9", 136.1, 122.0], ["M9", 136.1, 128.0], ["M9", 128.5, 166.0], ["M9", 128.5, 172.0], ["M9", 120.9, 166.0], ["M9", 120.9, 172.0], ["M9", 136.1, 166.0], ["M9", 136.1, 172.0], ["M9", 278.5, 16.0], ["M9", 278.5, 22.0], ["M9", 278.5, 28.0], ["M9", 286.1, 16.0], ["M9", 286.1, 22.0], ["M9", 286.1, 28.0], ["M9", 278.5, 66.0], ["M9", 278.5, 72.0], ["M9", 278.5, 78.0], ["M9", 286.1, 66.0], ["M9", 286.1, 72.0], ["M9", 286.1, 78.0], ["M9", 278.5, 116.0], ["M9", 278.5, 122.0], ["M9", 278.5, 128.0], ["M9", 286.1, 116.0], ["M9", 286.1, 122.0], ["M9", 286.1, 128.0], ["M9", 278.5, 166.0], ["M9", 278.5, 172.0], ["M9", 286.1, 166.0], ["M9", 286.1, 172.0], ["M9", 428.5, 16.0], ["M9", 428.5, 22.0], ["M9", 428.5, 28.0], ["M9", 420.9, 16.0], ["M9", 420.9, 22.0], ["M9", 420.9, 28.0], ["M9", 436.1, 16.0], ["M9", 436.1, 22.0], ["M9", 436.1, 28.0], ["M9", 428.5, 66.0], ["M9", 428.5, 72.0], ["M9", 428.5, 78.0], ["M9", 420.9, 66.0], ["M9", 420.9, 72.0], ["M9", 420.9, 78.0], ["M9", 436.1, 66.0], ["M9", 436.1, 72.0], ["M9", 436.1, 78.0], ["M9", 428.5, 116.0], ["M9", 428.5, 122.0], ["M9", 428.5, 128.0], ["M9", 420.9, 116.0], ["M9", 420.9, 122.0], ["M9", 420.9, 128.0], ["M9", 436.1, 116.0], ["M9", 436.1, 122.0], ["M9", 436.1, 128.0], ["M9", 428.5, 166.0], ["M9", 428.5, 172.0], ["M9", 420.9, 166.0], ["M9", 420.9, 172.0], ["M9", 436.1, 166.0], ["M9", 436.1, 172.0], ["M9", 578.5, 16.0], ["M9", 578.5, 22.0], ["M9", 578.5, 28.0], ["M9", 570.9, 16.0], ["M9", 570.9, 22.0], ["M9", 570.9, 28.0], ["M9", 586.1, 16.0], ["M9", 586.1, 22.0], ["M9", 586.1, 28.0], ["M9", 578.5, 66.0], ["M9", 578.5, 72.0], ["M9", 578.5, 78.0], ["M9", 570.9, 66.0], ["M9", 570.9, 72.0], ["M9", 570.9, 78.0], ["M9", 586.1, 66.0], ["M9", 586.1, 72.0], ["M9", 586.1, 78.0], ["M9", 578.5, 116.0], ["M9", 578.5, 122.0], ["M9", 578.5, 128.0], ["M9", 570.9, 116.0], ["M9", 570.9, 122.0], ["M9", 570.9, 128.0], ["M9", 586.1, 116.0], ["M9", 586.1, 122.0], ["M9", 586.1, 128.0], ["M9", 578.5, 166.0], ["M9", 578.5, 172.0], ["M9", 570.9, 166.0], ["M9", 570.9, 172.0], ["M9", 586.1, 166.0], ["M9", 586.1, 172.0], ["M9", 728.5, 16.0], ["M9", 728.5, 22.0], ["M9", 728.5, 28.0], ["M9", 720.9, 16.0], ["M9", 720.9, 22.0], ["M9", 720.9, 28.0], ["M9", 736.1, 16.0], ["M9", 736.1, 22.0], ["M9", 736.1, 28.0], ["M9", 728.5, 66.0], ["M9", 728.5, 72.0], ["M9", 728.5, 78.0], ["M9", 720.9, 66.0], ["M9", 720.9, 72.0], ["M9", 720.9, 78.0], ["M9", 736.1, 66.0], ["M9", 736.1, 72.0], ["M9", 736.1, 78.0], ["M9", 728.5, 116.0], ["M9", 728.5, 122.0], ["M9", 728.5, 128.0], ["M9", 720.9, 116.0], ["M9", 720.9, 122.0], ["M9", 720.9, 128.0], ["M9", 736.1, 116.0], ["M9", 736.1, 122.0], ["M9", 736.1, 128.0], ["M9", 728.5, 166.0], ["M9", 728.5, 172.0], ["M9", 728.5, 178.0], ["M9", 720.9, 166.0], ["M9", 720.9, 172.0], ["M9", 736.1, 166.0], ["M9", 736.1, 172.0], ["M9", 878.5, 16.0], ["M9", 878.5, 22.0], ["M9", 878.5, 28.0], ["M9", 870.9, 16.0], ["M9", 870.9, 22.0], ["M9", 870.9, 28.0], ["M9", 886.1, 16.0], ["M9", 886.1, 22.0], ["M9", 886.1, 28.0], ["M9", 878.5, 66.0], ["M9", 878.5, 72.0], ["M9", 878.5, 78.0], ["M9", 870.9, 66.0], ["M9", 870.9, 72.0], ["M9", 870.9, 78.0], ["M9", 886.1, 66.0], ["M9", 886.1, 72.0], ["M9", 886.1, 78.0], ["M9", 878.5, 116.0], ["M9", 878.5, 122.0], ["M9", 878.5, 128.0], ["M9", 870.9, 116.0], ["M9", 870.9, 122.0], ["M9", 870.9, 128.0], ["M9", 886.1, 116.0], ["M9", 886.1, 122.0], ["M9", 886.1, 128.0], ["M9", 878.5, 166.0], ["M9", 878.5, 172.0], ["M9", 870.9, 166.0], ["M9", 870.9, 172.0], ["M9", 886.1, 166.0], ["M9", 886.1, 172.0]]
+
+# Inputs that the specification calls asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ack", "pwr_good"]
+reason = "the power controller's handshake, synchronized on clk_det"
+
+[[crossing]]
+scheme = "reset"
+from = ["det_rst_n", "hresetn"]
+modes = ["func", "det_off"]
+reason = "port resets, each synchronized in its own domain and applied synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["det_rst_n", "hresetn"]
+modes = ["scan_shift"]
+reason = "in shift the reset synchronizers are scan flip-flops, whose data input the scan mux holds off"
+
+# Crossings between hclk and clk_det
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/cmd_request*", "u_weight_bridge/request_q*"]
+reason = "requests of the power command and the weight word from hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/cmd_down*", "u_regs/cmd_reset_cycles*", "u_regs/cmd_drain_timeout*", "u_weight_bridge/index_q*", "u_weight_bridge/data_q*"]
+reason = "command and weight word, held stable while their request is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq/cmd_ack*", "u_weight_bridge/ack_q*", "u_power_seq/status_*", "u_power_seq/first_enable*", "u_dispatch/discard_flag*"]
+reason = "acknowledges and status bits to hclk, one synchronizer each"

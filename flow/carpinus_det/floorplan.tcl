@@ -1,0 +1,91 @@
+# Carpinus-DET top floorplan
+
+# Read the kit, the partition abstract and the netlist
+foreach lef $::env(TOP_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(TOP_SLOW_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(TOP_IN)
+link_design carpinus_det
+read_sdc $::env(TOP_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the die
+set die_width 957.0
+set die_height 194.0
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0.27 $die_width [expr {$die_height - 0.27}]" -site asap7sc7p5t
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# Place the partitions in one row, all in R0
+set south_strip 15.5
+set north_strip 14.5
+set row_start 50.0
+set part_width 104.0
+set part_height 164.0
+set part_gap 10.0
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "det_part"} {
+        regexp {(\d+)\D*$} [$inst getName] -> index
+        lappend partitions [list $index $inst]
+    }
+}
+if {[llength $partitions] != 8} {
+    error "floorplan: expected 8 partitions, found [llength $partitions]"
+}
+foreach entry [lsort -integer -index 0 $partitions] {
+    lassign $entry index inst
+    set x [expr {$row_start + $index * ($part_width + $part_gap)}]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($south_strip * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts "floorplan: [$inst getName] at ($x, $south_strip)"
+}
+
+# Keep rows in the strips and the west block only
+set west_block 45.0
+set row_halo 0.54
+set band_low [expr {($south_strip - $row_halo) * $dbu}]
+set band_high [expr {($die_height - $north_strip + $row_halo) * $dbu}]
+set west_sites [expr {int($west_block / 0.054)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $band_low || [$box yMin] >= $band_high} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set x [$box xMin]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $west_sites [$site getWidth]
+}
+puts "floorplan: [llength [$block getRows]] rows"
+
+# Keep the channels, the gap east of the west block and the east margin free of logic
+set partition_top [expr {$die_height - $north_strip}]
+set free_spans [list [list $west_block $row_start]]
+for {set index 0} {$index < 7} {incr index} {
+    set east_edge [expr {$row_start + $index * ($part_width + $part_gap) + $part_width}]
+    lappend free_spans [list $east_edge [expr {$east_edge + $part_gap}]]
+}
+lappend free_spans [list [expr {$row_start + 8 * $part_width + 7 * $part_gap}] $die_width]
+foreach span $free_spans {
+    lassign $span left right
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($south_strip * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($partition_top * $dbu)}]
+}
+puts "floorplan: [llength $free_spans] placement blockages"
+
+# Place the pins
+set centre [expr {$die_width / 2}]
+set north_pins [concat [get_ports {smp_*}] [get_ports {clk_det det_rst_n}]]
+set south_pins [get_ports {llr_*}]
+set west_pins [get_ports {ahb_* pwr_* hclk hresetn scan_* test_mode}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$centre - 50}]-[expr {$centre + 50}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$centre - 50}]-[expr {$centre + 50}]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
+write_db $::env(TOP_OUT)
