@@ -35,12 +35,16 @@ TOP_STAGE = mkdir -p $(TOP)/logs && TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_
 .PHONY: carpinus_det-abstract carpinus_det-synth carpinus_det-floorplan carpinus_det-taps carpinus_det-power \
   carpinus_det-place carpinus_det-early carpinus_det-image carpinus_det-clean
 
-# Partition abstract from its floorplan
-carpinus_det-abstract: $(TOP)/abstract/det_part.lef
+# Partition abstract from its floorplan. The floorplan is the partition flow's own product, so it is
+# read as it stands and never rebuilt from here; carpinus_det-abstract takes a newer one.
+carpinus_det-abstract:
+	rm -f $(TOP)/abstract/det_part.lef
+	$(MAKE) $(TOP)/abstract/det_part.lef
 
-$(TOP)/abstract/det_part.lef: $(DET_PART_FLOORPLAN) flow/carpinus_det/abstract.tcl
+$(TOP)/abstract/det_part.lef: flow/carpinus_det/abstract.tcl
+	@test -f $(DET_PART_FLOORPLAN) || { echo "abstract: $(DET_PART_FLOORPLAN) is missing; run det_part-floorplan first"; exit 1; }
 	mkdir -p $(dir $@)
-	$(call TOP_STAGE,abstract,$<,$@)
+	$(call TOP_STAGE,abstract,$(DET_PART_FLOORPLAN),$@)
 
 # Synthesis
 carpinus_det-synth: $(TOP)/1_synth.v
