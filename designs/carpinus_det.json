@@ -38,8 +38,9 @@
     "files": ["tb/carpinus_det_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 36,
+    "plusargs": ["+test=workload", "+test=drain", "+test=weights", "+test=power_lost",
+                 "+test=resets", "+test=xfer_resets", "+test=powerdown", "+test=dispatch", "+test=ahb"]
   },
   "spec": "doc/specification.rst",
   "model": "model/carpinus.py",
