@@ -1,0 +1,210 @@
+==========================
+Carpinus-DET design review
+==========================
+
+The plan of Carpinus-DET was reviewed before any design work. Each finding
+below is a concrete case worked through the plan until it failed. The plan
+was then fixed, and the Carpinus-DET specification describes the fixed
+design. DR-1 to DR-12 came from the review of the plan, and R2-1 to R2-6 from
+a further reading of the fixed plan. Every row names the test that covers
+it. Tests of the form ``+test=NAME`` are runs of the top-level testbench
+(``tb/carpinus_det_tb.sv``), and ``make`` targets are stages of the flow. The
+scan shift simulation and the four-state simulation of the final netlist are
+not written yet, and the partition has not been routed. Until they are, DR-9
+has no covering test, and DR-10, DR-11 and R2-3 are covered only in part.
+
+A change to the architecture gets the same review, and its findings are added
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - What fails
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One 36,000-bit sector and nothing after it. After the last sample the
+       FIFO is empty, the single advance enable falls, and up to 544 LLRs
+       never leave the engine, whose ``busy`` stays high.
+     - serious
+     - Only a full output skid freezes every stage. A missing sample freezes
+       input, window and network, and only while samples of the sector are
+       still due. After the last sample the window feeds zeros and the
+       engine drains (Stalls).
+     - ``+test=drain``: one sector per engine and no more traffic, every last
+       LLR within 1,100 cycles of its last sample beat, then a power-down
+       whose drain must not time out
+   * - DR-2
+     - A first beat that may go only to an idle engine waits about 430
+       cycles for a drain, every other engine starves behind it, and the
+       array falls to about 7,341 LLRs per 1,000 cycles.
+     - serious
+     - An engine takes its next first beat once the previous sector's last
+       beat is accepted, and tag and flags travel with each window (Sectors
+       in one engine).
+     - ``+test=workload``: each next first beat sent right after a last beat,
+       ``FIGURE llr_per_kcycle`` against 7,900, every tag checked
+   * - DR-3
+     - A 36,000-bit sector ends in a window of 32 bits. Its LLRs land at
+       reorder addresses that the alternating read does not visit, and the
+       next sector's first window meets a backward read in the same SRAM.
+     - serious
+     - The last window takes a full 128-cycle slot. Its invalid bits are
+       skipped by the network, held at zero metrics by the recursions and
+       dropped at the output (Window slots).
+     - ``+test=workload``: 36,000-bit and 35,976-bit sectors back to back on
+       one engine, every LLR of the tail and of the next first window against
+       the model
+   * - DR-4
+     - The 64x256 SRAM has no write mask, so one 32-bit weight word written
+       to set 9 either overwrites seven other words of its line with stale
+       data or never lands.
+     - serious
+     - Every broadcast word is merged into its line by read-modify-write,
+       interlocked with sector-start loads (Weights).
+     - ``+test=weights``: one word of set 9 rewritten after a full reload,
+       then sectors on sets 8, 9 and 10 against the model
+   * - DR-5
+     - The forward unit writes metrics 126 and 127 two cycles into the next
+       slot, while the backward unit reads address 127 of the same
+       single-port SRAM.
+     - moderate
+     - Each unit's SRAM accesses stand at fixed offsets within a slot (SRAM
+       access offsets).
+     - assertions in ``det_bm_buffer`` and ``det_alpha_buffer`` that no SRAM
+       gets two accesses in a cycle, in every run; every LLR against the
+       model
+   * - DR-6
+     - ``pwr_good`` falls in mid-sector. The partition's FIFO is emptied
+       without returning credits, and the next beat of its open tag waits
+       at the head of the stream for ever.
+     - serious
+     - Each partition reset returns the engine's credits, closes its sector
+       and flushes its collector skid. Later beats of the closed tag are
+       discarded (Dispatcher).
+     - ``+test=power_lost``: ``pwr_good`` falls with FIFOs partly full and
+       the source still sending, then one new sector per engine after power-
+       up and reload
+   * - DR-7
+     - ``hresetn`` alone resets an hclk state machine with ``pwr_req`` low,
+       while the isolation register on clk_det follows only cycles later.
+     - serious
+     - The whole sequencer, ``pwr_req`` included, runs on clk_det under
+       ``det_rst_n``. Its reset state is isolated with ``pwr_req`` low, and
+       it leaves that state only after seeing ``pwr_ack`` low (Power
+       sequence).
+     - ``+test=resets``: ``hresetn`` alone for 4 hclk cycles in mid-traffic
+       with ``pwr_req`` watched and every LLR checked, ``det_rst_n`` alone
+       with ``pwr_req`` low through the reset
+   * - DR-8
+     - A first beat assigned just as the power-down command arrives is still
+       in the fan-out when the sequencer finds everything empty, so a
+       partition is isolated with an open sector.
+     - serious
+     - The drain is decided on clk_det after the dispatcher acknowledges the
+       stop, over the tag table, the fan-out, every ``busy`` and the
+       collector, held for 16 cycles (Power sequence).
+     - ``+test=powerdown``: a first beat swept over 0 to 16 clk_det cycles
+       after the power-down command, then around the offset where the outcome
+       changes at two more hclk phases, each sector decoded whole or refused
+   * - DR-9
+     - During scan shift the isolation register shifts chain data, and each
+       1 in it clamps every partition's ``scan_out``.
+     - serious
+     - The clamp enable is the isolation register gated by ``test_mode``
+       (Clamps).
+     - the scan shift simulation through all 18 chains with the isolation
+       register preset to 1
+   * - DR-10
+     - ``pwr_good`` reaches the clamps about eight clk_det cycles late,
+       through hclk synchronizers, the hclk state machine and a crossing
+       back, so unknown ``llr_valid`` and ``smp_credit`` pulses get through.
+     - moderate
+     - ``pwr_good`` is synchronized on clk_det and isolates within three
+       cycles, the first registers and credit counters ignore the partitions
+       from that edge, and VDD_DET must stay valid for 10 ns after
+       ``pwr_good`` falls (Power sequence).
+     - ``+test=power_lost`` on the RTL; the four-state simulation of the
+       final netlist with partition outputs forced unknown at the
+       ``pwr_good`` edge
+   * - DR-11
+     - A partition of 100 um by 156 um cannot end at 53%. The SRAMs take
+       3,723 um2 and the cells about 4,390 um2, which leaves one point for
+       the hold buffers of 702 SRAM inputs (about 256 um2), scan, the clock
+       tree and 8 to 24% repair growth.
+     - serious
+     - Partitions of 104 um by 164 um in a die of about 957 um by 194 um
+       (Partition size).
+     - ``make det_part-check``: core share after placement beside the
+       estimate; the same check on the routed partition
+   * - DR-12
+     - Four bump rows at 50 um pitch can lie over at most one of the two
+       strips, and feeding the other along 880 um of M8 at 0.4 ohm a square
+       drops 4%.
+     - serious
+     - Each VDD bump column has an M9 strap that crosses the partition row
+       and joins the M8 VDD straps of both strips (Straps).
+     - ``make carpinus_det-power``, which stops when a bump centre lies on no
+       strap of its own net; the top's sign-off ir check with the bumps as
+       ``power.sources``
+   * - R2-1
+     - A sector ends while the next sector's samples are late. A slot waits
+       for the network's current window, which belongs to the next sector,
+       so the finished sector's last windows stay in their stages and its
+       last LLRs wait for the next sector's samples.
+     - serious
+     - A slot also starts, with a bubble in the warm-up stage, when the
+       current window is not complete, the previous window was its sector's
+       last, and some stage still holds a window (Window slots).
+     - ``+test=dispatch``: the next sector's second beat withheld for 1,500
+       cycles while the previous sector must drain completely
+   * - R2-2
+     - Power commands sent as levels from the hclk registers. A reset of
+       hclk alone drops the level and powers the detector down, and a reset
+       of clk_det alone finds the level high and powers it up again.
+     - serious
+     - Power-up and power-down are separate commands, each acknowledged
+       across the clocks and taken once, and the on or off state is held
+       only in the sequencer (Power sequence, Resets).
+     - ``+test=resets``: each reset alone and both together, the array off
+       after ``det_rst_n`` until a new power-up command, and ``pwr_req``
+       unmoved by ``hresetn``
+   * - R2-3
+     - Scan shift moves chain data through the sequencer, so ``pwr_req``
+       toggles, and the power controller can remove VDD_DET during the test.
+     - serious
+     - ``test_mode`` forces ``pwr_req`` high after its register (Modes).
+     - ``+test=ahb``: ``pwr_req`` high while ``test_mode`` is high; the scan
+       shift simulation
+   * - R2-4
+     - During an engine's padded last window its network takes no samples
+       for up to 96 cycles. With a 4-beat FIFO its credits run out, its next
+       beat blocks the head of the shared stream, and with staggered sectors
+       the array reaches about 7,888 LLRs per 1,000 cycles against the
+       target of 7,900.
+     - serious
+     - 16-beat FIFOs and 16 credits for each engine (Data flow, Dispatcher).
+     - ``+test=workload``: sector starts spread over a sector period,
+       ``FIGURE llr_per_kcycle_staggered``
+   * - R2-5
+     - In a short last window the warm-up unit runs through branch metrics
+       of invalid bits, which the network never wrote, so the seed of the
+       window before, and its LLRs, depend on stale SRAM contents.
+     - serious
+     - The warm-up unit, like the backward unit, holds zero metrics through
+       invalid bits (Recursions, Window slots).
+     - ``+test=workload`` and ``+test=dispatch``: 35,976-bit sectors (8 valid
+       bits in the last window) and short sectors after long ones, against
+       the model
+   * - R2-6
+     - An output stall freezes a sector-start weight read in progress while
+       a broadcast word arrives, and the word is lost.
+     - serious
+     - The weight SRAM, its sector-start loads and its merges stand outside
+       both freezes and end in a fixed number of cycles (Stalls).
+     - ``+test=weights``: words written while sectors start and while
+       ``llr_ready`` is held low with sectors in flight; the assertion in
+       ``det_weights`` that no word arrives while one is pending
