@@ -1,10 +1,7 @@
-# Timing environment shared by both levels
+# Timing environment of the partition's ports
 
-# Derate cells and nets for on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+# Derate cells, nets and SRAMs for on-chip variation
+source flow/constraints/derates.tcl
 
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -42,10 +42,6 @@ if {$mode eq "scan_shift"} {
 # Derates, drivers and loads
 source flow/constraints/common.tcl
 
-# Derate the SRAMs further, since their models are typical-only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
-
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_det]

@@ -6,7 +6,8 @@ PART_ORFS_RESULTS := $(PART_ORFS)/results/asap7/det_part/base
 
 # RTL as listed in the design file; a trial may pass its own list
 PART_VERILOG ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/det_part.json'))['files']))")
-PART_SDC := flow/constraints/det_part.sdc flow/constraints/common.tcl
+PART_SDC := flow/constraints/det_part.sdc flow/constraints/common.tcl flow/constraints/derates.tcl
+PART_VIEW_SDC := flow/constraints/det_part_views.sdc flow/constraints/derates.tcl
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on ORFS's command line.
 # DFFHQx4 has no scan twin.
@@ -16,16 +17,34 @@ PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 #   make build/det_part_hidden3/1_synth.v PART=build/det_part_hidden3 PART_PARAMS="HIDDEN 3"
 PART_PARAMS ?=
 
-PART_STAGE = mkdir -p $(PART)/logs && LEVEL=det_part BUILD_DIR=$(PART) \
+PART_STAGE = mkdir -p $(PART)/logs && LEVEL=det_part BUILD_DIR=$(PART) $(3) \
   /usr/bin/time -f "$(1): %e s, %M KB" $(OPENROAD) -log $(PART)/logs/$(1).log flow/scripts/$(2)
 
+# Content stamps. Each stage depends on a stamp that holds the hashes of its inputs, and the stamp is
+# rewritten only when one of them changes. A fresh checkout, whose files are all newer than build/,
+# then redoes no stage whose inputs read the same. Settings that live in make variables are hashed too.
+PART_STAMPS := $(PART)/stamps
+.PHONY: content-check
+content-check:
+
+$(PART_STAMPS)/%: content-check
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out content-check,$^) > $@.new
+	@echo "$(STAMP_SETTINGS_$*)" | sha256sum | sed 's/-$$/make settings/' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
 .PHONY: det_part-synth det_part-floorplan det_part-tap det_part-pdn det_part-scan det_part-place \
-  det_part-global-place det_part-repair det_part-legalize det_part-check det_part-early det_part-ci det_part-image det_part-clean
+  det_part-global-place det_part-scan-chains det_part-repair det_part-legalize det_part-check det_part-early \
+  det_part-cts det_part-clock-tree det_part-repair-timing det_part-clock-report \
+  det_part-global-route det_part-fill det_part-detail-route det_part-final det_part-gds det_part-views \
+  det_part-ci det_part-image det_part-clean
 
 # Synthesis; the SDC is read from the floorplan on, since ABC takes its period from config.mk
 det_part-synth: $(PART)/1_synth.v
 
-$(PART)/1_synth.v: flow/det_part/config.mk $(PART_VERILOG)
+STAMP_SETTINGS_1_synth = $(PART_DONT_USE) $(PART_PARAMS)
+$(PART_STAMPS)/1_synth: flow/det_part/config.mk $(PART_VERILOG)
+$(PART)/1_synth.v: $(PART_STAMPS)/1_synth
 	rm -rf $(PART_ORFS)
 	mkdir -p $(PART)
 	/usr/bin/time -f "1_synth: %e s, %M KB" $(MAKE) -C $(FLOW_HOME) \
@@ -44,41 +63,135 @@ det_part-tap: $(PART)/2_2_tap.odb
 det_part-pdn: $(PART)/2_3_pdn.odb
 det_part-scan: $(PART)/2_4_scan.odb
 
-$(PART)/2_1_floorplan.odb: $(PART)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/read_libraries.tcl flow/scripts/read_constraints.tcl \
-  flow/det_part/floorplan.tcl flow/det_part/settings.tcl $(PART_SDC)
+$(PART_STAMPS)/2_1_floorplan: $(PART)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/read_libraries.tcl \
+  flow/scripts/read_constraints.tcl flow/det_part/floorplan.tcl flow/det_part/settings.tcl $(PART_SDC)
+$(PART)/2_1_floorplan.odb: $(PART_STAMPS)/2_1_floorplan
 	$(call PART_STAGE,2_1_floorplan,floorplan.tcl)
 
-$(PART)/2_2_tap.odb: $(PART)/2_1_floorplan.odb flow/scripts/tap.tcl
+$(PART_STAMPS)/2_2_tap: $(PART)/2_1_floorplan.odb flow/scripts/tap.tcl
+$(PART)/2_2_tap.odb: $(PART_STAMPS)/2_2_tap
 	$(call PART_STAGE,2_2_tap,tap.tcl)
 
-$(PART)/2_3_pdn.odb: $(PART)/2_2_tap.odb flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl flow/det_part/pdn.tcl
+$(PART_STAMPS)/2_3_pdn: $(PART)/2_2_tap.odb flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl flow/det_part/pdn.tcl
+$(PART)/2_3_pdn.odb: $(PART_STAMPS)/2_3_pdn
 	$(call PART_STAGE,2_3_pdn,pdn.tcl)
 
-$(PART)/2_4_scan.odb: $(PART)/2_3_pdn.odb flow/scripts/scan.tcl flow/scripts/check_supplies.tcl
+$(PART_STAMPS)/2_4_scan: $(PART)/2_3_pdn.odb flow/scripts/scan.tcl flow/scripts/check_supplies.tcl
+$(PART)/2_4_scan.odb: $(PART_STAMPS)/2_4_scan
 	$(call PART_STAGE,2_4_scan,scan.tcl)
 
-$(PART)/2_floorplan.odb: $(PART)/2_4_scan.odb
-	cp $< $@
+$(PART_STAMPS)/2_floorplan: $(PART)/2_4_scan.odb
+$(PART)/2_floorplan.odb: $(PART_STAMPS)/2_floorplan
+	cp $(PART)/2_4_scan.odb $@
 
-# Placement: timing-driven global placement, repair at the slow corner, legalization
+# Placement: timing-driven global placement, scan chains by location, repair at the slow corner, legalization
 det_part-place: $(PART)/3_place.odb
 det_part-global-place: $(PART)/3_1_global_place.odb
-det_part-repair: $(PART)/3_2_repair.odb
-det_part-legalize: $(PART)/3_3_legalize.odb
+det_part-scan-chains: $(PART)/3_2_scan_chains.odb
+det_part-repair: $(PART)/3_3_repair.odb
+det_part-legalize: $(PART)/3_4_legalize.odb
 
-$(PART)/3_1_global_place.odb: $(PART)/2_floorplan.odb flow/scripts/global_place.tcl flow/scripts/read_libraries.tcl \
+$(PART_STAMPS)/3_1_global_place: $(PART)/2_floorplan.odb flow/scripts/global_place.tcl flow/scripts/read_libraries.tcl \
   flow/scripts/read_constraints.tcl flow/det_part/place.tcl $(PART_SDC)
+$(PART)/3_1_global_place.odb: $(PART_STAMPS)/3_1_global_place
 	$(call PART_STAGE,3_1_global_place,global_place.tcl)
 
-$(PART)/3_2_repair.odb: $(PART)/3_1_global_place.odb flow/scripts/repair.tcl flow/det_part/place.tcl
-	$(call PART_STAGE,3_2_repair,repair.tcl)
+# The chain order goes to scan_chains.txt for the shift simulation
+$(PART_STAMPS)/3_2_scan_chains: $(PART)/3_1_global_place.odb flow/scripts/scan_chains.tcl flow/det_part/settings.tcl
+$(PART)/3_2_scan_chains.odb: $(PART_STAMPS)/3_2_scan_chains
+	$(call PART_STAGE,3_2_scan_chains,scan_chains.tcl)
 
-$(PART)/3_3_legalize.odb: $(PART)/3_2_repair.odb flow/scripts/legalize.tcl
-	$(call PART_STAGE,3_3_legalize,legalize.tcl)
+$(PART_STAMPS)/3_3_repair: $(PART)/3_2_scan_chains.odb flow/scripts/repair.tcl flow/det_part/place.tcl
+$(PART)/3_3_repair.odb: $(PART_STAMPS)/3_3_repair
+	$(call PART_STAGE,3_3_repair,repair.tcl)
 
-$(PART)/3_place.odb: $(PART)/3_3_legalize.odb flow/scripts/check_floorplan.tcl flow/det_part/settings.tcl
-	LEVEL=det_part CHECK_DB=$< $(OPENROAD) -log $(PART)/logs/3_check.log flow/scripts/check_floorplan.tcl
-	cp $< $@
+$(PART_STAMPS)/3_4_legalize: $(PART)/3_3_repair.odb flow/scripts/legalize.tcl
+$(PART)/3_4_legalize.odb: $(PART_STAMPS)/3_4_legalize
+	$(call PART_STAGE,3_4_legalize,legalize.tcl)
+
+$(PART_STAMPS)/3_place: $(PART)/3_4_legalize.odb flow/scripts/check_floorplan.tcl flow/det_part/settings.tcl
+$(PART)/3_place.odb: $(PART_STAMPS)/3_place
+	LEVEL=det_part CHECK_DB=$(PART)/3_4_legalize.odb $(OPENROAD) -log $(PART)/logs/3_check.log flow/scripts/check_floorplan.tcl
+	cp $(PART)/3_4_legalize.odb $@
+
+# Clock tree: the registers' tree with the SRAMs hung on it, then setup repair at the slow corner
+# and hold repair at the fast corner against the constraints read again
+det_part-cts: $(PART)/4_cts.odb
+det_part-clock-tree: $(PART)/4_1_clock_tree.odb
+det_part-repair-timing: $(PART)/4_2_repair_timing.odb
+
+$(PART_STAMPS)/4_1_clock_tree: $(PART)/3_place.odb flow/scripts/clock_tree.tcl flow/det_part/cts.tcl flow/det_part/place.tcl
+$(PART)/4_1_clock_tree.odb: $(PART_STAMPS)/4_1_clock_tree
+	$(call PART_STAGE,4_1_clock_tree,clock_tree.tcl)
+
+$(PART_STAMPS)/4_2_repair_timing: $(PART)/4_1_clock_tree.odb flow/scripts/repair_timing.tcl flow/det_part/cts.tcl $(PART_SDC)
+$(PART)/4_2_repair_timing.odb: $(PART_STAMPS)/4_2_repair_timing
+	$(call PART_STAGE,4_2_repair_timing,repair_timing.tcl)
+
+$(PART_STAMPS)/4_cts: $(PART)/4_2_repair_timing.odb
+$(PART)/4_cts.odb: $(PART_STAMPS)/4_cts
+	cp $(PART)/4_2_repair_timing.odb $@
+
+# Clock arrivals, skew and slew at both corners, one session a corner; CLOCK_STAGE picks the database
+CLOCK_STAGE ?= 4_cts
+det_part-clock-report: $(PART)/$(CLOCK_STAGE).odb
+	for corner in slow fast; do \
+	  LEVEL=det_part CORNER=$$corner CLOCK_DB=$< $(if $(filter 6_final,$(CLOCK_STAGE)),SPEF=$(PART)/6_final.spef) \
+	    $(OPENROAD) -log $(PART)/logs/clock_$(CLOCK_STAGE)_$$corner.log flow/scripts/clock_report.tcl || exit 1; \
+	done
+
+# Routing on M2 to M6: global route, fill, detailed route
+det_part-global-route: $(PART)/5_1_global_route.odb
+det_part-fill: $(PART)/5_2_fill.odb
+det_part-detail-route: $(PART)/5_3_detail_route.odb
+
+$(PART_STAMPS)/5_1_global_route: $(PART)/4_cts.odb flow/scripts/global_route.tcl flow/det_part/route.tcl flow/det_part/cts.tcl $(PART_SDC)
+$(PART)/5_1_global_route.odb: $(PART_STAMPS)/5_1_global_route
+	$(call PART_STAGE,5_1_global_route,global_route.tcl)
+
+$(PART_STAMPS)/5_2_fill: $(PART)/5_1_global_route.odb flow/scripts/fill.tcl flow/det_part/route.tcl
+$(PART)/5_2_fill.odb: $(PART_STAMPS)/5_2_fill
+	$(call PART_STAGE,5_2_fill,fill.tcl)
+
+$(PART_STAMPS)/5_3_detail_route: $(PART)/5_2_fill.odb flow/scripts/detail_route.tcl flow/det_part/route.tcl
+$(PART)/5_3_detail_route.odb: $(PART_STAMPS)/5_3_detail_route
+	$(call PART_STAGE,5_3_detail_route,detail_route.tcl)
+
+# Final database, DEF, netlist, parasitics and timing at both corners, then the GDS
+det_part-final: $(PART)/6_final.odb
+det_part-gds: $(PART)/6_final.gds
+
+$(PART_STAMPS)/6_final: $(PART)/5_3_detail_route.odb flow/scripts/final.tcl $(PART_SDC)
+$(PART)/6_final.odb: $(PART_STAMPS)/6_final
+	$(call PART_STAGE,6_final,final.tcl)
+
+PART_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+PART_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAMs have no layout in the kit, so their cells stay empty, as the platform allows
+$(PART_STAMPS)/6_final.gds: $(PART)/6_final.odb
+$(PART)/6_final.gds: $(PART_STAMPS)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PART)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(PART)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "6_final.gds: %e s, %M KB" klayout -zz -rd design_name=det_part \
+	  -rd in_def=$(PART)/6_final.def -rd in_files="$(PART_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(PART)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PART)/logs/6_gds.log 2>&1 || (tail $(PART)/logs/6_gds.log; rm -f $@; exit 1)
+	tail -n 3 $(PART)/logs/6_gds.log
+
+# Views for the top: the abstract, and one Liberty model a corner, each in an openroad session of its own
+det_part-views: $(PART)/views/det_part.lef $(PART)/views/det_part_slow.lib $(PART)/views/det_part_fast.lib
+
+$(PART_STAMPS)/views_lef: $(PART)/6_final.odb flow/scripts/write_abstract.tcl
+$(PART)/views/det_part.lef: $(PART_STAMPS)/views_lef
+	mkdir -p $(PART)/views
+	$(call PART_STAGE,views_lef,write_abstract.tcl)
+
+$(PART_STAMPS)/views_slow $(PART_STAMPS)/views_fast: $(PART)/6_final.odb flow/scripts/write_views.tcl $(PART_VIEW_SDC)
+$(PART)/views/det_part_%.lib: $(PART_STAMPS)/views_%
+	mkdir -p $(PART)/views
+	$(call PART_STAGE,views_$*,write_views.tcl,CORNER=$*)
 
 # Floorplan and scan targets on the placed partition
 det_part-check: $(PART)/3_place.odb
@@ -92,11 +205,13 @@ det_part-early: $(PART)/3_place.odb
 det_part-ci: det_part-check det_part-early
 CI_TARGETS += det_part-ci
 
-# Layout picture of the placed partition
-det_part-image: $(PART)/3_place.png
+# Layout pictures of the placed and the routed partition
+det_part-image: $(PART)/3_place.png $(PART)/6_final.png
 
-$(PART)/3_place.png: $(PART)/3_place.odb flow/scripts/save_image.tcl
-	LEVEL=det_part BUILD_DIR=$(PART) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/save_image.tcl
+$(PART_STAMPS)/image_3_place: $(PART)/3_place.odb flow/scripts/save_image.tcl
+$(PART_STAMPS)/image_6_final: $(PART)/6_final.odb flow/scripts/save_image.tcl
+$(PART)/%.png: $(PART_STAMPS)/image_%
+	LEVEL=det_part BUILD_DIR=$(PART) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/save_image.tcl
 	@echo "Layout picture: $@"
 
 det_part-clean:

@@ -33,3 +33,9 @@ set routed_utilization 53
 
 # SLVT share of the cells, in percent
 set slvt_share_limit 25
+
+# Scan chains: scan input and output of each, and the strips of their serpentines.
+# Sixteen strips across half the partition make steps of about 2 um between flops.
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_strips 16
+set sync_first_stage *stage1_q*

@@ -1,7 +1,7 @@
 # Legalization stage
 
 source flow/$::env(LEVEL)/settings.tcl
-read_db $::env(BUILD_DIR)/3_2_repair.odb
+read_db $::env(BUILD_DIR)/3_3_repair.odb
 source flow/scripts/read_libraries.tcl
 source flow/scripts/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -22,4 +22,4 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
-write_db $::env(BUILD_DIR)/3_3_legalize.odb
+write_db $::env(BUILD_DIR)/3_4_legalize.odb

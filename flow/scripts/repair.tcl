@@ -2,7 +2,7 @@
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/place.tcl
-read_db $::env(BUILD_DIR)/3_1_global_place.odb
+read_db $::env(BUILD_DIR)/3_2_scan_chains.odb
 source flow/scripts/read_libraries.tcl
 source flow/scripts/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -21,4 +21,4 @@ repair_timing -setup
 global_connect
 source flow/scripts/check_supplies.tcl
 
-write_db $::env(BUILD_DIR)/3_2_repair.odb
+write_db $::env(BUILD_DIR)/3_3_repair.odb

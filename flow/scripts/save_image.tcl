@@ -1,7 +1,8 @@
-# Layout picture of the placed level
+# Layout picture of a level at one stage
 
 source flow/$::env(LEVEL)/settings.tcl
-read_db $::env(BUILD_DIR)/3_place.odb
+set stage $::env(IMAGE_STAGE)
+read_db $::env(BUILD_DIR)/$stage.odb
 
 # Drop the grid's straps from this session, so that cells, SRAMs and pins show through.
 # The database is not written back.
@@ -12,4 +13,4 @@ foreach name [list $power_net $ground_net] {
 }
 
 # Render without a display; the web renderer works where the Qt one cannot write
-save_image -web -width 400 [file normalize $::env(BUILD_DIR)/3_place.png]
+save_image -web -width 400 [file normalize $::env(BUILD_DIR)/$stage.png]

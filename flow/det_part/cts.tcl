@@ -1,0 +1,31 @@
+# det_part clock tree settings
+
+# Tree buffers in the flops' flavour
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Buffer at the clock port, and the sizes that a driver over the slew limit climbs through
+set clock_port_buffer BUFx12_ASAP7_75t_L
+set clock_ladders {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+
+# Estimate clock wires on M5, whose resistance is a third of the platform's clock default
+set clock_wire_layer M5
+
+# Leaf clusters, small enough that every register pin stays under the slew limit at the slow corner
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# Slew limit on clock pins in ps, held at the slow corner although sign-off reads it at typical
+set clock_slew_limit 60
+
+# SRAM clock pin, kept off the tree while it is built, and the buffer that drives it afterwards
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+
+# Repair margins in ps after the tree. The hold margin leaves 6 ps for flat timing at the top,
+# where hold inside a partition reads worse than alone, and a few more for routing.
+set setup_margin 10
+set hold_margin 10
