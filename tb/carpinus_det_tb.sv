@@ -896,7 +896,8 @@ module carpinus_det_tb;
   endtask
 
   // Throughput over one sector period of the engine whose sector started last
-  task automatic report_throughput(input string name, input int first_base, input int second_base, input bit power_window);
+  task automatic report_throughput(input string name, input int first_base, input int first_shift, input int second_base, input int second_shift,
+                                   input bit power_window);
     longint t0;
     longint t1;
     longint beats;
@@ -909,23 +910,23 @@ module carpinus_det_tb;
     t0 = -1;
     reference = 0;
     for (int e = 0; e < ENGINES; e++) begin
-      i = lib_last_inst[first_base + e];
-      if (i < 0 || inst_first_cycle[i] < 0) fail($sformatf("%s: library sector %0d gave no LLR", name, first_base + e));
+      i = lib_last_inst[first_base + (e + first_shift) % ENGINES];
+      if (i < 0 || inst_first_cycle[i] < 0) fail($sformatf("%s: library sector %0d gave no LLR", name, inst_lib[i]));
       if (inst_first_cycle[i] > t0) begin
         t0 = inst_first_cycle[i];
         reference = e;
       end
     end
-    first_ref = lib_last_inst[first_base + reference];
-    second_ref = lib_last_inst[second_base + reference];
-    if (second_ref < 0 || inst_first_cycle[second_ref] < 0) fail($sformatf("%s: library sector %0d gave no LLR", name, second_base + reference));
+    first_ref = lib_last_inst[first_base + (reference + first_shift) % ENGINES];
+    second_ref = lib_last_inst[second_base + (reference + second_shift) % ENGINES];
+    if (second_ref < 0 || inst_first_cycle[second_ref] < 0) fail($sformatf("%s: the sector after library sector %0d gave no LLR", name, inst_lib[first_ref]));
     t1 = inst_first_cycle[second_ref];
     // An engine counts as busy to the end of the window if its sector ran into its padded last window
     for (int e = 0; e < ENGINES; e++) begin
-      i = lib_last_inst[first_base + e];
-      j = lib_last_inst[second_base + e];
+      i = lib_last_inst[first_base + (e + first_shift) % ENGINES];
+      j = lib_last_inst[second_base + (e + second_shift) % ENGINES];
       if (!(inst_last_cycle[i] >= t1 - 160 || !inst_closed[i] || j >= 0 && inst_first_cycle[j] >= 0 && inst_first_cycle[j] <= t1 + 16))
-        fail($sformatf("%s: the engine of library sector %0d was idle inside the window", name, first_base + e));
+        fail($sformatf("%s: the engine of library sector %0d was idle inside the window", name, inst_lib[i]));
     end
     beats = inst_first_count[second_ref] - inst_first_count[first_ref];
     figure = int'((beats * 8 * 1000 + (t1 - t0) / 2) / (t1 - t0));
@@ -967,25 +968,26 @@ module carpinus_det_tb;
     power_up();
     ahb_write(DRAIN_TIMEOUT_ADDR, 32'd20);
     load_weights(0, 7);
-    note("workload: library sectors 0 to 7 in lockstep, beats interleaved, engine 7 straight on into sector 23");
+    note("workload: library sectors 0 to 7 in lockstep, beats interleaved, the last to start straight on into sector 16");
     src_burst = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
       // Hold engine e back for 7 - e eighths of a sector period after its first sector
       lane_pause_lib[e] = e;
       lane_pause_at[e] = lib_beats[e];
       lane_pause_cycles[e] = (7 - e) * (PERIOD_CYCLES / ENGINES);
+      // Rotate the later sectors so that each engine sees other weight sets
       lane_push(e, e);
-      lane_push(e, 16 + e);
-      lane_push(e, 8 + e);
+      lane_push(e, 16 + (e + 1) % ENGINES);
+      lane_push(e, 8 + (e + 2) % ENGINES);
     end
     note("workload: sets 8 to 23 loaded while the first sectors run");
     load_weights(8, 23);
-    while (lib_last_inst[23] < 0 || inst_got[lib_last_inst[23]] == 0) wait_det(64);
-    report_throughput("llr_per_kcycle", 0, 16, 1'b1);
+    while (lib_last_inst[16] < 0 || inst_got[lib_last_inst[16]] == 0) wait_det(64);
+    report_throughput("llr_per_kcycle", 0, 0, 16, 1, 1'b1);
     for (int e = 0; e < 7; e++) check_tail(lib_last_inst[e], "workload");
     note("workload: sectors 16 to 23 start spread over 7/8 of a sector period, each followed at once by sector 8 to 15");
-    while (lib_last_inst[8] < 0 || inst_got[lib_last_inst[8]] < 32) wait_det(64);
-    report_throughput("llr_per_kcycle_staggered", 16, 8, 1'b0);
+    while (lib_last_inst[10] < 0 || inst_got[lib_last_inst[10]] < 32) wait_det(64);
+    report_throughput("llr_per_kcycle_staggered", 16, 1, 8, 2, 1'b0);
 
     note("workload: llr_ready random, then held low for 2,500 cycles, then in bursts, every engine mid-sector");
     ready_pct = 50;
@@ -1006,7 +1008,7 @@ module carpinus_det_tb;
     power_down(1'b1, 10000.0);
     wait_det(200);
     cut_beats = 0;
-    for (int e = 0; e < ENGINES; e++) if (!inst_closed[lib_last_inst[8 + e]]) cut_beats += inst_got[lib_last_inst[8 + e]];
+    for (int lib = 8; lib < 16; lib++) if (!inst_closed[lib_last_inst[lib]]) cut_beats += inst_got[lib_last_inst[lib]];
     void'(resolve_instances("workload"));
     expect_sticky(1'b1, 1'b0, 1'b0, "after the drain timeout");
     note($sformatf("workload: the cut sectors gave %0d LLR beats, all checked", cut_beats));
@@ -1042,20 +1044,28 @@ module carpinus_det_tb;
     wait_source_idle(30000.0, "drain");
     power_down(1'b0, 10000.0);
 
-    note("drain: llr_ready held low through a power-down, so the drain times out and cuts every sector");
+    note("drain: the source stops mid-sector, so the drain times out while every engine still decodes");
     power_up();
     load_weights(8, 10);
-    ahb_write(DRAIN_TIMEOUT_ADDR, 32'd8);
+    ahb_write(DRAIN_TIMEOUT_ADDR, 32'd2);
     for (int e = 0; e < ENGINES; e++) lane_push(e, drain_libs[(e + 5) % ENGINES]);
     wait_det(300);
-    ready_mode = READY_LOW;
-    wait_det(300);
+    source_stop();
     power_down(1'b1, 10000.0);
-    ready_mode = READY_HIGH;
-    wait_source_idle(30000.0, "drain after the timeout");
     wait_det(200);
     void'(resolve_instances("drain after the timeout"));
-    expect_sticky(1'b1, 1'b0, 1'b1, "after the drain timeout");
+    expect_sticky(1'b1, 1'b0, 1'b0, "after the drain timeout");
+
+    note("drain: after the cut, every FIFO filled behind a stalled output");
+    src_enable = 1'b1;
+    power_up();
+    load_weights(8, 10);
+    for (int e = 0; e < ENGINES; e++) lane_push(e, drain_libs[(e + 2) % ENGINES]);
+    wait_det(100);
+    ready_mode = READY_LOW;
+    wait_det(700);
+    ready_mode = READY_HIGH;
+    wait_done(30000.0, "drain, recovery");
   endtask
 
   // Full reload during traffic, one word patched, and words written while the output is stalled
