@@ -41,17 +41,18 @@ module carpinus_det (
   logic             hreset_n;
 
   logic [7:0]       part_rst_n;
-  logic             isolate;
-  logic             clamp_enable;
+  logic             part_run;
+  logic [7:0]       isolate;
+  logic [7:0]       clamp_enable;
 
   logic [7:0]       part_smp_valid;
   logic [63:0]      west_smp_data;
   logic [63:0]      east_smp_data;
   logic [7:0]       send_valid;
   logic [63:0]      send_data;
-  logic             cfg_valid;
-  logic [8:0]       cfg_addr;
-  logic [31:0]      cfg_data;
+  logic [3:0]       cfg_valid;
+  logic [3:0][8:0]  cfg_addr;
+  logic [3:0][31:0] cfg_data;
 
   logic [7:0]       raw_llr_valid;
   logic [63:0]      raw_llr_data [8];
@@ -109,7 +110,7 @@ module carpinus_det (
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
     .smp_data     (smp_data),
-    .part_rst_n   (part_rst_n),
+    .part_run     (part_run),
     .part_credit  (part_smp_credit),
     .first_enable (first_enable),
     .stop_req     (stop_req),
@@ -213,6 +214,7 @@ module carpinus_det (
     .stop_req             (stop_req),
     .stop_ack             (stop_ack),
     .sticky_clear         (sticky_clear),
+    .part_run             (part_run),
     .isolate              (isolate),
     .part_rst_n           (part_rst_n),
     .status_on            (status_on),
@@ -223,7 +225,7 @@ module carpinus_det (
   );
 
   // Open the clamps during scan test
-  assign clamp_enable = isolate && !test_mode;
+  assign clamp_enable = isolate & {8{!test_mode}};
 
   // Partition 0
   det_part u_part_0 (
@@ -232,9 +234,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[0]),
     .smp_data   (west_smp_data),
     .smp_credit (raw_smp_credit[0]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[0]),
+    .cfg_addr   (cfg_addr[0]),
+    .cfg_data   (cfg_data[0]),
     .busy       (raw_busy[0]),
     .llr_valid  (raw_llr_valid[0]),
     .llr_data   (raw_llr_data[0]),
@@ -246,7 +248,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_0 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[0]),
     .part_llr_valid  (raw_llr_valid[0]),
     .part_llr_data   (raw_llr_data[0]),
     .part_smp_credit (raw_smp_credit[0]),
@@ -266,9 +268,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[1]),
     .smp_data   (west_smp_data),
     .smp_credit (raw_smp_credit[1]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[0]),
+    .cfg_addr   (cfg_addr[0]),
+    .cfg_data   (cfg_data[0]),
     .busy       (raw_busy[1]),
     .llr_valid  (raw_llr_valid[1]),
     .llr_data   (raw_llr_data[1]),
@@ -280,7 +282,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_1 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[1]),
     .part_llr_valid  (raw_llr_valid[1]),
     .part_llr_data   (raw_llr_data[1]),
     .part_smp_credit (raw_smp_credit[1]),
@@ -300,9 +302,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[2]),
     .smp_data   (west_smp_data),
     .smp_credit (raw_smp_credit[2]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[1]),
+    .cfg_addr   (cfg_addr[1]),
+    .cfg_data   (cfg_data[1]),
     .busy       (raw_busy[2]),
     .llr_valid  (raw_llr_valid[2]),
     .llr_data   (raw_llr_data[2]),
@@ -314,7 +316,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_2 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[2]),
     .part_llr_valid  (raw_llr_valid[2]),
     .part_llr_data   (raw_llr_data[2]),
     .part_smp_credit (raw_smp_credit[2]),
@@ -334,9 +336,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[3]),
     .smp_data   (west_smp_data),
     .smp_credit (raw_smp_credit[3]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[1]),
+    .cfg_addr   (cfg_addr[1]),
+    .cfg_data   (cfg_data[1]),
     .busy       (raw_busy[3]),
     .llr_valid  (raw_llr_valid[3]),
     .llr_data   (raw_llr_data[3]),
@@ -348,7 +350,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_3 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[3]),
     .part_llr_valid  (raw_llr_valid[3]),
     .part_llr_data   (raw_llr_data[3]),
     .part_smp_credit (raw_smp_credit[3]),
@@ -368,9 +370,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[4]),
     .smp_data   (east_smp_data),
     .smp_credit (raw_smp_credit[4]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[2]),
+    .cfg_addr   (cfg_addr[2]),
+    .cfg_data   (cfg_data[2]),
     .busy       (raw_busy[4]),
     .llr_valid  (raw_llr_valid[4]),
     .llr_data   (raw_llr_data[4]),
@@ -382,7 +384,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_4 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[4]),
     .part_llr_valid  (raw_llr_valid[4]),
     .part_llr_data   (raw_llr_data[4]),
     .part_smp_credit (raw_smp_credit[4]),
@@ -402,9 +404,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[5]),
     .smp_data   (east_smp_data),
     .smp_credit (raw_smp_credit[5]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[2]),
+    .cfg_addr   (cfg_addr[2]),
+    .cfg_data   (cfg_data[2]),
     .busy       (raw_busy[5]),
     .llr_valid  (raw_llr_valid[5]),
     .llr_data   (raw_llr_data[5]),
@@ -416,7 +418,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_5 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[5]),
     .part_llr_valid  (raw_llr_valid[5]),
     .part_llr_data   (raw_llr_data[5]),
     .part_smp_credit (raw_smp_credit[5]),
@@ -436,9 +438,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[6]),
     .smp_data   (east_smp_data),
     .smp_credit (raw_smp_credit[6]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[3]),
+    .cfg_addr   (cfg_addr[3]),
+    .cfg_data   (cfg_data[3]),
     .busy       (raw_busy[6]),
     .llr_valid  (raw_llr_valid[6]),
     .llr_data   (raw_llr_data[6]),
@@ -450,7 +452,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_6 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[6]),
     .part_llr_valid  (raw_llr_valid[6]),
     .part_llr_data   (raw_llr_data[6]),
     .part_smp_credit (raw_smp_credit[6]),
@@ -470,9 +472,9 @@ module carpinus_det (
     .smp_valid  (part_smp_valid[7]),
     .smp_data   (east_smp_data),
     .smp_credit (raw_smp_credit[7]),
-    .cfg_valid  (cfg_valid),
-    .cfg_addr   (cfg_addr),
-    .cfg_data   (cfg_data),
+    .cfg_valid  (cfg_valid[3]),
+    .cfg_addr   (cfg_addr[3]),
+    .cfg_data   (cfg_data[3]),
     .busy       (raw_busy[7]),
     .llr_valid  (raw_llr_valid[7]),
     .llr_data   (raw_llr_data[7]),
@@ -484,7 +486,7 @@ module carpinus_det (
   );
 
   det_clamp u_clamp_7 (
-    .clamp_enable    (clamp_enable),
+    .clamp_enable    (clamp_enable[7]),
     .part_llr_valid  (raw_llr_valid[7]),
     .part_llr_data   (raw_llr_data[7]),
     .part_smp_credit (raw_smp_credit[7]),

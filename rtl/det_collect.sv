@@ -53,8 +53,8 @@ module det_collect (
   logic [63:0]      out_spare_data_q;
   logic             out_take;
 
-  logic             empty_q;
-  logic             all_empty;
+  logic [7:0]       part_held;
+  logic [3:0]       held_q;
 
   // Register each clamped partition output
   always_ff @(posedge clk_det) begin
@@ -210,17 +210,23 @@ module det_collect (
   assign llr_valid = out_valid_q;
   assign llr_data = out_data_q;
 
-  // Report an empty collector to the sequencer
-  assign all_empty = !(|first_valid_q) && !(|skid_request) && !(|half_valid_q) && !(|mid_valid_q)
-                     && !(|mid_spare_valid_q) && !out_valid_q && !out_spare_valid_q;
+  // Gather held beats westward, one pair of partitions a cycle
+  // Each merge stage joins the chain beside the pair nearest to it. Partition 7's beats reach the end of the
+  // chain four cycles later, inside the sequencer's 16-cycle drain hold.
+  assign part_held = first_valid_q | skid_request;
 
   always_ff @(posedge clk_det) begin
-    if (!reset_n)
-      empty_q <= 1'b1;
-    else
-      empty_q <= all_empty;
+    if (!reset_n) begin
+      held_q <= 4'b0;
+    end else begin
+      held_q[3] <= part_held[6] || part_held[7];
+      held_q[2] <= held_q[3] || part_held[4] || part_held[5] || half_valid_q[1] || mid_valid_q[1] || mid_spare_valid_q[1];
+      held_q[1] <= held_q[2] || part_held[2] || part_held[3] || half_valid_q[0] || mid_valid_q[0] || mid_spare_valid_q[0]
+                   || out_valid_q || out_spare_valid_q;
+      held_q[0] <= held_q[1] || part_held[0] || part_held[1];
+    end
   end
 
-  assign empty = empty_q;
+  assign empty = !held_q[0];
 
 endmodule

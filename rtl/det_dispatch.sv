@@ -7,7 +7,7 @@ module det_dispatch (
   output logic            smp_ready,
   input  logic [63:0]     smp_data,
 
-  input  logic [7:0]      part_rst_n,
+  input  logic            part_run,
   input  logic [7:0]      part_credit,
 
   input  logic            first_enable,
@@ -32,11 +32,14 @@ module det_dispatch (
 
   logic            first_enable_q;
   logic            stop_ack_q;
+  logic            run_q;
   logic            discard_q;
 
   logic [7:0]      open_q;
+  logic            sector_open_q;
   logic [13:0]     tag_q [8];
   logic [4:0]      credit_q [8];
+  logic [7:0]      credit_first_q;
   logic [7:0]      credit_in_q;
 
   logic [13:0]     head_tag;
@@ -120,14 +123,16 @@ module det_dispatch (
 
   assign smp_ready = ready_q;
 
-  // Take the stop request and the detector state
+  // Take the stop request, the detector state and the partitions' reset
   always_ff @(posedge clk_det) begin
     if (!reset_n) begin
       first_enable_q <= 1'b0;
       stop_ack_q <= 1'b0;
+      run_q <= 1'b0;
     end else begin
       first_enable_q <= first_enable && !stop_req;
       stop_ack_q <= stop_req;
+      run_q <= part_run;
     end
   end
 
@@ -136,7 +141,7 @@ module det_dispatch (
   // Open and close sectors
   always_ff @(posedge clk_det) begin
     for (int e = 0; e < 8; e++) begin
-      if (!reset_n || !part_rst_n[e])
+      if (!reset_n || !run_q)
         open_q[e] <= 1'b0;
       else if (send && target[e] && head_first && !head_last)
         open_q[e] <= 1'b1;
@@ -147,19 +152,31 @@ module det_dispatch (
     end
   end
 
-  assign sector_open = |open_q;
+  // Report open sectors from a register
+  always_ff @(posedge clk_det) begin
+    if (!reset_n)
+      sector_open_q <= 1'b0;
+    else
+      sector_open_q <= |open_q;
+  end
+
+  assign sector_open = sector_open_q;
+
+  // Bring each engine's credits to the counters through a register beside its partition and one halfway
+  always_ff @(posedge clk_det) begin
+    if (!reset_n) begin
+      credit_first_q <= 8'b0;
+      credit_in_q <= 8'b0;
+    end else begin
+      credit_first_q <= part_credit;
+      credit_in_q <= credit_first_q;
+    end
+  end
 
   // Count credits per engine
   always_ff @(posedge clk_det) begin
-    if (!reset_n)
-      credit_in_q <= 8'b0;
-    else
-      credit_in_q <= part_credit;
-  end
-
-  always_ff @(posedge clk_det) begin
     for (int e = 0; e < 8; e++) begin
-      if (!reset_n || !part_rst_n[e])
+      if (!reset_n || !run_q)
         credit_q[e] <= 5'd16;
       else
         credit_q[e] <= credit_q[e] - {4'b0, send_valid[e]} + {4'b0, credit_in_q[e]};

@@ -18,6 +18,7 @@ module det_fanout (
   logic [63:0]     west_data_q;
   logic [3:0]      east_valid_q;
   logic [63:0]     east_data_q;
+  logic            empty_q;
 
   // Register the beat at the dispatcher
   always_ff @(posedge clk_det) begin
@@ -56,6 +57,15 @@ module det_fanout (
   assign part_smp_valid = {east_valid_q, west_valid_q};
   assign west_smp_data = west_data_q;
   assign east_smp_data = east_data_q;
-  assign empty = !(|stage_valid_q || |west_valid_q || |east_valid_q);
+
+  // Report an empty fan-out from a register
+  always_ff @(posedge clk_det) begin
+    if (!reset_n)
+      empty_q <= 1'b1;
+    else
+      empty_q <= !(|stage_valid_q || |west_valid_q || |east_valid_q);
+  end
+
+  assign empty = empty_q;
 
 endmodule

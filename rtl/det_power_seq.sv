@@ -23,8 +23,9 @@ module det_power_seq (
   output logic        stop_req,
   input  logic        stop_ack,
   output logic        sticky_clear,
+  output logic        part_run,
 
-  output logic        isolate,
+  output logic [7:0]  isolate,
   output logic [7:0]  part_rst_n,
 
   output logic        status_on,
@@ -65,7 +66,16 @@ module det_power_seq (
   logic [19:0] count_q;
   logic        count_last;
   logic [3:0]  idle_count_q;
-  logic [7:0]  busy_q;
+  logic [7:0]  busy_first_q;
+  logic [3:0]  busy_chain_q;
+  logic        busy_q;
+  logic        stop_ack_mid_q;
+  logic        sector_open_mid_q;
+  logic        fanout_empty_mid_q;
+  logic        stop_ack_q;
+  logic        sector_open_q;
+  logic        fanout_empty_q;
+  logic        collect_empty_q;
   logic        idle;
   logic        idle_done;
   logic        timeout;
@@ -73,12 +83,18 @@ module det_power_seq (
   logic        lost;
 
   logic        isolate_q;
-  logic [7:0]  part_rst_n_q;
-  logic        run_next;
-  logic        pwr_req_q;
+  logic        run_q;
+  logic        supply_q;
   logic        first_enable_q;
   logic        stop_req_q;
   logic        sticky_clear_q;
+  logic [7:0]  part_isolate_q;
+  logic [7:0]  part_rst_n_q;
+  logic        pwr_req_q;
+  logic        dispatch_enable_q;
+  logic        dispatch_stop_q;
+  logic        dispatch_clear_q;
+  logic        dispatch_run_q;
   logic        on_q;
   logic        off_q;
   logic        drain_timeout_q;
@@ -135,16 +151,52 @@ module det_power_seq (
       drain_limit_q <= cmd_drain_timeout;
   end
 
-  // Register the busy outputs of the partitions
+  // Gather the busy outputs westward, one pair of partitions a cycle
+  // Partition 7's busy reaches busy_q six cycles after its pin, inside the 16-cycle drain hold.
+  always_ff @(posedge clk_det) begin
+    if (!reset_n) begin
+      busy_first_q <= 8'b0;
+      busy_chain_q <= 4'b0;
+      busy_q <= 1'b0;
+    end else begin
+      busy_first_q <= part_busy;
+      busy_chain_q[3] <= busy_first_q[6] || busy_first_q[7];
+      for (int k = 0; k < 3; k++) begin
+        busy_chain_q[k] <= busy_first_q[2 * k] || busy_first_q[2 * k + 1] || busy_chain_q[k + 1];
+      end
+      busy_q <= busy_chain_q[0];
+    end
+  end
+
+  // Bring the dispatcher's flags west through a register halfway
+  always_ff @(posedge clk_det) begin
+    if (!reset_n) begin
+      stop_ack_mid_q <= 1'b0;
+      sector_open_mid_q <= 1'b0;
+      fanout_empty_mid_q <= 1'b1;
+      stop_ack_q <= 1'b0;
+      sector_open_q <= 1'b0;
+      fanout_empty_q <= 1'b1;
+    end else begin
+      stop_ack_mid_q <= stop_ack;
+      sector_open_mid_q <= sector_open;
+      fanout_empty_mid_q <= fanout_empty;
+      stop_ack_q <= stop_ack_mid_q;
+      sector_open_q <= sector_open_mid_q;
+      fanout_empty_q <= fanout_empty_mid_q;
+    end
+  end
+
+  // Register the collector's flag
   always_ff @(posedge clk_det) begin
     if (!reset_n)
-      busy_q <= 8'b0;
+      collect_empty_q <= 1'b1;
     else
-      busy_q <= part_busy;
+      collect_empty_q <= collect_empty;
   end
 
   // Decide the drain over sectors, fan-out, engines and collector
-  assign idle = !sector_open && fanout_empty && !(|busy_q) && collect_empty;
+  assign idle = !sector_open_q && fanout_empty_q && !busy_q && collect_empty_q;
   assign idle_done = idle && idle_count_q == 4'd15;
   assign count_last = count_q[19:1] == 19'd0;
   assign timeout = count_last && !idle_done;
@@ -186,7 +238,7 @@ module det_power_seq (
       Stop:
         if (lost)
           state_next = Drop;
-        else if (stop_ack)
+        else if (stop_ack_q)
           state_next = Drain;
       Drain:
         if (lost)
@@ -222,18 +274,20 @@ module det_power_seq (
       count_q <= count_q - 20'd1;
   end
 
-  // Drive isolation, partition resets and pwr_req from registers
+  // Register the decisions of the next state
   always_ff @(posedge clk_det) begin
     if (!reset_n) begin
       isolate_q <= 1'b1;
-      pwr_req_q <= 1'b0;
+      run_q <= 1'b0;
+      supply_q <= 1'b0;
       first_enable_q <= 1'b0;
       stop_req_q <= 1'b0;
       on_q <= 1'b0;
       off_q <= 1'b1;
     end else begin
       isolate_q <= !(state_next == On || state_next == Stop || state_next == Drain);
-      pwr_req_q <= !(state_next == Off || state_next == Drop);
+      run_q <= state_next == Release || state_next == On || state_next == Stop || state_next == Drain;
+      supply_q <= !(state_next == Off || state_next == Drop);
       first_enable_q <= state_next == On;
       stop_req_q <= state_next == Stop || state_next == Drain;
       on_q <= state_next == On;
@@ -241,24 +295,59 @@ module det_power_seq (
     end
   end
 
-  // Keep one reset register for each partition through synthesis
-  assign run_next = state_next == Release || state_next == On || state_next == Stop || state_next == Drain;
+  // Drive isolation and reset from a register pair beside each partition
+  // Every copy is kept, because one isolation register would drive all 552 clamp gates along the whole row.
+  // The pair takes a decision register rather than the next-state logic, and a synchronized fall of pwr_good
+  // bypasses the decision, so isolation and reset still follow the edge within three cycles.
+  for (genvar p = 0; p < 8; p++) begin : g_part
+    (* keep *)
+    always_ff @(posedge clk_det) begin
+      if (!reset_n)
+        part_isolate_q[p] <= 1'b1;
+      else
+        part_isolate_q[p] <= isolate_q || !pwr_good_det;
+    end
 
-  for (genvar p = 0; p < 8; p++) begin : g_part_rst_n
     (* keep *)
     always_ff @(posedge clk_det) begin
       if (!reset_n)
         part_rst_n_q[p] <= 1'b0;
       else
-        part_rst_n_q[p] <= run_next;
+        part_rst_n_q[p] <= run_q && pwr_good_det;
     end
   end
 
-  assign isolate = isolate_q;
+  // Drive pwr_req one cycle after its decision, in step with isolation
+  always_ff @(posedge clk_det) begin
+    if (!reset_n)
+      pwr_req_q <= 1'b0;
+    else
+      pwr_req_q <= supply_q;
+  end
+
+  assign isolate = part_isolate_q;
   assign part_rst_n = part_rst_n_q;
   assign pwr_req = pwr_req_q || test_mode;
-  assign first_enable = first_enable_q;
-  assign stop_req = stop_req_q;
+
+  // Carry the dispatcher's controls east through one register halfway
+  always_ff @(posedge clk_det) begin
+    if (!reset_n) begin
+      dispatch_enable_q <= 1'b0;
+      dispatch_stop_q <= 1'b0;
+      dispatch_clear_q <= 1'b0;
+      dispatch_run_q <= 1'b0;
+    end else begin
+      dispatch_enable_q <= first_enable_q;
+      dispatch_stop_q <= stop_req_q;
+      dispatch_clear_q <= sticky_clear_q;
+      dispatch_run_q <= run_q;
+    end
+  end
+
+  assign first_enable = dispatch_enable_q;
+  assign stop_req = dispatch_stop_q;
+  assign sticky_clear = dispatch_clear_q;
+  assign part_run = dispatch_run_q;
 
   // Hold the sticky flags until a power-up is taken in OFF
   always_ff @(posedge clk_det) begin
@@ -279,7 +368,6 @@ module det_power_seq (
     end
   end
 
-  assign sticky_clear = sticky_clear_q;
   assign status_on = on_q;
   assign status_off = off_q;
   assign status_pwr_req = pwr_req_q;

@@ -1,34 +1,34 @@
 // Weight word bridge and broadcast
 module det_weight_bridge (
-  input  logic        hclk,
-  input  logic        hreset_n,
-  input  logic        word_write,
-  input  logic [8:0]  word_index,
-  input  logic [31:0] word_data,
-  output logic        word_busy,
+  input  logic             hclk,
+  input  logic             hreset_n,
+  input  logic             word_write,
+  input  logic [8:0]       word_index,
+  input  logic [31:0]      word_data,
+  output logic             word_busy,
 
-  input  logic        clk_det,
-  input  logic        reset_n,
-  output logic        cfg_valid,
-  output logic [8:0]  cfg_addr,
-  output logic [31:0] cfg_data
+  input  logic             clk_det,
+  input  logic             reset_n,
+  output logic [3:0]       cfg_valid,
+  output logic [3:0][8:0]  cfg_addr,
+  output logic [3:0][31:0] cfg_data
 );
 
-  logic        request_q;
-  logic [8:0]  index_q;
-  logic [31:0] data_q;
-  logic        ack_hclk;
+  logic             request_q;
+  logic [8:0]       index_q;
+  logic [31:0]      data_q;
+  logic             ack_hclk;
 
-  logic        request_det;
-  logic        ack_q;
-  logic [3:0]  gap_q;
-  logic        take;
-  logic        word_valid_q;
-  logic [8:0]  word_addr_q;
-  logic [31:0] word_data_q;
-  logic        cfg_valid_q;
-  logic [8:0]  cfg_addr_q;
-  logic [31:0] cfg_data_q;
+  logic             request_det;
+  logic             ack_q;
+  logic [3:0]       gap_q;
+  logic             take;
+  logic             word_valid_q;
+  logic [8:0]       word_addr_q;
+  logic [31:0]      word_data_q;
+  logic [3:0]       cfg_valid_q;
+  logic [3:0][8:0]  cfg_addr_q;
+  logic [3:0][31:0] cfg_data_q;
 
   // Hold the word and raise the request on hclk
   always_ff @(posedge hclk) begin
@@ -90,17 +90,18 @@ module det_weight_bridge (
     end
   end
 
-  // Broadcast from a register at the centre of the row
+  // Broadcast along the row through a register beside each pair of partitions
+  // Pair k takes a word k cycles after pair 0, and every pair still sees the words 16 cycles apart.
   always_ff @(posedge clk_det) begin
     if (!reset_n)
-      cfg_valid_q <= 1'b0;
+      cfg_valid_q <= 4'b0;
     else
-      cfg_valid_q <= word_valid_q;
+      cfg_valid_q <= {cfg_valid_q[2:0], word_valid_q};
   end
 
   always_ff @(posedge clk_det) begin
-    cfg_addr_q <= word_addr_q;
-    cfg_data_q <= word_data_q;
+    cfg_addr_q <= {cfg_addr_q[2:0], word_addr_q};
+    cfg_data_q <= {cfg_data_q[2:0], word_data_q};
   end
 
   assign cfg_valid = cfg_valid_q;
