@@ -44,7 +44,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/carpinus.py",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256"],
+  "macros": ["fakeram7_128x64", "fakeram7_64x256", "det_part"],
   "platform": "asap7",
   "flow": {"config": "flow/carpinus_det/config.mk", "sdc": ["flow/constraints/carpinus_det.sdc"]},
   "goal": {"figure": "bench_llr_per_kcycle", "claimed": null},
