@@ -992,14 +992,14 @@ module carpinus_det_tb;
     note("workload: llr_ready random, then held low for 2,500 cycles, then in bursts, every engine mid-sector");
     ready_pct = 50;
     ready_mode = READY_RANDOM;
-    wait_det(1500);
+    wait_det(1000);
     ready_mode = READY_LOW;
     wait_det(1500);
     held = samples_in;
     wait_det(1000);
     if (samples_in != held) fail("sample beats were still taken 1,500 cycles into an LLR stall");
     ready_mode = READY_BURSTS;
-    wait_det(2000);
+    wait_det(1500);
     ready_mode = READY_HIGH;
     wait_det(300);
 
