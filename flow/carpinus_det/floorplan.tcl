@@ -1,5 +1,7 @@
 # Carpinus-DET top floorplan
 
+source $::env(TOP_SCRIPTS)/settings.tcl
+
 # Read the kit, the partition abstract and the netlist
 foreach lef $::env(TOP_LEFS) {
     read_lef $lef
@@ -14,18 +16,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Size the die
-set die_width 957.0
-set die_height 194.0
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0.27 $die_width [expr {$die_height - 0.27}]" -site asap7sc7p5t
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # Place the partitions in one row, all in R0
-set south_strip 15.5
-set north_strip 14.5
-set row_start 50.0
-set part_width 104.0
-set part_height 164.0
-set part_gap 10.0
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "det_part"} {
@@ -33,8 +27,8 @@ foreach inst [$block getInsts] {
         lappend partitions [list $index $inst]
     }
 }
-if {[llength $partitions] != 8} {
-    error "floorplan: expected 8 partitions, found [llength $partitions]"
+if {[llength $partitions] != $part_count} {
+    error "floorplan: expected $part_count partitions, found [llength $partitions]"
 }
 foreach entry [lsort -integer -index 0 $partitions] {
     lassign $entry index inst
@@ -46,7 +40,6 @@ foreach entry [lsort -integer -index 0 $partitions] {
 }
 
 # Keep rows in the strips and the west block only
-set west_block 45.0
 set row_halo 0.54
 set band_low [expr {($south_strip - $row_halo) * $dbu}]
 set band_high [expr {($die_height - $north_strip + $row_halo) * $dbu}]
@@ -67,11 +60,11 @@ puts "floorplan: [llength [$block getRows]] rows"
 # Keep the channels, the gap east of the west block and the east margin free of logic
 set partition_top [expr {$die_height - $north_strip}]
 set free_spans [list [list $west_block $row_start]]
-for {set index 0} {$index < 7} {incr index} {
+for {set index 0} {$index < $part_count - 1} {incr index} {
     set east_edge [expr {$row_start + $index * ($part_width + $part_gap) + $part_width}]
     lappend free_spans [list $east_edge [expr {$east_edge + $part_gap}]]
 }
-lappend free_spans [list [expr {$row_start + 8 * $part_width + 7 * $part_gap}] $die_width]
+lappend free_spans [list [expr {$row_start + $part_count * $part_width + ($part_count - 1) * $part_gap}] $die_width]
 foreach span $free_spans {
     lassign $span left right
     odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($south_strip * $dbu)}] \
@@ -79,13 +72,16 @@ foreach span $free_spans {
 }
 puts "floorplan: [llength $free_spans] placement blockages"
 
-# Place the pins
-set centre [expr {$die_width / 2}]
-set north_pins [concat [get_ports {smp_*}] [get_ports {clk_det det_rst_n}]]
-set south_pins [get_ports {llr_*}]
-set west_pins [get_ports {ahb_* pwr_* hclk hresetn scan_* test_mode}]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$centre - 50}]-[expr {$centre + 50}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$centre - 50}]-[expr {$centre + 50}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
+# Place the pins by interface, the north and south groups in a window at the centre of their edge
+set window_low [expr {($die_width - $pin_window) / 2}]
+set window_high [expr {($die_width + $pin_window) / 2}]
+foreach {edge patterns} $pin_edges {
+    set pins [get_ports $patterns]
+    switch $edge {
+        north {set_io_pin_constraint -pin_names $pins -region top:$window_low-$window_high}
+        south {set_io_pin_constraint -pin_names $pins -region bottom:$window_low-$window_high}
+        west {set_io_pin_constraint -pin_names $pins -region left:*}
+    }
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
 write_db $::env(TOP_OUT)

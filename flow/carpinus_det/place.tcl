@@ -5,12 +5,22 @@ source $::env(TOP_SCRIPTS)/open.tcl
 # Keep the resizer to the cells that the kit's flow allows
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
+# Fix the staging registers beside the partitions and pairs they serve
+source $::env(TOP_SCRIPTS)/staging.tcl
+
 # Buffer the ports
 buffer_ports
 
 # Spread the cells over the strips and the west block
 global_placement -density 0.60 -timing_driven
 estimate_parasitics -placement
+
+# Hand the staging registers back to the legalizer
+# Repair resizes some of them, and a fixed cell that grows cannot be moved off its neighbour.
+# Legalization moves them by a few sites at most.
+foreach anchor $anchors {
+    [lindex $anchor 0] setPlacementStatus PLACED
+}
 
 # Repair slew, capacitance and fanout at the slow corner
 repair_design
@@ -21,6 +31,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_staging legalized
 
 # Report slack for each clock
 foreach clock {clk_det hclk} {
@@ -41,4 +52,7 @@ foreach clock {clk_det hclk} {
 }
 report_checks -path_delay max -group_path_count 2 -format full_clock_expanded
 report_design_area
+
+# Connect the supplies of the repair buffers
+global_connect
 write_db $::env(TOP_OUT)

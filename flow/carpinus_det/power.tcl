@@ -1,6 +1,7 @@
 # Carpinus-DET top power grid
 
 source $::env(TOP_SCRIPTS)/open.tcl
+source $::env(TOP_SCRIPTS)/settings.tcl
 
 # Connect the supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -8,14 +9,6 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD_DET -inst_pattern .* -pin_pattern {^VDD_DET$} -power
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_DET
-
-# Lay out the bumps: 19 columns by 4 rows on a 50 um grid centred on the die, one net to a column
-set bump_pitch 50.0
-set first_column 28.5
-set first_row 22.0
-set column_count 19
-set row_count 4
-set column_nets {VSS VDD VDD_DET}
 
 # Rails and M5 feeders of the always-on cells, with M8 straps over the strips and the west block
 define_pdn_grid -name core -voltage_domains CORE
@@ -139,18 +132,28 @@ foreach net {VDD VDD_DET VSS} {
     }
 }
 
-# Find the M9 strap of a net under a point
-proc strap_under {net_name x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set px [expr {round($x * $dbu)}]
-    set py [expr {round($y * $dbu)}]
+# Collect each net's M9 straps once
+set m9_straps [dict create]
+foreach net_name $column_nets {
+    dict set m9_straps $net_name {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
-                return 1
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                dict lappend m9_straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
+        }
+    }
+}
+
+# Find the M9 strap of a net under a point
+proc strap_under {net_name x y} {
+    global m9_straps dbu
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    foreach strap [dict get $m9_straps $net_name] {
+        lassign $strap x0 y0 x1 y1
+        if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+            return 1
         }
     }
     return 0

@@ -32,8 +32,12 @@ TOP_STAGE = mkdir -p $(TOP)/logs && TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_
   TOP_LEFS="$(TOP_LEFS)" TOP_IN=$(2) TOP_OUT=$(3) TOP_BUMPS=$(TOP)/bumps.tsv TOP_SOURCES=$(TOP)/power_sources.toml \
   /usr/bin/time -f "$(1): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/$(1).log flow/carpinus_det/$(1).tcl
 
+# Floorplan and scan check of a top database
+TOP_CHECK = TOP_SCRIPTS=flow/carpinus_det TOP_IN=$(1) TOP_BUMPS=$(TOP)/bumps.tsv \
+  $(TOP_OPENROAD) -log $(TOP)/logs/check_$(notdir $(basename $(1))).log flow/carpinus_det/check_floorplan.tcl
+
 .PHONY: carpinus_det-abstract carpinus_det-synth carpinus_det-floorplan carpinus_det-taps carpinus_det-power \
-  carpinus_det-place carpinus_det-early carpinus_det-image carpinus_det-clean
+  carpinus_det-place carpinus_det-check carpinus_det-early carpinus_det-ci carpinus_det-image carpinus_det-clean
 
 # Partition abstract from its floorplan. The floorplan is the partition flow's own product, so it is
 # read as it stands and never rebuilt from here; carpinus_det-abstract takes a newer one.
@@ -41,8 +45,9 @@ carpinus_det-abstract:
 	rm -f $(TOP)/abstract/det_part.lef
 	$(MAKE) $(TOP)/abstract/det_part.lef
 
+# A checkout without the partition floorplan builds it first.
 $(TOP)/abstract/det_part.lef: flow/carpinus_det/abstract.tcl
-	@test -f $(DET_PART_FLOORPLAN) || { echo "abstract: $(DET_PART_FLOORPLAN) is missing; run det_part-floorplan first"; exit 1; }
+	test -f $(DET_PART_FLOORPLAN) || $(MAKE) det_part-floorplan
 	mkdir -p $(dir $@)
 	$(call TOP_STAGE,abstract,$(DET_PART_FLOORPLAN),$@)
 
@@ -65,7 +70,7 @@ $(TOP)/1_synth.v: flow/carpinus_det/config.mk flow/carpinus_det/canonicalize.tcl
 # Floorplan: outline, partitions, rows and pins, then taps and the power grid with its bumps
 carpinus_det-floorplan: $(TOP)/2_3_power.odb
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/carpinus_det/floorplan.tcl $(TOP_SDC)
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/carpinus_det/floorplan.tcl flow/carpinus_det/settings.tcl $(TOP_SDC)
 	$(call TOP_STAGE,floorplan,$<,$@)
 
 carpinus_det-taps: $(TOP)/2_2_taps.odb
@@ -75,18 +80,29 @@ $(TOP)/2_2_taps.odb: $(TOP)/2_1_floorplan.odb flow/carpinus_det/taps.tcl flow/ca
 
 carpinus_det-power: $(TOP)/2_3_power.odb
 
-$(TOP)/2_3_power.odb: $(TOP)/2_2_taps.odb flow/carpinus_det/power.tcl flow/carpinus_det/open.tcl
+$(TOP)/2_3_power.odb: $(TOP)/2_2_taps.odb flow/carpinus_det/power.tcl flow/carpinus_det/settings.tcl flow/carpinus_det/open.tcl
 	$(call TOP_STAGE,power,$<,$@)
 
 # Placement in the strips and the west block, and repair at the slow corner
 carpinus_det-place: $(TOP)/3_place.odb
 
-$(TOP)/3_place.odb: $(TOP)/2_3_power.odb flow/carpinus_det/place.tcl flow/carpinus_det/open.tcl $(TOP_SDC)
+$(TOP)/3_place.odb: $(TOP)/2_3_power.odb flow/carpinus_det/place.tcl flow/carpinus_det/staging.tcl flow/carpinus_det/open.tcl $(TOP_SDC)
 	$(call TOP_STAGE,place,$<,$@)
+
+# Floorplan and scan check of the placed top
+carpinus_det-check: $(TOP)/3_place.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
+	$(call TOP_CHECK,$<)
 
 # Constraints and taps before routing
 carpinus_det-early: $(TOP)/3_place.odb
 	signoff run -j $(TOP_THREADS) signoff/carpinus_det.toml --early $(TOP)/3_place.odb --out build/signoff_top_early
+
+# CI: synthesis, the floorplan through the power grid, its check, and the constraints on it
+carpinus_det-ci: $(TOP)/2_3_power.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
+	$(call TOP_CHECK,$<)
+	signoff run -j $(TOP_THREADS) signoff/carpinus_det.toml --early $< --out build/signoff_top_early
+
+CI_TARGETS += carpinus_det-ci
 
 # Layout picture of the placed top
 carpinus_det-image: $(TOP)/3_place.png

@@ -1,0 +1,45 @@
+# carpinus_det flow settings
+
+# Outline
+set die_width 957.0
+set die_height 194.0
+
+# Strips, west block and the partition row
+set south_strip 15.5
+set north_strip 14.5
+set west_block 45.0
+set row_start 50.0
+set part_width 104.0
+set part_height 164.0
+set part_gap 10.0
+set part_count 8
+set channel_limit 12.0
+
+# Pin edges by interface; the north and south groups stand in a window centred on the edge
+set pin_edges {
+  north {smp_* clk_det det_rst_n}
+  south {llr_*}
+  west {ahb_* pwr_* hclk hresetn scan_* test_mode}
+}
+set pin_window 100.0
+
+# Routing: signals and clocks up to M7, M8 and M9 for supply only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# Supplies of the top's cells and of the partitions
+set top_power VDD
+set part_power VDD_DET
+set ground VSS
+
+# Bumps on a 50 um grid centred on the die, one net to a column
+set bump_pitch 50.0
+set first_column 28.5
+set first_row 22.0
+set column_count 19
+set row_count 4
+set column_nets {VSS VDD VDD_DET}
+
+# SLVT share of the top's cells, in percent
+set slvt_share_limit 25
