@@ -214,27 +214,32 @@ In steady state slot ``t`` holds window ``t - 1`` in WU, ``t - 2`` in FW and
 ``t - 3`` in BW, while the network writes window ``t``. Every SRAM then serves
 exactly one unit in each slot.
 
-At the start of a slot every window moves one stage on. WU takes the newest
-complete window, that is, one whose last valid bit the network has written.
-If no window is complete, WU holds a bubble. A slot starts under these rules:
+At the start of a slot every window moves one stage on. WU takes windows
+strictly in order: it takes the next window if that window is complete, that
+is, if the network has written its last valid bit, and otherwise holds a
+bubble. A slot starts under these rules:
 
 #. The previous slot has ended.
-#. If the network's current window is not complete, the slot starts only when
-   the previous window was its sector's last window, and some stage still
+#. If the next window is not complete, the slot starts only when the window
+   that last entered WU was its sector's last window, and some stage still
    holds a window. WU then takes a bubble. This lets a sector drain while the
    next sector's samples are late, without waiting for them.
-#. Otherwise the slot waits for the current window to complete.
+#. Otherwise the slot waits for the next window to complete.
 
-A slot never starts with every stage empty. The rules keep the backward
-unit's seed ready: when window ``n`` enters BW, window ``n + 1`` has already
-passed WU, unless ``n`` is its sector's last window, whose seed is zero.
+A slot never starts with every stage empty. A slot that ends without a new
+start retires the window in BW, and the windows in WU and FW wait, with no
+SRAM access, for the next start. The rules keep the backward unit's seed
+ready: when window ``n`` enters BW, window ``n + 1`` has already passed WU,
+unless ``n`` is its sector's last window, whose seed is zero.
 
 The network may write the first bit of window ``n`` only when window
 ``n - 4`` has left BW. A sector's last window always takes a full slot in each
 stage, however few valid bits it has, so the rotation of SRAMs and of reorder
-addresses never changes. The network writes nothing for invalid bits, the
-warm-up and backward units hold zero metrics through them, and the output
-unit drops their LLRs.
+addresses never changes. The network writes nothing for invalid bits, and the
+warm-up and backward units hold zero metrics through them. The forward unit
+still steps through them and writes their ``A``, which no valid LLR uses. The
+reorder buffer reads out all 128 positions of every window and passes only
+the valid ones to the output unit.
 
 SRAM access offsets
 -------------------
@@ -267,20 +272,22 @@ SRAM.
 Stalls
 ------
 
-The engine has two freezes.
+The engine has three stalls.
 
 * Output. When the output skid has no free entry for a beat that could be
   completed in the next cycle, the advance enable falls for the next cycle and
   every stage holds, SRAM accesses included. The enable is a register, so it
   drives clock gates directly.
 * Input. While samples of the current sector are still due and the FIFO is
-  empty, only the input, window and network hold. After a sector's last sample
-  the window feeds zeros for the last two bits and the engine drains with no
-  further input. The network also holds while the branch-metric SRAM of its
-  next window is not free.
+  empty, only the input and the window hold. The network's stages keep
+  moving and pass bubbles, so the bits already in the network still reach
+  the SRAM. After a sector's last sample the window feeds zeros for the last
+  two bits and the engine drains with no further input.
+* Network. The whole network holds only while its next write would begin a
+  window whose branch-metric SRAM is not yet free.
 
-The weight SRAM, its sector-start loads and its merges are outside both
-freezes and always end in a fixed number of cycles.
+The weight SRAM, its sector-start loads and its merges are outside all three
+stalls and always end in a fixed number of cycles.
 
 Sectors in one engine
 ---------------------
@@ -288,21 +295,41 @@ Sectors in one engine
 An engine takes the first beat of its next sector as soon as the previous
 sector's last beat has been accepted. The next sector's first bit enters the
 network once the network holds no bit of the previous sector and the new
-sector's weight set has been loaded. Both happen while the network waits for
-the SRAM of the next window, so sector overlap costs no throughput.
+sector's weight set has been loaded. After a short last window both happen
+while the network waits for the SRAM of its next window, so the overlap costs
+nothing. When the sector's length is a multiple of 128, the network's drain
+and the weight load cost about 9 cycles at each sector boundary.
 
 A 36,000-bit sector is 282 windows, the last with 32 valid bits, so it holds
-an engine for 282 x 128 = 36,096 cycles of input. With every engine busy the
-array delivers at most 8 x 36,000 / 36,096 x 1,000 = 7,979 LLRs per 1,000
-cycles.
+an engine for 282 x 128 = 36,096 cycles of input and hides the boundary.
+With every engine busy the array delivers at most
+8 x 36,000 / 36,096 x 1,000 = 7,979 LLRs per 1,000 cycles. The throughput
+target assumes the source of the workload run: beats interleaved round robin
+over the open sectors, and each next first beat sent in the cycle after a
+last beat.
 
 Drain time
 ----------
 
 With ``llr_ready`` high, an engine's ``busy`` falls within 1,000 clk_det
-cycles after the last beat of its last sector reaches the partition. The bound
-covers 16 beats in the FIFO (128 cycles), a wait for a free SRAM (128), the
-three stages (384), the reorder buffer (128) and the pipelines.
+cycles after the last beat of its last sector reaches the partition, that is,
+after the cycle in which that beat stands on the partition's ``smp_valid``
+and ``smp_data`` pins. The bound covers 16 beats in the FIFO (128 cycles), a
+wait for a free SRAM (128), the three stages (384), the reorder buffer (128)
+and the pipelines. A beat that passes the dispatcher without waiting for a
+credit stands on the partition's pins three cycles after the cycle of its
+transfer on ``smp_valid`` and ``smp_ready``. From the top's ports the bound
+is therefore 1,003 cycles after that transfer, plus any cycles in which the
+beat waited in the dispatcher.
+
+``busy`` is high while any unit holds sector data, and ignores weight loads
+and merges. With ``llr_ready`` high and the FIFO empty, the first LLR beat
+leaves the partition 542 cycles after the first sample beat reaches it when
+the first window is full, and 422 cycles after it for an 8-bit sector. The
+last LLR beat leaves about 650 cycles after the last sample beat when the
+last window is full, and sooner after a shorter one. ``busy`` falls between
+about 540 and 900 cycles after the last beat, depending on the FIFO's fill
+and the length of the last window.
 
 Weights
 =======
@@ -328,12 +355,29 @@ Fields of neurons ``j >= HIDDEN`` are ignored. At ``HIDDEN = 5`` the set uses
 Firmware writes weights as 32-bit words by AHB-Lite broadcast. Word ``q``
 (0 to 15) of set ``s`` holds set bits ``32q + 31:32q`` and reaches every
 partition on ``cfg_addr = 16s + q``. The SRAM has no write mask, so each word
-is merged into its line by a read, a merge and a write. A merge and a
-sector-start load of the same SRAM never overlap: whichever comes second waits
-for the first, and each ends within 4 cycles. The weight bridge leaves at
-least 16 clk_det cycles between words, so a merge always ends before the next
-word arrives. A weight change takes effect at the next sector that starts in
-that engine.
+is merged into its line by a read, a merge and a write, which take 3 cycles.
+A sector-start load reads the set's two lines in 4 cycles. A merge and a load
+never overlap, and the interface description gives their order. A merge
+waits for at most one load, so a word lands in the SRAM at most 6 cycles
+after the partition registers it. The weight bridge leaves at least 16
+clk_det cycles between words, so a merge always ends before the next word
+arrives. A weight change takes effect at the next sector that starts in that
+engine.
+
+A word has landed in the weight SRAM of every partition within 16 clk_det
+cycles (17.8 ns) of the hclk edge at which its AHB-Lite write completes. The
+bridge's request passes a two-stage synchronizer, so the bridge takes the
+word at most 4 cycles (4.4 ns) after the write completes. A word written
+right behind another may wait instead for the 16-cycle spacing after the
+previous take. The previous word's handshake (its acknowledge to hclk, the
+fall of its request on clk_det and the fall of the acknowledge on hclk) takes
+at least 12.2 ns from that take to the completion of the next write, so the
+spacing ends at most 17.8 - 12.2 = 5.6 ns after the completion. Pair ``k`` of
+partitions (``2k`` and ``2k + 1``) sees ``cfg_valid`` ``k + 1`` cycles after
+the take, registers the word at the next edge, and the merge lands at most 6
+cycles later. For pair 3 that is 11 cycles (12.2 ns) after the take, and
+5.6 + 12.2 = 17.8 ns in all. A sector whose weight load starts after that
+uses the word.
 
 Top
 ===
@@ -372,41 +416,89 @@ The beat at the head of the skid buffer is handled as follows.
 
 A discarded beat is accepted and dropped, and sets the sticky ``DISCARD``
 status bit, so no beat can hang the stream. A beat waits only for a credit,
-which a running engine always returns. While the clk_det logic is in reset,
-``smp_ready`` is low.
+which a running engine always returns. ``smp_ready`` around a reset is given
+in the resets section.
 
 Each assertion of a partition's reset closes that engine's open sector,
 returns its credits to 16 and flushes its collector skid. Later beats of a
-closed sector's tag are discarded as unknown.
+closed sector's tag are discarded as unknown. The dispatcher sees the reset
+through its own copy of the sequencer's run state, which trails the
+partition's ``rst_n`` by up to two cycles. In the cycle in which ``rst_n``
+falls and the two after it, a later beat of the open sector can still be sent
+to the engine. The partition ignores it, because it is in reset.
 
-Fan-out and collector
----------------------
+Fan-out, collector and long runs
+--------------------------------
 
 The fan-out carries each beat with a one-hot engine select through two
-register stages, the second duplicated for the west and east halves, so that
-no wire between registers is longer than 250 um. The partitions register
-their inputs.
+register stages, the first at the dispatcher and the second duplicated for
+the west and east halves, so that no wire between registers is longer than
+250 um. The partitions register their inputs.
 
 The collector registers each partition's clamped outputs beside the
-partition, holds its LLR beats in a 4-entry skid, merges partitions 0 to 3
-and 4 to 7 round-robin in two pipelined halves, merges the halves and drives
-``llr_valid`` and ``llr_data`` from a register. ``llr_ready`` to each
-partition comes from a register. The collector passes one beat a cycle.
+partition and holds its LLR beats in a 4-entry skid. It merges partitions 0
+to 3 and 4 to 7 round-robin into one merge register for each half, passes
+each half through a skid register toward the centre, and there merges the
+halves, alternating while both have a beat, into the output register that
+drives ``llr_valid`` and ``llr_data``. The output register has a spare entry
+behind it. ``llr_ready`` to each partition comes from a register beside it.
+The collector passes one beat a cycle, and a beat reaches the top's port 5
+cycles after it leaves the partition while ``llr_ready`` is high.
+
+Every other signal that runs along the row is registered on the way as
+well, so that no wire between registers is longer than 250 um.
+
+==============================  ===================================  ==============================
+Run                             Registers                            Latency
+==============================  ===================================  ==============================
+sample beat to its partition    fan-out stage at the dispatcher,     3 cycles from the transfer on
+                                one stage for each half              ``smp_*`` to the partition's
+                                                                     pins, if the beat does not
+                                                                     wait for a credit
+``smp_credit`` to its counter   one beside the partition, one        3 cycles
+                                halfway
+weight word to pair ``k``       the bridge's word register, one      ``k + 1`` cycles after the
+(partitions ``2k``, ``2k+1``)   beside each pair                     bridge takes the word
+``busy`` to the drain decision  one beside each partition, a chain   3 cycles for partition 0, 6
+                                of one per pair westward, one at     for partition 7
+                                the sequencer
+collector's held beats to the   a chain of one per pair westward,    5 cycles from partition 7's
+drain decision                  one at the sequencer                 first register
+stop acknowledge, open sectors  one halfway, one at the sequencer    2 cycles
+and fan-out empty, dispatcher
+to sequencer
+first-beat enable, stop,        one halfway, then the dispatcher's   2 cycles after the sequencer's
+sticky clear and run state,     own register                         decision register
+sequencer to dispatcher
+partition ``rst_n`` and         one pair beside each partition,      1 cycle after the decision
+isolation                       fed by the decision registers and    register, or 1 cycle after
+                                the synchronized ``pwr_good``        the synchronized fall of
+                                                                     ``pwr_good``
+``pwr_req``                     the decision register, then the      1 cycle after the decision
+                                output register                      register
+==============================  ===================================  ==============================
+
+A credit spent on a beat for an empty FIFO is back in its counter about 15
+cycles later, 8 of them while the engine serializes the beat, so the 16
+credits of each engine cover the loop with room to spare. The drain's
+16-cycle hold in the power sequence is longer than the ``busy`` and
+held-beat chains.
 
 Clamps
 ------
 
 Every partition output (``llr_valid``, ``llr_data``, ``smp_credit``,
 ``busy`` and ``scan_out``) passes one AND gate on VDD that forces it to 0
-while the clamp enable is high. The clamp enable is the sequencer's
-isolation register gated by ``test_mode``, so the clamps are open during
-scan test.
+while the clamp enable is high. A partition's clamp enable is its own
+isolation register, which the sequencer keeps beside the partition, gated by
+``test_mode``, so the clamps are open during scan test. One register for each
+partition keeps the enable of its 69 clamp gates local.
 
 Power sequence
 ==============
 
 The power sequencer runs on clk_det under ``det_rst_n``. It owns
-``pwr_req``, the isolation register, the partitions' ``rst_n`` and the
+``pwr_req``, the isolation registers, the partitions' ``rst_n`` and the
 dispatcher's stop request. ``pwr_ack`` and ``pwr_good`` are synchronized on
 clk_det.
 
@@ -435,26 +527,77 @@ State          Outputs                             Leaves when
 ``DROP``       ``pwr_req`` low                     ``pwr_ack`` low: to ``OFF``
 =============  ==================================  ===================================
 
+Isolation, ``rst_n`` and ``pwr_req`` change one cycle after their state,
+because each passes a decision register and then the register beside each
+partition or the ``pwr_req`` output register. The dispatcher's controls
+follow two cycles after their state (Fan-out, collector and long runs).
+``RELEASE`` therefore holds ``rst_n`` high with isolation on for 4 cycles
+before isolation falls.
+
+Commands
+--------
+
+``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` are copied with the command when
+``POWER_CMD`` is written, and the sequencer uses the copy that came with the
+command it takes: the reset length of the power-up taken in ``OFF`` and the
+timeout of the power-down taken in ``ON``. A power-up command that reaches
+``OFF`` while ``pwr_ack`` is still high is not taken. It stays pending
+(``STATUS.CMD_PENDING`` at 1) until ``pwr_ack`` falls, and is taken then.
+Sticky status bits clear when a power-up command is taken in ``OFF``. After
+power-up, firmware reloads the weights.
+
+A power-down command in ``REQUEST``, ``RESET`` or ``RELEASE`` goes to
+``ISOLATE``, as a drain is not needed before ``ON``. A power-up command in any
+state but ``OFF``, and a power-down command in ``OFF``, ``STOP``, ``DRAIN``,
+``ISOLATE`` or ``DROP``, is taken and ignored.
+
+While ``test_mode`` forces ``pwr_req`` high in ``OFF``, the sequencer ignores
+``pwr_ack`` and ``pwr_good``. If the controller answers with ``pwr_ack``, a
+power-up command written meanwhile stays pending until ``pwr_ack`` falls.
+
+Stop and drain
+--------------
+
+Count the cycle in which the sequencer takes the power-down command as
+cycle 0. The sequencer is in ``STOP`` from cycle 1, and the dispatcher takes
+the stop at the end of cycle 2. From cycle 3 it discards every first beat at
+the head of its skid buffer. A first beat transferred on ``smp_*`` in cycle 1
+or earlier reaches the head by cycle 2 and, if its engine has a credit, opens
+its sector, which the drain then waits for. A first beat transferred in cycle
+2 or later is discarded, and so is one that still waits for a credit in
+cycle 3. The acknowledge reaches the sequencer in cycle 5, and ``DRAIN``
+starts in cycle 6.
+
 The drain is decided on clk_det after the dispatcher has acknowledged the
 stop, so a first beat already in flight is either in the tag table or has
 been discarded. Empty means no open sector, an empty fan-out, every
 partition's ``busy`` low and an empty collector, held for 16 cycles, which is
-longer than the time that ``busy`` takes to reach the sequencer. A timeout of
-``DRAIN_TIMEOUT`` x 16 cycles ends the drain and sets the sticky
-``DRAIN_TIMEOUT`` status bit.
+longer than any of these takes to reach the sequencer (Fan-out, collector and
+long runs). ``DRAIN`` lasts at most ``DRAIN_TIMEOUT`` x 16 cycles. A drain
+that ends by this timeout sets the sticky ``DRAIN_TIMEOUT`` status bit, and a
+``DRAIN_TIMEOUT`` of 0 ends the drain after one cycle with the bit set. If the
+16th empty cycle is also the timeout's last cycle, the drain ends without the
+bit.
+
+Loss of power
+-------------
 
 A fall of ``pwr_good`` in ``RESET``, ``RELEASE``, ``ON``, ``STOP`` or
-``DRAIN`` turns isolation on and asserts ``rst_n`` within three clk_det cycles
-of the edge, sets the sticky ``POWER_LOST`` status bit and goes to ``DROP``.
-From that edge the top's first registers and credit counters ignore the
-partitions. VDD_DET must stay valid for at least 10 ns after ``pwr_good``
-falls.
+``DRAIN`` sets the sticky ``POWER_LOST`` status bit and sends the sequencer to
+``DROP``. The synchronized fall bypasses the decision registers, so
+isolation turns on and ``rst_n`` falls at the third clk_det edge after the
+fall of ``pwr_good``, and ``pwr_req`` falls at the fourth. VDD_DET must stay
+valid for at least 10 ns after ``pwr_good`` falls.
 
-A power-down command in ``REQUEST`` or ``RESET`` goes to ``ISOLATE``. A
-power-up command in any state but ``OFF``, or a power-down command in
-``OFF`` or ``DROP``, is taken and ignored. Sticky status bits clear when a
-power-up command is taken in ``OFF``. After power-up, firmware reloads the
-weights.
+From the isolation edge the clamps hold every partition output at 0, so the
+first registers, the ``busy`` chain and the credit counters see nothing more
+from the partitions. The beats that the collector's first registers took
+before that edge are valid. At the next edge the partition reset flushes the
+first registers and skids, as every partition reset does. Beats already past
+the skids, in the merge, centre and output registers (at most eight), are
+kept and leave in order, one a cycle while ``llr_ready`` is high. With
+``llr_ready`` high, ``llr_valid`` has therefore fallen by the twelfth edge
+after the fall of ``pwr_good``.
 
 Clocks, resets and modes
 ========================
@@ -493,6 +636,11 @@ The registers that hold a command, a weight address or weight data are not
 reset, so a reset of either side cannot change them while the other side
 samples them.
 
+A latency from a signal that passes a synchronizer counts edges of the
+receiving clock from the change, the first edge after the change being the
+first. A change that comes too close to that edge can be missed by the
+synchronizer's first stage, and every such latency is then one cycle longer.
+
 Resets
 ------
 
@@ -508,7 +656,8 @@ Reset             Domain           Minimum length        What it does alone
                                                          all at one edge; tags
                                                          closed, credits to 16,
                                                          fan-out and collector
-                                                         emptied
+                                                         emptied; sticky status
+                                                         bits cleared
 ``hresetn``       hclk             4 hclk cycles         registers to their reset
                                                          values; no command is
                                                          issued; supply, isolation
@@ -518,28 +667,57 @@ Reset             Domain           Minimum length        What it does alone
                   sequencer)
 ================  ===============  ====================  ==========================
 
-Each port reset passes a two-stage synchronizer, so the logic behind it leaves
-reset two or three cycles after the port rises. The lengths above cover that
-synchronizer and the one cycle that clears every register. Every pipeline and
-handshake on clk_det is cleared by one cycle of reset, and each handshake
-with hclk recovers by itself:
+Each port reset passes a two-stage synchronizer, so the logic behind it
+enters and leaves reset two or three cycles after the port changes. The
+lengths above cover that synchronizer and the one cycle that clears every
+register. Every pipeline and handshake on clk_det is cleared by one cycle of
+reset, and each handshake with hclk recovers by itself:
 
 * After ``det_rst_n``, a command or weight word whose request is already high
   is acknowledged. A power command so found is dropped, so the sequencer waits
   for a new power-up command. A weight word so found is broadcast to
-  partitions that are in reset, which ignore it.
+  partitions that are in reset, which ignore it. A weight write that the
+  slave holds in wait states behind that word ends OKAY once the word has
+  been acknowledged, because its ERROR check was made in its address phase,
+  and its own word is dropped in the same way.
 * After ``hresetn``, a request in flight falls. A command or word that the
   clk_det side had already seen is carried out, and one it had not seen is
   lost. No reset creates a command.
 
-No port accepts a transfer while the logic behind it is in reset.
-``smp_ready`` is low. The AHB-Lite slave captures every address phase, and
-holds a transfer captured while the hclk logic is still in reset with wait
-states until the reset has ended, then completes it normally. The partition
-registers ``rst_n`` once and accepts transfers from the second cycle after
-``rst_n`` rises, which the sequencer's 4-cycle ``RELEASE`` covers. While
-``test_mode`` is high that register is bypassed, so that a scan pattern sets
-the engine's reset for the capture cycle.
+The ports behave as follows around a reset, with edges counted as in the
+clocks section.
+
+=================  ==========================================  ==========================================
+Port               When the reset asserts                      When the reset ends
+=================  ==========================================  ==========================================
+``smp_ready``      falls at the third clk_det edge after       rises at the third clk_det edge after
+                   ``det_rst_n`` falls; a beat transferred     ``det_rst_n`` rises, so the first beat is
+                   at that edge or before it, and not yet      transferred at the fourth edge
+                   sent to an engine, is dropped
+``llr_valid``      falls at the same edge                      rises with the first LLR beat
+``pwr_req``,       ``pwr_req`` falls, isolation turns on and   stay so until a power-up command
+isolation,         ``rst_n`` falls at the same edge
+``rst_n``          (``pwr_req`` stays high while
+                   ``test_mode`` is high)
+AHB-Lite slave     a transfer still in wait states when the    a transfer captured while the
+                   synchronized ``hresetn`` falls ends OKAY    synchronized ``hresetn`` is still low is
+                   in the next cycle and has no effect         held with wait states for up to 3 hclk
+                                                               cycles and then decided normally
+=================  ==========================================  ==========================================
+
+The dispatcher is in reset from the second edge, one cycle before
+``smp_ready`` falls, so a beat transferred at the third edge meets a
+dispatcher in reset. Apart from that cycle, no port accepts a transfer while
+the logic behind it is in reset. The 3-cycle hold of the AHB-Lite slave
+covers its synchronizer, so a transfer in the first cycle after ``hresetn``
+rises is completed normally. A transfer made while
+``hresetn`` itself is still low ends OKAY after the 3 cycles and has no
+effect. The partition's own reset timing is given with its ports in the
+interface description. The sequencer's 4-cycle ``RELEASE`` and the stages to
+the dispatcher keep every transfer to a partition well after it leaves
+reset. While ``test_mode`` is high the partition's reset register is
+bypassed, so that a scan pattern sets the engine's reset for the capture
+cycle.
 
 Modes
 -----
@@ -821,9 +999,10 @@ outputs    600 ps    481 ps  the clamp gate, the wire to the top's first
 Every partition input that is timed at speed must therefore come from a top
 register at most 250 um of wire from its pin. The fan-out's second stage is
 such a register for ``smp_valid`` and ``smp_data``, and the collector's
-``llr_ready`` register stands beside the partition. The weight broadcast and
-the partition's ``rst_n`` also need registers placed so that no partition is
-farther than 250 um of wire from the last one. Every partition output comes
+``llr_ready`` register stands beside the partition. The weight broadcast's
+register beside each pair of partitions, and the reset and isolation
+registers beside each partition, serve ``cfg_*`` and ``rst_n`` in the same
+way. Every partition output comes
 from a flip-flop beside its pin, so the 481 ps inside are mostly margin for
 the skew between the partition's clock tree and the top's. Neither level's
 sign-off compares the two budgets, so the flat timing script times these paths
