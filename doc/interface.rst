@@ -50,34 +50,15 @@ valid and ready are both high. Once valid is high it stays high, with the
 beat unchanged, until the beat is transferred. Ready may change at any time.
 The beat formats are in the specification's data formats section.
 
-``smp_ready`` comes from a register and is low while the clk_det logic is in
-reset. Every beat that is transferred is either sent to an engine or
+``smp_ready`` comes from a register. Its timing around ``det_rst_n`` is
+given in the specification's resets section. Every beat that is transferred
+is either sent to an engine or
 discarded by the dispatcher's rules, so a source that keeps ``smp_valid``
 high never waits longer than an engine takes to return a credit.
 
 ``llr_valid`` and ``llr_data`` come from registers. The collector holds beats
 while ``llr_ready`` is low, and the engines freeze when their skids fill, so
 no LLR is lost however long ``llr_ready`` stays low.
-
-Where requests meet
--------------------
-
-+------------------------------------------------+------------------------------------+
-| Case                                           | Outcome                            |
-+================================================+====================================+
-| first beat in the cycle after the same         | accepted; the engine takes it as   |
-| engine's last beat                             | its next sector                    |
-+------------------------------------------------+------------------------------------+
-| first beat in the cycle in which the sequencer | decided on clk_det after the stop  |
-| asks the dispatcher to stop                    | is acknowledged: either the sector |
-|                                                | is opened and drained whole, or    |
-|                                                | the beat is discarded              |
-+------------------------------------------------+------------------------------------+
-| two first beats for the last free engine       | the first one opens; the second is |
-|                                                | discarded                          |
-+------------------------------------------------+------------------------------------+
-| beat of a sector whose engine is reset         | discarded as an unknown tag        |
-+------------------------------------------------+------------------------------------+
 
 AHB-Lite slave
 ==============
@@ -90,13 +71,14 @@ then both high). ERROR is given for:
   word-aligned,
 * an address that no register decodes,
 * a write to a read-only register,
-* a weight write while ``STATUS.ON`` is 0.
+* a weight write whose address phase finds ``STATUS.ON`` at 0.
 
-A read of a write-only register returns 0 with OKAY. A write to
-``POWER_CMD`` while the previous command has not been taken, and a weight
-write while the previous word has not been taken, are held with wait states
-until it has. A transfer in the cycle after ``hresetn`` ends is held with
-wait states until the hclk logic has left reset and then completes normally.
+The ERROR check is made in the address phase, so a transfer that is then
+held with wait states ends OKAY whatever happens meanwhile. A read of a
+write-only register returns 0 with OKAY. A write that meets a command or a
+weight word still in flight is held with wait states, as the table of
+meeting requests below gives. Transfers around ``hresetn`` are given in the
+specification's resets section.
 
 Registers
 =========
@@ -106,12 +88,13 @@ Offset    Name               Access  Reset        Fields
 ========  =================  ======  ===========  ==================================
 0x000     ``ID``             RO      0x43440100   identification
 0x004     ``POWER_CMD``      WO      0            bit 0 ``UP``, bit 1 ``DOWN``
-0x008     ``STATUS``         RO      see below    state and sticky flags
+0x008     ``STATUS``         RO      0x002        state and sticky flags
 0x00C     ``RESET_CYCLES``   RW      16           7:0 partition reset length in
                                                   clk_det cycles, values under 4
                                                   act as 4
 0x010     ``DRAIN_TIMEOUT``  RW      0xFFFF       15:0 drain timeout in units of 16
-                                                  clk_det cycles
+                                                  clk_det cycles, 0 ends the drain
+                                                  after one cycle
 0x800     ``WEIGHT``         WO                   512 words, 0x800 to 0xFFC
 ========  =================  ======  ===========  ==================================
 
@@ -122,7 +105,9 @@ Writing 1 to ``UP`` issues a power-up command and 1 to ``DOWN`` a power-down
 command. A write with both bits or neither bit set issues nothing. What the
 sequencer does with each command in each state is in the specification's
 power sequence section. A command is taken once, about four clk_det and four
-hclk cycles after the write.
+hclk cycles after the write. Each write to ``POWER_CMD`` copies
+``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` into the command, so a later change of
+either applies only to later commands.
 
 STATUS
 ------
@@ -132,8 +117,10 @@ Bit    Name               Meaning
 =====  =================  ==============================================
 0      ``ON``             sequencer in ``ON``
 1      ``OFF``            sequencer in ``OFF``
-2      ``CMD_PENDING``    a power command has not been taken yet
-3      ``PWR_REQ``        ``pwr_req`` as driven
+2      ``CMD_PENDING``    a power command has been written and not
+                          yet taken
+3      ``PWR_REQ``        the sequencer's ``pwr_req`` register,
+                          without the force of ``test_mode``
 8      ``DRAIN_TIMEOUT``  sticky: a drain ended by timeout
 9      ``POWER_LOST``     sticky: ``pwr_good`` fell while powered
 10     ``DISCARD``        sticky: the dispatcher discarded a beat
@@ -141,18 +128,24 @@ Bit    Name               Meaning
 
 Bits 0, 1, 3 and 8 to 10 come from clk_det through one synchronizer each, so
 they reach ``STATUS`` two or three hclk cycles after they change, and two of
-them may change in different reads. Sticky bits clear when a power-up
-command is taken in ``OFF``. Other bits read as 0.
+them may change in different reads. ``CMD_PENDING`` is an hclk register.
+Sticky bits clear when a power-up command is taken in ``OFF`` and on
+``det_rst_n``, and ``hresetn`` leaves them as they are. Other bits read as 0.
+After both resets ``STATUS`` reads 0x002 (``OFF`` alone).
+
+``ON`` reaches ``STATUS`` two or three hclk cycles after the sequencer enters
+``ON``, and the slave checks weight writes against the same synchronized bit.
+Firmware must therefore read ``ON`` at 1 before it writes weights.
 
 WEIGHT
 ------
 
 The word at offset ``0x800 + 4 * (16s + q)`` is word ``q`` of weight set
 ``s``, broadcast to every partition. The layout of a set is in the
-specification's weights section. A word written while an engine loads the
-same set for a new sector reaches the SRAM, and takes effect at that engine's
-next sector or at this one, the order being free. Writes reach the partitions
-in the order in which they were made.
+specification's weights section, which also bounds the time after the write
+by which a word has landed in every partition. A sector whose weight load
+starts later uses the word. Writes reach the partitions in the order in which
+they were made.
 
 Power controller
 ================
@@ -162,7 +155,9 @@ Power controller
 switched it off. ``pwr_good`` is high while VDD_DET is valid. Both inputs are
 asynchronous. ``pwr_good`` may fall before ``pwr_ack``. VDD_DET must stay
 valid for at least 10 ns after ``pwr_good`` falls. ``pwr_req`` is forced high
-while ``test_mode`` is high.
+while ``test_mode`` is high. If the controller answers that forced request
+with ``pwr_ack`` while the sequencer is in ``OFF``, the sequencer ignores
+``pwr_ack`` and ``pwr_good``.
 
 Partition ports
 ===============
@@ -181,7 +176,8 @@ Port               Dir  Width  Function
 ``cfg_valid``      in   1      weight word valid, at least 16 cycles apart
 ``cfg_addr``       in   9      ``16 * set + word``
 ``cfg_data``       in   32     weight word
-``busy``           out  1      the engine holds sector data
+``busy``           out  1      the engine holds sector data; weight
+                               loads and merges do not raise it
 ``llr_valid``      out  1      LLR beat valid
 ``llr_ready``      in   1      LLR beat ready
 ``llr_data``       out  64     LLR beat
@@ -192,7 +188,75 @@ Port               Dir  Width  Function
 =================  ===  =====  ================================================
 
 The top sends a sample beat only when the engine has a credit, so the FIFO
-never overflows. While ``rst_n`` is low the partition ignores ``smp_valid``
-and ``cfg_valid`` and drives ``llr_valid``, ``smp_credit`` and ``busy`` low.
-A broadcast weight merge and a sector-start load of the weight SRAM are
-ordered freely, and each finishes within 4 cycles.
+never overflows.
+
+The partition registers ``rst_n`` once for its own logic, but the raw
+``rst_n`` also gates ``smp_valid`` and ``cfg_valid`` and clears ``llr_valid``,
+``smp_credit`` and ``busy``. A transfer in a cycle in which ``rst_n`` is low
+is ignored, and the three outputs are low from the first edge after
+``rst_n`` falls. Call the first cycle in which ``rst_n`` is high again cycle
+0. A transfer in cycle 0 is also ignored, because the registered reset still
+holds the engine. The partition takes transfers from cycle 1, and the top
+sends none before cycle 2, which leaves one cycle of margin.
+
+Where requests meet
+===================
+
+Where two requests meet on one port, register or resource, the outcome is
+as follows.
+
++------------------------------------------------+------------------------------------+
+| Case                                           | Outcome                            |
++================================================+====================================+
+| first beat in the cycle after the same         | accepted; the engine takes it as   |
+| engine's last beat                             | its next sector                    |
++------------------------------------------------+------------------------------------+
+| first beat near a power-down command           | opened and drained whole, or       |
+|                                                | discarded, by the cycle rule in    |
+|                                                | the specification's stop and drain |
+|                                                | section                            |
++------------------------------------------------+------------------------------------+
+| two first beats for the last free engine       | the first one opens; the second is |
+|                                                | discarded                          |
++------------------------------------------------+------------------------------------+
+| later beat of a sector whose engine is reset   | discarded as an unknown tag; in    |
+|                                                | the cycle in which the partition's |
+|                                                | ``rst_n`` falls and the two after  |
+|                                                | it, the beat may instead be sent   |
+|                                                | to the engine, which ignores it    |
++------------------------------------------------+------------------------------------+
+| ``POWER_CMD`` write while a command is in      | held with wait states, whatever    |
+| flight                                         | its data, until the acknowledge of |
+|                                                | the previous command has fallen on |
+|                                                | hclk, because the slave sees the   |
+|                                                | data only in the data phase        |
++------------------------------------------------+------------------------------------+
+| weight write while the previous word is in     | held with wait states until the    |
+| flight                                         | previous word's acknowledge has    |
+|                                                | fallen on hclk                     |
++------------------------------------------------+------------------------------------+
+| power-up command in ``OFF`` while ``pwr_ack``  | not taken; ``CMD_PENDING`` stays 1 |
+| is still high                                  | until ``pwr_ack`` falls, and the   |
+|                                                | command is taken then              |
++------------------------------------------------+------------------------------------+
+| last cycle of the drain timeout and 16th empty | the drain ends without the         |
+| cycle of the drain in one cycle                | ``DRAIN_TIMEOUT`` flag             |
++------------------------------------------------+------------------------------------+
+| weight write held in wait states when          | ends OKAY once the previous word   |
+| ``det_rst_n`` asserts                          | is acknowledged, after the reset   |
+|                                                | if need be; its word reaches only  |
+|                                                | partitions in reset and is dropped |
++------------------------------------------------+------------------------------------+
+| weight write near the sequencer's entry into   | decided by ``STATUS.ON`` as the    |
+| or exit from ``ON``                            | address phase finds it, two or     |
+|                                                | three hclk cycles behind the       |
+|                                                | sequencer: ERROR while it reads 0  |
++------------------------------------------------+------------------------------------+
+| weight merge and sector-start load waiting for | the merge goes first; otherwise    |
+| the weight SRAM in the same cycle              | the later one waits for the        |
+|                                                | earlier                            |
++------------------------------------------------+------------------------------------+
+| weight word written while an engine loads the  | takes effect at that engine's next |
+| same set for a new sector                      | sector or at this one, the order   |
+|                                                | being free                         |
++------------------------------------------------+------------------------------------+
