@@ -8,10 +8,12 @@ was then fixed, and the Carpinus-DET specification describes the fixed
 design. DR-1 to DR-12 came from the review of the plan, and R2-1 to R2-6 from
 a further reading of the fixed plan. Every row names the test that covers
 it. Tests of the form ``+test=NAME`` are runs of the top-level testbench
-(``tb/carpinus_det_tb.sv``), and ``make`` targets are stages of the flow. The
-scan shift simulation and the four-state simulation of the final netlist are
-not written yet, and the partition has not been routed. Until they are, DR-9
-has no covering test, and DR-10, DR-11 and R2-3 are covered only in part.
+(``tb/carpinus_det_tb.sv``), which has nine: ``workload``, ``drain``,
+``weights``, ``power_lost``, ``resets``, ``xfer_resets``, ``powerdown``,
+``dispatch`` and ``ahb``. ``make`` targets are stages of the flow. The scan
+shift simulation and the four-state simulation of the final netlist are not
+written yet, and no routed partition is recorded. Until they are, DR-9 has no
+covering test, and DR-10, DR-11 and R2-3 are covered only in part.
 
 A change to the architecture gets the same review, and its findings are added
 here.
@@ -30,13 +32,16 @@ here.
        FIFO is empty, the single advance enable falls, and up to 544 LLRs
        never leave the engine, whose ``busy`` stays high.
      - serious
-     - Only a full output skid freezes every stage. A missing sample freezes
-       input, window and network, and only while samples of the sector are
-       still due. After the last sample the window feeds zeros and the
-       engine drains (Stalls).
+     - Only a full output skid freezes every stage. A missing sample holds
+       only input and window, and only while samples of the sector are still
+       due. After the last sample the window feeds zeros and the engine
+       drains (Stalls).
      - ``+test=drain``: one sector per engine and no more traffic, every last
-       LLR within 1,100 cycles of its last sample beat, then a power-down
-       whose drain must not time out
+       LLR within 1,100 cycles of its last sample beat, then power-downs
+       whose drains must not time out, one of them right after the last
+       sample beat; ``+test=workload``: the same tail check on the
+       36,000-bit sectors of the seven engines that pause after their first
+       sector
    * - DR-2
      - A first beat that may go only to an idle engine waits about 430
        cycles for a drain, every other engine starves behind it, and the
@@ -45,8 +50,9 @@ here.
      - An engine takes its next first beat once the previous sector's last
        beat is accepted, and tag and flags travel with each window (Sectors
        in one engine).
-     - ``+test=workload``: each next first beat sent right after a last beat,
-       ``FIGURE llr_per_kcycle`` against 7,900, every tag checked
+     - ``+test=workload``: beats round robin over the open sectors, each next
+       first beat sent in the cycle after a last beat, ``FIGURE
+       llr_per_kcycle`` against 7,900, every tag checked
    * - DR-3
      - A 36,000-bit sector ends in a window of 32 bits. Its LLRs land at
        reorder addresses that the alternating read does not visit, and the
@@ -87,7 +93,8 @@ here.
        discarded (Dispatcher).
      - ``+test=power_lost``: ``pwr_good`` falls with FIFOs partly full and
        the source still sending, then one new sector per engine after power-
-       up and reload
+       up and reload; ``pwr_good`` also falls in ``RESET`` and in a drain held
+       open by a stalled output
    * - DR-7
      - ``hresetn`` alone resets an hclk state machine with ``pwr_req`` low,
        while the isolation register on clk_det follows only cycles later.
@@ -108,8 +115,11 @@ here.
        stop, over the tag table, the fan-out, every ``busy`` and the
        collector, held for 16 cycles (Power sequence).
      - ``+test=powerdown``: a first beat swept over 0 to 16 clk_det cycles
-       after the power-down command, then around the offset where the outcome
-       changes at two more hclk phases, each sector decoded whole or refused
+       after the start of the power-down command's address phase, a span
+       that holds the cycle in which the sequencer takes the command, then
+       around the offset where the outcome changes at two more hclk phases,
+       once with a one-beat sector still in another engine; each sector
+       decoded whole or refused, with ``DISCARD`` to match
    * - DR-9
      - During scan shift the isolation register shifts chain data, and each
        1 in it clamps every partition's ``scan_out``.
@@ -123,9 +133,9 @@ here.
        through hclk synchronizers, the hclk state machine and a crossing
        back, so unknown ``llr_valid`` and ``smp_credit`` pulses get through.
      - moderate
-     - ``pwr_good`` is synchronized on clk_det and isolates within three
-       cycles, the first registers and credit counters ignore the partitions
-       from that edge, and VDD_DET must stay valid for 10 ns after
+     - ``pwr_good`` is synchronized on clk_det and isolates at the third
+       clk_det edge after its fall, the first registers and credit counters
+       see nothing from the partitions from that edge, and VDD_DET must stay valid for 10 ns after
        ``pwr_good`` falls (Power sequence).
      - ``+test=power_lost`` on the RTL; the four-state simulation of the
        final netlist with partition outputs forced unknown at the
@@ -171,7 +181,9 @@ here.
        only in the sequencer (Power sequence, Resets).
      - ``+test=resets``: each reset alone and both together, the array off
        after ``det_rst_n`` until a new power-up command, and ``pwr_req``
-       unmoved by ``hresetn``
+       unmoved by ``hresetn``; ``+test=xfer_resets``: each reset alone and
+       both together at every cycle offset of a weight-word transfer, with a
+       second word held in wait states, then sectors decoded after a reload
    * - R2-3
      - Scan shift moves chain data through the sequencer, so ``pwr_req``
        toggles, and the power controller can remove VDD_DET during the test.
@@ -187,8 +199,9 @@ here.
        target of 7,900.
      - serious
      - 16-beat FIFOs and 16 credits for each engine (Data flow, Dispatcher).
-     - ``+test=workload``: sector starts spread over a sector period,
-       ``FIGURE llr_per_kcycle_staggered``
+     - ``+test=workload``: sectors 16 to 23 started over 7/8 of a sector
+       period, each followed at once by one of sectors 8 to 15, ``FIGURE
+       llr_per_kcycle_staggered``
    * - R2-5
      - In a short last window the warm-up unit runs through branch metrics
        of invalid bits, which the network never wrote, so the seed of the
@@ -196,15 +209,16 @@ here.
      - serious
      - The warm-up unit, like the backward unit, holds zero metrics through
        invalid bits (Recursions, Window slots).
-     - ``+test=workload`` and ``+test=dispatch``: 35,976-bit sectors (8 valid
-       bits in the last window) and short sectors after long ones, against
-       the model
+     - ``+test=workload``: 35,976-bit sectors (8 valid bits in the last
+       window); ``+test=dispatch``: sectors of 8 to 256 bits back to back on
+       one engine, among them 120 and 136 bits, and a 512-bit sector after a
+       1,024-bit one; every LLR against the model
    * - R2-6
      - An output stall freezes a sector-start weight read in progress while
        a broadcast word arrives, and the word is lost.
      - serious
      - The weight SRAM, its sector-start loads and its merges stand outside
-       both freezes and end in a fixed number of cycles (Stalls).
+       all stalls and end in a fixed number of cycles (Stalls).
      - ``+test=weights``: words written while sectors start and while
        ``llr_ready`` is held low with sectors in flight; the assertion in
        ``det_weights`` that no word arrives while one is pending
