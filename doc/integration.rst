@@ -63,11 +63,14 @@ Your controller must meet these rules:
   glitches. A pulse on ``pwr_good`` that the block catches is taken as a loss
   of power.
 * VDD_DET must stay valid for at least 10 ns after ``pwr_good`` falls. That
-  covers the three clk_det cycles that the block takes to isolate and reset
-  the partitions, so clk_det must run whenever VDD_DET is on.
+  covers the three or four clk_det cycles (4.4 ns at most) that the block
+  takes to isolate and reset the partitions, so clk_det must run whenever
+  VDD_DET is on. ``pwr_req`` falls one cycle after the isolation.
 * ``pwr_good`` may fall before ``pwr_ack``.
 * ``pwr_req`` is forced high while ``test_mode`` is high. VDD_DET must be
   good before scan shifting starts, and must stay on until the test ends.
+  If the block is off, it ignores your ``pwr_ack`` and ``pwr_good`` in
+  answer to the forced request.
 
 Clocks and resets
 =================
@@ -130,8 +133,9 @@ multiple of 8 and at least 8. It must keep to these rules:
   A tag can be used again once its sector's last beat has been transferred.
 * The five low bits of the tag select the weight set.
 
-To reach the throughput target you keep eight sectors open, and you may send
-a new sector's first beat in the cycle after another sector's last beat.
+To reach the throughput target you keep eight sectors open, interleave their
+beats round robin, and send each new sector's first beat in the cycle after
+another sector's last beat. The target is measured with that order.
 
 The dispatcher never stalls on a beat that it cannot use. It accepts and
 drops these beats, and sets ``STATUS.DISCARD``:
@@ -152,7 +156,8 @@ samples were, with beats of different sectors interleaved. It may hold
 ``llr_ready`` low for any time without loss, but the engines then stall and
 the sample stream stops. After a loss of power or a ``det_rst_n``, a sector
 that was in flight ends without its last beat, and the decoder must discard
-it.
+it. After a loss of power up to eight LLR beats that the block took before it
+isolated the partitions still arrive, and they are correct.
 
 Scan
 ====
@@ -172,13 +177,16 @@ Firmware
 Power-up:
 
 #. Set ``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` if their reset values do not
-   suit you, and read ``STATUS``, because its sticky bits clear when the
-   power-up command is taken.
-#. Write 1 to ``POWER_CMD.UP``.
+   suit you. Each ``POWER_CMD`` write takes a copy of both, so set them
+   first. Read ``STATUS``, because its sticky bits clear when the power-up
+   command is taken.
+#. Write 1 to ``POWER_CMD.UP``. The command waits, with ``CMD_PENDING`` at
+   1, while ``pwr_ack`` is still high from the last power-down.
 #. Poll ``STATUS`` until ``ON`` is 1. The block waits for ``pwr_ack`` and
    ``pwr_good`` without a time limit, so give up after your own time-out and
    write 1 to ``POWER_CMD.DOWN``.
-#. Reload all 512 weight words at ``0x800`` to ``0xFFC``. The slave inserts
+#. Reload all 512 weight words at ``0x800`` to ``0xFFC``. A weight write made
+   before ``STATUS.ON`` reads 1 gets ERROR. The slave inserts
    wait states so that words reach the partitions at least 16 clk_det cycles
    apart, so a full reload takes at least 8,192 clk_det cycles (9.1 us).
 #. Let the sample buffer start sending sectors.
@@ -193,12 +201,14 @@ Power-down:
    open sector that never ends holds the drain until its time-out.
 #. Write 1 to ``POWER_CMD.DOWN``.
 #. Poll ``STATUS`` until ``OFF`` is 1. ``DRAIN_TIMEOUT`` set means that the
-   drain was cut short and sectors in flight were lost.
+   drain was cut short and sectors in flight were lost. Wait for ``OFF``
+   before the next power-up, because a power-up command taken before it is
+   ignored.
 
 The weights are lost with VDD_DET, so every power-up is followed by a full
 reload. If ``STATUS.POWER_LOST`` sets, the block has isolated and reset the
 partitions on its own and released VDD_DET. Discard the sectors in flight,
-wait for ``OFF``, and power up again. After ``det_rst_n`` the block is off,
-and you power it up the same way. After ``hresetn`` alone the detector keeps
+wait for ``OFF``, and power up again. After ``det_rst_n`` the block is off
+with its sticky bits cleared, and you power it up the same way. After ``hresetn`` alone the detector keeps
 running, but ``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` are back at their reset
 values.
