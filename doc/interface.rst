@@ -50,7 +50,8 @@ valid and ready are both high. Once valid is high it stays high, with the
 beat unchanged, until the beat is transferred. Ready may change at any time.
 The beat formats are in the specification's data formats section.
 
-``smp_ready`` comes from a register. Its timing around ``det_rst_n`` is
+``smp_ready`` comes from a register, gated by the dispatcher's synchronized
+reset. Its timing around ``det_rst_n`` is
 given in the specification's resets section. Every beat that is transferred
 is either sent to an engine or
 discarded by the dispatcher's rules, so a source that keeps ``smp_valid``

@@ -690,9 +690,10 @@ clocks section.
 =================  ==========================================  ==========================================
 Port               When the reset asserts                      When the reset ends
 =================  ==========================================  ==========================================
-``smp_ready``      falls at the third clk_det edge after       rises at the third clk_det edge after
-                   ``det_rst_n`` falls; a beat transferred     ``det_rst_n`` rises, so the first beat is
-                   at that edge or before it, and not yet      transferred at the fourth edge
+``smp_ready``      falls just after the second clk_det edge    rises at the third clk_det edge after
+                   after ``det_rst_n`` falls, with the         ``det_rst_n`` rises, so the first beat is
+                   dispatcher's reset; a beat transferred      transferred at the fourth edge
+                   at that edge or before it, and not yet
                    sent to an engine, is dropped
 ``llr_valid``      falls at the same edge                      rises with the first LLR beat
 ``pwr_req``,       ``pwr_req`` falls, isolation turns on and   stay so until a power-up command
@@ -705,10 +706,9 @@ AHB-Lite slave     a transfer still in wait states when the    a transfer captur
                                                                cycles and then decided normally
 =================  ==========================================  ==========================================
 
-The dispatcher is in reset from the second edge, one cycle before
-``smp_ready`` falls, so a beat transferred at the third edge meets a
-dispatcher in reset. Apart from that cycle, no port accepts a transfer while
-the logic behind it is in reset. The 3-cycle hold of the AHB-Lite slave
+``smp_ready`` is the ready register gated by the dispatcher's synchronized
+reset, so it falls in the same cycle in which the dispatcher enters reset.
+No port accepts a transfer while the logic behind it is in reset. The 3-cycle hold of the AHB-Lite slave
 covers its synchronizer, so a transfer in the first cycle after ``hresetn``
 rises is completed normally. A transfer made while
 ``hresetn`` itself is still low ends OKAY after the 3 cycles and has no

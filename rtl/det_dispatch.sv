@@ -97,7 +97,7 @@ module det_dispatch (
   assign send_data = head_data_q;
 
   // Move beats through the input skid buffer
-  assign in_fire = smp_valid && ready_q;
+  assign in_fire = smp_valid && smp_ready;
   assign take_head = !head_valid_q || pop;
   assign spare_valid_next = !take_head && (spare_valid_q || in_fire);
 
@@ -121,7 +121,8 @@ module det_dispatch (
       spare_data_q <= smp_data;
   end
 
-  assign smp_ready = ready_q;
+  // Drop ready in the first cycle of a reset too, before the ready register has cleared
+  assign smp_ready = ready_q && reset_n;
 
   // Take the stop request, the detector state and the partitions' reset
   always_ff @(posedge clk_det) begin
