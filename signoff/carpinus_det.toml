@@ -22,6 +22,27 @@ sdc = ["flow/constraints/carpinus_det.sdc"]
 name = "scan_shift"
 sdc = ["flow/constraints/carpinus_det.sdc"]
 
+# Port budgets in scan shift, which the locked limits leave out
+# The streams and the bus keep their functional external delays at the 10 ns shift period, so
+# their ports stay timed by port delays rather than by a bound on the path.
+[[timing.port]]
+name = ["smp_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [files]
 synth = "build/carpinus_det/1_synth.v"
 odb = "build/carpinus_det/3_place.odb"
@@ -69,5 +90,5 @@ reason = "command and weight word, held stable while their request is high and t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_power_seq/cmd_ack*", "u_weight_bridge/ack_q*", "u_power_seq/status_*", "u_power_seq/first_enable*", "u_dispatch/discard_flag*"]
+from = ["u_power_seq/cmd_ack*", "u_weight_bridge/ack_q*", "u_power_seq/status_on*", "u_power_seq/status_off*", "u_power_seq/status_pwr_req*", "u_power_seq/status_drain_timeout*", "u_power_seq/status_power_lost*", "u_dispatch/discard_flag*"]
 reason = "acknowledges and status bits to hclk, one synchronizer each"

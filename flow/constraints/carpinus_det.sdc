@@ -62,38 +62,33 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 set_load 5 $outputs
 
 # Sample stream
+# The external delays hold in every mode. In scan shift both clocks run at 10 ns, so the same
+# delays leave the streams and the bus ample time there.
 source /opt/signoff/sdc.tcl
 set det_outside [at_mean_arrival clk_det]
 set bus_outside [at_mean_arrival hclk]
 set sample_in [get_ports {smp_valid smp_data[*]}]
 set sample_out [get_ports smp_ready]
+set_input_delay {*}$det_outside -max 500 $sample_in
+set_input_delay {*}$det_outside -min 0 $sample_in
+set_output_delay {*}$det_outside -max 500 $sample_out
+set_output_delay {*}$det_outside -min 0 $sample_out
+
+# LLR stream
 set llr_in [get_ports llr_ready]
 set llr_out [get_ports {llr_valid llr_data[*]}]
+set_input_delay {*}$det_outside -max 445 $llr_in
+set_input_delay {*}$det_outside -min 0 $llr_in
+set_output_delay {*}$det_outside -max 445 $llr_out
+set_output_delay {*}$det_outside -min 0 $llr_out
+
+# AHB-Lite
 set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-if {!$shift} {
-    set_input_delay {*}$det_outside -max 500 $sample_in
-    set_input_delay {*}$det_outside -min 0 $sample_in
-    set_output_delay {*}$det_outside -max 500 $sample_out
-    set_output_delay {*}$det_outside -min 0 $sample_out
-
-    # LLR stream
-    set_input_delay {*}$det_outside -max 445 $llr_in
-    set_input_delay {*}$det_outside -min 0 $llr_in
-    set_output_delay {*}$det_outside -max 445 $llr_out
-    set_output_delay {*}$det_outside -min 0 $llr_out
-
-    # AHB-Lite
-    set_input_delay {*}$bus_outside -max 1000 $ahb_in
-    set_input_delay {*}$bus_outside -min 0 $ahb_in
-    set_output_delay {*}$bus_outside -max 1000 $ahb_out
-    set_output_delay {*}$bus_outside -min 0 $ahb_out
-} else {
-    # The streams and the bus have no budget in shift, where they carry no traffic. Bound every
-    # path through them to one shift period instead.
-    set_max_delay -ignore_clock_latency -from [concat $sample_in $llr_in $ahb_in] 10000
-    set_max_delay -ignore_clock_latency -to [concat $sample_out $llr_out $ahb_out] 10000
-}
+set_input_delay {*}$bus_outside -max 1000 $ahb_in
+set_input_delay {*}$bus_outside -min 0 $ahb_in
+set_output_delay {*}$bus_outside -max 1000 $ahb_out
+set_output_delay {*}$bus_outside -min 0 $ahb_out
 
 # Power controller
 # pwr_ack and pwr_good change at any time and reach only their synchronizers on clk_det, so each is
