@@ -14,8 +14,18 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 help:
 	@echo "Targets of each level are listed in flow/<level>/rules.mk."
 
-# Each level adds its own checks to CI_TARGETS
+# Each level adds its own checks to CI_TARGETS, and ci.mk the checks on RTL and model
 CI_TARGETS :=
 include $(sort $(wildcard flow/*/rules.mk))
+include ci.mk
 
-ci: $(CI_TARGETS)
+# Run every CI check, the partition first since the top reads its floorplan, go on past a failure, and count them
+ci:
+	@passed=0; failed=0; \
+	for target in $(filter det_part-ci,$(CI_TARGETS)) $(filter-out det_part-ci,$(CI_TARGETS)); do \
+	  echo "ci: $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$target FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
