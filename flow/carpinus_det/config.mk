@@ -22,6 +22,10 @@ export ASAP7_USE_VT = RVT LVT
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
+# Leave adders to ABC. The kit's adder map builds counters from half-adder cells (HAxp5), which
+# the resizer cannot size, and the sequencer's 20-bit counter then ripples through 16 of them.
+export ADDER_MAP_FILE =
+
 # Keep the modules, so that the clamps, synchronizers and duplicated fan-out registers keep their names
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -29,6 +29,11 @@ detailed_placement
 # Repair setup before the clock tree
 repair_timing -setup -setup_margin 0
 detailed_placement
+
+# Repair slew again on the long nets that setup repair leaves over the limit
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_staging legalized
