@@ -92,3 +92,16 @@ reason = "command and weight word, held stable while their request is high and t
 scheme = "synchroniser"
 from = ["u_power_seq/cmd_ack*", "u_weight_bridge/ack_q*", "u_power_seq/status_on*", "u_power_seq/status_off*", "u_power_seq/status_pwr_req*", "u_power_seq/status_drain_timeout*", "u_power_seq/status_power_lost*", "u_dispatch/discard_flag*"]
 reason = "acknowledges and status bits to hclk, one synchronizer each"
+
+# Scan is inserted after synthesis: the flip-flops become scan flip-flops with their enables on scan_en,
+# and the clock gates' test enables already take scan_en, so scan_en stays 0 in functional comparison
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis, with their enables on scan_en, and are stitched into 18 chains after placement"
+
+# The staggered workload must meet the same throughput as the aligned one
+[[goal]]
+figure = "bench_llr_per_kcycle_staggered"
+min = 7900
