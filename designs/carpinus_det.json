@@ -38,7 +38,7 @@
     "files": ["tb/carpinus_det_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 36,
+    "seconds": 29,
     "plusargs": ["+test=workload", "+test=drain", "+test=weights", "+test=power_lost",
                  "+test=resets", "+test=xfer_resets", "+test=powerdown", "+test=dispatch", "+test=ahb"]
   },

@@ -38,9 +38,10 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 29,
     "instance": "dut.u_part_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=drain", "+test=weights", "+test=power_lost",
+                 "+test=resets", "+test=xfer_resets", "+test=powerdown", "+test=dispatch", "+test=ahb"]
   },
   "spec": "doc/specification.rst",
   "model": "model/carpinus.py",

@@ -272,6 +272,48 @@ module carpinus_det_tb;
     if (inst_mode[i] == WHOLE) pending_whole--;
   endfunction
 
+  // Round-robin merging gives each engine one of every eight output beats while all of them hold LLR beats.
+  // The bound adds 16 beats that the merge pipeline may already hold, granted before a waiting engine's turn.
+  localparam int TURN_BOUND = 24;
+  bit     turn_check = 1'b0;
+  int     turn_passed [MAX_INSTANCES];
+  int     turn_worst = 0;
+  int     turn_most_waiting = 0;
+
+  // A sector waits for its turn once its LLRs have begun to leave and the samples that complete the three
+  // windows after its next beat's window are in. Its last three windows drain through bubble slots at their
+  // own pace, so they are left out.
+  function automatic bit waits_for_turn(int i);
+    int beats;
+    int window;
+    beats = lib_beats[inst_lib[i]];
+    window = inst_got[i] / 16;
+    if (inst_closed[i] || inst_got[i] == 0 || inst_got[i] + 48 >= beats) return 1'b0;
+    return inst_sent[i] >= 16 * (window + 4) + 1;
+  endfunction
+
+  // Count the output beats that pass each waiting sector
+  function automatic void count_turns(int taken);
+    int waiting;
+    waiting = 0;
+    for (int j = 0; j < inst_count; j++) begin
+      if (j == taken || !waits_for_turn(j)) begin
+        turn_passed[j] = 0;
+      end else begin
+        waiting++;
+        turn_passed[j]++;
+        if (turn_passed[j] > turn_worst) turn_worst = turn_passed[j];
+        if (turn_passed[j] > TURN_BOUND)
+          fail($sformatf("library sector %0d (tag %0d) waited %0d output beats for its turn with %0d LLR beats still due; round-robin merging allows %0d",
+                         inst_lib[j], lib_tag[inst_lib[j]], turn_passed[j], lib_beats[inst_lib[j]] - inst_got[j], TURN_BOUND));
+      end
+    end
+    if (waits_for_turn(taken)) waiting++;
+    if (waiting > turn_most_waiting) turn_most_waiting = waiting;
+  endfunction
+
+  longint last_llr_cycle = -1;
+
   function automatic void check_llr(logic [63:0] data);
     int tag;
     int i;
@@ -287,6 +329,7 @@ module carpinus_det_tb;
                      lib, tag, inst_got[i], lib_beats[lib], data, expected));
     if (inst_mode[i] == MAY_CUT && cycle > inst_stop[i])
       fail($sformatf("LLR beat %0d of library sector %0d left %0d cycles after its engine was reset", inst_got[i], lib, cycle - inst_stop[i]));
+    if (turn_check) count_turns(i);
     if (inst_got[i] == 0) begin
       inst_first_cycle[i] = cycle;
       inst_first_count[i] = llr_beats;
@@ -294,6 +337,7 @@ module carpinus_det_tb;
     end
     inst_got[i]++;
     llr_beats++;
+    last_llr_cycle = cycle;
     last_progress = cycle;
     if (inst_got[i] == lib_beats[lib]) begin
       inst_last_cycle[i] = cycle;
@@ -343,6 +387,9 @@ module carpinus_det_tb;
   bit     open_tag [TAGS];
   int     open_inst [TAGS];
   int     open_count = 0;
+  bit     engine_open [ENGINES];
+  int     open_engine [TAGS];
+  int     inst_engine [MAX_INSTANCES];
   bit     expect_discard = 1'b0;
   longint discards_off = 0;
   longint discards_repeat = 0;
@@ -351,7 +398,13 @@ module carpinus_det_tb;
 
   function automatic void model_close_all();
     for (int t = 0; t < TAGS; t++) open_tag[t] = 1'b0;
+    for (int e = 0; e < ENGINES; e++) engine_open[e] = 1'b0;
     open_count = 0;
+  endfunction
+
+  function automatic int lowest_free_engine();
+    for (int e = 0; e < ENGINES; e++) if (!engine_open[e]) return e;
+    return -1;
   endfunction
 
   function automatic int model_beat(logic [63:0] beat, int lib);
@@ -377,9 +430,12 @@ module carpinus_det_tb;
       if (lib < 0) fail($sformatf("bench: directed beat %016h would open a sector", beat));
       i = new_instance(lib, det_view == DET_UNSURE ? WHOLE_OR_NONE : WHOLE);
       inst_sent[i] = 1;
+      inst_engine[i] = lowest_free_engine();
       if (!beat[63]) begin
         open_tag[tag] = 1'b1;
         open_inst[tag] = i;
+        open_engine[tag] = inst_engine[i];
+        engine_open[inst_engine[i]] = 1'b1;
         open_count++;
       end
       return i;
@@ -393,6 +449,7 @@ module carpinus_det_tb;
     inst_sent[i]++;
     if (beat[63]) begin
       open_tag[tag] = 1'b0;
+      engine_open[open_engine[tag]] = 1'b0;
       open_count--;
     end
     return i;
@@ -609,6 +666,7 @@ module carpinus_det_tb;
   logic pwr_req_last = 1'b0;
   bit   pwr_req_frozen = 1'b0;
   bit   pwr_req_low_expected = 1'b0;
+  longint pwr_req_fall_cycle = -1;
 
   always @(posedge clk_det) begin : port_monitor
     if (ports_known) begin
@@ -622,6 +680,7 @@ module carpinus_det_tb;
         if (pwr_req !== 1'b0 && !test_mode) fail("pwr_req is high while the clk_det logic is in reset");
       end
     end
+    if (pwr_req_last === 1'b1 && pwr_req === 1'b0) pwr_req_fall_cycle = cycle;
     pwr_req_last = pwr_req;
   end
 
@@ -960,7 +1019,7 @@ module carpinus_det_tb;
     source_is_idle = 1'b1;
   endtask
 
-  // Workload: 36,000-bit sectors in lockstep, then 35,976-bit sectors whose starts spread over a round
+  // Workload: 36,000-bit sectors in lockstep, then 35,976-bit sectors whose starts spread over half a round
   task automatic test_workload();
     longint held;
     int cut_beats;
@@ -971,10 +1030,10 @@ module carpinus_det_tb;
     note("workload: library sectors 0 to 7 in lockstep, beats interleaved, the last to start straight on into sector 16");
     src_burst = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
-      // Hold engine e back for 7 - e eighths of a sector period after its first sector
+      // Hold engine e back for 7 - e sixteenths of a sector period after its first sector
       lane_pause_lib[e] = e;
       lane_pause_at[e] = lib_beats[e];
-      lane_pause_cycles[e] = (7 - e) * (PERIOD_CYCLES / ENGINES);
+      lane_pause_cycles[e] = (7 - e) * (PERIOD_CYCLES / 16);
       // Rotate the later sectors so that each engine sees other weight sets
       lane_push(e, e);
       lane_push(e, 16 + (e + 1) % ENGINES);
@@ -985,11 +1044,13 @@ module carpinus_det_tb;
     while (lib_last_inst[16] < 0 || inst_got[lib_last_inst[16]] == 0) wait_det(64);
     report_throughput("llr_per_kcycle", 0, 0, 16, 1, 1'b1);
     for (int e = 0; e < 7; e++) check_tail(lib_last_inst[e], "workload");
-    note("workload: sectors 16 to 23 start spread over 7/8 of a sector period, each followed at once by sector 8 to 15");
+    note("workload: sectors 16 to 23 start spread over 7/16 of a sector period, each followed at once by sector 8 to 15");
     while (lib_last_inst[10] < 0 || inst_got[lib_last_inst[10]] < 32) wait_det(64);
     report_throughput("llr_per_kcycle_staggered", 16, 1, 8, 2, 1'b0);
 
     note("workload: llr_ready random, then held low for 2,500 cycles, then in bursts, every engine mid-sector");
+    note($sformatf("workload: while engines hold LLR beats, none may wait more than %0d output beats for its turn", TURN_BOUND));
+    turn_check = 1'b1;
     ready_pct = 50;
     ready_mode = READY_RANDOM;
     wait_det(1000);
@@ -1002,6 +1063,9 @@ module carpinus_det_tb;
     wait_det(1500);
     ready_mode = READY_HIGH;
     wait_det(300);
+    turn_check = 1'b0;
+    note($sformatf("workload: at most %0d output beats passed a waiting sector, with up to %0d sectors waiting", turn_worst, turn_most_waiting));
+    if (turn_most_waiting < ENGINES) fail($sformatf("bench: only %0d sectors were ever waiting for a turn together, not every engine", turn_most_waiting));
 
     note("workload: source stopped mid-sector; the power-down's drain times out and cuts the open sectors");
     source_stop();
@@ -1068,6 +1132,55 @@ module carpinus_det_tb;
     wait_done(30000.0, "drain, recovery");
   endtask
 
+  // Drain a sector on every engine while the next sector's second beat is withheld
+  int drained_libs [ENGINES] = '{44, 36, 52, 60, 37, 45, 53, 61};
+  int withheld_libs [ENGINES] = '{33, 34, 41, 42, 49, 50, 57, 58};
+
+  task automatic withheld_second_beat();
+    int     earlier [ENGINES];
+    longint opened [ENGINES];
+    bit     engine_seen [ENGINES];
+    bit     judged [ENGINES];
+    int     checked;
+    int     drained;
+    int     withheld;
+    note("withheld beat: on every engine a sector drains while the next sector's second beat is withheld for 1,500 cycles");
+    for (int e = 0; e < ENGINES; e++) begin
+      earlier[e] = lib_last_inst[withheld_libs[e]];
+      opened[e] = -1;
+      engine_seen[e] = 1'b0;
+      judged[e] = 1'b0;
+      lane_pause_lib[e] = withheld_libs[e];
+      lane_pause_at[e] = 1;
+      lane_pause_cycles[e] = 1500;
+      lane_push(e, drained_libs[e]);
+      lane_push(e, withheld_libs[e]);
+    end
+    checked = 0;
+    while (checked < ENGINES) begin
+      wait_det(2);
+      for (int e = 0; e < ENGINES; e++) begin
+        if (opened[e] < 0 && lib_last_inst[withheld_libs[e]] != earlier[e]) opened[e] = cycle;
+        if (opened[e] >= 0 && !judged[e] && cycle >= opened[e] + 1400) begin
+          drained = lib_last_inst[drained_libs[e]];
+          withheld = lib_last_inst[withheld_libs[e]];
+          if (inst_sent[withheld] != 1) fail($sformatf("bench: %0d beats of library sector %0d were sent, not only its first", inst_sent[withheld], withheld_libs[e]));
+          if (inst_engine[withheld] != inst_engine[drained])
+            fail($sformatf("bench: library sectors %0d and %0d went to engines %0d and %0d", drained_libs[e], withheld_libs[e], inst_engine[drained], inst_engine[withheld]));
+          if (!inst_closed[drained] || inst_got[drained] != lib_beats[drained_libs[e]])
+            fail($sformatf("engine %0d: library sector %0d gave %0d of %0d LLR beats while the next sector's second beat was withheld",
+                           inst_engine[drained], drained_libs[e], inst_got[drained], lib_beats[drained_libs[e]]));
+          engine_seen[inst_engine[drained]] = 1'b1;
+          judged[e] = 1'b1;
+          checked++;
+        end
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) if (!engine_seen[e]) fail($sformatf("bench: engine %0d never drained with a withheld beat behind", e));
+    note("withheld beat: every engine's previous sector drained completely");
+    wait_done(30000.0, "withheld beat");
+  endtask
+
   // Full reload during traffic, one word patched, and words written while the output is stalled
   task automatic test_weights();
     watchdog_ns = 100000.0;
@@ -1109,6 +1222,7 @@ module carpinus_det_tb;
     lane_push(1, 28);
     lane_push(2, 29);
     wait_done(30000.0, "weights, restored");
+    withheld_second_beat();
   endtask
 
   // pwr_good falls while the detector is powered
@@ -1382,6 +1496,8 @@ module carpinus_det_tb;
     wait_done(30000.0, "after the transfer resets");
   endtask
 
+  int sweep_hold = 1 << 30;
+
   // One power-down with a sector's first beat at a given offset from the command; returns 1 if it was refused
   task automatic sweep_point(input int lib, input int other, input int offset, output bit refused);
     logic [31:0] status;
@@ -1415,6 +1531,13 @@ module carpinus_det_tb;
     if (pending_whole != 0) fail("power-down sweep: a sector opened before the command was cut");
     count = resolve_instances("power-down sweep");
     refused = count != 0;
+    // Hold the drain for 16 empty cycles after the last LLR beat, then one in ISOLATE, before pwr_req falls
+    if (!refused || other >= 0) begin
+      if (pwr_req_fall_cycle - last_llr_cycle < 18)
+        fail($sformatf("power-down sweep: pwr_req fell %0d cycles after the last LLR beat; the drain holds 16 empty cycles and ISOLATE one",
+                       pwr_req_fall_cycle - last_llr_cycle));
+      if (pwr_req_fall_cycle - last_llr_cycle < sweep_hold) sweep_hold = int'(pwr_req_fall_cycle - last_llr_cycle);
+    end
     if (status[ST_DISCARD] != refused)
       fail($sformatf("power-down sweep: DISCARD is %0d, but the swept sector was %s", status[ST_DISCARD], either(refused, "refused", "decoded")));
     model_close_all();
@@ -1458,6 +1581,7 @@ module carpinus_det_tb;
       note($sformatf("power-down sweep, phase %0d: outcomes by offset %s (d decoded whole, r refused)", phase, outcomes));
     end
     note($sformatf("power-down sweep: %0d decoded whole, %0d refused", decoded_count, refused_count));
+    note($sformatf("power-down sweep: pwr_req fell at least %0d cycles after the last LLR beat", sweep_hold));
     if (decoded_count == 0 || refused_count == 0) note("power-down sweep: the sweep did not reach both outcomes");
   endtask
 
@@ -1549,19 +1673,6 @@ module carpinus_det_tb;
       fail("bench: the first of two first beats did not open the last engine");
     wait_done(40000.0, "ninth sector");
 
-    note("dispatch: a sector's second beat withheld for 1,500 cycles after its first");
-    before_45 = lib_last_inst[45];
-    lane_pause_lib[0] = 45;
-    lane_pause_at[0] = 1;
-    lane_pause_cycles[0] = 1500;
-    lane_push(0, 44);
-    lane_push(0, 45);
-    while (lib_last_inst[45] == before_45) wait_det(2);
-    wait_det(1400);
-    if (!inst_closed[lib_last_inst[44]] || inst_got[lib_last_inst[44]] != lib_beats[44])
-      fail("the previous sector did not drain while the next sector's second beat was withheld");
-    note("dispatch: the previous sector drained completely");
-    wait_done(30000.0, "withheld beat");
     read_status(status);
     if (!status[ST_DISCARD]) fail("DISCARD not set after discarded beats");
   endtask
