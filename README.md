@@ -40,6 +40,8 @@ Open:
 - IR drop at the top: the grid stage's own estimate is over the specification's 1.6%.
 - Mutant survivors that no test at the ports can catch: the clamp gates (only a four-state simulation with unpowered partitions shows them), an extra warm-up read in a bubble slot (caught only by the RTL's own SRAM assertion, which mutant runs leave out), and in the partition draw three redundant `busy` and reset terms.
 - The own scripts for the scan shift simulation, the four-state netlist simulation, flat timing and LVS by supply are not written yet.
+- Weight words written with the output stalled are tested at one phase of a sector-start load, not swept over each read cycle.
+- That `pwr_req` stays high through scan shifting is checked at the port in RTL (`test_mode` forces it), not yet in a shift simulation.
 - RTL freeze has not been declared.
 
 ## Using the repository
