@@ -44,10 +44,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check utilization of cells and SRAMs
+# Check utilization of cells and SRAMs, taps included and fill left out
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set macro_area 0.0
