@@ -36,8 +36,8 @@ $(PART_STAMPS)/%: content-check
 .PHONY: det_part-synth det_part-floorplan det_part-tap det_part-pdn det_part-scan det_part-place \
   det_part-global-place det_part-scan-chains det_part-repair det_part-legalize det_part-check det_part-early \
   det_part-cts det_part-clock-tree det_part-repair-timing det_part-clock-report \
-  det_part-global-route det_part-fill det_part-detail-route det_part-final det_part-gds det_part-views \
-  det_part-ci det_part-image det_part-clean
+  det_part-global-route det_part-fill det_part-detail-route det_part-hold-eco det_part-final det_part-gds det_part-views \
+  det_part-check-scan det_part-ci det_part-image det_part-clean
 
 # Synthesis; the SDC is read from the floorplan on, since ABC takes its period from config.mk
 det_part-synth: $(PART)/1_synth.v
@@ -149,21 +149,32 @@ $(PART_STAMPS)/5_1_global_route: $(PART)/4_cts.odb flow/scripts/global_route.tcl
 $(PART)/5_1_global_route.odb: $(PART_STAMPS)/5_1_global_route
 	$(call PART_STAGE,5_1_global_route,global_route.tcl)
 
-$(PART_STAMPS)/5_2_fill: $(PART)/5_1_global_route.odb flow/scripts/fill.tcl flow/det_part/route.tcl
+$(PART_STAMPS)/5_2_fill: $(PART)/5_1_global_route.odb flow/scripts/fill.tcl flow/det_part/fill.tcl
 $(PART)/5_2_fill.odb: $(PART_STAMPS)/5_2_fill
 	$(call PART_STAGE,5_2_fill,fill.tcl)
 
-$(PART_STAMPS)/5_3_detail_route: $(PART)/5_2_fill.odb flow/scripts/detail_route.tcl flow/det_part/route.tcl
+$(PART_STAMPS)/5_3_detail_route: $(PART)/5_2_fill.odb flow/scripts/detail_route.tcl flow/det_part/settings.tcl
 $(PART)/5_3_detail_route.odb: $(PART_STAMPS)/5_3_detail_route
 	$(call PART_STAGE,5_3_detail_route,detail_route.tcl)
+
+# Hold repair against extracted parasitics by threshold swaps, which need no new routes
+det_part-hold-eco: $(PART)/5_4_hold_eco.odb
+
+$(PART_STAMPS)/5_4_hold_eco: $(PART)/5_3_detail_route.odb flow/scripts/extract.tcl flow/scripts/hold_eco.tcl \
+  flow/det_part/eco.tcl $(PART_SDC)
+$(PART)/5_4_hold_eco.odb: $(PART_STAMPS)/5_4_hold_eco
+	$(call PART_STAGE,5_4_extract,extract.tcl,EXTRACT_STAGE=5_3_detail_route)
+	$(call PART_STAGE,5_4_hold_eco,hold_eco.tcl)
 
 # Final database, DEF, netlist, parasitics and timing at both corners, then the GDS
 det_part-final: $(PART)/6_final.odb
 det_part-gds: $(PART)/6_final.gds
 
-$(PART_STAMPS)/6_final: $(PART)/5_3_detail_route.odb flow/scripts/final.tcl $(PART_SDC)
+$(PART_STAMPS)/6_final: $(PART)/5_4_hold_eco.odb flow/scripts/final.tcl flow/scripts/check_floorplan.tcl \
+  flow/det_part/settings.tcl flow/det_part/fill.tcl $(PART_SDC)
 $(PART)/6_final.odb: $(PART_STAMPS)/6_final
 	$(call PART_STAGE,6_final,final.tcl)
+	LEVEL=det_part CHECK_DB=$@ $(OPENROAD) -log $(PART)/logs/6_check.log flow/scripts/check_floorplan.tcl || (rm -f $@; exit 1)
 
 PART_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -196,6 +207,10 @@ $(PART)/views/det_part_%.lib: $(PART_STAMPS)/views_%
 # Floorplan and scan targets on the placed partition
 det_part-check: $(PART)/3_place.odb
 	LEVEL=det_part CHECK_DB=$< $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# Scan chains of the final database against the order that the shift simulation reads
+det_part-check-scan: $(PART)/6_final.odb
+	LEVEL=det_part BUILD_DIR=$(PART) CHECK_DB=$< $(OPENROAD) flow/scripts/check_scan_chains.tcl
 
 # Constraints and taps before routing
 det_part-early: $(PART)/3_place.odb

@@ -1,0 +1,21 @@
+# Timing view of one corner
+
+# Load only this corner, since a session with several gives every view the slow clock-to-output
+set corner $::env(CORNER)
+set library_corners $corner
+read_db $::env(BUILD_DIR)/6_final.odb
+source flow/scripts/read_libraries.tcl
+
+# Time the routed partition from the views' own constraints, which give the ports no driver and no load
+read_sdc flow/constraints/$::env(LEVEL)_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(BUILD_DIR)/6_final.spef
+
+# Leave the top's source latency out of the arcs; the tree's insertion delay stays in
+set_clock_latency -source 0 [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set view $::env(BUILD_DIR)/views/$::env(LEVEL)_$corner.lib
+write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $view
+puts "Timing view: $view"
