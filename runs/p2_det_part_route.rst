@@ -32,11 +32,40 @@ the tool's skew report is not reliable on this kit.
 Diagnosis
 =========
 
-Detailed routing converged to 0 violations. Timing held within a few picoseconds from
+Detailed routing converged to 0 violations after global-route adjustments of 0.55 on M2 and 0.45 on M3 moved wire up to M4 and M5; with 0.25 on every layer the first pass had 8,422 violations and was stopped. Timing held within a few picoseconds from
 the tree to global route, so the RTL needs no change for the partition.
+
+Final database and sign-off
+===========================
+
+A post-route hold fix swapped 15 cells on hold paths to a slower flavour, with
+no new wires. The final database, GDS (commit c6e1807) and the partition's
+LEF and Liberty views for the top (one corner per session, from an SDC
+without a driving cell) were then written. ``signoff run signoff/det_part.toml
+--only timing,layout,decks`` on that database gave:
+
+===================================  ==================================================
+Figure                               Value
+===================================  ==================================================
+Setup slack, all modes and corners   +55.5 ps (func, slow corner)
+Hold slack                           +7.8 ps (fast corner)
+Clock skew                           66.9 ps
+Utilization                          50.8% of the core (target 53%)
+Router violations                    0
+Power, workload                      41.25 mW
+IR drop                              0.59% (limit 0.8%)
+DRC, LVS                             pass (the SRAM cells are empty in the GDS,
+                                     since the kit ships no fakeram layout)
+===================================  ==================================================
+
+Setup, clock slew, electrical, sdc, constrained, exceptions, placement,
+macros, grid, routing, power and ir passed. The run failed only because two
+rows of the pending list covered drc and lvs, which had passed; they were
+removed. The project's own timing read about 23 ps less setup slack than
+sign-off's, for a reason not found. 3,838 hold buffers went in after the
+tree, 2,033 of them on scan paths.
 
 Not run
 =======
 
-Fill, GDS, the final netlist and parasitics, the timing views for the top and
-the whole sign-off run. Slack after detailed routing was not read.
+The function and logic groups of sign-off, and the scan shift simulation.

@@ -2,11 +2,11 @@
 
 Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, in ASAP7 at 900 MHz. Eight identical engines each take a sector of equalized 6-bit samples, turn the five samples around every bit into the 16 branch metrics of an eight-state trellis with a small network, and run a max-log forward-backward recursion over 128-bit sliding windows to give one 6-bit LLR per bit. The engines are hardened partitions (`det_part`, `u_part_0` to `u_part_7`) on the switched supply VDD_DET. The top (`carpinus_det`) stays on the always-on VDD and holds the dispatcher, sample fan-out, LLR collector, isolation clamps, AHB-Lite registers, weight bridge and power sequencer.
 
-![Placed partition](runs/det_part_place.png)
+![Routed partition](runs/det_part_final.png)
 
-The picture is the placed partition of run P1: SRAMs on the west and east edges, standard cells between them.
+The picture is the routed partition of run P2: SRAMs on the west and east edges, standard cells between them.
 
-The design is **not signed off**. Both levels are placed, and the partition has its scan chains, clock tree and a detailed route with no router violations, but no GDS yet. No whole `signoff` run has been made. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed to GDS and passes sign-off's timing, layout and deck groups (run P2); the top is placed. No whole `signoff` run, with the function and logic groups, has been made at either level. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -19,23 +19,24 @@ The design is **not signed off**. Both levels are placed, and the partition has 
 | Mutants, top draw | 26 of 30, 14 of 20 in control | 26 of 30 (2 set aside by rule for scan mode) and 19 of 20 | mutants run, 2ed851d |
 | Partition size | about 27,000 cells | 27,189 synthesized (HIDDEN = 4) | P1, 9eca494 |
 | Top size | about 15,000 cells | about 17,950 synthesized | T2, 2141ccc |
-| clk_det, partition, slow corner | 1.111 ns | +78.5 ps placed (P1); +13.7 ps after the clock tree at global route, 0 overflow, 0 router violations (P2) | P1 d6c99a8, P2 |
+| Partition timing, all modes, slow and fast corners | met with 5% OCV | setup +55.5 ps, hold +7.8 ps, routed, sign-off timing group | P2, c6e1807 |
 | clk_det, top, slow corner | 1.111 ns | +4.0 ps placed, partitions without Liberty (estimate) | T2, 2141ccc |
 | hclk, top, slow corner | 2.0 ns | +442.8 ps placed | T2, 2141ccc |
-| Partition utilization | 53% routed | 47.6% placed | P1, d6c99a8 |
+| Partition utilization | 53% routed | 50.8% routed | P2, c6e1807 |
 | Channels between partitions | at most 12 um | 10 um | T2 floorplan check |
 | SLVT share | at most 25% per level | 16.9% partition, 0% top | P1, T2 |
-| Static IR drop | 0.8% partition, 1.6% top | not signed off; the grid stage's own estimate at the top is 3.3% VDD_DET, 4.0% VSS, 0.9% VDD | T1 |
-| Modes func, det_off, scan_shift at slow and fast corners | met with 5% OCV | not run on a routed layout | |
+| Static IR drop, partition | 0.8% | 0.59% at 41.25 mW (typical-only SRAM power, estimate) | P2, c6e1807 |
+| Static IR drop, top | 1.6% | not signed off; the grid stage's own estimate is 3.3% VDD_DET, 4.0% VSS, 0.9% VDD | T1 |
+| Top timing, all modes and corners | met with 5% OCV | not run on a routed layout | |
 
 The SRAM models are typical-only, so every SRAM-bound timing figure is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the bit-exact reference model and its case generator, the full-size RTL of both levels, the self-checking testbench with nine runs, constraints in all three modes at both levels, synthesis and the project's own floorplan, grid, tap, scan-swap and placement stages at both levels, the floorplan checks of both levels, the crossing list of the top (sign-off's crossings check passed 12 of 12 items on the placed top), and the partition's scan stitching (two chains of 2,341 and 2,342 flip-flops), clock tree, global route and detailed route.
+Closed: the specification and interface, the bit-exact reference model and its case generator, the full-size RTL of both levels, the self-checking testbench with nine runs, constraints in all three modes at both levels, synthesis and the project's own floorplan, grid, tap, scan-swap and placement stages at both levels, the floorplan checks of both levels, the crossing list of the top (sign-off's crossings check passed 12 of 12 items on the placed top), and the partition's scan stitching (two chains of 2,341 and 2,342 flip-flops), clock tree, routing, GDS, LEF and per-corner Liberty views.
 
 Open:
-- GDS and the timing views of the partition, and the top's scan chains 16 and 17, clock tree and routing.
+- The top's scan chains 16 and 17, its clock tree on the partition views, and its routing.
 - A whole `signoff` run at both levels, in every mode and corner.
 - IR drop at the top: the grid stage's own estimate is over the specification's 1.6%.
 - Mutant survivors that no test at the ports can catch: the clamp gates (only a four-state simulation with unpowered partitions shows them), an extra warm-up read in a bubble slot (caught only by the RTL's own SRAM assertion, which mutant runs leave out), and in the partition draw three redundant `busy` and reset terms.
