@@ -916,6 +916,10 @@ Straps
   VDD_DET and VSS straps. No VDD shape reaches below M8 over a partition, and
   the partitions route only to M6, so every partition grid joins VDD_DET
   only.
+* The M7 stubs are 0.544 um wide and stand in pairs every 10.8 um, a VSS
+  stub 0.616 um east of each VDD_DET stub. One VDD_DET stub lies over the
+  middle of each partition (52.0 um from its west edge), with its VSS stub
+  beside it.
 
 IR drop
 -------
@@ -945,6 +949,14 @@ The analysis takes the cells' power from the activity of the top testbench's
 workload run (``+test=workload``), and adds 1.5 mW for each 128x64 SRAM and
 3 mW for the 64x256, that is, 12 mW a partition and 96 mW for the array. The
 drops come from the ir check of each level's sign-off run.
+
+At the top, the ir check reads each partition from its abstract. It draws the
+partition's current at the middle of each of its M6 supply pins and joins
+those points inside the partition, so the top's share runs from the bumps to
+the middle of every partition. This is why a VDD_DET stub stands over the
+middle of each partition (Straps). Without it, the current runs several microns
+along each 0.288 um pin, which costs about 5 mV of the 11.2 mV that the top
+may drop at 0.7 V.
 
 Budgets
 =======

@@ -40,8 +40,10 @@ for {set column 0} {$column < $column_count} {incr column} {
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the partitions' M6 pins with M7 straps under M8 straps of VDD_DET and VSS
+# The stubs stand in VDD_DET and VSS pairs, with one VDD_DET stub over the middle of the partition:
+# the IR analysis draws a partition's current at the middle of each of its M6 supply pins.
 define_pdn_grid -macro -name partition -cells det_part -halo {5.5 0 5.5 0} -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD_DET VSS}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 8.8 -nets {VDD_DET VSS}
 add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0 -nets {VDD_DET VSS}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.078 0.078}
