@@ -10,6 +10,19 @@ export THREADS
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# Content stamps. Each stage depends on a stamp that holds the hashes of its inputs, and the stamp is
+# rewritten only when one of them changes. A fresh checkout, whose files are all newer than build/,
+# then redoes no stage whose inputs read the same. Settings that live in make variables are hashed too.
+.PHONY: content-check
+content-check:
+
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out content-check,$^) > $@.new
+	@echo "$(STAMP_SETTINGS_$*)" | sha256sum | sed 's/-$$/make settings/' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+endef
+
 .PHONY: help ci
 help:
 	@echo "Targets of each level are listed in flow/<level>/rules.mk."

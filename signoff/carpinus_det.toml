@@ -1,6 +1,10 @@
 include = "signoff/carpinus_det.limits.toml"
 design = "designs/carpinus_det.json"
 
+# Partition views; CI, which stops the partition at placement, passes the abstract of its floorplan
+[vars]
+part_views = "build/det_part/views"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
@@ -47,10 +51,12 @@ output_ns = [0.0, 1.0]
 synth = "build/carpinus_det/1_synth.v"
 odb = "build/carpinus_det/3_place.odb"
 
-# The partition, by the abstract of its floorplan until it writes its own views
+# The partition, by the views of its routed layout, one Liberty model a corner
 [[macro]]
 name = "det_part"
-lef = "build/carpinus_det/abstract/det_part.lef"
+lef = "$part_views/det_part.lef"
+gds = "build/det_part/6_final.gds"
+lib = { slow = "$part_views/det_part_slow.lib", fast = "$part_views/det_part_fast.lib" }
 
 # Feed points under the 76 bumps, as the top's power grid stage writes them
 [power]

@@ -370,6 +370,62 @@ foreach chain {16 17} {
 }
 verdict scan_ports $problems
 
+# Check the top's own chains once they are stitched: each runs from its scan input to its scan
+# output through flops of its own clock, in the recorded order, and ends on no synchronizer's first stage
+source $::env(TOP_SCRIPTS)/scan_trace.tcl
+set scan_flops [llength [lsearch -all -glob [lmap inst $cells {[$inst getMaster] getName}] SDFH*]]
+if {$scan_flops} {
+  set recorded {}
+  set stream [open $::env(TOP_CHAINS)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+      dict lappend recorded $chain $name
+    }
+  }
+  close $stream
+  set problems {}
+  set traced_total 0
+  foreach chain $scan_chains {
+    lassign $chain clock input output
+    regexp {\[(\d+)\]} $input -> index
+    set traced {}
+    set net [[$block findBTerm $input] getNet]
+    set end ""
+    while {$end eq "" && [llength $traced] <= $scan_flops} {
+      set next [scan_loads $net]
+      if {[llength $next] != 1} {
+        lappend problems "chain $index reaches [llength $next] scan pins after [llength $traced] flops"
+        break
+      }
+      lassign [lindex $next 0] kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {[clock_port [$object findITerm CLK]] ne $clock} {
+        lappend problems "chain $index holds [$object getName], which is not on $clock"
+      }
+      lappend traced [string map {\\[ [ \\] ]} [$object getName]]
+      set net [[$object findITerm QN] getNet]
+    }
+    if {$end ne $output} {
+      lappend problems "chain $index ends on '$end', not $output"
+    } elseif {![dict exists $recorded $index] || $traced ne [dict get $recorded $index]} {
+      lappend problems "chain $index differs from the order in $::env(TOP_CHAINS)"
+    } elseif {[string match $sync_first_stage [lindex $traced end]]} {
+      lappend problems "chain $index ends on the synchronizer stage [lindex $traced end]"
+    }
+    incr traced_total [llength $traced]
+    puts "check: chain $index, $input to $output, [llength $traced] flops on $clock"
+  }
+  if {$traced_total != $scan_flops} {
+    lappend problems "the chains hold $traced_total of $scan_flops scan flops"
+  }
+  verdict top_chains $problems
+} else {
+  puts "check: no scan flops yet, so the top's chains are not checked"
+}
+
 # Check the SLVT share of the top's cells
 set slvt 0
 set counted 0

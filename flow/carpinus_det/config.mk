@@ -7,13 +7,13 @@ export VERILOG_FILES = $(CARPINUS_DET_VERILOG)
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/carpinus_det.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# The partitions stay black boxes, timed by their views once these exist. The SRAM views only let
-# the partition's RTL elaborate, since the front end reads every module that it is given.
+# The partitions stay black boxes. Their timing views are read from the floorplan on, since the
+# front end takes a Liberty cell for a module without parameters. The SRAM views only let the
+# partition's RTL elaborate, since the front end reads every module that it is given.
 export SYNTH_BLACKBOXES = det_part
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/carpinus_det/canonicalize.tcl
 export ADDITIONAL_LEFS = $(DET_PART_LEF)
-export ADDITIONAL_LIBS = $(DET_PART_LIB_SLOW) \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Slow corner, RVT flip-flops and LVT for the faster gates

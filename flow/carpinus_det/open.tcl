@@ -1,7 +1,16 @@
-# Open a top database at the slow corner
+# Open a top database at the slow corner, or at both corners where a stage sets top_corners
 
-foreach lib $::env(TOP_SLOW_LIBS) {
-    read_liberty $lib
+if {![info exists top_corners]} {
+    set top_corners slow
+}
+if {[llength $top_corners] > 1} {
+    define_corners {*}$top_corners
+}
+foreach corner $top_corners {
+    set scope [expr {[llength $top_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib $::env(TOP_[string toupper $corner]_LIBS) {
+        read_liberty {*}$scope $lib
+    }
 }
 read_db $::env(TOP_IN)
 read_sdc $::env(TOP_SDC)

@@ -1,9 +1,13 @@
 # Carpinus-DET top placement and repair
 
 source $::env(TOP_SCRIPTS)/open.tcl
+source $::env(TOP_SCRIPTS)/settings.tcl
 
 # Keep the resizer to the cells that the kit's flow allows
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+
+# Swap the flops for scan flops, which are wider, before anything is placed
+source $::env(TOP_SCRIPTS)/scan_swap.tcl
 
 # Fix the staging registers beside the partitions and pairs they serve
 source $::env(TOP_SCRIPTS)/staging.tcl
@@ -13,6 +17,10 @@ buffer_ports
 
 # Spread the cells over the strips and the west block
 global_placement -density 0.60 -timing_driven
+estimate_parasitics -placement
+
+# Stitch the top's chains by location, before repair buffers the scan nets
+source $::env(TOP_SCRIPTS)/scan_chains.tcl
 estimate_parasitics -placement
 
 # Hand the staging registers back to the legalizer

@@ -4,6 +4,7 @@ TOP := build/carpinus_det
 TOP_ORFS := $(PROJECT_ROOT)/$(TOP)/orfs
 TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/carpinus_det/base
 TOP_THREADS ?= 4
+TOP_STAMPS := $(TOP)/stamps
 
 # RTL as listed in the design file; the partitions inside it are black boxes
 TOP_VERILOG ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/carpinus_det.json'))['files']))")
@@ -13,48 +14,61 @@ TOP_SDC := flow/constraints/carpinus_det.sdc
 # DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Partition views: an abstract of its floorplan until the partition writes its own
+# Partition views: the routed partition's own, or, where the partition stops at placement as in CI,
+# an abstract of its floorplan with no timing view
+TOP_VIEWS ?= routed
 DET_PART_FLOORPLAN ?= build/det_part/2_floorplan.odb
-DET_PART_LEF ?= $(PROJECT_ROOT)/$(TOP)/abstract/det_part.lef
-DET_PART_LIB_SLOW ?=
+ifeq ($(TOP_VIEWS),routed)
+DET_PART_LEF := build/det_part/views/det_part.lef
+DET_PART_LIB_SLOW := build/det_part/views/det_part_slow.lib
+DET_PART_LIB_FAST := build/det_part/views/det_part_fast.lib
+else
+DET_PART_LEF := $(TOP)/abstract/det_part.lef
+DET_PART_LIB_SLOW :=
+DET_PART_LIB_FAST :=
+TOP_SIGNOFF_VARS := -D part_views=$(TOP)/abstract
+endif
 
-# Kit views at the slow corner, in the flavours that synthesis uses
+# Kit views at each corner, in the flavours that synthesis uses
 TOP_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-TOP_SLOW_LIBS := $(foreach vt,R L,$(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
-  $(DET_PART_LIB_SLOW)
+top_libs = $(foreach vt,R L,$(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+TOP_SLOW_LIBS := $(call top_libs,SS) $(DET_PART_LIB_SLOW)
+TOP_FAST_LIBS := $(call top_libs,FF) $(DET_PART_LIB_FAST)
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(DET_PART_LEF)
 
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
-TOP_STAGE = mkdir -p $(TOP)/logs && TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_SDC) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
-  TOP_LEFS="$(TOP_LEFS)" TOP_IN=$(2) TOP_OUT=$(3) TOP_BUMPS=$(TOP)/bumps.tsv TOP_SOURCES=$(TOP)/power_sources.toml \
+TOP_ENV = TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_SDC) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
+  TOP_LEFS="$(TOP_LEFS)" TOP_BUMPS=$(TOP)/bumps.tsv TOP_SOURCES=$(TOP)/power_sources.toml TOP_CHAINS=$(TOP)/scan_chains.txt
+TOP_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_IN=$(2) TOP_OUT=$(3) $(4) \
   /usr/bin/time -f "$(1): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/$(1).log flow/carpinus_det/$(1).tcl
 
 # Floorplan and scan check of a top database
-TOP_CHECK = TOP_SCRIPTS=flow/carpinus_det TOP_IN=$(1) TOP_BUMPS=$(TOP)/bumps.tsv \
-  $(TOP_OPENROAD) -log $(TOP)/logs/check_$(notdir $(basename $(1))).log flow/carpinus_det/check_floorplan.tcl
+TOP_CHECK = $(TOP_ENV) TOP_IN=$(1) $(TOP_OPENROAD) -log $(TOP)/logs/check_$(notdir $(basename $(1))).log \
+  flow/carpinus_det/check_floorplan.tcl
 
-.PHONY: carpinus_det-abstract carpinus_det-synth carpinus_det-floorplan carpinus_det-taps carpinus_det-power \
-  carpinus_det-place carpinus_det-check carpinus_det-early carpinus_det-ci carpinus_det-image carpinus_det-clean
+$(TOP_STAMPS)/%: content-check
+	$(write_stamp)
 
-# Partition abstract from its floorplan. The floorplan is the partition flow's own product, so it is
-# read as it stands and never rebuilt from here; carpinus_det-abstract takes a newer one.
-carpinus_det-abstract:
-	rm -f $(TOP)/abstract/det_part.lef
-	$(MAKE) $(TOP)/abstract/det_part.lef
+.PHONY: carpinus_det-synth carpinus_det-floorplan carpinus_det-taps carpinus_det-power carpinus_det-place \
+  carpinus_det-check carpinus_det-early carpinus_det-ci carpinus_det-ci-check carpinus_det-image carpinus_det-clean \
+  carpinus_det-cts carpinus_det-global-route carpinus_det-route carpinus_det-final carpinus_det-gds
 
-# A checkout without the partition floorplan builds it first.
-$(TOP)/abstract/det_part.lef: flow/carpinus_det/abstract.tcl
-	test -f $(DET_PART_FLOORPLAN) || $(MAKE) det_part-floorplan
+# Abstract of the partition's floorplan, for a top built before the partition is routed.
+# The floorplan is the partition flow's own product, read as it stands.
+$(TOP_STAMPS)/abstract: flow/carpinus_det/abstract.tcl $(DET_PART_FLOORPLAN)
+$(TOP)/abstract/det_part.lef: $(TOP_STAMPS)/abstract
 	mkdir -p $(dir $@)
 	$(call TOP_STAGE,abstract,$(DET_PART_FLOORPLAN),$@)
 
 # Synthesis
 carpinus_det-synth: $(TOP)/1_synth.v
 
-$(TOP)/1_synth.v: flow/carpinus_det/config.mk flow/carpinus_det/canonicalize.tcl $(TOP_VERILOG) $(TOP_SDC) $(TOP)/abstract/det_part.lef
+STAMP_SETTINGS_1_synth = $(TOP_DONT_USE)
+$(TOP_STAMPS)/1_synth: flow/carpinus_det/config.mk flow/carpinus_det/canonicalize.tcl $(TOP_VERILOG) $(TOP_SDC) $(DET_PART_LEF)
+$(TOP)/1_synth.v: $(TOP_STAMPS)/1_synth
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP)
 	/usr/bin/time -f "1_synth: %e s, %M KB" $(MAKE) -C $(FLOW_HOME) \
@@ -62,32 +76,94 @@ $(TOP)/1_synth.v: flow/carpinus_det/config.mk flow/carpinus_det/canonicalize.tcl
 	  WORK_HOME=$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  CARPINUS_DET_VERILOG="$(abspath $(TOP_VERILOG))" \
-	  DET_PART_LEF="$(DET_PART_LEF)" DET_PART_LIB_SLOW="$(DET_PART_LIB_SLOW)" \
+	  DET_PART_LEF="$(abspath $(DET_PART_LEF))" \
 	  $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	cp $(TOP_ORFS)/reports/asap7/carpinus_det/base/synth_stat.txt $(TOP)/1_synth_stat.txt
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
 # Floorplan: outline, partitions, rows and pins, then taps and the power grid with its bumps
 carpinus_det-floorplan: $(TOP)/2_3_power.odb
-
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/carpinus_det/floorplan.tcl flow/carpinus_det/settings.tcl $(TOP_SDC)
-	$(call TOP_STAGE,floorplan,$<,$@)
-
 carpinus_det-taps: $(TOP)/2_2_taps.odb
-
-$(TOP)/2_2_taps.odb: $(TOP)/2_1_floorplan.odb flow/carpinus_det/taps.tcl flow/carpinus_det/open.tcl
-	$(call TOP_STAGE,taps,$<,$@)
-
 carpinus_det-power: $(TOP)/2_3_power.odb
 
-$(TOP)/2_3_power.odb: $(TOP)/2_2_taps.odb flow/carpinus_det/power.tcl flow/carpinus_det/settings.tcl flow/carpinus_det/open.tcl
-	$(call TOP_STAGE,power,$<,$@)
+$(TOP_STAMPS)/2_1_floorplan: $(TOP)/1_synth.v flow/carpinus_det/floorplan.tcl flow/carpinus_det/settings.tcl $(TOP_SDC) $(DET_PART_LEF)
+$(TOP)/2_1_floorplan.odb: $(TOP_STAMPS)/2_1_floorplan
+	$(call TOP_STAGE,floorplan,$(TOP)/1_synth.v,$@)
 
-# Placement in the strips and the west block, and repair at the slow corner
+$(TOP_STAMPS)/2_2_taps: $(TOP)/2_1_floorplan.odb flow/carpinus_det/taps.tcl flow/carpinus_det/open.tcl
+$(TOP)/2_2_taps.odb: $(TOP_STAMPS)/2_2_taps
+	$(call TOP_STAGE,taps,$(TOP)/2_1_floorplan.odb,$@)
+
+$(TOP_STAMPS)/2_3_power: $(TOP)/2_2_taps.odb flow/carpinus_det/power.tcl flow/carpinus_det/settings.tcl flow/carpinus_det/open.tcl
+$(TOP)/2_3_power.odb: $(TOP_STAMPS)/2_3_power
+	$(call TOP_STAGE,power,$(TOP)/2_2_taps.odb,$@)
+
+# Placement: scan flops, staging registers, global placement, the top's scan chains, repair at the slow corner
 carpinus_det-place: $(TOP)/3_place.odb
 
-$(TOP)/3_place.odb: $(TOP)/2_3_power.odb flow/carpinus_det/place.tcl flow/carpinus_det/staging.tcl flow/carpinus_det/open.tcl $(TOP_SDC)
-	$(call TOP_STAGE,place,$<,$@)
+$(TOP_STAMPS)/3_place: $(TOP)/2_3_power.odb flow/carpinus_det/place.tcl flow/carpinus_det/staging.tcl \
+  flow/carpinus_det/scan_swap.tcl flow/carpinus_det/scan_chains.tcl flow/carpinus_det/settings.tcl \
+  flow/carpinus_det/open.tcl $(TOP_SDC)
+$(TOP)/3_place.odb: $(TOP_STAMPS)/3_place
+	$(call TOP_STAGE,place,$(TOP)/2_3_power.odb,$@)
+
+# Clock trees: the register trees, the partitions' trunk and the delay that balances the two, then
+# setup repair at the slow corner and hold repair at the fast corner
+carpinus_det-cts: $(TOP)/4_cts.odb
+
+$(TOP_STAMPS)/4_1_clock_tree: $(TOP)/3_place.odb flow/carpinus_det/cts.tcl flow/carpinus_det/clock_settings.tcl \
+  flow/carpinus_det/open.tcl flow/scripts/clock_network.tcl $(TOP_SDC) $(DET_PART_LIB_SLOW)
+$(TOP)/4_1_clock_tree.odb: $(TOP_STAMPS)/4_1_clock_tree
+	$(call TOP_STAGE,cts,$(TOP)/3_place.odb,$@)
+
+$(TOP_STAMPS)/4_cts: $(TOP)/4_1_clock_tree.odb flow/carpinus_det/repair_timing.tcl flow/carpinus_det/route_settings.tcl \
+  $(TOP_SDC) $(DET_PART_LIB_FAST)
+$(TOP)/4_cts.odb: $(TOP_STAMPS)/4_cts
+	$(call TOP_STAGE,repair_timing,$(TOP)/4_1_clock_tree.odb,$@)
+
+# Routing on M2 to M7: global route with repair, fill, detailed route
+carpinus_det-global-route: $(TOP)/5_1_global_route.odb
+carpinus_det-route: $(TOP)/5_3_detail_route.odb
+
+$(TOP_STAMPS)/5_1_global_route: $(TOP)/4_cts.odb flow/carpinus_det/global_route.tcl flow/carpinus_det/route_settings.tcl
+$(TOP)/5_1_global_route.odb: $(TOP_STAMPS)/5_1_global_route
+	$(call TOP_STAGE,global_route,$(TOP)/4_cts.odb,$@)
+
+$(TOP_STAMPS)/5_2_fill: $(TOP)/5_1_global_route.odb flow/carpinus_det/fill.tcl
+$(TOP)/5_2_fill.odb: $(TOP_STAMPS)/5_2_fill
+	$(call TOP_STAGE,fill,$(TOP)/5_1_global_route.odb,$@)
+
+$(TOP_STAMPS)/5_3_detail_route: $(TOP)/5_2_fill.odb flow/carpinus_det/detail_route.tcl
+$(TOP)/5_3_detail_route.odb: $(TOP_STAMPS)/5_3_detail_route
+	$(call TOP_STAGE,detail_route,$(TOP)/5_2_fill.odb,$@)
+
+# Hold repair against extracted parasitics by threshold swaps, which need no new routes
+$(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_3_detail_route.odb flow/scripts/extract.tcl flow/carpinus_det/hold_eco.tcl \
+  flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+$(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
+	BUILD_DIR=$(TOP) EXTRACT_STAGE=5_3_detail_route $(TOP_OPENROAD) -log $(TOP)/logs/extract.log flow/scripts/extract.tcl
+	$(call TOP_STAGE,hold_eco,$(TOP)/5_3_detail_route.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+
+# Final database, DEF, netlist, parasitics and timing at both corners, then the GDS with the partition's inside
+carpinus_det-final: $(TOP)/6_final.odb
+carpinus_det-gds: $(TOP)/6_final.gds
+
+$(TOP_STAMPS)/6_final: $(TOP)/5_4_hold_eco.odb flow/carpinus_det/final.tcl $(TOP_SDC)
+$(TOP)/6_final.odb: $(TOP_STAMPS)/6_final
+	$(call TOP_STAGE,final,$(TOP)/5_4_hold_eco.odb,$@)
+	$(call TOP_CHECK,$@) || (rm -f $@; exit 1)
+
+TOP_CELL_GDS := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/det_part/6_final.gds
+
+$(TOP_STAMPS)/6_final.gds: $(TOP)/6_final.odb build/det_part/6_final.gds
+$(TOP)/6_final.gds: $(TOP_STAMPS)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "6_final.gds: %e s, %M KB" klayout -zz -rd design_name=carpinus_det \
+	  -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || (tail $(TOP)/logs/6_gds.log; rm -f $@; exit 1)
+	tail -n 3 $(TOP)/logs/6_gds.log
 
 # Floorplan and scan check of the placed top
 carpinus_det-check: $(TOP)/3_place.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
@@ -97,10 +173,14 @@ carpinus_det-check: $(TOP)/3_place.odb flow/carpinus_det/check_floorplan.tcl flo
 carpinus_det-early: $(TOP)/3_place.odb
 	signoff run -j $(TOP_THREADS) signoff/carpinus_det.toml --early $(TOP)/3_place.odb --out build/signoff_top_early
 
-# CI: synthesis, the floorplan through the power grid, its check, and the constraints on it
-carpinus_det-ci: $(TOP)/2_3_power.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
+# CI: synthesis on the partition's floorplan abstract, the floorplan through the power grid, its
+# check, and the constraints on it, in a folder of its own
+carpinus_det-ci:
+	$(MAKE) --no-print-directory TOP=build/carpinus_det_ci TOP_VIEWS=floorplan carpinus_det-ci-check
+
+carpinus_det-ci-check: $(TOP)/2_3_power.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
 	$(call TOP_CHECK,$<)
-	signoff run -j $(TOP_THREADS) signoff/carpinus_det.toml --early $< --out build/signoff_top_early
+	signoff run -j $(TOP_THREADS) signoff/carpinus_det.toml $(TOP_SIGNOFF_VARS) --early $< --out build/signoff_top_early
 
 CI_TARGETS += carpinus_det-ci
 
@@ -113,3 +193,8 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/carpinus_det/image.tcl flow/carpinus
 
 carpinus_det-clean:
 	rm -rf $(TOP)
+
+# Run a script of your own on a top database with the stages' environment, for example
+#   make carpinus_det-run SCRIPT=my_report.tcl DB=build/carpinus_det/4_cts.odb
+carpinus_det-run:
+	$(TOP_ENV) TOP_IN=$(DB) $(TOP_OPENROAD) $(SCRIPT)

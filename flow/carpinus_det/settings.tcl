@@ -43,3 +43,8 @@ set column_nets {VSS VDD VDD_DET}
 
 # SLVT share of the top's cells, in percent
 set slvt_share_limit 25
+
+# Scan chains of the top's own flops, one a clock: clock port, scan input and scan output
+set scan_chains {{clk_det scan_in[16] scan_out[16]} {hclk scan_in[17] scan_out[17]}}
+set sync_first_stage */stage1_q*
+set scan_band 5.4

@@ -20,18 +20,9 @@ PART_PARAMS ?=
 PART_STAGE = mkdir -p $(PART)/logs && LEVEL=det_part BUILD_DIR=$(PART) $(3) \
   /usr/bin/time -f "$(1): %e s, %M KB" $(OPENROAD) -log $(PART)/logs/$(1).log flow/scripts/$(2)
 
-# Content stamps. Each stage depends on a stamp that holds the hashes of its inputs, and the stamp is
-# rewritten only when one of them changes. A fresh checkout, whose files are all newer than build/,
-# then redoes no stage whose inputs read the same. Settings that live in make variables are hashed too.
 PART_STAMPS := $(PART)/stamps
-.PHONY: content-check
-content-check:
-
 $(PART_STAMPS)/%: content-check
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out content-check,$^) > $@.new
-	@echo "$(STAMP_SETTINGS_$*)" | sha256sum | sed 's/-$$/make settings/' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	$(write_stamp)
 
 .PHONY: det_part-synth det_part-floorplan det_part-tap det_part-pdn det_part-scan det_part-place \
   det_part-global-place det_part-scan-chains det_part-repair det_part-legalize det_part-check det_part-early \

@@ -1,0 +1,264 @@
+# Carpinus-DET top clock trees
+
+source $::env(TOP_SCRIPTS)/open.tcl
+source $::env(TOP_SCRIPTS)/settings.tcl
+source $::env(TOP_SCRIPTS)/clock_settings.tcl
+source flow/scripts/clock_network.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
+proc um {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Place a clock buffer and return the net that it drives
+proc clock_buffer {name master input x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Run a trunk segment with repeaters at most trunk_step apart, east or west along a strip
+set trunk_count 0
+proc trunk_segment {input from to y} {
+    global trunk_step trunk_buffer trunk_count
+    set steps [expr {max(1, int(ceil(abs($to - $from) / $trunk_step)))}]
+    set net $input
+    for {set step 1} {$step <= $steps} {incr step} {
+        set net [clock_buffer clkbuf_trunk_$trunk_count $trunk_buffer $net [expr {$from + ($to - $from) * $step / double($steps)}] $y]
+        incr trunk_count
+    }
+    return $net
+}
+
+# Take the partitions off clk_det. The tree builder would give them a macro tree of its own,
+# balanced to their pins rather than to the registers inside them.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "det_part"} {
+        lappend partitions $inst
+        [$inst findITerm clk_det] disconnect
+    }
+}
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+puts "cts: [llength $partitions] partition clock pins disconnected"
+
+# Buffer the clock port beside its pin; every feed below starts from this buffer
+set port_net [[$block findBTerm clk_det] getNet]
+set port_x [lindex [centre [$block findBTerm clk_det]] 0]
+set registers [$port_net getITerms]
+set root_net [clock_buffer clkbuf_port_clk_det $tap_buffer $port_net $port_x $trunk_y]
+
+# Put the clk_det registers of the west block, the north strip and the south strip each on a tap of
+# its own, at the middle of its registers, so that the tree builder builds one tree a region and no
+# branch crosses the partition row. The west tap is fed along the north strip with repeaters, and the
+# south tap over the row from a buffer above the middle channel, since the channels have no rows.
+set middle_y [expr {$die_height / 2}]
+set channel_x [expr {$row_start + 4 * $part_width + 3.5 * $part_gap}]
+proc region_of {x y} {
+    return [expr {$x < $::row_start ? "west" : ($y >= $::middle_y ? "north" : "south")}]
+}
+set sinks {west {} north {} south {}}
+foreach iterm $registers {
+    lassign [centre [$iterm getInst]] x y
+    dict lappend sinks [region_of $x $y] [list $iterm $x $y]
+}
+set feeds {}
+foreach region {west north south} {
+    set members [dict get $sinks $region]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    switch $region {
+        west {
+            set first $trunk_count
+            set input [trunk_segment $root_net $port_x $x $trunk_y]
+            dict set feeds west clkbuf_trunk_$first
+        }
+        south {
+            set input [clock_buffer clkbuf_feed_south $tap_buffer $root_net $channel_x $trunk_y]
+            dict set feeds south clkbuf_feed_south
+            set x $channel_x
+        }
+        north {
+            set input $root_net
+            dict set feeds north clkbuf_tap_north
+        }
+    }
+    foreach member $members {
+        [lindex $member 0] disconnect
+    }
+    set tap_net [clock_buffer clkbuf_tap_$region $tap_buffer $input $x $y]
+    foreach member $members {
+        [lindex $member 0] connect $tap_net
+    }
+    puts [format "cts: %d %s registers on a tap at (%.1f, %.1f)" [llength $members] $region $x $y]
+}
+
+# Build the register trees below the taps, and that of hclk
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -clk_nets {clknet_tap_west clknet_tap_north clknet_tap_south hclk} \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
+
+# Give the partitions a trunk of their own in the north strip, a binary tree of equal arms from the
+# middle of their clock pins, so that every partition pin sees the same delay. Each level halves
+# the group and runs to the middle of each half; the last arm ends at the pins themselves.
+proc pin_x {inst} {
+    return [lindex [centre [$inst findITerm clk_det]] 0]
+}
+proc middle {group} {
+    return [expr {([pin_x [lindex $group 0]] + [pin_x [lindex $group end]]) / 2.0}]
+}
+proc trunk_level {input group x} {
+    global trunk_y
+    if {[llength $group] == 1} {
+        [[lindex $group 0] findITerm clk_det] connect $input
+        return
+    }
+    set half [expr {[llength $group] / 2}]
+    foreach part [list [lrange $group 0 $half-1] [lrange $group $half end]] {
+        set target [expr {[llength $part] == 1 ? [pin_x [lindex $part 0]] : [middle $part]}]
+        trunk_level [trunk_segment $input $x $target $trunk_y] $part $target
+    }
+}
+set first $trunk_count
+set trunk_x [middle $partitions]
+trunk_level [trunk_segment $root_net $port_x $trunk_x $trunk_y] $partitions $trunk_x
+dict set feeds partitions clkbuf_trunk_$first
+puts "cts: partition trunk of [expr {$trunk_count - $first}] buffers from x = $trunk_x um"
+
+# Read the partition's insertion delay from its view, midway between the earliest and latest register
+set stream [open [lindex [lsearch -all -inline $::env(TOP_SLOW_LIBS) *det_part*] 0]]
+set view [read $stream]
+close $stream
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $view -> early] ||
+    ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $view -> late]} {
+    error "cts: no clock tree path in the partition's view"
+}
+set partition_latency [expr {($early + $late) / 2.0}]
+puts [format "cts: partition insertion %.1f ps (%.1f to %.1f)" $partition_latency $early $late]
+
+# Return the mean arrival of the clock at some pins, in ps
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Collect the register clock pins of each region, and the partition pins
+set_propagated_clock [all_clocks]
+set groups {}
+set clk_det_registers [get_cells -filter "ref_name != det_part" [all_registers -clock clk_det -edge_triggered]]
+foreach pin [get_pins -of_objects $clk_det_registers -filter "lib_pin_name == CLK"] {
+    lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    dict lappend groups [region_of $x $y] $pin
+}
+set partition_pins [lmap inst $partitions {get_pins [$inst getName]/clk_det}]
+
+# Return a group's mean register arrival in ps; inside a partition, its pin's plus the view's insertion
+proc group_arrival {group} {
+    global groups partition_pins partition_latency
+    if {$group eq "partitions"} {
+        return [expr {[mean_arrival $partition_pins] + $partition_latency}]
+    }
+    return [mean_arrival [dict get $groups $group]]
+}
+
+# Balance the four groups: delay each feed, a buffer at a time beside its head, until its registers
+# are clocked with the latest group's. The partitions are held partition_lead ps ahead, which keeps
+# top-to-partition paths clear of hold.
+set delay_count 0
+while 1 {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach group {west north south partitions} {
+        dict set arrivals $group [group_arrival $group]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "cts: [join [lmap {group time} $arrivals {format "%s %.1f" $group $time}] {, }] ps, $delay_count delay buffers"
+    set inserted 0
+    dict for {group time} $arrivals {
+        set target [expr {$group eq "partitions" ? $latest - $partition_lead : $latest}]
+        if {$time >= $target - $delay_tolerance} {
+            continue
+        }
+        set head [$block findInst [dict get $feeds $group]]
+        lassign [centre $head] x y
+        set input [$head findITerm A]
+        set net [clock_buffer clkbuf_delay_$delay_count $delay_buffer [$input getNet] $x $y]
+        $input disconnect
+        $input connect $net
+        dict set feeds $group clkbuf_delay_$delay_count
+        incr delay_count
+        incr inserted
+    }
+    if {!$inserted} {
+        break
+    }
+    if {$delay_count >= $delay_limit} {
+        error "cts: $delay_limit delay buffers leave the groups unbalanced"
+    }
+}
+
+# Upsize the drivers of clock nets that are over the slew limit, a size at a time
+foreach clock {clk_det hclk} {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        estimate_parasitics -placement
+        set upsized 0
+        foreach entry [clock_network $clock] {
+            lassign $entry net driver loads
+            if {[worst_slew $loads] <= $clock_slew_limit || [get_cells -quiet -of_objects $driver] eq ""} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            foreach ladder $clock_ladders {
+                set step [lsearch -exact $ladder [get_property $cell ref_name]]
+                if {$step >= 0 && $step < [llength $ladder] - 1} {
+                    replace_cell $cell [lindex $ladder [expr {$step + 1}]]
+                    incr upsized
+                }
+            }
+        }
+        puts "cts: $clock pass $pass upsized $upsized drivers over the $clock_slew_limit ps slew limit"
+        if {!$upsized} {
+            break
+        }
+    }
+}
+
+# Legalize the tree, trunk and delay buffers
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the arrivals of each region's registers, of hclk's and of the partitions' registers
+estimate_parasitics -placement
+set hclk_registers [get_cells -filter "ref_name != det_part" [all_registers -clock hclk -edge_triggered]]
+dict set groups hclk [get_pins -of_objects $hclk_registers -filter "lib_pin_name == CLK"]
+dict for {group pins} $groups {
+    set times [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    puts [format "cts: %s, %d register clock pins, %.1f to %.1f ps, mean %.1f" $group [llength $pins] \
+        [lindex $times 0] [lindex $times end] [mean_arrival $pins]]
+}
+foreach pin $partition_pins {
+    puts [format "cts: %s at %.1f ps, its registers at %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+        [expr {[get_property $pin arrival_max_rise] + $partition_latency}]]
+}
+write_db $::env(TOP_OUT)

@@ -1,0 +1,40 @@
+# Carpinus-DET top timing repair after the clock trees
+
+# Read the constraints with the trees built, so that port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+set top_corners {slow fast}
+source $::env(TOP_SCRIPTS)/open.tcl
+source $::env(TOP_SCRIPTS)/settings.tcl
+source $::env(TOP_SCRIPTS)/route_settings.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+estimate_parasitics -placement
+
+puts "Before repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair setup, which binds at the slow corner, then hold, which binds at the fast corner
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report timing at both corners
+estimate_parasitics -placement
+set reports [file dirname $::env(TOP_OUT)]/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $reports/4_cts_hold.rpt
+puts "After repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+write_db $::env(TOP_OUT)

@@ -1,0 +1,158 @@
+# Top scan chains by clock domain
+
+source $::env(TOP_SCRIPTS)/scan_trace.tcl
+
+proc centre_um {object} {
+    set box [$object getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Order flops in horizontal bands, from the top down or the bottom up, alternating east and west
+proc band_order {flops downward} {
+    global scan_band
+    if {![llength $flops]} {
+        return {}
+    }
+    set bands [dict create]
+    foreach flop $flops {
+        dict lappend bands [expr {int([lindex $flop 2] / $scan_band)}] $flop
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {$downward} {
+        set keys [lreverse $keys]
+    }
+    set order {}
+    set direction -increasing
+    foreach key $keys {
+        lappend order {*}[lsort -real $direction -index 1 [dict get $bands $key]]
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
+    return $order
+}
+
+# Sort the scan flops by the clock port that reaches them
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port eq ""} {
+        error "scan: no clock port reaches [$inst getName]"
+    }
+    dict lappend domains $port [list [$inst getName] {*}[centre_um $inst]]
+}
+
+# Order each chain. The clk_det flops run from the west block's north half east along the north
+# strip, back west along the south strip, and through the west block's south half, so the chain
+# starts and ends beside its pins on the west edge. The hclk flops stand in the west block alone.
+set middle [expr {$die_height / 2}]
+set orders {}
+foreach chain $scan_chains {
+    lassign $chain clock input output
+    if {![dict exists $domains $clock]} {
+        error "scan: no flops on $clock"
+    }
+    set west_north {}
+    set west_south {}
+    set north {}
+    set south {}
+    foreach flop [dict get $domains $clock] {
+        lassign $flop name x y
+        if {$x < $row_start} {
+            if {$y >= $middle} {
+                lappend west_north $flop
+            } else {
+                lappend west_south $flop
+            }
+        } elseif {$y >= $middle} {
+            lappend north $flop
+        } else {
+            lappend south $flop
+        }
+    }
+    set order [concat [band_order $west_north 0] [lsort -real -increasing -index 1 $north] \
+        [lsort -real -decreasing -index 1 $south] [band_order $west_south 1]]
+
+    # Move a synchronizer first stage off the end of the chain
+    while {[string match $sync_first_stage [lindex $order end 0]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+    lappend orders $order
+}
+
+# Return the net on an output pin, creating one for an unused output
+proc output_net {iterm name} {
+    global block
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch each chain from its scan input to its scan output
+foreach order $orders chain $scan_chains {
+    lassign $chain clock input output
+    set input_term [$block findBTerm $input]
+    set net [$input_term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $input]
+        $input_term connect $net
+    }
+    foreach flop $order {
+        set inst [$block findInst [lindex $flop 0]]
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+            error "scan: [$inst getName]/SI is already connected"
+        }
+        $scan_input connect $net
+        set net [output_net [$inst findITerm QN] "scan_[lindex $flop 0]"]
+    }
+
+    # Replace the RTL's tie cell on the scan output by the last flop
+    set output_term [$block findBTerm $output]
+    set old_net [$output_term getNet]
+    foreach iterm [$old_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    $output_term disconnect
+    odb::dbNet_destroy $old_net
+    $net rename $output
+    $output_term connect $net
+    puts "scan: $input to $output through [llength $order] $clock flops"
+}
+
+# Write the chain order for the shift simulation, in the partition's format.
+# SDFHx cells have only QN, so each flop inverts.
+set stream [open $::env(TOP_CHAINS) w]
+puts $stream "# chain index, scan input, scan output, length, output inverted"
+puts $stream "# then one line a flop from scan input to scan output: chain index, position, instance"
+puts $stream "# (instance names as the Verilog netlist spells them, without the database's escapes)"
+foreach order $orders chain $scan_chains {
+    lassign $chain clock input output
+    regexp {\[(\d+)\]} $input -> index
+    set length [llength $order]
+    puts $stream "chain $index $input $output $length [expr {$length % 2 ? "inverted" : "upright"}]"
+}
+foreach order $orders chain $scan_chains {
+    regexp {\[(\d+)\]} [lindex $chain 1] -> index
+    set position 0
+    foreach flop $order {
+        puts $stream "$index $position [string map {\\\[ \[ \\\] \]} [lindex $flop 0]]"
+        incr position
+    }
+}
+close $stream
+
+# Report each chain's length and wire estimate
+foreach order $orders chain $scan_chains {
+    set wire 0.0
+    foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+        set wire [expr {$wire + abs([lindex $flop 1] - [lindex $previous 1]) + abs([lindex $flop 2] - [lindex $previous 2])}]
+    }
+    puts [format "scan: %s, %d flops, ends on %s, about %.0f um of wire" [lindex $chain 1] [llength $order] [lindex $order end 0] $wire]
+}
+global_connect
