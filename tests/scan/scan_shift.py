@@ -65,16 +65,19 @@ def main():
         if code != 0:
             raise simrun.CheckFailed("chain order unreadable")
 
-        # Build with Verilator, zero delay
+        # Build with Verilator, zero delay, the partition compiled once for its eight instances
         sources = ["tests/scan/scan_shift_tb.sv", cells] + SRAM_MODELS + [part]
-        defines = []
+        options = []
         if not args.partition_only:
             sources.append(args.top)
-            defines = ["-DSCAN_TOP"]
+            blocks = os.path.join(args.out, "blocks.vlt")
+            with open(blocks, "w") as handle:
+                handle.write('`verilator_config\nhier_block -module "det_part"\n')
+            options = ["-DSCAN_TOP", "--hierarchical", blocks]
         check.say(f"netlists: {' '.join(sources[4:])}")
-        build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-                 "--top-module", "scan_shift_tb", "-I" + args.out, "-j", str(args.threads),
-                 "--Mdir", os.path.join(args.out, "obj"), "-o", "scan_sim"] + defines + sources
+        build = ["verilator", "--binary", "--timing", "--threads", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb", "-I" + args.out, "-j", str(args.threads),
+                 "--Mdir", os.path.join(args.out, "obj"), "-o", "scan_sim"] + options + sources
         code, _ = check.step("build with Verilator", build, "build.log", args.timeout,
                              lambda line: "%Error" in line or "Walltime" in line)
         if code != 0:
