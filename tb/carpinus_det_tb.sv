@@ -591,28 +591,48 @@ module carpinus_det_tb;
     source_is_idle = source_idle();
   end
 
+  // Judge the outputs of each clock domain only once its reset has acted
+  // A netlist starts in any state, and its outputs mean nothing until the port reset has been low for its
+  // minimum length of 4 cycles, which covers the synchronizer, a missed first edge and the clearing cycle.
+  localparam int RESET_MIN_CYCLES = 4;
+  int  det_reset_edges = 0;
+  int  hclk_reset_edges = 0;
+  wire det_ports_known = det_reset_edges >= RESET_MIN_CYCLES;
+  wire hclk_ports_known = hclk_reset_edges >= RESET_MIN_CYCLES;
+
+  always @(posedge clk_det) begin : det_reset_count
+    if (!det_ports_known) det_reset_edges <= det_rst_n === 1'b0 ? det_reset_edges + 1 : 0;
+  end
+
+  always @(posedge hclk) begin : hclk_reset_count
+    if (!hclk_ports_known) hclk_reset_edges <= hresetn === 1'b0 ? hclk_reset_edges + 1 : 0;
+  end
+
   // LLR sink
   int          ready_mode = READY_HIGH;
   int          ready_pct = 50;
   int          ready_left = 0;
   bit          ready_level = 1'b1;
-  bit          ports_known = 1'b0;
   bit          hold_valid = 1'b0;
   bit          hold_ready = 1'b0;
   logic [63:0] hold_data = '0;
-  longint      det_fall_cycle = -100;
+
+  // Start inside the first det_rst_n pulse, which is low from time zero
+  longint      det_fall_cycle = 0;
   longint      det_rise_cycle = -100;
-  bit          det_low = 1'b0;
+  bit          det_low = 1'b1;
 
   function automatic bit det_reset_near();
     return det_low || cycle <= det_rise_cycle + 6;
   endfunction
 
   always @(posedge clk_det) begin : llr_sink
-    if (ports_known && llr_valid !== 1'b0 && llr_valid !== 1'b1) fail("llr_valid is unknown");
-    if (llr_valid === 1'b1 && llr_ready === 1'b1) check_llr(llr_data);
-    if (ports_known && hold_valid && !hold_ready && !det_reset_near() && (llr_valid !== 1'b1 || llr_data !== hold_data))
-      fail("llr_valid fell or llr_data changed while llr_ready was low");
+    if (det_ports_known) begin
+      if (llr_valid !== 1'b0 && llr_valid !== 1'b1) fail("llr_valid is unknown");
+      if (llr_valid === 1'b1 && llr_ready === 1'b1) check_llr(llr_data);
+      if (hold_valid && !hold_ready && !det_reset_near() && (llr_valid !== 1'b1 || llr_data !== hold_data))
+        fail("llr_valid fell or llr_data changed while llr_ready was low");
+    end
     hold_valid = (llr_valid === 1'b1);
     hold_ready = llr_ready;
     hold_data = llr_data;
@@ -642,7 +662,7 @@ module carpinus_det_tb;
 
   initial begin : power_controller
     forever begin
-      wait (pwr_req === 1'b1);
+      wait (det_ports_known && pwr_req === 1'b1);
       #(pc_ack_ns);
       if (pwr_req === 1'b1) begin
         pwr_ack = 1'b1;
@@ -669,7 +689,7 @@ module carpinus_det_tb;
   longint pwr_req_fall_cycle = -1;
 
   always @(posedge clk_det) begin : port_monitor
-    if (ports_known) begin
+    if (det_ports_known) begin
       if (pwr_req !== 1'b0 && pwr_req !== 1'b1) fail("pwr_req is unknown");
       if (smp_ready !== 1'b0 && smp_ready !== 1'b1) fail("smp_ready is unknown");
       if (pwr_req === 1'b1 && pwr_req_last === 1'b0 && pwr_ack === 1'b1 && !test_mode) fail("pwr_req rose while pwr_ack was still high");
@@ -680,13 +700,13 @@ module carpinus_det_tb;
         if (pwr_req !== 1'b0 && !test_mode) fail("pwr_req is high while the clk_det logic is in reset");
       end
     end
-    if (pwr_req_last === 1'b1 && pwr_req === 1'b0) pwr_req_fall_cycle = cycle;
+    if (det_ports_known && pwr_req_last === 1'b1 && pwr_req === 1'b0) pwr_req_fall_cycle = cycle;
     pwr_req_last = pwr_req;
   end
 
   // Port checks on hclk
   always @(posedge hclk) begin : ahb_monitor
-    if (ports_known && hresetn === 1'b1 && (ahb_hreadyout !== 1'b0 && ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1))
+    if (hclk_ports_known && hresetn === 1'b1 && (ahb_hreadyout !== 1'b0 && ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1))
       fail("ahb_hreadyout or ahb_hresp is unknown");
   end
 
@@ -1918,10 +1938,9 @@ module carpinus_det_tb;
     hresetn = 1'b1;
     after_clk_det();
     det_rst_n = 1'b1;
-    det_fall_cycle = -100;
     det_rise_cycle = cycle;
+    det_low = 1'b0;
     repeat (8) @(posedge clk_det);
-    ports_known = 1'b1;
     src_enable = 1'b1;
     ready_mode = READY_HIGH;
 
