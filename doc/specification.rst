@@ -641,6 +641,32 @@ receiving clock from the change, the first edge after the change being the
 first. A change that comes too close to that edge can be missed by the
 synchronizer's first stage, and every such latency is then one cycle longer.
 
+Clock trees
+-----------
+
+Each partition builds its own clk_det tree, with its SRAMs hung on the
+register tree at the depth of their nearest leaf. Its view gives the insertion
+delay from the ``clk_det`` pin to its registers (271 to 350 ps at the slow
+corner, 310 ps taken as the mean).
+
+At the top, clk_det has four branches from one buffer beside the port:
+
+* a trunk to the eight partition pins in the north strip, a binary tree of
+  equal arms with a repeater at most every 60 um, so that every pin sees the
+  same delay;
+* a tap for the registers of the north strip, one for the south strip and one
+  for the west block, each at the middle of its registers with a tree of its
+  own below it. The south tap is fed across the partition row above the middle
+  channel, and the west tap along the north strip.
+
+Delay buffers at the head of each branch then bring the registers of all four
+branches to the same mean arrival at the slow corner, the partitions' own
+registers counted by the view's insertion delay. No tree crosses the partition
+row, and a top register and a partition register that exchange data are
+clocked together, so neither side of a boundary path pays for the other's
+insertion. hclk has one tree in the west block. The trees are built to 60 ps
+of slew at every clock pin at the slow corner.
+
 Resets
 ------
 

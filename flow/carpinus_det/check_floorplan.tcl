@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check the partition row: count, size, orientation, one row, the gap, inside the die
+# Check the partition row: count, size, orientation, one row, the gap, inside the die, on the M5 tracks
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
 set problems {}
 if {[llength $partitions] != $part_count} {
   lappend problems "[llength $partitions] partitions, not $part_count"
@@ -68,6 +70,9 @@ foreach inst $partitions {
   }
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     lappend problems "$name lies outside the die"
+  }
+  if {[$box xMin] % $m5_pitch != 0} {
+    lappend problems "$name stands at x = [um [$box xMin]] um, off the M5 track grid, so its pins are off track"
   }
 }
 set row [lsort -integer -index 0 $row]

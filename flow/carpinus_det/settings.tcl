@@ -8,7 +8,9 @@ set die_height 194.0
 set south_strip 15.5
 set north_strip 14.5
 set west_block 45.0
-set row_start 50.0
+# The partition row starts on the top's M5 track grid (0.012 + 0.048k um). The partitions' pins stand
+# on their own M5 tracks, and the router finds no access point for a pin that is off the top's.
+set row_start 50.016
 set part_width 104.0
 set part_height 164.0
 set part_gap 10.0
