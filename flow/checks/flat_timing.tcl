@@ -1,0 +1,236 @@
+# Flat timing of one corner and one mode
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(SIGNOFF_MODE)
+set out $::env(FLAT_OUT)
+set partitions {u_part_0 u_part_1 u_part_2 u_part_3 u_part_4 u_part_5 u_part_6 u_part_7}
+set tag "flat $mode $corner:"
+file mkdir $out
+set results [open $out/results.txt w]
+
+# Record one figure for the driver
+proc result {name args} {
+  global results tag
+  puts $results "$name [join $args { }]"
+  flush $results
+  puts "$tag $name [join $args { }]"
+}
+
+# Run a command with its report captured, and keep its errors
+proc capture {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    puts -nonewline $text
+    error $message
+  }
+  return $text
+}
+
+# Read the kit's views of the corner, kit first so that times stay in ps. The sequential views come
+# from the driver's copies, whose clock gates pass the clock while scan_en holds them open.
+suppress_msg 1212
+set process [dict get {slow SS fast FF} $corner]
+set kit_groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} $kit_groups {
+    set folder $::env(PLATFORM_DIR)/lib/NLDM
+    if {$group eq "SEQ"} {
+      set folder $::env(FLAT_SEQ_VIEWS)
+    }
+    read_liberty [glob $folder/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
+  }
+}
+
+# Read the SRAMs' typical views, which serve both corners under the extra derate
+set srams {fakeram7_128x64 fakeram7_64x256}
+foreach sram $srams {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$sram.lib
+}
+puts "$tag libraries read"
+
+# Link both levels. Physical cells without a view become black boxes, and any other black box fails.
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design carpinus_det
+set black_boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ni {"" NULL}} {
+    continue
+  }
+  set master [get_property $cell ref_name]
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    lappend black_boxes "[get_full_name $cell] ($master)"
+  }
+}
+result instances [llength [get_cells -hierarchical *]]
+result black_boxes [llength $black_boxes] {*}[lrange $black_boxes 0 9]
+
+# Annotate every partition copy with the partition's own parasitics
+foreach partition $partitions {
+  read_spef -path $partition $::env(FLAT_PART_SPEF)
+}
+set top_spef $::env(FLAT_TOP_SPEF)
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+puts "$tag parasitics read"
+
+# Read the top's constraints with the tree built. The SRAMs sit only inside the partitions, and the
+# top SDC derates them by 10% only when they are named as typical-only masters.
+set ::env(DET_TYPICAL_ONLY) $srams
+set ::clock_tree_built 1
+set sdc_text [capture {read_sdc $::env(FLAT_SDC)}]
+puts -nonewline $sdc_text
+set_propagated_clock [all_clocks]
+
+# Time recovery, removal and clock gating checks as sign-off does
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+result sdc_warnings [llength [regexp -all -inline -line {^Warning.*$} $sdc_text]]
+
+# Read the top's parasitics again, since the SDC's port loads come after the first read
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+puts "$tag constraints read"
+
+# Count the drivers that no SPEF annotates, wholly or in part
+set annotation [capture {report_parasitic_annotation}]
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+result unannotated_drivers $unannotated $partial
+
+# Keep check_setup's full report
+set setup_text [capture {check_setup -verbose}]
+set setup_file [open $out/check_setup.rpt w]
+puts $setup_file $setup_text
+close $setup_file
+
+# Find the object of a name that check_setup lists
+proc pin_or_port {name} {
+  set found [get_pins -quiet $name]
+  if {$found eq ""} {
+    set found [get_ports -quiet $name]
+  }
+  return $found
+}
+
+# Sort the endpoints that check_setup calls unconstrained. A constant pin is idle, and a set_max_delay
+# from an input without input delay (the synchronizers and scan inputs) bounds its endpoint, as at sign-off.
+set unconstrained {}
+set idle 0
+set bounded 0
+foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach name [lrange $finding 1 end] {
+    set pin [pin_or_port $name]
+    if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr idle
+      continue
+    }
+    set timed 0
+    if {$pin ne ""} {
+      foreach end [find_timing_paths -to $pin -path_delay max] {
+        if {![$end is_unconstrained]} {
+          set timed 1
+        }
+      }
+    }
+    if {$timed} {
+      incr bounded
+    } else {
+      lappend unconstrained $name
+    }
+  }
+}
+result unconstrained [llength $unconstrained] {*}[lrange $unconstrained 0 9]
+result bounded_endpoints $bounded
+result idle_endpoints $idle
+
+# Count the other setup faults: unclocked or doubly clocked registers, loops, and stray generated clocks
+set faults {}
+foreach finding [sta::check_timing_cmd 0 0 1 1 0 1 1] {
+  lappend faults "[lindex $finding 0] [lrange $finding 1 3]"
+}
+result setup_faults [llength $faults] {*}$faults
+
+# Convert a slack to ps, or to "none" where no path is constrained
+proc slack_ps {value} {
+  if {abs($value) > 1e20} {
+    return none
+  }
+  return [format %.1f $value]
+}
+
+# Report the corner's slack: setup at the slow corner only, hold at both
+set sides {min}
+if {$corner eq "slow"} {
+  set sides {max min}
+}
+foreach side $sides {
+  set name [dict get {max setup min hold} $side]
+  result ${name}_wns [slack_ps [worst_slack -$side]]
+  result ${name}_tns [slack_ps [total_negative_slack -$side]]
+  report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 1 > $out/${name}_worst.rpt
+}
+
+# Report the worst paths through the partition pins, into and out of the partitions
+set inputs {}
+set outputs {}
+foreach pin [get_pins -quiet [lmap partition $partitions {string cat $partition /*}]] {
+  if {[get_property $pin name] eq "clk_det"} {
+    continue
+  }
+  if {[get_property $pin direction] eq "input"} {
+    lappend inputs $pin
+  } else {
+    lappend outputs $pin
+  }
+}
+result boundary_pins [llength $inputs] [llength $outputs]
+foreach side $sides {
+  set name [dict get {max setup min hold} $side]
+  foreach {direction pins} [list into $inputs out_of $outputs] {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 5 -sort_by_slack]
+    set rank 0
+    foreach end $ends {
+      incr rank
+      if {$rank > 5} {
+        break
+      }
+      result crossing $name $direction [slack_ps [get_property $end slack]] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+    }
+    if {!$rank} {
+      result crossing $name $direction none - -
+    }
+    report_checks -through $pins -path_delay $side -group_path_count 5 -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 > $out/${name}_${direction}_partitions.rpt
+  }
+}
+
+# Compare the partition pins with the partition SDC's case analysis for this mode, at the loads
+# inside each partition, since a hierarchical pin carries no logic value
+set held [dict create \
+  func {scan_en 0 test_mode 0} \
+  det_off {scan_en 0 test_mode 0 rst_n 0} \
+  scan_shift {scan_en 1 test_mode 1}]
+foreach {port value} [dict get $held $mode] {
+  set differ {}
+  foreach partition $partitions {
+    set found [lsort -unique [lmap load [get_pins -of_objects [get_nets $partition/$port]] {
+      sta::pin_sim_logic_value $load
+    }]]
+    if {$found ne $value} {
+      lappend differ "$partition/$port=[join $found /]"
+    }
+  }
+  result partition_case $port $value [llength $differ] {*}[lrange $differ 0 7]
+}
+
+result done
+close $results
