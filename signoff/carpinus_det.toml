@@ -56,7 +56,9 @@ odb = "build/carpinus_det/3_place.odb"
 name = "det_part"
 lef = "$part_views/det_part.lef"
 gds = "build/det_part/6_final.gds"
-lib = { slow = "$part_views/det_part_slow.lib", fast = "$part_views/det_part_fast.lib" }
+lib = { slow = "$part_views/det_part_slow.lib", typical = "$part_views/det_part_typical.lib", fast = "$part_views/det_part_fast.lib" }
+# Gate-level runs of the top take the partition as its routed netlist, as it stands in the layout
+model = ["build/det_part/6_final.v"]
 
 # Feed points under the 76 bumps, as the top's power grid stage writes them
 [power]

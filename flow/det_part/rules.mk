@@ -183,14 +183,15 @@ $(PART)/6_final.gds: $(PART_STAMPS)/6_final.gds
 	tail -n 3 $(PART)/logs/6_gds.log
 
 # Views for the top: the abstract, and one Liberty model a corner, each in an openroad session of its own
-det_part-views: $(PART)/views/det_part.lef $(PART)/views/det_part_slow.lib $(PART)/views/det_part_fast.lib
+det_part-views: $(PART)/views/det_part.lef $(PART)/views/det_part_slow.lib $(PART)/views/det_part_fast.lib \
+  $(PART)/views/det_part_typical.lib
 
 $(PART_STAMPS)/views_lef: $(PART)/6_final.odb flow/scripts/write_abstract.tcl
 $(PART)/views/det_part.lef: $(PART_STAMPS)/views_lef
 	mkdir -p $(PART)/views
 	$(call PART_STAGE,views_lef,write_abstract.tcl)
 
-$(PART_STAMPS)/views_slow $(PART_STAMPS)/views_fast: $(PART)/6_final.odb flow/scripts/write_views.tcl $(PART_VIEW_SDC)
+$(PART_STAMPS)/views_slow $(PART_STAMPS)/views_fast $(PART_STAMPS)/views_typical: $(PART)/6_final.odb flow/scripts/write_views.tcl $(PART_VIEW_SDC)
 $(PART)/views/det_part_%.lib: $(PART_STAMPS)/views_%
 	mkdir -p $(PART)/views
 	$(call PART_STAGE,views_$*,write_views.tcl,CORNER=$*)

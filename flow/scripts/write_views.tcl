@@ -2,9 +2,21 @@
 
 # Load only this corner, since a session with several gives every view the slow clock-to-output
 set corner $::env(CORNER)
-set library_corners $corner
 read_db $::env(BUILD_DIR)/6_final.odb
-source flow/scripts/read_libraries.tcl
+if {$corner eq "typical"} {
+  # Read the kit's typical views, which the flow's stages never time
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+    }
+  }
+  foreach sram {fakeram7_128x64 fakeram7_64x256} {
+    read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$sram.lib
+  }
+} else {
+  set library_corners $corner
+  source flow/scripts/read_libraries.tcl
+}
 
 # Time the routed partition from the views' own constraints, which give the ports no driver and no load
 read_sdc flow/constraints/$::env(LEVEL)_views.sdc
