@@ -112,12 +112,17 @@ module scan_shift_tb;
   endfunction
 
   // Shift the chains of one clock, checking each output once the chain is full
+  // Each step waits for a rising edge and then samples at the falling edge, so that step t follows
+  // exactly t shift edges whatever the clock's phase when shifting starts.
   task automatic shift_clock(input bit on_hclk, input int cycles);
     for (int t = 1; t <= cycles; t++) begin
-      if (on_hclk)
+      if (on_hclk) begin
+        @(posedge hclk);
         @(negedge hclk);
-      else
+      end else begin
+        @(posedge clk_det);
         @(negedge clk_det);
+      end
       for (int c = 0; c < CHAINS; c++) begin
         if (CHAIN_HCLK[c] != on_hclk || skip[c])
           continue;
