@@ -5,8 +5,9 @@ Carpinus-DET design review
 The plan of Carpinus-DET was reviewed before any design work. Each finding
 below is a concrete case worked through the plan until it failed. The plan
 was then fixed, and the Carpinus-DET specification describes the fixed
-design. DR-1 to DR-12 came from the review of the plan, and R2-1 to R2-6 from
-a further reading of the fixed plan. Every row names the test that covers
+design. DR-1 to DR-12 came from the review of the plan, R2-1 to R2-6 from
+a further reading of the fixed plan, and R3-1 from the review of a change to
+the bump map. Every row names the test that covers
 it. Tests of the form ``+test=NAME`` are runs of the top-level testbench
 (``tb/carpinus_det_tb.sv``), which has nine: ``workload``, ``drain``,
 ``weights``, ``power_lost``, ``resets``, ``xfer_resets``, ``powerdown``,
@@ -222,3 +223,21 @@ here.
      - ``+test=weights``: words written while sectors start and while
        ``llr_ready`` is held low with sectors in flight; the assertion in
        ``det_weights`` that no word arrives while one is pending
+   * - R3-1
+     - One net to a bump column. Same-net columns stand 150 um apart against a
+       partition pitch of 114 um, so partitions 1, 5 and 6 have no VDD_DET
+       column over them and partitions 0 and 4 no VSS column. About 59 mA a
+       partition runs 60 to 90 um along M8, and even M8 at 2.0 um with 1.0 um
+       spacing leaves about 16 mV on VDD_DET at partition 1 against 11.2 mV.
+       The estimated top drops are 2.56% on VDD_DET, 3.73% on VSS and 11.3%
+       on VDD, whose strips have no bumps.
+     - serious
+     - The bump in column c and row r carries element (c + r) mod 3 of VSS,
+       VDD and VDD_DET, so every column carries every net. The M9 straps
+       under the bumps change net from row to row, the outer straps of each
+       band carry the middle rows' VDD and VSS to the strips, and M8 is
+       2.0 um wide (Bumps, Straps). This replaces the whole-height VDD straps
+       of DR-12.
+     - ``make carpinus_det-check``, whose bump rule takes each bump's net from
+       its column and row; run I2, the grid's estimate; the top's sign-off ir
+       check once the top is routed

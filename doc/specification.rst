@@ -906,37 +906,66 @@ The supplies enter only through bumps of VDD, VDD_DET and VSS, which are the
 grid's only feed points (``power.sources`` in the sign-off configuration).
 The bumps stand on a 50 um grid centred on the die, in 19 columns at
 x = 28.5 + 50c um (c = 0 to 18) and 4 rows at y = 22 + 50r um (r = 0 to 3),
-76 bumps in all. Each column carries one net, so along every row each net
-has every third bump.
+76 bumps in all. The bump in column c and row r carries element (c + r) mod 3
+of the list VSS, VDD, VDD_DET. Every column therefore carries every net, and
+along every row and every column each net has every third bump.
 
-===========  =========  ============================  =====
-Columns      Net        x of the columns (um)         Bumps
-===========  =========  ============================  =====
-c mod 3 = 0  VSS        28.5, 178.5, ... 928.5        28
-c mod 3 = 1  VDD        78.5, 228.5, ... 828.5        24
-c mod 3 = 2  VDD_DET    128.5, 278.5, ... 878.5       24
-===========  =========  ============================  =====
+=====  ========  ==============  ==============  ==============
+Row    y (um)    c mod 3 = 0     c mod 3 = 1     c mod 3 = 2
+=====  ========  ==============  ==============  ==============
+0      22        VSS             VDD             VDD_DET
+1      72        VDD             VDD_DET         VSS
+2      122       VDD_DET         VSS             VDD
+3      172       VSS             VDD             VDD_DET
+=====  ========  ==============  ==============  ==============
 
-VSS returns the current of both supplies, so it takes seven columns,
-including both end columns. VDD_DET then has a column over partition 7, and
-no point of the partition row lies more than 78.5 um along the die from a
-VDD_DET column. The four rows all lie over the partition row, 6.5 um from the
-south strip and 7.5 um from the north strip. No bump lies over a strip, and
-the only bump column over the west block is VSS.
+This gives 26 VSS bumps, 25 VDD bumps and 25 VDD_DET bumps. The middle of
+every partition (x = 102 + 114p um) lies at most 23.5 um from a bump column,
+and every column has bumps of VDD_DET and of VSS. With one net to a column,
+same-net columns would stand 150 um apart against the partitions' pitch of
+114 um, and some partitions would have no VDD_DET or no VSS column over them.
+
+The four rows all lie over the partition row, 6.5 um from the south strip and
+7.5 um from the north strip. No bump lies over a strip. Along the end rows
+each strip has a VDD bump and a VSS bump every 150 um, and the middle rows'
+VDD and VSS bumps reach the strips through M9 (Straps). Column 0 stands over
+the west block.
+
+The feed points of a bump are the points of the M9 straps of its net under its
+16 um pad: the five straps within 8 um of the column, each at the bump's
+height and 6 um above and below it.
 
 Straps
 ------
 
-* M9 runs north-south. Every bump column has an M9 strap of its own net
-  centred on its bumps, so every bump centre lies on a strap of its own net.
-* M8 runs east-west. Over the partition row its straps carry VDD_DET and VSS,
-  and over the strips and the west block VDD and VSS.
-* The VDD M9 straps run the whole height of the die. They cross the
-  partition row with no via to its M8 straps and join the M8 VDD straps of
-  both strips, which have no bump of their own. The west block's VDD grid
-  joins the M8 VDD straps of both strips.
-* The VDD_DET M9 straps join the M8 VDD_DET straps over the partition row.
-  The VSS M9 straps join the M8 VSS straps everywhere, so the VSS of the
+* M8 runs east-west, in straps 2.0 um wide with 1.0 um spacing, the densest
+  that the deck allows. Over the partition row the straps alternate VDD_DET
+  and VSS and run at least from x = 52.7 um to 949.3 um, across the
+  channels. Over the strips and the west block they alternate VDD and VSS.
+* M9 runs north-south, in straps 1.6 um wide. Around each bump column stand
+  eleven straps at a pitch of 4.0 um, and one more stands midway between
+  columns.
+* The five straps under a bump are cut into one segment for each bump row,
+  with 1.2 um gaps at y = 47, 97 and 147 um. Each segment carries the net of
+  its row's bump, so every bump centre lies on a strap of its own net. The
+  VDD and VSS segments of rows 0 and 3 run on into the strips, and VDD_DET
+  segments stay over the partition row.
+* The six outer straps of each band are cut at y = 97 um into a south and a
+  north half. A half whose middle-row bump (row 1 for the south half, row 2
+  for the north half) is VDD or VSS carries that net, which takes that bump
+  to the strip beside it. Otherwise the half carries VSS at offsets -5, -3
+  and +4 straps and VDD_DET at -4, +3 and +5. The strap midway between
+  columns carries VDD_DET.
+* Every M9 strap joins the M8 straps of its own net that it crosses. VDD M9
+  crosses the partition row with no via, so a VDD bump of a middle row joins
+  its band by an M9 bar 1.0 um wide across the band at the bump's height.
+  VSS bumps of the middle rows get the same bar. A bar is narrower than the
+  straps to keep each crossing within the deck's M9 width limit.
+* Over the west block only VDD and VSS have M8. Column 0 has VDD, VSS and
+  VDD straps at offsets -5 to -3 and none at +3 to +5. Its row 1 VDD segments
+  join the VDD strap at offset -3 by a bar, and its row 2 VDD_DET segments
+  join the VDD_DET strap at x = 53.5 um, the first over partition 0.
+* The VSS straps of both levels meet in M8 and M9, so the VSS of the
   partitions and that of the top are one net in metal.
 * The top reaches each partition's M6 supply pins with M7 stubs from its M8
   VDD_DET and VSS straps. No VDD shape reaches below M8 over a partition, and
@@ -966,7 +995,7 @@ both, at a partition cell                                              2.4%
 =========================  ==========================================  =====
 
 The top takes the larger share because its current runs tens of microns along
-the M8 straps to the nearest bump column of its net, and through the thin M9
+the M8 straps to the nearest bump of its net, and through the thin M9
 straps, while a partition's current runs only from its M6 straps down to the
 rails. Each limit holds on every supply net of its level. VDD feeds only the
 top's cells, which see only the top's share.
@@ -983,6 +1012,12 @@ the middle of every partition. This is why a VDD_DET stub stands over the
 middle of each partition (Straps). Without it, the current runs several microns
 along each 0.288 um pin, which costs about 5 mV of the 11.2 mV that the top
 may drop at 0.7 V.
+
+The top's own cells draw most of their current in the south strip, which
+holds the collector and the first registers. A strip has bumps of VDD and
+VSS only every 150 um along the end row beside it, and its current runs
+along two M8 straps of each net and down the M5 feeders to the rails, so the
+strips, not the partitions, take the top's largest drop of VDD and VSS.
 
 Budgets
 =======

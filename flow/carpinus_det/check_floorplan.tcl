@@ -210,7 +210,7 @@ verdict routing_layers $problems
 
 # Collect each supply net's M9 straps
 set straps [dict create]
-foreach net_name [lsort -unique $column_nets] {
+foreach net_name [lsort -unique $bump_nets] {
   dict set straps $net_name {}
   set net [$block findNet $net_name]
   if {$net eq "NULL"} continue
@@ -223,7 +223,8 @@ foreach net_name [lsort -unique $column_nets] {
   }
 }
 
-# Check the bumps: the grid and net of every column, and every centre on a strap of its own net
+# Check the bumps: the grid, the net of every bump by its column and row, and every centre on a
+# strap of its own net
 set problems {}
 set found {}
 set stream [open $::env(TOP_BUMPS)]
@@ -231,7 +232,7 @@ gets $stream
 while {[gets $stream line] >= 0} {
   lassign [split $line \t] net column row x y
   lappend found "$column $row"
-  set wanted_net [lindex $column_nets [expr {$column % [llength $column_nets]}]]
+  set wanted_net [lindex $bump_nets [expr {($column + $row) % [llength $bump_nets]}]]
   set wanted_x [expr {$first_column + $column * $bump_pitch}]
   set wanted_y [expr {$first_row + $row * $bump_pitch}]
   if {$net ne $wanted_net} {

@@ -15,27 +15,34 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 
-# Give each bump column a band of M9 straps, with its own net on the centre strap and every second one.
-# The others carry VSS, or VDD_DET in the VSS bands; over the west block they carry VDD, which joins
-# the block's M8 VDD straps to those of both strips.
-set strap_pitch 4.0
-set band_half 5
+# Net of the bump in a column and row
+proc bump_net {column row} {
+    global bump_nets
+    return [lindex $bump_nets [expr {($column + $row) % [llength $bump_nets]}]]
+}
+
+# Plan the M9 straps that pdngen draws: one between each pair of bump columns, carrying
+# VDD_DET, and over the west block the VDD and VSS straps west of column 0
+set full_straps {}
 for {set column 0} {$column < $column_count} {incr column} {
-    set column_net [lindex $column_nets [expr {$column % 3}]]
-    set other_net [dict get {VSS VDD_DET VDD VSS VDD_DET VSS} $column_net]
+    set centre [expr {$first_column + $column * $bump_pitch}]
     if {$column == 0} {
-        set other_net VDD
+        foreach j {-5 -4 -3} {
+            lappend full_straps [list [expr {$centre + $j * $strap_pitch}] [expr {$j % 2 ? "VDD" : "VSS"}]]
+        }
     }
-    for {set j -$band_half} {$j <= $band_half} {incr j} {
-        set net [expr {$j % 2 ? $other_net : $column_net}]
-        set centre [expr {$first_column + $column * $bump_pitch + $strap_pitch * $j}]
-        add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -number_of_straps 1 -offset $centre -nets $net
+    if {$column < $column_count - 1} {
+        lappend full_straps [list [expr {$centre + $bump_pitch / 2}] $middle_net]
     }
+}
+foreach strap $full_straps {
+    lassign $strap x net
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -number_of_straps 1 -offset $x -nets $net
 }
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -44,7 +51,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # the IR analysis draws a partition's current at the middle of each of its M6 supply pins.
 define_pdn_grid -macro -name partition -cells det_part -halo {5.5 0 5.5 0} -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 8.8 -nets {VDD_DET VSS}
-add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0 -nets {VDD_DET VSS}
+add_pdn_stripe -grid partition -layer M8 -width $part_m8_width -spacing $part_m8_spacing \
+    -pitch [expr {2 * ($part_m8_width + $part_m8_spacing)}] -offset 1.0 -nets {VDD_DET VSS}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -78,53 +86,201 @@ foreach net_name {VDD_DET VSS} {
 }
 puts "power: $bridges M8 bridges across the channels"
 
-# Restore bump straps that fall in a channel
-# The partition grid's halo keeps the core grid out of the channels, M9 included, so a bump column
-# over a channel loses its centre strap. Draw it over the partition row and join it to the bridges.
+# Find the partition row
 set m9 [[ord::get_db_tech] findLayer M9]
-set m8_m9_via ""
-foreach via [$block getVias] {
-    if {[string match via8_9_1600_1600_* [$via getName]]} {
-        set m8_m9_via $via
-    }
-}
 set row_low ""
 set row_high ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "det_part"} {
-        set row_low [expr {$row_low eq "" ? [[$inst getBBox] yMin] : min($row_low, [[$inst getBBox] yMin])}]
-        set row_high [expr {$row_high eq "" ? [[$inst getBBox] yMax] : max($row_high, [[$inst getBBox] yMax])}]
+        set box [$inst getBBox]
+        set row_low [expr {$row_low eq "" ? [$box yMin] : min($row_low, [$box yMin])}]
+        set row_high [expr {$row_high eq "" ? [$box yMax] : max($row_high, [$box yMax])}]
     }
 }
-for {set column 0} {$column < $column_count} {incr column} {
-    set net_name [lindex $column_nets [expr {$column % 3}]]
-    set x [expr {round(($first_column + $column * $bump_pitch) * $dbu)}]
-    set net [$block findNet $net_name]
-    set found 0
-    foreach swire [$net getSWires] {
+
+# Carry the partition row's M8 straps out to the outermost M9 straps
+# pdngen ends them at their last via, which for VSS is the last M7 stub, short of the bands of
+# columns 1 and 18.
+set row_west [expr {round(($first_column + $bump_pitch / 2 - 0.8) * $dbu)}]
+set row_east [expr {round(($first_column + ($column_count - 1) * $bump_pitch + $band_half * $strap_pitch + 0.8) * $dbu)}]
+foreach net_name [list $part_power $ground] {
+    set spans [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box xMin] <= $x && [$box xMax] >= $x} {
+            if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box yMin] < $row_low || [$box yMax] > $row_high} continue
+            set span "[$box yMin] [$box yMax]"
+            if {![dict exists $spans $span]} {
+                dict set spans $span [list [$box xMin] [$box xMax] $swire]
+            }
+            lassign [dict get $spans $span] west east
+            dict set spans $span [list [expr {min($west, [$box xMin])}] [expr {max($east, [$box xMax])}] $swire]
+        }
+    }
+    dict for {span extent} $spans {
+        lassign $span low high
+        lassign $extent west east swire
+        if {$west > $row_west} {
+            odb::dbSBox_create $swire $m8 $row_west $low $west $high STRIPE
+        }
+        if {$east < $row_east} {
+            odb::dbSBox_create $swire $m8 $east $low $row_east $high STRIPE
+        }
+    }
+}
+
+# Collect each net's M8 shapes, joined end to end
+set m8_shapes [dict create]
+foreach net_name $bump_nets {
+    set spans [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m8} {
+                dict lappend spans "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    dict set m8_shapes $net_name {}
+    dict for {span pieces} $spans {
+        lassign $span low high
+        set merged {}
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign $piece left right
+            if {[llength $merged] && $left <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+            } else {
+                lappend merged [list $left $right]
+            }
+        }
+        foreach piece $merged {
+            dict lappend m8_shapes $net_name [list [lindex $piece 0] $low [lindex $piece 1] $high]
+        }
+    }
+}
+
+# Find pdngen's M8 to M9 via for each size of crossing
+set m8_m9_vias [dict create]
+foreach via [$block getVias] {
+    if {[regexp {^via8_9_(\d+)_(\d+)_} [$via getName] -> width height]} {
+        dict set m8_m9_vias "$width $height" $via
+    }
+}
+
+# Draw an M9 strap and join it to every M8 shape of its net that it crosses fully
+proc draw_m9 {net_name x0 y0 x1 y1} {
+    global block m9 m8_shapes m8_m9_vias
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 STRIPE
+    set placed {}
+    foreach shape [dict get $m8_shapes $net_name] {
+        lassign $shape left low right high
+        if {$left > $x0 || $right < $x1 || $low < $y0 || $high > $y1} continue
+        set key "[expr {$x1 - $x0}] [expr {$high - $low}]"
+        set centre [list [expr {($x0 + $x1) / 2}] [expr {($low + $high) / 2}]]
+        if {$centre in $placed} continue
+        if {![dict exists $m8_m9_vias $key]} {
+            error "power: no M8 to M9 via of $key for $net_name"
+        }
+        odb::dbSBox_create $swire [dict get $m8_m9_vias $key] {*}$centre STRIPE
+        lappend placed $centre
+    }
+    return [llength $placed]
+}
+
+# Draw the straps under the bumps, one segment a bump row
+# Segments of VSS and VDD in the end rows run on into the strips; VDD_DET stays over the partition row.
+set half [expr {round(0.8 * $dbu)}]
+set gap [expr {round($segment_gap / 2 * $dbu)}]
+set die_low [expr {[[$block getDieArea] yMin] + $dbu}]
+set die_high [expr {[[$block getDieArea] yMax] - $dbu}]
+proc span_of {net_name low high} {
+    global part_power row_low row_high
+    if {$net_name eq $part_power} {
+        return [list [expr {max($low, $row_low)}] [expr {min($high, $row_high)}]]
+    }
+    return [list $low $high]
+}
+set segments 0
+set segment_vias 0
+for {set column 0} {$column < $column_count} {incr column} {
+    set centre [expr {$first_column + $column * $bump_pitch}]
+    for {set row 0} {$row < $row_count} {incr row} {
+        set net_name [bump_net $column $row]
+        set low [expr {$row == 0 ? $die_low : round(($first_row + ($row - 0.5) * $bump_pitch) * $dbu) + $gap}]
+        set high [expr {$row == $row_count - 1 ? $die_high : round(($first_row + ($row + 0.5) * $bump_pitch) * $dbu) - $gap}]
+        lassign [span_of $net_name $low $high] low high
+        for {set j -$pad_straps} {$j <= $pad_straps} {incr j} {
+            set x [expr {round(($centre + $j * $strap_pitch) * $dbu)}]
+            incr segment_vias [draw_m9 $net_name [expr {$x - $half}] $low [expr {$x + $half}] $high]
+            incr segments
+        }
+    }
+}
+puts "power: $segments M9 segments under the bumps, with $segment_vias vias"
+
+# Draw the outer straps of each band in a south and a north half
+# Each half takes the net of its middle-row bump where that is VDD or VSS, which carries the bump
+# to the strip beside it. The strips have bumps of each net only every 150 um along the end rows.
+# Halves whose middle-row bump is VDD_DET alternate VSS and VDD_DET like the partition's M8.
+set split [expr {round(($first_row + 1.5 * $bump_pitch) * $dbu)}]
+set bars {}
+set outer_vias 0
+for {set column 1} {$column < $column_count} {incr column} {
+    set centre [expr {$first_column + $column * $bump_pitch}]
+    foreach {row low high} [list 1 $die_low [expr {$split - $gap}] 2 [expr {$split + $gap}] $die_high] {
+        set middle_row_net [bump_net $column $row]
+        if {$middle_row_net ne $part_power} {
+            lappend bars [list $column $row $band_half $band_half]
+        }
+        foreach {j band_net} $band_nets {
+            set net_name [expr {$middle_row_net eq $part_power ? $band_net : $middle_row_net}]
+            set x [expr {round(($centre + $j * $strap_pitch) * $dbu)}]
+            lassign [span_of $net_name $low $high] bottom top
+            incr outer_vias [draw_m9 $net_name [expr {$x - $half}] $bottom [expr {$x + $half}] $top]
+        }
+    }
+}
+puts "power: outer band straps in two halves, with $outer_vias vias"
+
+# Join the straps of each middle-row bump with an M9 bar
+# A VDD bump over the partition row meets no VDD M8, so its segments join the outer straps by a
+# 1.0 um bar across the band, narrower than the straps to keep each crossing within the M9 width
+# limit. Column 0 stands over the west block: its VDD segments join the VDD strap west of the pad,
+# and its VDD_DET segments join the strap between columns 0 and 1, the first over partition 0.
+lappend bars [list 0 1 [expr {$pad_straps + 1}] $pad_straps]
+lappend bars [list 0 2 $pad_straps [expr {$bump_pitch / 2 / $strap_pitch}]]
+set bar_half [expr {round(0.5 * $dbu)}]
+foreach bar $bars {
+    lassign $bar column row west east
+    set centre [expr {$first_column + $column * $bump_pitch}]
+    set net_name [bump_net $column $row]
+    set y [expr {round(($first_row + $row * $bump_pitch) * $dbu)}]
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    odb::dbSBox_create $swire $m9 [expr {round(($centre - $west * $strap_pitch) * $dbu) - $half}] [expr {$y - $bar_half}] \
+        [expr {round(($centre + $east * $strap_pitch) * $dbu) + $half}] [expr {$y + $bar_half}] STRIPE
+}
+puts "power: [llength $bars] M9 bars at the middle-row bumps"
+
+# Restore whole-height straps that pdngen left out of the channels
+# The partition grid's halo keeps the core grid out of the channels, M9 included.
+foreach strap $full_straps {
+    lassign $strap x net_name
+    set x [expr {round($x * $dbu)}]
+    set y [expr {($row_low + $row_high) / 2}]
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box xMin] <= $x && [$box xMax] >= $x && [$box yMin] <= $y && [$box yMax] >= $y} {
                 set found 1
             }
         }
     }
     if {$found} continue
-    set half [expr {round(0.8 * $dbu)}]
-    set crossings {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box xMin] <= $x - $half && [$box xMax] >= $x + $half} {
-                lappend crossings [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
-        }
+    if {$net_name eq $part_power} {
+        set vias [draw_m9 $net_name [expr {$x - $half}] $row_low [expr {$x + $half}] $row_high]
+    } else {
+        set vias [draw_m9 $net_name [expr {$x - $half}] $die_low [expr {$x + $half}] $die_high]
     }
-    set swire [lindex [$net getSWires] 0]
-    odb::dbSBox_create $swire $m9 [expr {$x - $half}] $row_low [expr {$x + $half}] $row_high STRIPE
-    foreach y $crossings {
-        odb::dbSBox_create $swire $m8_m9_via $x $y STRIPE
-    }
-    set vias [llength $crossings]
-    puts "power: drew the $net_name strap of bump column $column over its channel, with $vias vias"
+    puts "power: drew the $net_name strap at x = [expr {$x / double($dbu)}] um over its channel, with $vias vias"
 }
 
 # Check that each supply is in one piece
@@ -136,7 +292,7 @@ foreach net {VDD VDD_DET VSS} {
 
 # Collect each net's M9 straps once
 set m9_straps [dict create]
-foreach net_name $column_nets {
+foreach net_name $bump_nets {
     dict set m9_straps $net_name {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
@@ -166,15 +322,15 @@ set centres [open $::env(TOP_BUMPS) w]
 puts $centres "net\tcolumn\trow\tx_um\ty_um"
 set feeds [dict create]
 for {set column 0} {$column < $column_count} {incr column} {
-    set net [lindex $column_nets [expr {$column % 3}]]
     set x [expr {$first_column + $column * $bump_pitch}]
     for {set row 0} {$row < $row_count} {incr row} {
+        set net [bump_net $column $row]
         set y [expr {$first_row + $row * $bump_pitch}]
         if {![strap_under $net $x $y]} {
             error "power: bump of $net at ($x, $y) is on no strap of its net"
         }
         puts $centres "$net\t$column\t$row\t$x\t$y"
-        foreach dx [list 0.0 [expr {-2 * $strap_pitch + 0.4}] [expr {2 * $strap_pitch - 0.4}]] {
+        foreach dx [list 0.0 -$strap_pitch $strap_pitch [expr {-2 * $strap_pitch + 0.4}] [expr {2 * $strap_pitch - 0.4}]] {
             foreach dy {-6.0 0.0 6.0} {
                 if {[strap_under $net [expr {$x + $dx}] [expr {$y + $dy}]]} {
                     dict lappend feeds $net [format {["M9", %.1f, %.1f]} [expr {$x + $dx}] [expr {$y + $dy}]]

@@ -35,13 +35,27 @@ set top_power VDD
 set part_power VDD_DET
 set ground VSS
 
-# Bumps on a 50 um grid centred on the die, one net to a column
+# Bumps on a 50 um grid centred on the die, the net of column c and row r being
+# element (c + r) mod 3 of bump_nets
 set bump_pitch 50.0
 set first_column 28.5
 set first_row 22.0
 set column_count 19
 set row_count 4
-set column_nets {VSS VDD VDD_DET}
+set bump_nets {VSS VDD VDD_DET}
+
+# M9 straps: eleven around each bump column, nets by offset in strap pitches, and one between
+# columns; the five under a bump follow the net of its row
+set strap_pitch 4.0
+set band_half 5
+set pad_straps 2
+set band_nets {-5 VSS -4 VDD_DET -3 VSS 3 VDD_DET 4 VSS 5 VDD_DET}
+set middle_net VDD_DET
+set segment_gap 1.2
+
+# M8 straps over the partition row
+set part_m8_width 2.0
+set part_m8_spacing 1.0
 
 # SLVT share of the top's cells, in percent
 set slvt_share_limit 25
