@@ -60,12 +60,12 @@ lib = { slow = "$part_views/det_part_slow.lib", typical = "$part_views/det_part_
 # Gate-level runs of the top take the partition as its routed netlist, as it stands in the layout
 model = ["build/det_part/6_final.v"]
 
-# Feed points under the 76 bumps, as the top's power grid stage writes them
+# Feed points under the 76 bumps, as the top's power grid stage writes them to power_sources.toml
 [power]
 mode = "func"
-sources.VSS = [["M9", 28.5, 16.0], ["M9", 28.5, 22.0], ["M9", 28.5, 28.0], ["M9", 20.9, 16.0], ["M9", 20.9, 22.0], ["M9", 20.9, 28.0], ["M9", 36.1, 16.0], ["M9", 36.1, 22.0], ["M9", 36.1, 28.0], ["M9", 28.5, 66.0], ["M9", 28.5, 72.0], ["M9", 28.5, 78.0], ["M9", 20.9, 66.0], ["M9", 20.9, 72.0], ["M9", 20.9, 78.0], ["M9", 36.1, 66.0], ["M9", 36.1, 72.0], ["M9", 36.1, 78.0], ["M9", 28.5, 116.0], ["M9", 28.5, 122.0], ["M9", 28.5, 128.0], ["M9", 20.9, 116.0], ["M9", 20.9, 122.0], ["M9", 20.9, 128.0], ["M9", 36.1, 116.0], ["M9", 36.1, 122.0], ["M9", 36.1, 128.0], ["M9", 28.5, 166.0], ["M9", 28.5, 172.0], ["M9", 28.5, 178.0], ["M9", 20.9, 166.0], ["M9", 20.9, 172.0], ["M9", 20.9, 178.0], ["M9", 36.1, 166.0], ["M9", 36.1, 172.0], ["M9", 36.1, 178.0], ["M9", 178.5, 16.0], ["M9", 178.5, 22.0], ["M9", 178.5, 28.0], ["M9", 170.9, 16.0], ["M9", 170.9, 22.0], ["M9", 170.9, 28.0], ["M9", 186.1, 16.0], ["M9", 186.1, 22.0], ["M9", 186.1, 28.0], ["M9", 178.5, 66.0], ["M9", 178.5, 72.0], ["M9", 178.5, 78.0], ["M9", 170.9, 66.0], ["M9", 170.9, 72.0], ["M9", 170.9, 78.0], ["M9", 186.1, 66.0], ["M9", 186.1, 72.0], ["M9", 186.1, 78.0], ["M9", 178.5, 116.0], ["M9", 178.5, 122.0], ["M9", 178.5, 128.0], ["M9", 170.9, 116.0], ["M9", 170.9, 122.0], ["M9", 170.9, 128.0], ["M9", 186.1, 116.0], ["M9", 186.1, 122.0], ["M9", 186.1, 128.0], ["M9", 178.5, 166.0], ["M9", 178.5, 172.0], ["M9", 178.5, 178.0], ["M9", 170.9, 166.0], ["M9", 170.9, 172.0], ["M9", 170.9, 178.0], ["M9", 186.1, 166.0], ["M9", 186.1, 172.0], ["M9", 186.1, 178.0], ["M9", 328.5, 16.0], ["M9", 328.5, 22.0], ["M9", 328.5, 28.0], ["M9", 320.9, 16.0], ["M9", 320.9, 22.0], ["M9", 320.9, 28.0], ["M9", 336.1, 16.0], ["M9", 336.1, 22.0], ["M9", 336.1, 28.0], ["M9", 328.5, 66.0], ["M9", 328.5, 72.0], ["M9", 328.5, 78.0], ["M9", 320.9, 66.0], ["M9", 320.9, 72.0], ["M9", 320.9, 78.0], ["M9", 336.1, 66.0], ["M9", 336.1, 72.0], ["M9", 336.1, 78.0], ["M9", 328.5, 116.0], ["M9", 328.5, 122.0], ["M9", 328.5, 128.0], ["M9", 320.9, 116.0], ["M9", 320.9, 122.0], ["M9", 320.9, 128.0], ["M9", 336.1, 116.0], ["M9", 336.1, 122.0], ["M9", 336.1, 128.0], ["M9", 328.5, 166.0], ["M9", 328.5, 172.0], ["M9", 328.5, 178.0], ["M9", 320.9, 166.0], ["M9", 320.9, 172.0], ["M9", 320.9, 178.0], ["M9", 336.1, 166.0], ["M9", 336.1, 172.0], ["M9", 336.1, 178.0], ["M9", 478.5, 16.0], ["M9", 478.5, 22.0], ["M9", 478.5, 28.0], ["M9", 470.9, 16.0], ["M9", 470.9, 22.0], ["M9", 470.9, 28.0], ["M9", 486.1, 16.0], ["M9", 486.1, 22.0], ["M9", 486.1, 28.0], ["M9", 478.5, 66.0], ["M9", 478.5, 72.0], ["M9", 478.5, 78.0], ["M9", 470.9, 66.0], ["M9", 470.9, 72.0], ["M9", 470.9, 78.0], ["M9", 486.1, 66.0], ["M9", 486.1, 72.0], ["M9", 486.1, 78.0], ["M9", 478.5, 116.0], ["M9", 478.5, 122.0], ["M9", 478.5, 128.0], ["M9", 470.9, 116.0], ["M9", 470.9, 122.0], ["M9", 470.9, 128.0], ["M9", 486.1, 116.0], ["M9", 486.1, 122.0], ["M9", 486.1, 128.0], ["M9", 478.5, 166.0], ["M9", 478.5, 172.0], ["M9", 478.5, 178.0], ["M9", 470.9, 166.0], ["M9", 470.9, 172.0], ["M9", 470.9, 178.0], ["M9", 486.1, 166.0], ["M9", 486.1, 172.0], ["M9", 486.1, 178.0], ["M9", 628.5, 16.0], ["M9", 628.5, 22.0], ["M9", 628.5, 28.0], ["M9", 620.9, 16.0], ["M9", 620.9, 22.0], ["M9", 620.9, 28.0], ["M9", 636.1, 16.0], ["M9", 636.1, 22.0], ["M9", 636.1, 28.0], ["M9", 628.5, 66.0], ["M9", 628.5, 72.0], ["M9", 628.5, 78.0], ["M9", 620.9, 66.0], ["M9", 620.9, 72.0], ["M9", 620.9, 78.0], ["M9", 636.1, 66.0], ["M9", 636.1, 72.0], ["M9", 636.1, 78.0], ["M9", 628.5, 116.0], ["M9", 628.5, 122.0], ["M9", 628.5, 128.0], ["M9", 620.9, 116.0], ["M9", 620.9, 122.0], ["M9", 620.9, 128.0], ["M9", 636.1, 116.0], ["M9", 636.1, 122.0], ["M9", 636.1, 128.0], ["M9", 628.5, 166.0], ["M9", 628.5, 172.0], ["M9", 628.5, 178.0], ["M9", 620.9, 166.0], ["M9", 620.9, 172.0], ["M9", 620.9, 178.0], ["M9", 636.1, 166.0], ["M9", 636.1, 172.0], ["M9", 636.1, 178.0], ["M9", 778.5, 16.0], ["M9", 778.5, 22.0], ["M9", 778.5, 28.0], ["M9", 770.9, 16.0], ["M9", 770.9, 22.0], ["M9", 770.9, 28.0], ["M9", 786.1, 16.0], ["M9", 786.1, 22.0], ["M9", 786.1, 28.0], ["M9", 778.5, 66.0], ["M9", 778.5, 72.0], ["M9", 778.5, 78.0], ["M9", 770.9, 66.0], ["M9", 770.9, 72.0], ["M9", 770.9, 78.0], ["M9", 786.1, 66.0], ["M9", 786.1, 72.0], ["M9", 786.1, 78.0], ["M9", 778.5, 116.0], ["M9", 778.5, 122.0], ["M9", 778.5, 128.0], ["M9", 770.9, 116.0], ["M9", 770.9, 122.0], ["M9", 770.9, 128.0], ["M9", 786.1, 116.0], ["M9", 786.1, 122.0], ["M9", 786.1, 128.0], ["M9", 778.5, 166.0], ["M9", 778.5, 172.0], ["M9", 778.5, 178.0], ["M9", 770.9, 166.0], ["M9", 770.9, 172.0], ["M9", 770.9, 178.0], ["M9", 786.1, 166.0], ["M9", 786.1, 172.0], ["M9", 786.1, 178.0], ["M9", 928.5, 16.0], ["M9", 928.5, 22.0], ["M9", 928.5, 28.0], ["M9", 920.9, 16.0], ["M9", 920.9, 22.0], ["M9", 920.9, 28.0], ["M9", 936.1, 16.0], ["M9", 936.1, 22.0], ["M9", 936.1, 28.0], ["M9", 928.5, 66.0], ["M9", 928.5, 72.0], ["M9", 928.5, 78.0], ["M9", 920.9, 66.0], ["M9", 920.9, 72.0], ["M9", 920.9, 78.0], ["M9", 936.1, 66.0], ["M9", 936.1, 72.0], ["M9", 936.1, 78.0], ["M9", 928.5, 116.0], ["M9", 928.5, 122.0], ["M9", 928.5, 128.0], ["M9", 920.9, 116.0], ["M9", 920.9, 122.0], ["M9", 920.9, 128.0], ["M9", 936.1, 116.0], ["M9", 936.1, 122.0], ["M9", 936.1, 128.0], ["M9", 928.5, 166.0], ["M9", 928.5, 172.0], ["M9", 928.5, 178.0], ["M9", 920.9, 166.0], ["M9", 920.9, 172.0], ["M9", 920.9, 178.0], ["M9", 936.1, 166.0], ["M9", 936.1, 172.0], ["M9", 936.1, 178.0]]
-sources.VDD = [["M9", 78.5, 16.0], ["M9", 78.5, 22.0], ["M9", 78.5, 28.0], ["M9", 70.9, 16.0], ["M9", 70.9, 22.0], ["M9", 70.9, 28.0], ["M9", 86.1, 16.0], ["M9", 86.1, 22.0], ["M9", 86.1, 28.0], ["M9", 78.5, 66.0], ["M9", 78.5, 72.0], ["M9", 78.5, 78.0], ["M9", 70.9, 66.0], ["M9", 70.9, 72.0], ["M9", 70.9, 78.0], ["M9", 86.1, 66.0], ["M9", 86.1, 72.0], ["M9", 86.1, 78.0], ["M9", 78.5, 116.0], ["M9", 78.5, 122.0], ["M9", 78.5, 128.0], ["M9", 70.9, 116.0], ["M9", 70.9, 122.0], ["M9", 70.9, 128.0], ["M9", 86.1, 116.0], ["M9", 86.1, 122.0], ["M9", 86.1, 128.0], ["M9", 78.5, 166.0], ["M9", 78.5, 172.0], ["M9", 78.5, 178.0], ["M9", 70.9, 166.0], ["M9", 70.9, 172.0], ["M9", 70.9, 178.0], ["M9", 86.1, 166.0], ["M9", 86.1, 172.0], ["M9", 86.1, 178.0], ["M9", 228.5, 16.0], ["M9", 228.5, 22.0], ["M9", 228.5, 28.0], ["M9", 220.9, 16.0], ["M9", 220.9, 22.0], ["M9", 220.9, 28.0], ["M9", 236.1, 16.0], ["M9", 236.1, 22.0], ["M9", 236.1, 28.0], ["M9", 228.5, 66.0], ["M9", 228.5, 72.0], ["M9", 228.5, 78.0], ["M9", 220.9, 66.0], ["M9", 220.9, 72.0], ["M9", 220.9, 78.0], ["M9", 236.1, 66.0], ["M9", 236.1, 72.0], ["M9", 236.1, 78.0], ["M9", 228.5, 116.0], ["M9", 228.5, 122.0], ["M9", 228.5, 128.0], ["M9", 220.9, 116.0], ["M9", 220.9, 122.0], ["M9", 220.9, 128.0], ["M9", 236.1, 116.0], ["M9", 236.1, 122.0], ["M9", 236.1, 128.0], ["M9", 228.5, 166.0], ["M9", 228.5, 172.0], ["M9", 228.5, 178.0], ["M9", 220.9, 166.0], ["M9", 220.9, 172.0], ["M9", 220.9, 178.0], ["M9", 236.1, 166.0], ["M9", 236.1, 172.0], ["M9", 236.1, 178.0], ["M9", 378.5, 16.0], ["M9", 378.5, 22.0], ["M9", 378.5, 28.0], ["M9", 370.9, 16.0], ["M9", 370.9, 22.0], ["M9", 370.9, 28.0], ["M9", 386.1, 16.0], ["M9", 386.1, 22.0], ["M9", 386.1, 28.0], ["M9", 378.5, 66.0], ["M9", 378.5, 72.0], ["M9", 378.5, 78.0], ["M9", 370.9, 66.0], ["M9", 370.9, 72.0], ["M9", 370.9, 78.0], ["M9", 386.1, 66.0], ["M9", 386.1, 72.0], ["M9", 386.1, 78.0], ["M9", 378.5, 116.0], ["M9", 378.5, 122.0], ["M9", 378.5, 128.0], ["M9", 370.9, 116.0], ["M9", 370.9, 122.0], ["M9", 370.9, 128.0], ["M9", 386.1, 116.0], ["M9", 386.1, 122.0], ["M9", 386.1, 128.0], ["M9", 378.5, 166.0], ["M9", 378.5, 172.0], ["M9", 378.5, 178.0], ["M9", 370.9, 166.0], ["M9", 370.9, 172.0], ["M9", 370.9, 178.0], ["M9", 386.1, 166.0], ["M9", 386.1, 172.0], ["M9", 386.1, 178.0], ["M9", 528.5, 16.0], ["M9", 528.5, 22.0], ["M9", 528.5, 28.0], ["M9", 520.9, 16.0], ["M9", 520.9, 22.0], ["M9", 520.9, 28.0], ["M9", 536.1, 16.0], ["M9", 536.1, 22.0], ["M9", 536.1, 28.0], ["M9", 528.5, 66.0], ["M9", 528.5, 72.0], ["M9", 528.5, 78.0], ["M9", 520.9, 66.0], ["M9", 520.9, 72.0], ["M9", 520.9, 78.0], ["M9", 536.1, 66.0], ["M9", 536.1, 72.0], ["M9", 536.1, 78.0], ["M9", 528.5, 116.0], ["M9", 528.5, 122.0], ["M9", 528.5, 128.0], ["M9", 520.9, 116.0], ["M9", 520.9, 122.0], ["M9", 520.9, 128.0], ["M9", 536.1, 116.0], ["M9", 536.1, 122.0], ["M9", 536.1, 128.0], ["M9", 528.5, 166.0], ["M9", 528.5, 172.0], ["M9", 528.5, 178.0], ["M9", 520.9, 166.0], ["M9", 520.9, 172.0], ["M9", 520.9, 178.0], ["M9", 536.1, 166.0], ["M9", 536.1, 172.0], ["M9", 536.1, 178.0], ["M9", 678.5, 16.0], ["M9", 678.5, 22.0], ["M9", 678.5, 28.0], ["M9", 670.9, 16.0], ["M9", 670.9, 22.0], ["M9", 670.9, 28.0], ["M9", 686.1, 16.0], ["M9", 686.1, 22.0], ["M9", 686.1, 28.0], ["M9", 678.5, 66.0], ["M9", 678.5, 72.0], ["M9", 678.5, 78.0], ["M9", 670.9, 66.0], ["M9", 670.9, 72.0], ["M9", 670.9, 78.0], ["M9", 686.1, 66.0], ["M9", 686.1, 72.0], ["M9", 686.1, 78.0], ["M9", 678.5, 116.0], ["M9", 678.5, 122.0], ["M9", 678.5, 128.0], ["M9", 670.9, 116.0], ["M9", 670.9, 122.0], ["M9", 670.9, 128.0], ["M9", 686.1, 116.0], ["M9", 686.1, 122.0], ["M9", 686.1, 128.0], ["M9", 678.5, 166.0], ["M9", 678.5, 172.0], ["M9", 678.5, 178.0], ["M9", 670.9, 166.0], ["M9", 670.9, 172.0], ["M9", 670.9, 178.0], ["M9", 686.1, 166.0], ["M9", 686.1, 172.0], ["M9", 686.1, 178.0], ["M9", 828.5, 16.0], ["M9", 828.5, 22.0], ["M9", 828.5, 28.0], ["M9", 820.9, 16.0], ["M9", 820.9, 22.0], ["M9", 820.9, 28.0], ["M9", 836.1, 16.0], ["M9", 836.1, 22.0], ["M9", 836.1, 28.0], ["M9", 828.5, 66.0], ["M9", 828.5, 72.0], ["M9", 828.5, 78.0], ["M9", 820.9, 66.0], ["M9", 820.9, 72.0], ["M9", 820.9, 78.0], ["M9", 836.1, 66.0], ["M9", 836.1, 72.0], ["M9", 836.1, 78.0], ["M9", 828.5, 116.0], ["M9", 828.5, 122.0], ["M9", 828.5, 128.0], ["M9", 820.9, 116.0], ["M9", 820.9, 122.0], ["M9", 820.9, 128.0], ["M9", 836.1, 116.0], ["M9", 836.1, 122.0], ["M9", 836.1, 128.0], ["M9", 828.5, 166.0], ["M9", 828.5, 172.0], ["M9", 828.5, 178.0], ["M9", 820.9, 166.0], ["M9", 820.9, 172.0], ["M9", 820.9, 178.0], ["M9", 836.1, 166.0], ["M9", 836.1, 172.0], ["M9", 836.1, 178.0]]
-sources.VDD_DET = [["M9", 128.5, 16.0], ["M9", 128.5, 22.0], ["M9", 128.5, 28.0], ["M9", 120.9, 16.0], ["M9", 120.9, 22.0], ["M9", 120.9, 28.0], ["M9", 136.1, 16.0], ["M9", 136.1, 22.0], ["M9", 136.1, 28.0], ["M9", 128.5, 66.0], ["M9", 128.5, 72.0], ["M9", 128.5, 78.0], ["M9", 120.9, 66.0], ["M9", 120.9, 72.0], ["M9", 120.9, 78.0], ["M9", 136.1, 66.0], ["M9", 136.1, 72.0], ["M9", 136.1, 78.0], ["M9", 128.5, 116.0], ["M9", 128.5, 122.0], ["M9", 128.5, 128.0], ["M9", 120.9, 116.0], ["M9", 120.9, 122.0], ["M9", 120.9, 128.0], ["M9", 136.1, 116.0], ["M9", 136.1, 122.0], ["M9", 136.1, 128.0], ["M9", 128.5, 166.0], ["M9", 128.5, 172.0], ["M9", 120.9, 166.0], ["M9", 120.9, 172.0], ["M9", 136.1, 166.0], ["M9", 136.1, 172.0], ["M9", 278.5, 16.0], ["M9", 278.5, 22.0], ["M9", 278.5, 28.0], ["M9", 286.1, 16.0], ["M9", 286.1, 22.0], ["M9", 286.1, 28.0], ["M9", 278.5, 66.0], ["M9", 278.5, 72.0], ["M9", 278.5, 78.0], ["M9", 286.1, 66.0], ["M9", 286.1, 72.0], ["M9", 286.1, 78.0], ["M9", 278.5, 116.0], ["M9", 278.5, 122.0], ["M9", 278.5, 128.0], ["M9", 286.1, 116.0], ["M9", 286.1, 122.0], ["M9", 286.1, 128.0], ["M9", 278.5, 166.0], ["M9", 278.5, 172.0], ["M9", 286.1, 166.0], ["M9", 286.1, 172.0], ["M9", 428.5, 16.0], ["M9", 428.5, 22.0], ["M9", 428.5, 28.0], ["M9", 420.9, 16.0], ["M9", 420.9, 22.0], ["M9", 420.9, 28.0], ["M9", 436.1, 16.0], ["M9", 436.1, 22.0], ["M9", 436.1, 28.0], ["M9", 428.5, 66.0], ["M9", 428.5, 72.0], ["M9", 428.5, 78.0], ["M9", 420.9, 66.0], ["M9", 420.9, 72.0], ["M9", 420.9, 78.0], ["M9", 436.1, 66.0], ["M9", 436.1, 72.0], ["M9", 436.1, 78.0], ["M9", 428.5, 116.0], ["M9", 428.5, 122.0], ["M9", 428.5, 128.0], ["M9", 420.9, 116.0], ["M9", 420.9, 122.0], ["M9", 420.9, 128.0], ["M9", 436.1, 116.0], ["M9", 436.1, 122.0], ["M9", 436.1, 128.0], ["M9", 428.5, 166.0], ["M9", 428.5, 172.0], ["M9", 420.9, 166.0], ["M9", 420.9, 172.0], ["M9", 436.1, 166.0], ["M9", 436.1, 172.0], ["M9", 578.5, 16.0], ["M9", 578.5, 22.0], ["M9", 578.5, 28.0], ["M9", 570.9, 16.0], ["M9", 570.9, 22.0], ["M9", 570.9, 28.0], ["M9", 586.1, 16.0], ["M9", 586.1, 22.0], ["M9", 586.1, 28.0], ["M9", 578.5, 66.0], ["M9", 578.5, 72.0], ["M9", 578.5, 78.0], ["M9", 570.9, 66.0], ["M9", 570.9, 72.0], ["M9", 570.9, 78.0], ["M9", 586.1, 66.0], ["M9", 586.1, 72.0], ["M9", 586.1, 78.0], ["M9", 578.5, 116.0], ["M9", 578.5, 122.0], ["M9", 578.5, 128.0], ["M9", 570.9, 116.0], ["M9", 570.9, 122.0], ["M9", 570.9, 128.0], ["M9", 586.1, 116.0], ["M9", 586.1, 122.0], ["M9", 586.1, 128.0], ["M9", 578.5, 166.0], ["M9", 578.5, 172.0], ["M9", 570.9, 166.0], ["M9", 570.9, 172.0], ["M9", 586.1, 166.0], ["M9", 586.1, 172.0], ["M9", 728.5, 16.0], ["M9", 728.5, 22.0], ["M9", 728.5, 28.0], ["M9", 720.9, 16.0], ["M9", 720.9, 22.0], ["M9", 720.9, 28.0], ["M9", 736.1, 16.0], ["M9", 736.1, 22.0], ["M9", 736.1, 28.0], ["M9", 728.5, 66.0], ["M9", 728.5, 72.0], ["M9", 728.5, 78.0], ["M9", 720.9, 66.0], ["M9", 720.9, 72.0], ["M9", 720.9, 78.0], ["M9", 736.1, 66.0], ["M9", 736.1, 72.0], ["M9", 736.1, 78.0], ["M9", 728.5, 116.0], ["M9", 728.5, 122.0], ["M9", 728.5, 128.0], ["M9", 720.9, 116.0], ["M9", 720.9, 122.0], ["M9", 720.9, 128.0], ["M9", 736.1, 116.0], ["M9", 736.1, 122.0], ["M9", 736.1, 128.0], ["M9", 728.5, 166.0], ["M9", 728.5, 172.0], ["M9", 728.5, 178.0], ["M9", 720.9, 166.0], ["M9", 720.9, 172.0], ["M9", 736.1, 166.0], ["M9", 736.1, 172.0], ["M9", 878.5, 16.0], ["M9", 878.5, 22.0], ["M9", 878.5, 28.0], ["M9", 870.9, 16.0], ["M9", 870.9, 22.0], ["M9", 870.9, 28.0], ["M9", 886.1, 16.0], ["M9", 886.1, 22.0], ["M9", 886.1, 28.0], ["M9", 878.5, 66.0], ["M9", 878.5, 72.0], ["M9", 878.5, 78.0], ["M9", 870.9, 66.0], ["M9", 870.9, 72.0], ["M9", 870.9, 78.0], ["M9", 886.1, 66.0], ["M9", 886.1, 72.0], ["M9", 886.1, 78.0], ["M9", 878.5, 116.0], ["M9", 878.5, 122.0], ["M9", 878.5, 128.0], ["M9", 870.9, 116.0], ["M9", 870.9, 122.0], ["M9", 870.9, 128.0], ["M9", 886.1, 116.0], ["M9", 886.1, 122.0], ["M9", 886.1, 128.0], ["M9", 878.5, 166.0], ["M9", 878.5, 172.0], ["M9", 870.9, 166.0], ["M9", 870.9, 172.0], ["M9", 886.1, 166.0], ["M9", 886.1, 172.0]]
+sources.VSS = [["M9", 28.5, 16.0], ["M9", 28.5, 22.0], ["M9", 28.5, 28.0], ["M9", 24.5, 16.0], ["M9", 24.5, 22.0], ["M9", 24.5, 28.0], ["M9", 32.5, 16.0], ["M9", 32.5, 22.0], ["M9", 32.5, 28.0], ["M9", 20.9, 16.0], ["M9", 20.9, 22.0], ["M9", 20.9, 28.0], ["M9", 36.1, 16.0], ["M9", 36.1, 22.0], ["M9", 36.1, 28.0], ["M9", 28.5, 166.0], ["M9", 28.5, 172.0], ["M9", 28.5, 178.0], ["M9", 24.5, 166.0], ["M9", 24.5, 172.0], ["M9", 24.5, 178.0], ["M9", 32.5, 166.0], ["M9", 32.5, 172.0], ["M9", 32.5, 178.0], ["M9", 20.9, 166.0], ["M9", 20.9, 172.0], ["M9", 20.9, 178.0], ["M9", 36.1, 166.0], ["M9", 36.1, 172.0], ["M9", 36.1, 178.0], ["M9", 78.5, 116.0], ["M9", 78.5, 122.0], ["M9", 78.5, 128.0], ["M9", 74.5, 116.0], ["M9", 74.5, 122.0], ["M9", 74.5, 128.0], ["M9", 82.5, 116.0], ["M9", 82.5, 122.0], ["M9", 82.5, 128.0], ["M9", 70.9, 116.0], ["M9", 70.9, 122.0], ["M9", 70.9, 128.0], ["M9", 86.1, 116.0], ["M9", 86.1, 122.0], ["M9", 86.1, 128.0], ["M9", 128.5, 66.0], ["M9", 128.5, 72.0], ["M9", 128.5, 78.0], ["M9", 124.5, 66.0], ["M9", 124.5, 72.0], ["M9", 124.5, 78.0], ["M9", 132.5, 66.0], ["M9", 132.5, 72.0], ["M9", 132.5, 78.0], ["M9", 120.9, 66.0], ["M9", 120.9, 72.0], ["M9", 120.9, 78.0], ["M9", 136.1, 66.0], ["M9", 136.1, 72.0], ["M9", 136.1, 78.0], ["M9", 178.5, 16.0], ["M9", 178.5, 22.0], ["M9", 178.5, 28.0], ["M9", 174.5, 16.0], ["M9", 174.5, 22.0], ["M9", 174.5, 28.0], ["M9", 182.5, 16.0], ["M9", 182.5, 22.0], ["M9", 182.5, 28.0], ["M9", 170.9, 16.0], ["M9", 170.9, 22.0], ["M9", 170.9, 28.0], ["M9", 186.1, 16.0], ["M9", 186.1, 22.0], ["M9", 186.1, 28.0], ["M9", 178.5, 166.0], ["M9", 178.5, 172.0], ["M9", 178.5, 178.0], ["M9", 174.5, 166.0], ["M9", 174.5, 172.0], ["M9", 174.5, 178.0], ["M9", 182.5, 166.0], ["M9", 182.5, 172.0], ["M9", 182.5, 178.0], ["M9", 170.9, 166.0], ["M9", 170.9, 172.0], ["M9", 170.9, 178.0], ["M9", 186.1, 166.0], ["M9", 186.1, 172.0], ["M9", 186.1, 178.0], ["M9", 228.5, 116.0], ["M9", 228.5, 122.0], ["M9", 228.5, 128.0], ["M9", 224.5, 116.0], ["M9", 224.5, 122.0], ["M9", 224.5, 128.0], ["M9", 232.5, 116.0], ["M9", 232.5, 122.0], ["M9", 232.5, 128.0], ["M9", 220.9, 116.0], ["M9", 220.9, 122.0], ["M9", 220.9, 128.0], ["M9", 236.1, 116.0], ["M9", 236.1, 122.0], ["M9", 236.1, 128.0], ["M9", 278.5, 66.0], ["M9", 278.5, 72.0], ["M9", 278.5, 78.0], ["M9", 274.5, 66.0], ["M9", 274.5, 72.0], ["M9", 274.5, 78.0], ["M9", 282.5, 66.0], ["M9", 282.5, 72.0], ["M9", 282.5, 78.0], ["M9", 270.9, 66.0], ["M9", 270.9, 72.0], ["M9", 270.9, 78.0], ["M9", 286.1, 66.0], ["M9", 286.1, 72.0], ["M9", 286.1, 78.0], ["M9", 328.5, 16.0], ["M9", 328.5, 22.0], ["M9", 328.5, 28.0], ["M9", 324.5, 16.0], ["M9", 324.5, 22.0], ["M9", 324.5, 28.0], ["M9", 332.5, 16.0], ["M9", 332.5, 22.0], ["M9", 332.5, 28.0], ["M9", 320.9, 16.0], ["M9", 320.9, 22.0], ["M9", 320.9, 28.0], ["M9", 336.1, 16.0], ["M9", 336.1, 22.0], ["M9", 336.1, 28.0], ["M9", 328.5, 166.0], ["M9", 328.5, 172.0], ["M9", 328.5, 178.0], ["M9", 324.5, 166.0], ["M9", 324.5, 172.0], ["M9", 324.5, 178.0], ["M9", 332.5, 166.0], ["M9", 332.5, 172.0], ["M9", 332.5, 178.0], ["M9", 320.9, 166.0], ["M9", 320.9, 172.0], ["M9", 320.9, 178.0], ["M9", 336.1, 166.0], ["M9", 336.1, 172.0], ["M9", 336.1, 178.0], ["M9", 378.5, 116.0], ["M9", 378.5, 122.0], ["M9", 378.5, 128.0], ["M9", 374.5, 116.0], ["M9", 374.5, 122.0], ["M9", 374.5, 128.0], ["M9", 382.5, 116.0], ["M9", 382.5, 122.0], ["M9", 382.5, 128.0], ["M9", 370.9, 116.0], ["M9", 370.9, 122.0], ["M9", 370.9, 128.0], ["M9", 386.1, 116.0], ["M9", 386.1, 122.0], ["M9", 386.1, 128.0], ["M9", 428.5, 66.0], ["M9", 428.5, 72.0], ["M9", 428.5, 78.0], ["M9", 424.5, 66.0], ["M9", 424.5, 72.0], ["M9", 424.5, 78.0], ["M9", 432.5, 66.0], ["M9", 432.5, 72.0], ["M9", 432.5, 78.0], ["M9", 420.9, 66.0], ["M9", 420.9, 72.0], ["M9", 420.9, 78.0], ["M9", 436.1, 66.0], ["M9", 436.1, 72.0], ["M9", 436.1, 78.0], ["M9", 478.5, 16.0], ["M9", 478.5, 22.0], ["M9", 478.5, 28.0], ["M9", 474.5, 16.0], ["M9", 474.5, 22.0], ["M9", 474.5, 28.0], ["M9", 482.5, 16.0], ["M9", 482.5, 22.0], ["M9", 482.5, 28.0], ["M9", 470.9, 16.0], ["M9", 470.9, 22.0], ["M9", 470.9, 28.0], ["M9", 486.1, 16.0], ["M9", 486.1, 22.0], ["M9", 486.1, 28.0], ["M9", 478.5, 166.0], ["M9", 478.5, 172.0], ["M9", 478.5, 178.0], ["M9", 474.5, 166.0], ["M9", 474.5, 172.0], ["M9", 474.5, 178.0], ["M9", 482.5, 166.0], ["M9", 482.5, 172.0], ["M9", 482.5, 178.0], ["M9", 470.9, 166.0], ["M9", 470.9, 172.0], ["M9", 470.9, 178.0], ["M9", 486.1, 166.0], ["M9", 486.1, 172.0], ["M9", 486.1, 178.0], ["M9", 528.5, 116.0], ["M9", 528.5, 122.0], ["M9", 528.5, 128.0], ["M9", 524.5, 116.0], ["M9", 524.5, 122.0], ["M9", 524.5, 128.0], ["M9", 532.5, 116.0], ["M9", 532.5, 122.0], ["M9", 532.5, 128.0], ["M9", 520.9, 116.0], ["M9", 520.9, 122.0], ["M9", 520.9, 128.0], ["M9", 536.1, 116.0], ["M9", 536.1, 122.0], ["M9", 536.1, 128.0], ["M9", 578.5, 66.0], ["M9", 578.5, 72.0], ["M9", 578.5, 78.0], ["M9", 574.5, 66.0], ["M9", 574.5, 72.0], ["M9", 574.5, 78.0], ["M9", 582.5, 66.0], ["M9", 582.5, 72.0], ["M9", 582.5, 78.0], ["M9", 570.9, 66.0], ["M9", 570.9, 72.0], ["M9", 570.9, 78.0], ["M9", 586.1, 66.0], ["M9", 586.1, 72.0], ["M9", 586.1, 78.0], ["M9", 628.5, 16.0], ["M9", 628.5, 22.0], ["M9", 628.5, 28.0], ["M9", 624.5, 16.0], ["M9", 624.5, 22.0], ["M9", 624.5, 28.0], ["M9", 632.5, 16.0], ["M9", 632.5, 22.0], ["M9", 632.5, 28.0], ["M9", 620.9, 16.0], ["M9", 620.9, 22.0], ["M9", 620.9, 28.0], ["M9", 636.1, 16.0], ["M9", 636.1, 22.0], ["M9", 636.1, 28.0], ["M9", 628.5, 166.0], ["M9", 628.5, 172.0], ["M9", 628.5, 178.0], ["M9", 624.5, 166.0], ["M9", 624.5, 172.0], ["M9", 624.5, 178.0], ["M9", 632.5, 166.0], ["M9", 632.5, 172.0], ["M9", 632.5, 178.0], ["M9", 620.9, 166.0], ["M9", 620.9, 172.0], ["M9", 620.9, 178.0], ["M9", 636.1, 166.0], ["M9", 636.1, 172.0], ["M9", 636.1, 178.0], ["M9", 678.5, 116.0], ["M9", 678.5, 122.0], ["M9", 678.5, 128.0], ["M9", 674.5, 116.0], ["M9", 674.5, 122.0], ["M9", 674.5, 128.0], ["M9", 682.5, 116.0], ["M9", 682.5, 122.0], ["M9", 682.5, 128.0], ["M9", 670.9, 116.0], ["M9", 670.9, 122.0], ["M9", 670.9, 128.0], ["M9", 686.1, 116.0], ["M9", 686.1, 122.0], ["M9", 686.1, 128.0], ["M9", 728.5, 66.0], ["M9", 728.5, 72.0], ["M9", 728.5, 78.0], ["M9", 724.5, 66.0], ["M9", 724.5, 72.0], ["M9", 724.5, 78.0], ["M9", 732.5, 66.0], ["M9", 732.5, 72.0], ["M9", 732.5, 78.0], ["M9", 720.9, 66.0], ["M9", 720.9, 72.0], ["M9", 720.9, 78.0], ["M9", 736.1, 66.0], ["M9", 736.1, 72.0], ["M9", 736.1, 78.0], ["M9", 778.5, 16.0], ["M9", 778.5, 22.0], ["M9", 778.5, 28.0], ["M9", 774.5, 16.0], ["M9", 774.5, 22.0], ["M9", 774.5, 28.0], ["M9", 782.5, 16.0], ["M9", 782.5, 22.0], ["M9", 782.5, 28.0], ["M9", 770.9, 16.0], ["M9", 770.9, 22.0], ["M9", 770.9, 28.0], ["M9", 786.1, 16.0], ["M9", 786.1, 22.0], ["M9", 786.1, 28.0], ["M9", 778.5, 166.0], ["M9", 778.5, 172.0], ["M9", 778.5, 178.0], ["M9", 774.5, 166.0], ["M9", 774.5, 172.0], ["M9", 774.5, 178.0], ["M9", 782.5, 166.0], ["M9", 782.5, 172.0], ["M9", 782.5, 178.0], ["M9", 770.9, 166.0], ["M9", 770.9, 172.0], ["M9", 770.9, 178.0], ["M9", 786.1, 166.0], ["M9", 786.1, 172.0], ["M9", 786.1, 178.0], ["M9", 828.5, 116.0], ["M9", 828.5, 122.0], ["M9", 828.5, 128.0], ["M9", 824.5, 116.0], ["M9", 824.5, 122.0], ["M9", 824.5, 128.0], ["M9", 832.5, 116.0], ["M9", 832.5, 122.0], ["M9", 832.5, 128.0], ["M9", 820.9, 116.0], ["M9", 820.9, 122.0], ["M9", 820.9, 128.0], ["M9", 836.1, 116.0], ["M9", 836.1, 122.0], ["M9", 836.1, 128.0], ["M9", 878.5, 66.0], ["M9", 878.5, 72.0], ["M9", 878.5, 78.0], ["M9", 874.5, 66.0], ["M9", 874.5, 72.0], ["M9", 874.5, 78.0], ["M9", 882.5, 66.0], ["M9", 882.5, 72.0], ["M9", 882.5, 78.0], ["M9", 870.9, 66.0], ["M9", 870.9, 72.0], ["M9", 870.9, 78.0], ["M9", 886.1, 66.0], ["M9", 886.1, 72.0], ["M9", 886.1, 78.0], ["M9", 928.5, 16.0], ["M9", 928.5, 22.0], ["M9", 928.5, 28.0], ["M9", 924.5, 16.0], ["M9", 924.5, 22.0], ["M9", 924.5, 28.0], ["M9", 932.5, 16.0], ["M9", 932.5, 22.0], ["M9", 932.5, 28.0], ["M9", 920.9, 16.0], ["M9", 920.9, 22.0], ["M9", 920.9, 28.0], ["M9", 936.1, 16.0], ["M9", 936.1, 22.0], ["M9", 936.1, 28.0], ["M9", 928.5, 166.0], ["M9", 928.5, 172.0], ["M9", 928.5, 178.0], ["M9", 924.5, 166.0], ["M9", 924.5, 172.0], ["M9", 924.5, 178.0], ["M9", 932.5, 166.0], ["M9", 932.5, 172.0], ["M9", 932.5, 178.0], ["M9", 920.9, 166.0], ["M9", 920.9, 172.0], ["M9", 920.9, 178.0], ["M9", 936.1, 166.0], ["M9", 936.1, 172.0], ["M9", 936.1, 178.0]]
+sources.VDD = [["M9", 28.5, 66.0], ["M9", 28.5, 72.0], ["M9", 28.5, 78.0], ["M9", 24.5, 66.0], ["M9", 24.5, 72.0], ["M9", 24.5, 78.0], ["M9", 32.5, 66.0], ["M9", 32.5, 72.0], ["M9", 32.5, 78.0], ["M9", 20.9, 66.0], ["M9", 20.9, 72.0], ["M9", 20.9, 78.0], ["M9", 36.1, 66.0], ["M9", 36.1, 72.0], ["M9", 36.1, 78.0], ["M9", 78.5, 16.0], ["M9", 78.5, 22.0], ["M9", 78.5, 28.0], ["M9", 74.5, 16.0], ["M9", 74.5, 22.0], ["M9", 74.5, 28.0], ["M9", 82.5, 16.0], ["M9", 82.5, 22.0], ["M9", 82.5, 28.0], ["M9", 70.9, 16.0], ["M9", 70.9, 22.0], ["M9", 70.9, 28.0], ["M9", 86.1, 16.0], ["M9", 86.1, 22.0], ["M9", 86.1, 28.0], ["M9", 78.5, 166.0], ["M9", 78.5, 172.0], ["M9", 78.5, 178.0], ["M9", 74.5, 166.0], ["M9", 74.5, 172.0], ["M9", 74.5, 178.0], ["M9", 82.5, 166.0], ["M9", 82.5, 172.0], ["M9", 82.5, 178.0], ["M9", 70.9, 166.0], ["M9", 70.9, 172.0], ["M9", 70.9, 178.0], ["M9", 86.1, 166.0], ["M9", 86.1, 172.0], ["M9", 86.1, 178.0], ["M9", 128.5, 116.0], ["M9", 128.5, 122.0], ["M9", 128.5, 128.0], ["M9", 124.5, 116.0], ["M9", 124.5, 122.0], ["M9", 124.5, 128.0], ["M9", 132.5, 116.0], ["M9", 132.5, 122.0], ["M9", 132.5, 128.0], ["M9", 120.9, 116.0], ["M9", 120.9, 122.0], ["M9", 120.9, 128.0], ["M9", 136.1, 116.0], ["M9", 136.1, 122.0], ["M9", 136.1, 128.0], ["M9", 178.5, 66.0], ["M9", 178.5, 72.0], ["M9", 178.5, 78.0], ["M9", 174.5, 66.0], ["M9", 174.5, 72.0], ["M9", 174.5, 78.0], ["M9", 182.5, 66.0], ["M9", 182.5, 72.0], ["M9", 182.5, 78.0], ["M9", 170.9, 66.0], ["M9", 170.9, 72.0], ["M9", 170.9, 78.0], ["M9", 186.1, 66.0], ["M9", 186.1, 72.0], ["M9", 186.1, 78.0], ["M9", 228.5, 16.0], ["M9", 228.5, 22.0], ["M9", 228.5, 28.0], ["M9", 224.5, 16.0], ["M9", 224.5, 22.0], ["M9", 224.5, 28.0], ["M9", 232.5, 16.0], ["M9", 232.5, 22.0], ["M9", 232.5, 28.0], ["M9", 220.9, 16.0], ["M9", 220.9, 22.0], ["M9", 220.9, 28.0], ["M9", 236.1, 16.0], ["M9", 236.1, 22.0], ["M9", 236.1, 28.0], ["M9", 228.5, 166.0], ["M9", 228.5, 172.0], ["M9", 228.5, 178.0], ["M9", 224.5, 166.0], ["M9", 224.5, 172.0], ["M9", 224.5, 178.0], ["M9", 232.5, 166.0], ["M9", 232.5, 172.0], ["M9", 232.5, 178.0], ["M9", 220.9, 166.0], ["M9", 220.9, 172.0], ["M9", 220.9, 178.0], ["M9", 236.1, 166.0], ["M9", 236.1, 172.0], ["M9", 236.1, 178.0], ["M9", 278.5, 116.0], ["M9", 278.5, 122.0], ["M9", 278.5, 128.0], ["M9", 274.5, 116.0], ["M9", 274.5, 122.0], ["M9", 274.5, 128.0], ["M9", 282.5, 116.0], ["M9", 282.5, 122.0], ["M9", 282.5, 128.0], ["M9", 270.9, 116.0], ["M9", 270.9, 122.0], ["M9", 270.9, 128.0], ["M9", 286.1, 116.0], ["M9", 286.1, 122.0], ["M9", 286.1, 128.0], ["M9", 328.5, 66.0], ["M9", 328.5, 72.0], ["M9", 328.5, 78.0], ["M9", 324.5, 66.0], ["M9", 324.5, 72.0], ["M9", 324.5, 78.0], ["M9", 332.5, 66.0], ["M9", 332.5, 72.0], ["M9", 332.5, 78.0], ["M9", 320.9, 66.0], ["M9", 320.9, 72.0], ["M9", 320.9, 78.0], ["M9", 336.1, 66.0], ["M9", 336.1, 72.0], ["M9", 336.1, 78.0], ["M9", 378.5, 16.0], ["M9", 378.5, 22.0], ["M9", 378.5, 28.0], ["M9", 374.5, 16.0], ["M9", 374.5, 22.0], ["M9", 374.5, 28.0], ["M9", 382.5, 16.0], ["M9", 382.5, 22.0], ["M9", 382.5, 28.0], ["M9", 370.9, 16.0], ["M9", 370.9, 22.0], ["M9", 370.9, 28.0], ["M9", 386.1, 16.0], ["M9", 386.1, 22.0], ["M9", 386.1, 28.0], ["M9", 378.5, 166.0], ["M9", 378.5, 172.0], ["M9", 378.5, 178.0], ["M9", 374.5, 166.0], ["M9", 374.5, 172.0], ["M9", 374.5, 178.0], ["M9", 382.5, 166.0], ["M9", 382.5, 172.0], ["M9", 382.5, 178.0], ["M9", 370.9, 166.0], ["M9", 370.9, 172.0], ["M9", 370.9, 178.0], ["M9", 386.1, 166.0], ["M9", 386.1, 172.0], ["M9", 386.1, 178.0], ["M9", 428.5, 116.0], ["M9", 428.5, 122.0], ["M9", 428.5, 128.0], ["M9", 424.5, 116.0], ["M9", 424.5, 122.0], ["M9", 424.5, 128.0], ["M9", 432.5, 116.0], ["M9", 432.5, 122.0], ["M9", 432.5, 128.0], ["M9", 420.9, 116.0], ["M9", 420.9, 122.0], ["M9", 420.9, 128.0], ["M9", 436.1, 116.0], ["M9", 436.1, 122.0], ["M9", 436.1, 128.0], ["M9", 478.5, 66.0], ["M9", 478.5, 72.0], ["M9", 478.5, 78.0], ["M9", 474.5, 66.0], ["M9", 474.5, 72.0], ["M9", 474.5, 78.0], ["M9", 482.5, 66.0], ["M9", 482.5, 72.0], ["M9", 482.5, 78.0], ["M9", 470.9, 66.0], ["M9", 470.9, 72.0], ["M9", 470.9, 78.0], ["M9", 486.1, 66.0], ["M9", 486.1, 72.0], ["M9", 486.1, 78.0], ["M9", 528.5, 16.0], ["M9", 528.5, 22.0], ["M9", 528.5, 28.0], ["M9", 524.5, 16.0], ["M9", 524.5, 22.0], ["M9", 524.5, 28.0], ["M9", 532.5, 16.0], ["M9", 532.5, 22.0], ["M9", 532.5, 28.0], ["M9", 520.9, 16.0], ["M9", 520.9, 22.0], ["M9", 520.9, 28.0], ["M9", 536.1, 16.0], ["M9", 536.1, 22.0], ["M9", 536.1, 28.0], ["M9", 528.5, 166.0], ["M9", 528.5, 172.0], ["M9", 528.5, 178.0], ["M9", 524.5, 166.0], ["M9", 524.5, 172.0], ["M9", 524.5, 178.0], ["M9", 532.5, 166.0], ["M9", 532.5, 172.0], ["M9", 532.5, 178.0], ["M9", 520.9, 166.0], ["M9", 520.9, 172.0], ["M9", 520.9, 178.0], ["M9", 536.1, 166.0], ["M9", 536.1, 172.0], ["M9", 536.1, 178.0], ["M9", 578.5, 116.0], ["M9", 578.5, 122.0], ["M9", 578.5, 128.0], ["M9", 574.5, 116.0], ["M9", 574.5, 122.0], ["M9", 574.5, 128.0], ["M9", 582.5, 116.0], ["M9", 582.5, 122.0], ["M9", 582.5, 128.0], ["M9", 570.9, 116.0], ["M9", 570.9, 122.0], ["M9", 570.9, 128.0], ["M9", 586.1, 116.0], ["M9", 586.1, 122.0], ["M9", 586.1, 128.0], ["M9", 628.5, 66.0], ["M9", 628.5, 72.0], ["M9", 628.5, 78.0], ["M9", 624.5, 66.0], ["M9", 624.5, 72.0], ["M9", 624.5, 78.0], ["M9", 632.5, 66.0], ["M9", 632.5, 72.0], ["M9", 632.5, 78.0], ["M9", 620.9, 66.0], ["M9", 620.9, 72.0], ["M9", 620.9, 78.0], ["M9", 636.1, 66.0], ["M9", 636.1, 72.0], ["M9", 636.1, 78.0], ["M9", 678.5, 16.0], ["M9", 678.5, 22.0], ["M9", 678.5, 28.0], ["M9", 674.5, 16.0], ["M9", 674.5, 22.0], ["M9", 674.5, 28.0], ["M9", 682.5, 16.0], ["M9", 682.5, 22.0], ["M9", 682.5, 28.0], ["M9", 670.9, 16.0], ["M9", 670.9, 22.0], ["M9", 670.9, 28.0], ["M9", 686.1, 16.0], ["M9", 686.1, 22.0], ["M9", 686.1, 28.0], ["M9", 678.5, 166.0], ["M9", 678.5, 172.0], ["M9", 678.5, 178.0], ["M9", 674.5, 166.0], ["M9", 674.5, 172.0], ["M9", 674.5, 178.0], ["M9", 682.5, 166.0], ["M9", 682.5, 172.0], ["M9", 682.5, 178.0], ["M9", 670.9, 166.0], ["M9", 670.9, 172.0], ["M9", 670.9, 178.0], ["M9", 686.1, 166.0], ["M9", 686.1, 172.0], ["M9", 686.1, 178.0], ["M9", 728.5, 116.0], ["M9", 728.5, 122.0], ["M9", 728.5, 128.0], ["M9", 724.5, 116.0], ["M9", 724.5, 122.0], ["M9", 724.5, 128.0], ["M9", 732.5, 116.0], ["M9", 732.5, 122.0], ["M9", 732.5, 128.0], ["M9", 720.9, 116.0], ["M9", 720.9, 122.0], ["M9", 720.9, 128.0], ["M9", 736.1, 116.0], ["M9", 736.1, 122.0], ["M9", 736.1, 128.0], ["M9", 778.5, 66.0], ["M9", 778.5, 72.0], ["M9", 778.5, 78.0], ["M9", 774.5, 66.0], ["M9", 774.5, 72.0], ["M9", 774.5, 78.0], ["M9", 782.5, 66.0], ["M9", 782.5, 72.0], ["M9", 782.5, 78.0], ["M9", 770.9, 66.0], ["M9", 770.9, 72.0], ["M9", 770.9, 78.0], ["M9", 786.1, 66.0], ["M9", 786.1, 72.0], ["M9", 786.1, 78.0], ["M9", 828.5, 16.0], ["M9", 828.5, 22.0], ["M9", 828.5, 28.0], ["M9", 824.5, 16.0], ["M9", 824.5, 22.0], ["M9", 824.5, 28.0], ["M9", 832.5, 16.0], ["M9", 832.5, 22.0], ["M9", 832.5, 28.0], ["M9", 820.9, 16.0], ["M9", 820.9, 22.0], ["M9", 820.9, 28.0], ["M9", 836.1, 16.0], ["M9", 836.1, 22.0], ["M9", 836.1, 28.0], ["M9", 828.5, 166.0], ["M9", 828.5, 172.0], ["M9", 828.5, 178.0], ["M9", 824.5, 166.0], ["M9", 824.5, 172.0], ["M9", 824.5, 178.0], ["M9", 832.5, 166.0], ["M9", 832.5, 172.0], ["M9", 832.5, 178.0], ["M9", 820.9, 166.0], ["M9", 820.9, 172.0], ["M9", 820.9, 178.0], ["M9", 836.1, 166.0], ["M9", 836.1, 172.0], ["M9", 836.1, 178.0], ["M9", 878.5, 116.0], ["M9", 878.5, 122.0], ["M9", 878.5, 128.0], ["M9", 874.5, 116.0], ["M9", 874.5, 122.0], ["M9", 874.5, 128.0], ["M9", 882.5, 116.0], ["M9", 882.5, 122.0], ["M9", 882.5, 128.0], ["M9", 870.9, 116.0], ["M9", 870.9, 122.0], ["M9", 870.9, 128.0], ["M9", 886.1, 116.0], ["M9", 886.1, 122.0], ["M9", 886.1, 128.0], ["M9", 928.5, 66.0], ["M9", 928.5, 72.0], ["M9", 928.5, 78.0], ["M9", 924.5, 66.0], ["M9", 924.5, 72.0], ["M9", 924.5, 78.0], ["M9", 932.5, 66.0], ["M9", 932.5, 72.0], ["M9", 932.5, 78.0], ["M9", 920.9, 66.0], ["M9", 920.9, 72.0], ["M9", 920.9, 78.0], ["M9", 936.1, 66.0], ["M9", 936.1, 72.0], ["M9", 936.1, 78.0]]
+sources.VDD_DET = [["M9", 28.5, 116.0], ["M9", 28.5, 122.0], ["M9", 28.5, 128.0], ["M9", 24.5, 116.0], ["M9", 24.5, 122.0], ["M9", 24.5, 128.0], ["M9", 32.5, 116.0], ["M9", 32.5, 122.0], ["M9", 32.5, 128.0], ["M9", 20.9, 116.0], ["M9", 20.9, 122.0], ["M9", 20.9, 128.0], ["M9", 36.1, 116.0], ["M9", 36.1, 122.0], ["M9", 36.1, 128.0], ["M9", 78.5, 66.0], ["M9", 78.5, 72.0], ["M9", 78.5, 78.0], ["M9", 74.5, 66.0], ["M9", 74.5, 72.0], ["M9", 74.5, 78.0], ["M9", 82.5, 66.0], ["M9", 82.5, 72.0], ["M9", 82.5, 78.0], ["M9", 70.9, 66.0], ["M9", 70.9, 72.0], ["M9", 70.9, 78.0], ["M9", 86.1, 66.0], ["M9", 86.1, 72.0], ["M9", 86.1, 78.0], ["M9", 128.5, 16.0], ["M9", 128.5, 22.0], ["M9", 128.5, 28.0], ["M9", 124.5, 16.0], ["M9", 124.5, 22.0], ["M9", 124.5, 28.0], ["M9", 132.5, 16.0], ["M9", 132.5, 22.0], ["M9", 132.5, 28.0], ["M9", 120.9, 16.0], ["M9", 120.9, 22.0], ["M9", 120.9, 28.0], ["M9", 136.1, 16.0], ["M9", 136.1, 22.0], ["M9", 136.1, 28.0], ["M9", 128.5, 166.0], ["M9", 128.5, 172.0], ["M9", 128.5, 178.0], ["M9", 124.5, 166.0], ["M9", 124.5, 172.0], ["M9", 124.5, 178.0], ["M9", 132.5, 166.0], ["M9", 132.5, 172.0], ["M9", 132.5, 178.0], ["M9", 120.9, 166.0], ["M9", 120.9, 172.0], ["M9", 120.9, 178.0], ["M9", 136.1, 166.0], ["M9", 136.1, 172.0], ["M9", 136.1, 178.0], ["M9", 178.5, 116.0], ["M9", 178.5, 122.0], ["M9", 178.5, 128.0], ["M9", 174.5, 116.0], ["M9", 174.5, 122.0], ["M9", 174.5, 128.0], ["M9", 182.5, 116.0], ["M9", 182.5, 122.0], ["M9", 182.5, 128.0], ["M9", 170.9, 116.0], ["M9", 170.9, 122.0], ["M9", 170.9, 128.0], ["M9", 186.1, 116.0], ["M9", 186.1, 122.0], ["M9", 186.1, 128.0], ["M9", 228.5, 66.0], ["M9", 228.5, 72.0], ["M9", 228.5, 78.0], ["M9", 224.5, 66.0], ["M9", 224.5, 72.0], ["M9", 224.5, 78.0], ["M9", 232.5, 66.0], ["M9", 232.5, 72.0], ["M9", 232.5, 78.0], ["M9", 220.9, 66.0], ["M9", 220.9, 72.0], ["M9", 220.9, 78.0], ["M9", 236.1, 66.0], ["M9", 236.1, 72.0], ["M9", 236.1, 78.0], ["M9", 278.5, 16.0], ["M9", 278.5, 22.0], ["M9", 278.5, 28.0], ["M9", 274.5, 16.0], ["M9", 274.5, 22.0], ["M9", 274.5, 28.0], ["M9", 282.5, 16.0], ["M9", 282.5, 22.0], ["M9", 282.5, 28.0], ["M9", 270.9, 16.0], ["M9", 270.9, 22.0], ["M9", 270.9, 28.0], ["M9", 286.1, 16.0], ["M9", 286.1, 22.0], ["M9", 286.1, 28.0], ["M9", 278.5, 166.0], ["M9", 278.5, 172.0], ["M9", 278.5, 178.0], ["M9", 274.5, 166.0], ["M9", 274.5, 172.0], ["M9", 274.5, 178.0], ["M9", 282.5, 166.0], ["M9", 282.5, 172.0], ["M9", 282.5, 178.0], ["M9", 270.9, 166.0], ["M9", 270.9, 172.0], ["M9", 270.9, 178.0], ["M9", 286.1, 166.0], ["M9", 286.1, 172.0], ["M9", 286.1, 178.0], ["M9", 328.5, 116.0], ["M9", 328.5, 122.0], ["M9", 328.5, 128.0], ["M9", 324.5, 116.0], ["M9", 324.5, 122.0], ["M9", 324.5, 128.0], ["M9", 332.5, 116.0], ["M9", 332.5, 122.0], ["M9", 332.5, 128.0], ["M9", 320.9, 116.0], ["M9", 320.9, 122.0], ["M9", 320.9, 128.0], ["M9", 336.1, 116.0], ["M9", 336.1, 122.0], ["M9", 336.1, 128.0], ["M9", 378.5, 66.0], ["M9", 378.5, 72.0], ["M9", 378.5, 78.0], ["M9", 374.5, 66.0], ["M9", 374.5, 72.0], ["M9", 374.5, 78.0], ["M9", 382.5, 66.0], ["M9", 382.5, 72.0], ["M9", 382.5, 78.0], ["M9", 370.9, 66.0], ["M9", 370.9, 72.0], ["M9", 370.9, 78.0], ["M9", 386.1, 66.0], ["M9", 386.1, 72.0], ["M9", 386.1, 78.0], ["M9", 428.5, 16.0], ["M9", 428.5, 22.0], ["M9", 428.5, 28.0], ["M9", 424.5, 16.0], ["M9", 424.5, 22.0], ["M9", 424.5, 28.0], ["M9", 432.5, 16.0], ["M9", 432.5, 22.0], ["M9", 432.5, 28.0], ["M9", 420.9, 16.0], ["M9", 420.9, 22.0], ["M9", 420.9, 28.0], ["M9", 436.1, 16.0], ["M9", 436.1, 22.0], ["M9", 436.1, 28.0], ["M9", 428.5, 166.0], ["M9", 428.5, 172.0], ["M9", 428.5, 178.0], ["M9", 424.5, 166.0], ["M9", 424.5, 172.0], ["M9", 424.5, 178.0], ["M9", 432.5, 166.0], ["M9", 432.5, 172.0], ["M9", 432.5, 178.0], ["M9", 420.9, 166.0], ["M9", 420.9, 172.0], ["M9", 420.9, 178.0], ["M9", 436.1, 166.0], ["M9", 436.1, 172.0], ["M9", 436.1, 178.0], ["M9", 478.5, 116.0], ["M9", 478.5, 122.0], ["M9", 478.5, 128.0], ["M9", 474.5, 116.0], ["M9", 474.5, 122.0], ["M9", 474.5, 128.0], ["M9", 482.5, 116.0], ["M9", 482.5, 122.0], ["M9", 482.5, 128.0], ["M9", 470.9, 116.0], ["M9", 470.9, 122.0], ["M9", 470.9, 128.0], ["M9", 486.1, 116.0], ["M9", 486.1, 122.0], ["M9", 486.1, 128.0], ["M9", 528.5, 66.0], ["M9", 528.5, 72.0], ["M9", 528.5, 78.0], ["M9", 524.5, 66.0], ["M9", 524.5, 72.0], ["M9", 524.5, 78.0], ["M9", 532.5, 66.0], ["M9", 532.5, 72.0], ["M9", 532.5, 78.0], ["M9", 520.9, 66.0], ["M9", 520.9, 72.0], ["M9", 520.9, 78.0], ["M9", 536.1, 66.0], ["M9", 536.1, 72.0], ["M9", 536.1, 78.0], ["M9", 578.5, 16.0], ["M9", 578.5, 22.0], ["M9", 578.5, 28.0], ["M9", 574.5, 16.0], ["M9", 574.5, 22.0], ["M9", 574.5, 28.0], ["M9", 582.5, 16.0], ["M9", 582.5, 22.0], ["M9", 582.5, 28.0], ["M9", 570.9, 16.0], ["M9", 570.9, 22.0], ["M9", 570.9, 28.0], ["M9", 586.1, 16.0], ["M9", 586.1, 22.0], ["M9", 586.1, 28.0], ["M9", 578.5, 166.0], ["M9", 578.5, 172.0], ["M9", 578.5, 178.0], ["M9", 574.5, 166.0], ["M9", 574.5, 172.0], ["M9", 574.5, 178.0], ["M9", 582.5, 166.0], ["M9", 582.5, 172.0], ["M9", 582.5, 178.0], ["M9", 570.9, 166.0], ["M9", 570.9, 172.0], ["M9", 570.9, 178.0], ["M9", 586.1, 166.0], ["M9", 586.1, 172.0], ["M9", 586.1, 178.0], ["M9", 628.5, 116.0], ["M9", 628.5, 122.0], ["M9", 628.5, 128.0], ["M9", 624.5, 116.0], ["M9", 624.5, 122.0], ["M9", 624.5, 128.0], ["M9", 632.5, 116.0], ["M9", 632.5, 122.0], ["M9", 632.5, 128.0], ["M9", 620.9, 116.0], ["M9", 620.9, 122.0], ["M9", 620.9, 128.0], ["M9", 636.1, 116.0], ["M9", 636.1, 122.0], ["M9", 636.1, 128.0], ["M9", 678.5, 66.0], ["M9", 678.5, 72.0], ["M9", 678.5, 78.0], ["M9", 674.5, 66.0], ["M9", 674.5, 72.0], ["M9", 674.5, 78.0], ["M9", 682.5, 66.0], ["M9", 682.5, 72.0], ["M9", 682.5, 78.0], ["M9", 670.9, 66.0], ["M9", 670.9, 72.0], ["M9", 670.9, 78.0], ["M9", 686.1, 66.0], ["M9", 686.1, 72.0], ["M9", 686.1, 78.0], ["M9", 728.5, 16.0], ["M9", 728.5, 22.0], ["M9", 728.5, 28.0], ["M9", 724.5, 16.0], ["M9", 724.5, 22.0], ["M9", 724.5, 28.0], ["M9", 732.5, 16.0], ["M9", 732.5, 22.0], ["M9", 732.5, 28.0], ["M9", 720.9, 16.0], ["M9", 720.9, 22.0], ["M9", 720.9, 28.0], ["M9", 736.1, 16.0], ["M9", 736.1, 22.0], ["M9", 736.1, 28.0], ["M9", 728.5, 166.0], ["M9", 728.5, 172.0], ["M9", 728.5, 178.0], ["M9", 724.5, 166.0], ["M9", 724.5, 172.0], ["M9", 724.5, 178.0], ["M9", 732.5, 166.0], ["M9", 732.5, 172.0], ["M9", 732.5, 178.0], ["M9", 720.9, 166.0], ["M9", 720.9, 172.0], ["M9", 720.9, 178.0], ["M9", 736.1, 166.0], ["M9", 736.1, 172.0], ["M9", 736.1, 178.0], ["M9", 778.5, 116.0], ["M9", 778.5, 122.0], ["M9", 778.5, 128.0], ["M9", 774.5, 116.0], ["M9", 774.5, 122.0], ["M9", 774.5, 128.0], ["M9", 782.5, 116.0], ["M9", 782.5, 122.0], ["M9", 782.5, 128.0], ["M9", 770.9, 116.0], ["M9", 770.9, 122.0], ["M9", 770.9, 128.0], ["M9", 786.1, 116.0], ["M9", 786.1, 122.0], ["M9", 786.1, 128.0], ["M9", 828.5, 66.0], ["M9", 828.5, 72.0], ["M9", 828.5, 78.0], ["M9", 824.5, 66.0], ["M9", 824.5, 72.0], ["M9", 824.5, 78.0], ["M9", 832.5, 66.0], ["M9", 832.5, 72.0], ["M9", 832.5, 78.0], ["M9", 820.9, 66.0], ["M9", 820.9, 72.0], ["M9", 820.9, 78.0], ["M9", 836.1, 66.0], ["M9", 836.1, 72.0], ["M9", 836.1, 78.0], ["M9", 878.5, 16.0], ["M9", 878.5, 22.0], ["M9", 878.5, 28.0], ["M9", 874.5, 16.0], ["M9", 874.5, 22.0], ["M9", 874.5, 28.0], ["M9", 882.5, 16.0], ["M9", 882.5, 22.0], ["M9", 882.5, 28.0], ["M9", 870.9, 16.0], ["M9", 870.9, 22.0], ["M9", 870.9, 28.0], ["M9", 886.1, 16.0], ["M9", 886.1, 22.0], ["M9", 886.1, 28.0], ["M9", 878.5, 166.0], ["M9", 878.5, 172.0], ["M9", 878.5, 178.0], ["M9", 874.5, 166.0], ["M9", 874.5, 172.0], ["M9", 874.5, 178.0], ["M9", 882.5, 166.0], ["M9", 882.5, 172.0], ["M9", 882.5, 178.0], ["M9", 870.9, 166.0], ["M9", 870.9, 172.0], ["M9", 870.9, 178.0], ["M9", 886.1, 166.0], ["M9", 886.1, 172.0], ["M9", 886.1, 178.0], ["M9", 928.5, 116.0], ["M9", 928.5, 122.0], ["M9", 928.5, 128.0], ["M9", 924.5, 116.0], ["M9", 924.5, 122.0], ["M9", 924.5, 128.0], ["M9", 932.5, 116.0], ["M9", 932.5, 122.0], ["M9", 932.5, 128.0], ["M9", 920.9, 116.0], ["M9", 920.9, 122.0], ["M9", 920.9, 128.0], ["M9", 936.1, 116.0], ["M9", 936.1, 122.0], ["M9", 936.1, 128.0]]
 
 # Inputs that the specification calls asynchronous
 [[crossing]]

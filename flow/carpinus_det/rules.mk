@@ -194,7 +194,7 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/carpinus_det/image.tcl flow/carpinus
 carpinus_det-clean:
 	rm -rf $(TOP)
 
-# Run a script of your own on a top database with the stages' environment, for example
+# Run a script of your own, or a stage on a copy, with the stages' environment, for example
 #   make carpinus_det-run SCRIPT=my_report.tcl DB=build/carpinus_det/4_cts.odb
 carpinus_det-run:
-	$(TOP_ENV) TOP_IN=$(DB) $(TOP_OPENROAD) $(SCRIPT)
+	$(TOP_ENV) TOP_IN=$(DB) TOP_OUT=$(OUT) $(TOP_OPENROAD) $(SCRIPT)
