@@ -30,7 +30,9 @@ help:
 # Each level adds its own checks to CI_TARGETS, and ci.mk the checks on RTL and model
 CI_TARGETS :=
 include $(sort $(wildcard flow/*/rules.mk))
+include tests/rules.mk
 include ci.mk
+include signoff.mk
 
 # Run every CI check, the partition first since the top reads its floorplan, go on past a failure, and count them
 ci:
