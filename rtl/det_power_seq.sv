@@ -144,11 +144,18 @@ module det_power_seq (
   assign cmd_ack = ack_q;
 
   // Load the configuration that came with the command
+  // These and the counter are reset although every state loads them before use, because the state
+  // logic of the netlist reads them in every state and an unknown value there makes the state unknown.
   always_ff @(posedge clk_det) begin
-    if (up_take && state_q == Off)
-      reset_length_q <= (cmd_reset_cycles < 8'd4) ? 8'd4 : cmd_reset_cycles;
-    if ((up_take && state_q == Off) || (down_take && state_q == On))
-      drain_limit_q <= cmd_drain_timeout;
+    if (!reset_n) begin
+      reset_length_q <= 8'd4;
+      drain_limit_q <= 16'd0;
+    end else begin
+      if (up_take && state_q == Off)
+        reset_length_q <= (cmd_reset_cycles < 8'd4) ? 8'd4 : cmd_reset_cycles;
+      if ((up_take && state_q == Off) || (down_take && state_q == On))
+        drain_limit_q <= cmd_drain_timeout;
+    end
   end
 
   // Gather the busy outputs westward, one pair of partitions a cycle
@@ -264,7 +271,9 @@ module det_power_seq (
 
   // Count the reset, release and drain lengths
   always_ff @(posedge clk_det) begin
-    if (state_next == Reset && state_q != Reset)
+    if (!reset_n)
+      count_q <= 20'd0;
+    else if (state_next == Reset && state_q != Reset)
       count_q <= {12'd0, reset_length_q};
     else if (state_next == Release && state_q != Release)
       count_q <= 20'd4;
