@@ -64,7 +64,9 @@ no LLR is lost however long ``llr_ready`` stays low.
 AHB-Lite slave
 ==============
 
-The slave decodes 32-bit transfers in a 4 KB space. It responds with OKAY,
+The slave decodes 32-bit transfers in a 4 KB space. A transfer starts in a
+cycle with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high, so IDLE and
+BUSY are alike and ``ahb_htrans[0]`` is not read. It responds with OKAY,
 or with a two-cycle ERROR (``ahb_hreadyout`` low with ``ahb_hresp`` high,
 then both high). ERROR is given for:
 
@@ -76,7 +78,8 @@ then both high). ERROR is given for:
 
 The ERROR check is made in the address phase, so a transfer that is then
 held with wait states ends OKAY whatever happens meanwhile. A read of a
-write-only register returns 0 with OKAY. A write that meets a command or a
+write-only register returns 0 with OKAY, and bits that a register does not
+define read as 0. A write that meets a command or a
 weight word still in flight is held with wait states, as the table of
 meeting requests below gives. Transfers around ``hresetn`` are given in the
 specification's resets section.

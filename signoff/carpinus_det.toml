@@ -101,6 +101,18 @@ scheme = "synchroniser"
 from = ["u_power_seq/cmd_ack*", "u_weight_bridge/ack_q*", "u_power_seq/status_on*", "u_power_seq/status_off*", "u_power_seq/status_pwr_req*", "u_power_seq/status_drain_timeout*", "u_power_seq/status_power_lost*", "u_dispatch/discard_flag*"]
 reason = "acknowledges and status bits to hclk, one synchronizer each"
 
+# Read-data bits that no register defines, which read as 0 (the interface, section AHB-Lite slave)
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]",
+         "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "bits 31 to 16 are defined only in ID, whose value has these bits at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on ahb_htrans[1] alone, so BUSY is taken as IDLE"
+
 # Scan is inserted after synthesis: the flip-flops become scan flip-flops with their enables on scan_en,
 # and the clock gates' test enables already take scan_en, so scan_en stays 0 in functional comparison
 [[inserted]]
