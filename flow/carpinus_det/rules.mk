@@ -4,6 +4,7 @@ TOP := build/carpinus_det
 TOP_ORFS := $(PROJECT_ROOT)/$(TOP)/orfs
 TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/carpinus_det/base
 TOP_THREADS ?= 4
+TOP_ROUTE_THREADS ?= 8
 TOP_STAMPS := $(TOP)/stamps
 
 # RTL as listed in the design file; the partitions inside it are black boxes
@@ -39,7 +40,7 @@ TOP_FAST_LIBS := $(call top_libs,FF) $(DET_PART_LIB_FAST)
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(DET_PART_LEF)
 
-TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_ENV = TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_SDC) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
   TOP_LEFS="$(TOP_LEFS)" TOP_BUMPS=$(TOP)/bumps.tsv TOP_SOURCES=$(TOP)/power_sources.toml TOP_CHAINS=$(TOP)/scan_chains.txt
 TOP_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_IN=$(2) TOP_OUT=$(3) $(4) \
@@ -134,6 +135,8 @@ $(TOP)/5_2_fill.odb: $(TOP_STAMPS)/5_2_fill
 	$(call TOP_STAGE,fill,$(TOP)/5_1_global_route.odb,$@)
 
 $(TOP_STAMPS)/5_3_detail_route: $(TOP)/5_2_fill.odb flow/carpinus_det/detail_route.tcl
+# Detailed routing is most of the top's run time, so it gets more threads
+$(TOP)/5_3_detail_route.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/5_3_detail_route.odb: $(TOP_STAMPS)/5_3_detail_route
 	$(call TOP_STAGE,detail_route,$(TOP)/5_2_fill.odb,$@)
 
