@@ -10,12 +10,12 @@ model-check:
 	python3 model/carpinus.py --self-test
 	python3 model/gen_cases.py --check
 
-# Lock, design description and testbench on the RTL, at each level
+# Lock, design description, testbench and, since RTL freeze, coverage on the RTL, at each level
 bench-det_part:
-	signoff run -j $(CI_THREADS) signoff/det_part.toml --only lock,design,bench --out $(CI_OUT)/det_part_bench
+	signoff run -j $(CI_THREADS) signoff/det_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/det_part_bench
 
 bench-carpinus_det:
-	signoff run -j $(CI_THREADS) signoff/carpinus_det.toml --only lock,design,bench --out $(CI_OUT)/carpinus_det_bench
+	signoff run -j $(CI_THREADS) signoff/carpinus_det.toml --only lock,design,bench,coverage --out $(CI_OUT)/carpinus_det_bench
 
 # Mutants, drawn over each level's own RTL
 mutants-det_part:
