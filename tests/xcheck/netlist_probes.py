@@ -74,13 +74,6 @@ def main():
             handle.write(f"  top_flop_name[{len(flops) - 1 - index}] = \"{name}\";\n")
         handle.write("end\n")
 
-        # Set the sequencer's flip-flops that reset leaves unknown, through the state variable of their cell model
-        handle.write("task automatic settle_sequencer_flops(output int count);\n  count = 0;\n")
-        for name, pin in flops:
-            if re.match(r"u_power_seq[./]", name):
-                handle.write(f"  if ($isunknown({reference(name, pin)})) begin {reference(name, 'I' + pin)} = 1'b0; "
-                             f"count++; $display(\"  set {name}\"); end\n")
-        handle.write("endtask\n")
         for verb, value in (("force", " = 'x"), ("release", "")):
             handle.write(f"task automatic {verb}_partition_outputs();\n")
             for p in range(8):

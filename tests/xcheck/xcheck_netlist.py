@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--part-rtl", action="store_true", help="simulate the partitions as their RTL")
     parser.add_argument("--out", default="build/sims/xcheck_netlist")
     parser.add_argument("--bad", action="store_true", help="tie one clamp gate open in a copy of the top netlist")
+    parser.add_argument("--hclk-phase", type=float, help="delay of hclk after clk_det in ns, 0.7 if not given")
     parser.add_argument("--timeout", type=int, default=2400)
     args = parser.parse_args()
     check = simrun.Check("xcheck-netlist", args.out)
@@ -68,6 +69,10 @@ def main():
             check.need(part, "partition netlist")
             check.say(f"partitions simulated as their netlist {part}")
         check.say(f"top netlist {top}")
+        plusargs = ["+watchdog_ns=40000"]
+        if args.hclk_phase is not None:
+            plusargs.append(f"+hclk_phase_ns={args.hclk_phase}")
+            check.say(f"hclk {args.hclk_phase} ns after clk_det")
 
         # Cell models and probes
         cells = os.path.join(args.out, "asap7_cells.v")
@@ -90,7 +95,7 @@ def main():
                              "compile.log", 1200)
         if code != 0:
             raise simrun.CheckFailed("iverilog could not compile the bench")
-        code, lines = check.step("simulate", ["stdbuf", "-oL", "vvp", "-n", binary, "+watchdog_ns=40000"],
+        code, lines = check.step("simulate", ["stdbuf", "-oL", "vvp", "-n", binary] + plusargs,
                                  "simulate.log", args.timeout, shown)
         if code != 0 or not any(line.startswith("XCHECK PASS") for line in lines):
             reason = next((line for line in lines if line.startswith("XCHECK FAIL")),

@@ -117,21 +117,6 @@ module xcheck_netlist_tb;
     note($sformatf("sequencer OFF with POWER_LOST, %0d LLR beats checked so far", llr_beats));
   endtask
 
-  // Set the sequencer's flip-flops that have no reset once det_rst_n ends, unless the run keeps them unknown
-  // Its counters have no reset, and the netlist's next-state logic turns their unknown into an unknown
-  // state in the first cycle after reset, where the RTL ignores them.
-  task automatic settle_after_reset();
-    int count;
-    @(posedge det_rst_n);
-    if ($test$plusargs("keep_unreset_x")) begin
-      note("flip-flops without a reset left unknown");
-    end else begin
-      settle_sequencer_flops(count);
-      note($sformatf("%0d flip-flops of the power sequencer that reset leaves unknown set to 0 at the end of det_rst_n",
-                     count));
-    end
-  endtask
-
   // Times of the pwr_good falls after an hclk edge, spread over the hclk period
   real fall_phase_ns [5] = '{0.1, 0.5, 0.9, 1.3, 1.7};
 
@@ -150,7 +135,6 @@ module xcheck_netlist_tb;
     fork
       det_reset(4);
       hclk_reset(4);
-      settle_after_reset();
     join
     repeat (16)
       @(posedge clk_det);
