@@ -84,7 +84,8 @@ Port         Frequency   Scan shift     Note
 
 The two clocks are asynchronous, and you need no phase relation between
 them. Both resets are synchronized inside the block, so you may assert and
-release them at any time, but each acts only while its clock runs.
+release them at any time, but each acts only while its clock runs. At
+power-on, release ``det_rst_n`` no earlier than ``hresetn``.
 
 =============  ================  ==============================================
 Reset          Minimum length    What you see afterwards

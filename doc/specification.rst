@@ -710,6 +710,14 @@ reset, and each handshake with hclk recovers by itself:
   clk_det side had already seen is carried out, and one it had not seen is
   lost. No reset creates a command.
 
+At power-on, ``det_rst_n`` must rise no earlier than ``hresetn``, after both
+have been low for their minimum lengths. The request registers on hclk then
+hold their reset values before the clk_det side first samples them. Released
+the other way round, the first samples of the two request synchronizers are
+arbitrary. The rules above make that harmless, but a four-state simulation
+cannot show it, because an unknown request leaves the weight bridge's spacing
+counter unknown.
+
 The ports behave as follows around a reset, with edges counted as in the
 clocks section.
 

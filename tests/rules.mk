@@ -9,8 +9,8 @@ SIM_THREADS ?= 4
 # Partitions as RTL inside the top netlist, where their netlist runs too slowly
 SIM_PART_RTL ?= 0
 
-# Phase of hclk after clk_det in ns for the netlist run, the bench's 0.7 if empty
-SIM_HCLK_PHASE ?=
+# Phases of hclk after clk_det in ns for the netlist run: the bench's, and one late in the clk_det period
+SIM_HCLK_PHASES ?= 0.7 1.8
 
 # BAD=1 (and for scan-shift BAD=2) runs a check on a broken input, which must fail
 BAD ?= 0
@@ -27,7 +27,8 @@ xcheck-rtl:
 	python3 tests/xcheck/xcheck_rtl.py $(if $(filter-out 0,$(BAD)),--bad) --out $(call SIM_OUT,xcheck_rtl)
 
 xcheck-netlist:
-	python3 tests/xcheck/xcheck_netlist.py --top $(SIM_TOP_NETLIST) --part $(SIM_PART_NETLIST) \
-	  $(if $(filter-out 0,$(SIM_PART_RTL)),--part-rtl) $(if $(filter-out 0,$(BAD)),--bad) \
-	  $(if $(SIM_HCLK_PHASE),--hclk-phase $(SIM_HCLK_PHASE)) \
-	  --out $(call SIM_OUT,xcheck_netlist$(if $(filter-out 0,$(SIM_PART_RTL)),_rtl_parts)$(if $(SIM_HCLK_PHASE),_hclk_$(SIM_HCLK_PHASE)))
+	for phase in $(SIM_HCLK_PHASES); do \
+	  python3 tests/xcheck/xcheck_netlist.py --top $(SIM_TOP_NETLIST) --part $(SIM_PART_NETLIST) \
+	    $(if $(filter-out 0,$(SIM_PART_RTL)),--part-rtl) $(if $(filter-out 0,$(BAD)),--bad) --hclk-phase $$phase \
+	    --out $(call SIM_OUT,xcheck_netlist$(if $(filter-out 0,$(SIM_PART_RTL)),_rtl_parts))_hclk_$$phase || exit 1; \
+	done

@@ -130,12 +130,11 @@ module xcheck_netlist_tb;
       phase_count = 5;
     read_cases();
 
-    // Detector off from the start, with every partition output unknown
+    // Detector off from the start, with every partition output unknown.
+    // At power-on det_rst_n rises only after hresetn, as the specification requires.
     force_outputs();
-    fork
-      det_reset(4);
-      hclk_reset(4);
-    join
+    hclk_reset(4);
+    det_reset(4);
     repeat (16)
       @(posedge clk_det);
     take_baseline("detector off");
