@@ -14,7 +14,17 @@ P1     det_part      placed       +78.5 ps       0           +12.0 ps    not run
 P2     det_part      GDS          +55.5 ps       0           +7.8 ps     0         0      4,646 um2   p2_det_part_route.rst
 T1     carpinus_det  placed       -85.1 ps       -532.3 ps   not read    not run   n/a    2,411 um2   t1_carpinus_det_place.rst
 T2     carpinus_det  placed       +4.0 ps        0           +36.1 ps    not run   n/a    2,559 um2   t2_carpinus_det_place.rst
+I1     carpinus_det  grid         n/a            n/a         n/a         n/a       n/a    n/a         i1_carpinus_det_grid.rst
+I2     carpinus_det  grid         n/a            n/a         n/a         n/a       n/a    n/a         i2_carpinus_det_bumps.rst
+P3     det_part      sign-off     +55.5 ps       0           +7.8 ps     0         0      4,589 um2   p3_det_part_signoff.rst
+T3     carpinus_det  global rte   +14.3 ps       0           +9.3 ps     0         n/a    n/a         t3_carpinus_det_clock.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.
-P2's slacks are sign-off's, on the final database, over all modes and both corners.
+P2's and P3's slacks are sign-off's, on the final database, over all modes and both corners.
+T3's slacks are the flow's own after repair at global routing, on the RTL of commit aa2a39b.
+I1 and I2 changed only the top's grid; their figures are IR drop estimates, in their records.
+
+RTL freeze is at commit aa2a39b, after the sequencer reset change that the four-state netlist
+simulation called for (run T3's record). Later RTL changes need a reason from a report, a review or
+a failing test.

@@ -67,6 +67,17 @@ wire). Setup read -93.3 ps and hold -18.1 ps against the routes' estimates,
 and +10.1 ps and +3.2 ps after repair at global routing, which took about
 35 minutes.
 
+On the frozen RTL
+=================
+
+The same flow on the RTL of commit aa2a39b (the sequencer's reset change) and
+the diagonal bump map of run I2 gave +11.7 ps and +9.3 ps after the tree's
+repair, no overflow at global routing (9.2% of the resources), -129.4 ps and
+-30.1 ps against the routes' estimates, and +14.3 ps and +9.3 ps after repair
+at global routing. The north strip's registers now spread from 612 to 854 ps:
+the latest leaves are repair buffers in series on long leaf wires, which the
+tree builder added after clustering.
+
 Not checked here
 ================
 
