@@ -23,9 +23,11 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 endef
 
-.PHONY: help ci
-help:
-	@echo "Targets of each level are listed in flow/<level>/rules.mk."
+# Every result: both levels to GDS, the partition's views, the top's hand-off views and the layout pictures.
+# Targets of each level are listed in flow/<level>/rules.mk.
+.DEFAULT_GOAL := all
+.PHONY: all ci
+all: det_part-views det_part-image carpinus_det-handoff carpinus_det-image
 
 # Each level adds its own checks to CI_TARGETS, and ci.mk the checks on RTL and model
 CI_TARGETS :=

@@ -49,7 +49,8 @@ output_ns = [0.0, 1.0]
 
 [files]
 synth = "build/carpinus_det/1_synth.v"
-odb = "build/carpinus_det/3_place.odb"
+odb = "build/carpinus_det/6_final.odb"
+gds = "build/carpinus_det/6_final.gds"
 
 # The partition, by the views of its routed layout, one Liberty model a corner
 [[macro]]

@@ -50,12 +50,14 @@ TOP_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_IN=$(2) TOP_OUT=$(3) $(4) \
 TOP_CHECK = $(TOP_ENV) TOP_IN=$(1) $(TOP_OPENROAD) -log $(TOP)/logs/check_$(notdir $(basename $(1))).log \
   flow/carpinus_det/check_floorplan.tcl
 
+.PRECIOUS: $(TOP_STAMPS)/%
 $(TOP_STAMPS)/%: content-check
 	$(write_stamp)
 
 .PHONY: carpinus_det-synth carpinus_det-floorplan carpinus_det-taps carpinus_det-power carpinus_det-place \
   carpinus_det-check carpinus_det-early carpinus_det-ci carpinus_det-ci-check carpinus_det-image carpinus_det-clean \
-  carpinus_det-cts carpinus_det-global-route carpinus_det-route carpinus_det-final carpinus_det-gds
+  carpinus_det-cts carpinus_det-global-route carpinus_det-route carpinus_det-final carpinus_det-gds \
+  carpinus_det-views carpinus_det-handoff carpinus_det-run
 
 # Abstract of the partition's floorplan, for a top built before the partition is routed.
 # The floorplan is the partition flow's own product, read as it stands.
@@ -168,6 +170,41 @@ $(TOP)/6_final.gds: $(TOP_STAMPS)/6_final.gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || (tail $(TOP)/logs/6_gds.log; rm -f $@; exit 1)
 	tail -n 3 $(TOP)/logs/6_gds.log
 
+# Hand-off views: the abstract, one timing view a corner, each from a session of its own, and an SDC a mode
+TOP_MODES := func det_off scan_shift
+carpinus_det-views: $(TOP)/views/carpinus_det.lef $(TOP)/views/carpinus_det_slow.lib $(TOP)/views/carpinus_det_fast.lib \
+  $(foreach mode,$(TOP_MODES),$(TOP)/views/carpinus_det_$(mode).sdc)
+
+$(TOP_STAMPS)/views_lef: $(TOP)/6_final.odb flow/carpinus_det/abstract_top.tcl
+$(TOP)/views/carpinus_det.lef: $(TOP_STAMPS)/views_lef
+	mkdir -p $(TOP)/views
+	$(call TOP_STAGE,abstract_top,$(TOP)/6_final.odb,$@)
+
+$(TOP_STAMPS)/views_slow $(TOP_STAMPS)/views_fast: $(TOP)/6_final.odb flow/carpinus_det/views.tcl \
+  flow/constraints/carpinus_det_views.sdc
+$(TOP)/views/carpinus_det_%.lib: $(TOP_STAMPS)/views_%
+	mkdir -p $(TOP)/views
+	$(call TOP_STAGE,views,$(TOP)/6_final.odb,$@,CORNER=$* TOP_SDC=flow/constraints/carpinus_det_views.sdc)
+
+$(TOP_STAMPS)/sdc_%: $(TOP)/6_final.odb flow/carpinus_det/write_sdc.tcl $(TOP_SDC)
+$(TOP)/views/carpinus_det_%.sdc: $(TOP_STAMPS)/sdc_%
+	mkdir -p $(TOP)/views
+	$(call TOP_STAGE,write_sdc,$(TOP)/6_final.odb,$@,SIGNOFF_MODE=$*)
+
+# Everything that chip integration takes, in one folder
+HANDOFF := build/handoff
+carpinus_det-handoff: carpinus_det-views $(TOP)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/6_final.gds $(HANDOFF)/carpinus_det.gds
+	cp $(TOP)/views/carpinus_det.lef $(TOP)/views/carpinus_det_slow.lib $(TOP)/views/carpinus_det_fast.lib $(HANDOFF)/
+	cp $(foreach mode,$(TOP_MODES),$(TOP)/views/carpinus_det_$(mode).sdc) $(HANDOFF)/
+	cp $(TOP)/6_final.v $(HANDOFF)/carpinus_det.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/carpinus_det.spef
+	cp build/det_part/6_final.v $(HANDOFF)/det_part.v
+	cp build/det_part/6_final.spef $(HANDOFF)/det_part.spef
+	cp flow/upf/carpinus_det.upf $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # Floorplan and scan check of the placed top
 carpinus_det-check: $(TOP)/3_place.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
 	$(call TOP_CHECK,$<)
@@ -187,8 +224,11 @@ carpinus_det-ci-check: $(TOP)/2_3_power.odb flow/carpinus_det/check_floorplan.tc
 
 CI_TARGETS += carpinus_det-ci
 
-# Layout picture of the placed top
-carpinus_det-image: $(TOP)/3_place.png
+# Layout pictures of the placed and the routed top
+carpinus_det-image: $(TOP)/3_place.png $(TOP)/6_final.png
+
+$(TOP)/6_final.png: $(TOP)/6_final.odb flow/carpinus_det/image_routed.tcl
+	TOP_IN=$< TOP_OUT=$@ QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -gui flow/carpinus_det/image_routed.tcl
 
 $(TOP)/3_place.png: $(TOP)/3_place.odb flow/carpinus_det/image.tcl flow/carpinus_det/image.py
 	TOP_IN=$< TOP_OUT=$(TOP)/3_place_boxes.tsv $(TOP_OPENROAD) flow/carpinus_det/image.tcl
