@@ -80,11 +80,13 @@ from = ["det_rst_n", "hresetn"]
 modes = ["func", "det_off"]
 reason = "port resets, each synchronized in its own domain and applied synchronously"
 
+# Scan data into the partitions, whose scan flip-flops take it only while scan_en is high
 [[crossing]]
-scheme = "other"
-from = ["det_rst_n", "hresetn"]
-modes = ["scan_shift"]
-reason = "in shift the reset synchronizers are scan flip-flops, whose data input the scan mux holds off"
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part_*.scan_in"]
+modes = ["func", "det_off"]
+reason = "both modes hold scan_en at 0, so the partitions' scan multiplexers never select these inputs"
 
 # Crossings between hclk and clk_det
 [[crossing]]
