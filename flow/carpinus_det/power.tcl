@@ -108,6 +108,8 @@ foreach net_name [list $part_power $ground] {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box yMin] < $row_low || [$box yMax] > $row_high} continue
+            # Leave the west block's straps, which span the row's height too, where they are
+            if {[$box xMax] <= round($row_start * $dbu)} continue
             set span "[$box yMin] [$box yMax]"
             if {![dict exists $spans $span]} {
                 dict set spans $span [list [$box xMin] [$box xMax] $swire]

@@ -57,7 +57,7 @@ $(TOP_STAMPS)/%: content-check
 .PHONY: carpinus_det-synth carpinus_det-floorplan carpinus_det-taps carpinus_det-power carpinus_det-place \
   carpinus_det-check carpinus_det-early carpinus_det-ci carpinus_det-ci-check carpinus_det-image carpinus_det-clean \
   carpinus_det-cts carpinus_det-global-route carpinus_det-route carpinus_det-final carpinus_det-gds \
-  carpinus_det-views carpinus_det-handoff carpinus_det-run
+  carpinus_det-views carpinus_det-handoff carpinus_det-run carpinus_det-eco-m8
 
 # Abstract of the partition's floorplan, for a top built before the partition is routed.
 # The floorplan is the partition flow's own product, read as it stands.
@@ -236,6 +236,11 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/carpinus_det/image.tcl flow/carpinus
 
 carpinus_det-clean:
 	rm -rf $(TOP)
+
+# Repair of the run-T4 database, whose grid stage carried the west block's VSS straps across the
+# partition row onto the VDD_DET straps. The grid stage is mended, so a rebuilt top never needs it.
+carpinus_det-eco-m8:
+	$(TOP_ENV) TOP_IN=$(TOP)/6_final.odb TOP_OUT=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/eco_m8.log flow/carpinus_det/eco_m8.tcl
 
 # Run a script of your own, or a stage on a copy, with the stages' environment, for example
 #   make carpinus_det-run SCRIPT=my_report.tcl DB=build/carpinus_det/4_cts.odb
