@@ -6,7 +6,7 @@ Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, 
 
 The picture is the routed top of run T4: the eight partitions in one row, the north and south strips and the west block with the top's cells, supply straps left out.
 
-The design is **not signed off**. The partition is: its whole `signoff` run gives SIGNOFF PASS (run P3). The top is routed to GDS, and its whole run and the project's own checks are recorded in run T4 with every miss in `signoff/pending`.
+The design is **not signed off**. The partition is: its whole `signoff` run gives SIGNOFF PASS (run P3). The top is routed to GDS with no routing violation, and its whole run (run T4) misses hold, clock skew and slew at the dispatcher's inputs, fan-out slew, one well check and IR drop on VDD and VSS. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -22,13 +22,16 @@ RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, 
 | Partition size | about 27,000 cells | 27,421 synthesized, 31,860 placed | P3 |
 | Top size | about 15,000 cells | 18,116 synthesized | top run of aa2a39b |
 | Partition timing, all modes, slow and fast | met with 5% OCV | setup +55.5 ps, hold +7.8 ps | P3 |
-| Top timing, all modes, slow and fast | met with 5% OCV | see T4 | T4 |
+| Top timing, all modes, slow and fast | met with 5% OCV | setup -0.4 ps at SS on one sample input, hold -19.0 ps at FF on 63; every other endpoint met | T4, 25e69bf |
+| Flat timing across the hierarchy | met | setup -64.3 ps (sample inputs, budget from the mean of all registers), hold -26.5 ps into `u_part_2` | T4 flat timing |
 | Partition utilization | 53% routed | 50.8% | P3 |
 | Channels between partitions | at most 12 um | 10 um | T4 cell report |
 | SLVT share | at most 25% per level | 15.8% partition, 0% top | cell report |
 | Static IR drop, partition | 0.8% | 0.59% at 41.25 mW (typical-only SRAM power, estimate) | P3 |
-| Static IR drop, top | 1.6% on each net | see T4; own estimate 1.35% VDD_DET, 2.00% VSS, 3.21% VDD | I2 |
-| Partition grids on VDD_DET only, top cells on VDD only | LVS of the final GDS | see T4 | T4 supply LVS |
+| Static IR drop, top | 1.6% on each net | VDD_DET within it; VDD 8.29%, VSS 6.78% in the north strip | T4 |
+| Partition grids on VDD_DET only, top cells on VDD only | LVS of the final GDS | passes after an M8 repair; sign-off's lvs misses a well check inside partitions 6 and 7 | T4 supply LVS |
+| Scan shift, 18 chains, isolation preset | every chain passes | passes on the final netlists | T4 scan-shift |
+| Four-state top netlist, partitions unknown while off | nothing unknown past the clamps, one sector per engine matches | passes at two hclk phases on the final netlist | T4 xcheck-netlist |
 
 The SRAM models are typical-only, so every SRAM-bound timing figure, and power and IR drop, are estimates.
 
@@ -38,9 +41,11 @@ Closed: the specification, interface and integration notes; the bit-exact refere
 
 Open:
 - The top's misses in `signoff/pending`, with their figures (run T4).
-- IR drop at the top: the diagonal bump map meets the limit on VDD_DET in the project's estimate, but the south strip, which holds most of the top's cells, misses it on VDD and VSS. The drop there is in the strip's M5 feeders and rails and along its M8, 150 um between same-net bumps.
-- The north strip's clock tree spreads over about 240 ps at the slow corner: a few leaves drive long wires that the tree builder repaired with buffers in series.
-- `make signoff` has not yet been run as one command from a clean checkout; its parts were run on this machine's build (runs P3 and T4).
+- IR drop at the top: the diagonal bump map meets the limit on VDD_DET, but the strips, which hold the top's cells, miss it on VDD (8.29%) and VSS (6.78%). They reach the bumps only along their own M8 and M5 feeders.
+- Sign-off's well check finds 2,400 n-wells with no tap inside partitions 6 and 7 of the top's GDS, which the partition's own run does not.
+- The north strip's clock tree: a few leaves drive long wires that the tree builder buffered in series, which clocks the dispatcher's sample registers up to 153 ps late with a slow edge (run T4). This causes the top's hold, port skew and clock slew misses.
+- The fan-out's long wires leave 63 pins over the slew limit, and three scan ports have no buffer.
+- `make signoff` has not yet been run as one command from a clean checkout; its parts were run on this machine's build (runs P3 and T4). The T4 database carries an ECO that removed misdrawn M8 straps (`flow/carpinus_det/eco_m8.tcl`); the grid stage is mended, so a rebuild does not need it.
 - Power-on order: `det_rst_n` must rise no earlier than `hresetn` (the specification's resets section), because the four-state simulation cannot show that an arbitrary first request is harmless. Resetting the two request synchronizers' consumers would remove the rule.
 - Mutant survivors that no test at the ports can catch: the clamp gates and the `test_mode` gating of the clamp enable (only the four-state netlist simulation shows them), an extra warm-up read in a bubble slot (caught only by the RTL's own SRAM assertion, which mutant runs leave out), and redundant `busy` and reset terms.
 - Weight words written with the output stalled are tested at one phase of a sector-start load, not swept over each read cycle.
