@@ -37,7 +37,8 @@ two supply nets overlap on any layer, and the supply LVS check passes.
 Sign-off
 ========
 
-The whole run on the mended database passed lock, size, structure, equiv,
+The whole run on the mended database took 5,366 s at 8 threads, most of it in
+the deck, and ended SIGNOFF FAIL with 21 checks passed. It passed lock, size, structure, equiv,
 design, bench, coverage, placement, gatesim (18 of 18), crossings, power, rtl,
 parasitics, corners, grid, macros, constrained, exceptions and sdc. It missed:
 
@@ -52,6 +53,11 @@ electrical        slew 0.387 ns against 0.32 on 63 fan-out pins; no buffer on
                   ``scan_in[16]``, ``scan_in[17]`` and ``scan_out[17]``
 lvs               2,400 n-wells with no tap inside partitions 6 and 7
 ir                VDD 8.29% and VSS 6.78% against 1.6%; VDD_DET within it
+drc               412 M6.W.2 markers (M6 wider than 640 nm) and 147 V7.M7.EN.1
+                  markers (V7 enclosure by M7), all on the top's grid, in 384
+                  of 1,920 windows
+levels            the partition's run P3 predates the sequencer change in
+                  ``rtl/det_power_seq.sv``, which its design files include
 ================  ==============================================================
 
 The timing and clock misses share one cause. The north strip's tree left a few
