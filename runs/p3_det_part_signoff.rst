@@ -50,3 +50,11 @@ scan outputs out, and 10 of 14,858 compare points rest on 20,000 random cycles
 rather than a proof. The deck ran on 38 of the die's 187 windows. The SRAMs
 have no layout, so LVS takes their LEF pins. Power and IR drop rest on the
 typical-only SRAM models and are estimates.
+
+Third run, on the frozen RTL
+============================
+
+The partition's design files include the top's RTL, so the sequencer change of
+commit aa2a39b made the second run stale for the top's levels check. A third
+whole run on commit 7406733, at 12 threads, again gave ``SIGNOFF PASS
+det_part: 27 passed``, with the same figures.

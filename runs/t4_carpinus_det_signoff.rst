@@ -56,8 +56,10 @@ ir                VDD 8.29% and VSS 6.78% against 1.6%; VDD_DET within it
 drc               412 M6.W.2 markers (M6 wider than 640 nm) and 147 V7.M7.EN.1
                   markers (V7 enclosure by M7), all on the top's grid, in 384
                   of 1,920 windows
-levels            the partition's run P3 predates the sequencer change in
-                  ``rtl/det_power_seq.sv``, which its design files include
+levels            the partition's run predated the sequencer change in
+                  ``rtl/det_power_seq.sv``, which its design files include; it
+                  has since passed on the frozen RTL (P3), and the top was not
+                  run again
 ================  ==============================================================
 
 The timing and clock misses share one cause. The north strip's tree left a few

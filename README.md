@@ -6,7 +6,7 @@ Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, 
 
 The picture is the routed top of run T4: the eight partitions in one row, the north and south strips and the west block with the top's cells, supply straps left out.
 
-The design is **not signed off**. The partition is: its whole `signoff` run gives SIGNOFF PASS (run P3). The top is routed to GDS with no routing violation, and its whole run (run T4, 21 checks passed) misses hold, clock skew and slew at the dispatcher's inputs, fan-out slew, one well check, two deck rules on the top's grid and IR drop on VDD and VSS, and its levels check waits for a partition run on the frozen RTL. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The partition is: its whole `signoff` run gives SIGNOFF PASS on the frozen RTL (run P3). The top is routed to GDS with no routing violation, and its whole run (run T4, 21 checks passed) misses hold, clock skew and slew at the dispatcher's inputs, fan-out slew, one well check, two deck rules on the top's grid and IR drop on VDD and VSS. Its levels check failed because the partition's run predated the frozen RTL; the partition's run on the frozen RTL has since passed again. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -44,7 +44,6 @@ Open:
 - IR drop at the top: the diagonal bump map meets the limit on VDD_DET, but the strips, which hold the top's cells, miss it on VDD (8.29%) and VSS (6.78%). They reach the bumps only along their own M8 and M5 feeders.
 - Sign-off's well check finds 2,400 n-wells with no tap inside partitions 6 and 7 of the top's GDS, which the partition's own run does not.
 - The deck finds 412 M6.W.2 and 147 V7.M7.EN.1 markers on the top's grid (M6 wider than 640 nm in the north strip, V7 enclosure by M7).
-- The partition's whole run P3 predates the sequencer change of the frozen RTL, which its design files include, so the top's levels check fails until it is run again.
 - The north strip's clock tree: a few leaves drive long wires that the tree builder buffered in series, which clocks the dispatcher's sample registers up to 153 ps late with a slow edge (run T4). This causes the top's hold, port skew and clock slew misses.
 - The fan-out's long wires leave 63 pins over the slew limit, and three scan ports have no buffer.
 - `make signoff` has not yet been run as one command from a clean checkout; its parts were run on this machine's build (runs P3 and T4). The T4 database carries an ECO that removed misdrawn M8 straps (`flow/carpinus_det/eco_m8.tcl`); the grid stage is mended, so a rebuild does not need it.
