@@ -2,6 +2,8 @@
 
 CI_OUT := build/ci
 CI_THREADS ?= 8
+# CI builds no routed partition, so the top's checks on RTL take the partition's RTL as its model
+CI_TOP_VARS := -D part_model=rtl/det_part.sv
 
 .PHONY: model-check bench-det_part bench-carpinus_det mutants-det_part mutants-carpinus_det
 
@@ -15,13 +17,13 @@ bench-det_part:
 	signoff run -j $(CI_THREADS) signoff/det_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/det_part_bench
 
 bench-carpinus_det:
-	signoff run -j $(CI_THREADS) signoff/carpinus_det.toml --only lock,design,bench,coverage --out $(CI_OUT)/carpinus_det_bench
+	signoff run -j $(CI_THREADS) signoff/carpinus_det.toml $(CI_TOP_VARS) --only lock,design,bench,coverage --out $(CI_OUT)/carpinus_det_bench
 
 # Mutants, drawn over each level's own RTL
 mutants-det_part:
 	signoff run -j $(CI_THREADS) signoff/det_part.toml --only mutants --out $(CI_OUT)/det_part_mutants
 
 mutants-carpinus_det:
-	signoff run -j $(CI_THREADS) signoff/carpinus_det.toml --only mutants --out $(CI_OUT)/carpinus_det_mutants
+	signoff run -j $(CI_THREADS) signoff/carpinus_det.toml $(CI_TOP_VARS) --only mutants --out $(CI_OUT)/carpinus_det_mutants
 
 CI_TARGETS += model-check bench-carpinus_det bench-det_part mutants-carpinus_det mutants-det_part

@@ -4,6 +4,9 @@ design = "designs/carpinus_det.json"
 # Partition views; CI, which stops the partition at placement, passes the abstract of its floorplan
 [vars]
 part_views = "build/det_part/views"
+# The partition as gate-level runs of the top see it: its routed netlist. CI, which builds no
+# routed partition, points this at the partition's RTL for the checks that it runs on RTL.
+part_model = "build/det_part/6_final.v"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -59,7 +62,7 @@ lef = "$part_views/det_part.lef"
 gds = "build/det_part/6_final.gds"
 lib = { slow = "$part_views/det_part_slow.lib", typical = "$part_views/det_part_typical.lib", fast = "$part_views/det_part_fast.lib" }
 # Gate-level runs of the top take the partition as its routed netlist, as it stands in the layout
-model = ["build/det_part/6_final.v"]
+model = ["$part_model"]
 
 # Feed points under the 76 bumps, as the top's power grid stage writes them to power_sources.toml
 [power]

@@ -27,7 +27,7 @@ else
 DET_PART_LEF := $(TOP)/abstract/det_part.lef
 DET_PART_LIB_SLOW :=
 DET_PART_LIB_FAST :=
-TOP_SIGNOFF_VARS := -D part_views=$(TOP)/abstract
+TOP_SIGNOFF_VARS := -D part_views=$(TOP)/abstract -D part_model=rtl/det_part.sv
 endif
 
 # Kit views at each corner, in the flavours that synthesis uses
