@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Threads of every tool run, pinned so that runs repeat exactly
-THREADS ?= 6
+THREADS ?= 8
 export THREADS
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
