@@ -7,6 +7,8 @@ part_views = "build/det_part/views"
 # The partition as gate-level runs of the top see it: its routed netlist. CI, which builds no
 # routed partition, points this at the partition's RTL for the checks that it runs on RTL.
 part_model = "build/det_part/6_final.v"
+# The top's own build folder; a trial of one stage can point the checks at a copy elsewhere
+top_build = "build/carpinus_det"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -51,9 +53,9 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [files]
-synth = "build/carpinus_det/1_synth.v"
-odb = "build/carpinus_det/6_final.odb"
-gds = "build/carpinus_det/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 # The partition, by the views of its routed layout, one Liberty model a corner
 [[macro]]
