@@ -649,23 +649,26 @@ register tree at the depth of their nearest leaf. Its view gives the insertion
 delay from the ``clk_det`` pin to its registers (271 to 350 ps at the slow
 corner, 310 ps taken as the mean).
 
-At the top, clk_det has four branches from one buffer beside the port:
+At the top, clk_det branches from one buffer beside the port to:
 
 * a trunk to the eight partition pins in the north strip, a binary tree of
   equal arms with a repeater at most every 60 um, so that every pin sees the
   same delay;
-* a tap for the registers of the north strip, one for the south strip and one
-  for the west block, each at the middle of its registers with a tree of its
-  own below it. The south tap is fed across the partition row above the middle
-  channel, and the west tap along the north strip.
+* eight taps along the north strip and eight along the south strip, one at the
+  centre of each of eight windows of equal width, fed by an equal-arm trunk of
+  the same kind along the strip. The south trunk is fed across the partition
+  row above the middle channel;
+* one tap for the west block's registers, fed along the north strip.
 
-Delay buffers at the head of each branch then bring the registers of all four
-branches to the same mean arrival at the slow corner, the partitions' own
-registers counted by the view's insertion delay. No tree crosses the partition
-row, and a top register and a partition register that exchange data are
-clocked together, so neither side of a boundary path pays for the other's
-insertion. hclk has one tree in the west block. The trees are built to 60 ps
-of slew at every clock pin at the slow corner.
+Each tap has a tree of its own below it, so that no leaf net runs far along a
+strip. Delay buffers, first ahead of each strip's trunk and then at each tap,
+bring the registers of every tap to the same mean arrival at the slow corner,
+within 12 ps, with the partitions' registers counted by the view's insertion
+delay and held 15 ps ahead. No tree crosses the partition row, and a top
+register and a partition register that exchange data are clocked together, so
+neither side of a boundary path pays for the other's insertion. hclk has one
+tree in the west block. The trees are built to 60 ps of slew at every clock pin
+at the slow corner.
 
 Resets
 ------

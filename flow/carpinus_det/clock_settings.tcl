@@ -19,9 +19,15 @@ set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_step 60.0
 set trunk_y 186.3
 
+# Taps along each strip, one a window of equal width, on an equal-arm trunk at south_trunk_y in the
+# south strip and trunk_y in the north
+set strip_windows 8
+set south_trunk_y 7.7
+
 # Delay buffers that balance the regions and the partitions to within delay_tolerance ps, with the
 # partitions' registers clocked partition_lead ps ahead of the top's
 set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step 25.0
 set delay_tolerance 12.0
-set delay_limit 60
+set delay_limit 200
 set partition_lead 15.0

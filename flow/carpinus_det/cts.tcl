@@ -62,10 +62,10 @@ set port_x [lindex [centre [$block findBTerm clk_det]] 0]
 set registers [$port_net getITerms]
 set root_net [clock_buffer clkbuf_port_clk_det $tap_buffer $port_net $port_x $trunk_y]
 
-# Put the clk_det registers of the west block, the north strip and the south strip each on a tap of
-# its own, at the middle of its registers, so that the tree builder builds one tree a region and no
-# branch crosses the partition row. The west tap is fed along the north strip with repeaters, and the
-# south tap over the row from a buffer above the middle channel, since the channels have no rows.
+# Give the west block's clk_det registers one tap at their middle, fed along the north strip. Split
+# each strip into windows of equal width, each with a tap at its centre that an equal-arm trunk
+# along the strip feeds, so that no leaf net runs far along the strip. The south trunk starts under
+# a buffer above the middle channel, since the channels have no rows.
 set middle_y [expr {$die_height / 2}]
 set channel_x [expr {$row_start + 4 * $part_width + 3.5 * $part_gap}]
 proc region_of {x y} {
@@ -76,40 +76,85 @@ foreach iterm $registers {
     lassign [centre [$iterm getInst]] x y
     dict lappend sinks [region_of $x $y] [list $iterm $x $y]
 }
+foreach member [dict get $sinks west] {
+    [lindex $member 0] disconnect
+}
 set feeds {}
-foreach region {west north south} {
-    set members [dict get $sinks $region]
-    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    switch $region {
-        west {
-            set first $trunk_count
-            set input [trunk_segment $root_net $port_x $x $trunk_y]
-            dict set feeds west clkbuf_trunk_$first
-        }
-        south {
-            set input [clock_buffer clkbuf_feed_south $tap_buffer $root_net $channel_x $trunk_y]
-            dict set feeds south clkbuf_feed_south
-            set x $channel_x
-        }
-        north {
-            set input $root_net
-            dict set feeds north clkbuf_tap_north
-        }
+set region_of_group {}
+set members [dict get $sinks west]
+set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+set first $trunk_count
+set tap_net [clock_buffer clkbuf_tap_west $tap_buffer [trunk_segment $root_net $port_x $x $trunk_y] $x $y]
+foreach member $members {
+    [lindex $member 0] connect $tap_net
+}
+dict set feeds west clkbuf_tap_west
+dict set region_of_group west west
+set tap_nets [list $tap_net]
+puts [format "cts: %d west registers on a tap at (%.1f, %.1f)" [llength $members] $x $y]
+
+# Return leaf nets at the given x positions along y, from an equal-arm trunk fed at x
+proc equal_trunk {input x targets y} {
+    if {[llength $targets] == 1} {
+        return [list [trunk_segment $input $x [lindex $targets 0] $y]]
     }
+    set half [expr {[llength $targets] / 2}]
+    set leaves {}
+    foreach part [list [lrange $targets 0 $half-1] [lrange $targets $half end]] {
+        set target [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
+        lappend leaves {*}[equal_trunk [trunk_segment $input $x $target $y] $target $part $y]
+    }
+    return $leaves
+}
+
+set window_grid {}
+set strip_heads [dict create north clkbuf_trunk_$trunk_count south clkbuf_feed_south]
+set south_feed [clock_buffer clkbuf_feed_south $tap_buffer $root_net $channel_x $trunk_y]
+set strip_feeds [list north [list $root_net $port_x $trunk_y] \
+    south [list [clock_buffer clkbuf_spine_south $tap_buffer $south_feed $channel_x $south_trunk_y] $channel_x $south_trunk_y]]
+foreach region {north south} {
+    lassign [dict get $strip_feeds $region] input feed_x y_trunk
+    set members [dict get $sinks $region]
+    set xs [lmap member $members {lindex $member 1}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - $low) / $strip_windows + 1e-3}]
+    set windows [lrepeat $strip_windows {}]
     foreach member $members {
+        set index [expr {min($strip_windows - 1, int(([lindex $member 1] - $low) / $width))}]
+        lset windows $index [concat [lindex $windows $index] [list $member]]
         [lindex $member 0] disconnect
     }
-    set tap_net [clock_buffer clkbuf_tap_$region $tap_buffer $input $x $y]
-    foreach member $members {
-        [lindex $member 0] connect $tap_net
+    set indices {}
+    for {set index 0} {$index < $strip_windows} {incr index} {
+        lappend indices $index
     }
-    puts [format "cts: %d %s registers on a tap at (%.1f, %.1f)" [llength $members] $region $x $y]
+    set centres [lmap index $indices {expr {$low + ($index + 0.5) * $width}}]
+    dict set window_grid $region [list $low $width]
+    set middle [expr {($low + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set leaves [equal_trunk [trunk_segment $input $feed_x $middle $y_trunk] $middle $centres $y_trunk]
+
+    # Hang each window's registers on a tap at its centre, beside their mean height
+    foreach window $windows leaf $leaves centre $centres index $indices {
+        if {![llength $window]} {
+            error "cts: window $index of the $region strip holds no register"
+        }
+        set y [expr {[tcl::mathop::+ {*}[lmap member $window {lindex $member 2}]] / [llength $window]}]
+        set group ${region}_$index
+        set tap_net [clock_buffer clkbuf_tap_$group $tap_buffer $leaf $centre $y]
+        foreach member $window {
+            [lindex $member 0] connect $tap_net
+        }
+        dict set feeds $group clkbuf_tap_$group
+        dict set region_of_group $group $region
+        lappend tap_nets $tap_net
+        puts [format "cts: %d %s registers on a tap at (%.1f, %.1f)" [llength $window] $group $centre $y]
+    }
 }
 
 # Build the register trees below the taps, and that of hclk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -clk_nets {clknet_tap_west clknet_tap_north clknet_tap_south hclk} \
+    -clk_nets [concat [lmap net $tap_nets {$net getName}] hclk] \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -162,13 +207,21 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# Collect the register clock pins of each region, and the partition pins
+# Collect the register clock pins of each tap, and the partition pins
+proc group_of {x y} {
+    set region [region_of $x $y]
+    if {$region eq "west"} {
+        return west
+    }
+    lassign [dict get $::window_grid $region] low width
+    return ${region}_[expr {max(0, min($::strip_windows - 1, int(($x - $low) / $width)))}]
+}
 set_propagated_clock [all_clocks]
 set groups {}
 set clk_det_registers [get_cells -filter "ref_name != det_part" [all_registers -clock clk_det -edge_triggered]]
 foreach pin [get_pins -of_objects $clk_det_registers -filter "lib_pin_name == CLK"] {
     lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
-    dict lappend groups [region_of $x $y] $pin
+    dict lappend groups [group_of $x $y] $pin
 }
 set partition_pins [lmap inst $partitions {get_pins [$inst getName]/clk_det}]
 
@@ -181,40 +234,71 @@ proc group_arrival {group} {
     return [mean_arrival [dict get $groups $group]]
 }
 
-# Balance the four groups: delay each feed, a buffer at a time beside its head, until its registers
-# are clocked with the latest group's. The partitions are held partition_lead ps ahead, which keeps
-# top-to-partition paths clear of hold.
+# Put a delay buffer ahead of an instance's input, beside it, and return its name
 set delay_count 0
-while 1 {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach group {west north south partitions} {
-        dict set arrivals $group [group_arrival $group]
+proc delay_ahead {name} {
+    global block delay_buffer delay_count delay_limit
+    set head [$block findInst $name]
+    lassign [centre $head] x y
+    set input [$head findITerm A]
+    set buffer clkbuf_delay_$delay_count
+    set net [clock_buffer $buffer $delay_buffer [$input getNet] $x $y]
+    $input disconnect
+    $input connect $net
+    incr delay_count
+    if {$delay_count > $delay_limit} {
+        error "cts: $delay_limit delay buffers leave the groups unbalanced"
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts "cts: [join [lmap {group time} $arrivals {format "%s %.1f" $group $time}] {, }] ps, $delay_count delay buffers"
-    set inserted 0
-    dict for {group time} $arrivals {
-        set target [expr {$group eq "partitions" ? $latest - $partition_lead : $latest}]
-        if {$time >= $target - $delay_tolerance} {
-            continue
+    return $buffer
+}
+
+# Return each group's arrival, the partitions' counted partition_lead ps late, so that their registers
+# end up that far ahead of the top's, which keeps top-to-partition paths clear of hold
+proc arrivals {} {
+    global feeds partition_lead
+    estimate_parasitics -placement
+    set times {}
+    foreach group [dict keys $feeds] {
+        dict set times $group [expr {[group_arrival $group] + ($group eq "partitions" ? $partition_lead : 0)}]
+    }
+    puts "cts: [join [lmap {group time} $times {format "%s %.1f" $group $time}] {, }] ps, $::delay_count delay buffers"
+    return $times
+}
+
+# Balance every group to the latest one. Delay that all windows of a strip need goes ahead of the
+# strip's trunk once; then each group gets delay buffers at its head until it is within
+# delay_tolerance of the target. The target stays fixed, so that one group's overshoot does not
+# set the others chasing it.
+set times [arrivals]
+set target [tcl::mathfunc::max {*}[dict values $times]]
+dict for {region head} $strip_heads {
+    set lags {}
+    dict for {group time} $times {
+        if {[dict exists $region_of_group $group] && [dict get $region_of_group $group] eq $region} {
+            lappend lags [expr {$target - $time}]
         }
-        set head [$block findInst [dict get $feeds $group]]
-        lassign [centre $head] x y
-        set input [$head findITerm A]
-        set net [clock_buffer clkbuf_delay_$delay_count $delay_buffer [$input getNet] $x $y]
-        $input disconnect
-        $input connect $net
-        dict set feeds $group clkbuf_delay_$delay_count
-        incr delay_count
-        incr inserted
+    }
+    set count [expr {int(([tcl::mathfunc::min {*}$lags] - $delay_tolerance) / $delay_step)}]
+    for {set step 0} {$step < $count} {incr step} {
+        dict set strip_heads $region [delay_ahead [dict get $strip_heads $region]]
+    }
+    puts "cts: $count delay buffers ahead of the $region strip's trunk"
+}
+for {set round 0} {$round < 20} {incr round} {
+    set times [arrivals]
+    set inserted 0
+    dict for {group time} $times {
+        if {$time < $target - $delay_tolerance} {
+            dict set feeds $group [delay_ahead [dict get $feeds $group]]
+            incr inserted
+        }
     }
     if {!$inserted} {
         break
     }
-    if {$delay_count >= $delay_limit} {
-        error "cts: $delay_limit delay buffers leave the groups unbalanced"
-    }
+}
+if {$inserted} {
+    error "cts: the groups are still unbalanced after $round rounds"
 }
 
 # Upsize the drivers of clock nets that are over the slew limit, a size at a time
