@@ -93,6 +93,30 @@ proc output_net {iterm name} {
     return $net
 }
 
+# Put a buffer between a port and its logic, beside the port's pin
+set scan_port_buffer BUFx2_ASAP7_75t_R
+proc port_buffer {term} {
+    global block
+    set net [$term getNet]
+    set name [string map {[ _ ] {}} [$term getName]]
+    set inner [odb::dbNet_create $block ${name}_buffered]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] ${name}_port_buffer]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$term getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$term getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 # Stitch each chain from its scan input to its scan output
 foreach order $orders chain $scan_chains {
     lassign $chain clock input output
@@ -123,6 +147,11 @@ foreach order $orders chain $scan_chains {
     $net rename $output
     $output_term connect $net
     puts "scan: $input to $output through [llength $order] $clock flops"
+
+    # Buffer both ports, which buffer_ports left alone while the RTL had them unused or tied
+    foreach term [list $input_term $output_term] {
+        port_buffer $term
+    }
 }
 
 # Write the chain order for the shift simulation, in the partition's format.
