@@ -25,7 +25,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair slew and timing against the routes, and route the changed nets again
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
