@@ -8,7 +8,7 @@ source $::env(TOP_SCRIPTS)/open.tcl
 set final [file rootname $::env(TOP_OUT)]
 write_db $final.odb.new
 write_def $final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_R} $final.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $final.v
 
 # Extract parasitics with the platform's rules, which serve both corners
 define_process_corner -ext_model_index 0 X

@@ -71,4 +71,4 @@ global_connect
 write_db $::env(TOP_OUT)
 
 # Write the scan-stitched netlist for the shift and four-state simulations
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} [file rootname $::env(TOP_OUT)].v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} [file rootname $::env(TOP_OUT)].v
