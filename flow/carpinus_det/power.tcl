@@ -58,6 +58,90 @@ add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
+# Build a via with a column-major array of cuts, sizes in um
+proc cut_array {name lower lower_box upper upper_box cut cut_size pitch columns rows} {
+    global block dbu
+    set tech [ord::get_db_tech]
+    set via [odb::dbVia_create $block $name]
+    foreach {layer box} [list $lower $lower_box $upper $upper_box] {
+        lassign $box half_x half_y
+        odb::dbBox_create $via [$tech findLayer $layer] [expr {-round($half_x * $dbu)}] [expr {-round($half_y * $dbu)}] \
+            [expr {round($half_x * $dbu)}] [expr {round($half_y * $dbu)}]
+    }
+    lassign $cut_size cut_x cut_y
+    lassign $pitch pitch_x pitch_y
+    for {set i 0} {$i < $columns} {incr i} {
+        set x [expr {($i - ($columns - 1) / 2.0) * $pitch_x}]
+        for {set j 0} {$j < $rows} {incr j} {
+            set y [expr {($j - ($rows - 1) / 2.0) * $pitch_y}]
+            odb::dbBox_create $via [$tech findLayer $cut] [expr {round(($x - $cut_x / 2) * $dbu)}] [expr {round(($y - $cut_y / 2) * $dbu)}] \
+                [expr {round(($x + $cut_x / 2) * $dbu)}] [expr {round(($y + $cut_y / 2) * $dbu)}]
+        }
+    }
+    return $via
+}
+
+# Vias of the M5 to M8 ladders
+# The M6 pad is 0.16 um square and the M7 stub 0.032 um wide, both widths of the kit's width table.
+set ladder_v5 [cut_array ladder_v5 M5 {0.06 0.08} M6 {0.08 0.08} V5 {0.024 0.032} {0.072 0.078} 2 2]
+set ladder_v6 [cut_array ladder_v6 M6 {0.08 0.08} M7 {0.016 0.08} V6 {0.032 0.032} {0.078 0.078} 1 2]
+set ladder_v7 [dict create]
+
+# Join an M5 strap to the M8 strap over it, across the M8 strap's height from low to high (dbu)
+proc ladder {swire x low high} {
+    global block dbu ladder_v5 ladder_v6 ladder_v7
+    set tech [ord::get_db_tech]
+    set height [expr {$high - $low}]
+    if {![dict exists $ladder_v7 $height]} {
+        set rows [expr {int(($height / double($dbu) - 0.128) / 0.078) + 1}]
+        dict set ladder_v7 $height [cut_array ladder_v7_$height M7 [list 0.016 [expr {$height / 2.0 / $dbu}]] \
+            M8 [list 0.08 [expr {$height / 2.0 / $dbu}]] V7 {0.032 0.032} {0.078 0.078} 1 $rows]
+    }
+    set y [expr {($low + $high) / 2}]
+    set pad [expr {round(0.08 * $dbu)}]
+    set stub [expr {round(0.016 * $dbu)}]
+    odb::dbSBox_create $swire [$tech findLayer M6] [expr {$x - $pad}] [expr {$y - $pad}] [expr {$x + $pad}] [expr {$y + $pad}] STRIPE
+    odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x - $stub}] $low [expr {$x + $stub}] $high STRIPE
+    odb::dbSBox_create $swire $ladder_v5 $x $y STRIPE
+    odb::dbSBox_create $swire $ladder_v6 $x $y STRIPE
+    odb::dbSBox_create $swire [dict get $ladder_v7 $height] $x $y STRIPE
+}
+
+# Replace pdngen's M5 to M8 stacks by ladders
+# pdngen stacks M5 to M8 in one via as tall as the M8 strap, whose M6 breaks the deck's 0.64 um
+# height limit and whose end cuts of V7 lie on the end of its M7. Each stack becomes a 0.16 um M6
+# pad and an M7 stub that spans the M8 strap, with the V7 cuts kept 48 nm inside its ends.
+set ladders 0
+foreach net_name [list $top_power $ground] {
+    set stacks {}
+    set doomed {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || $via eq ""} continue
+                set via_name [$via getName]
+                if {[regexp {^via7_8_120_} $via_name]} {
+                    lappend stacks [list $swire [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+                }
+                if {[regexp {^(VIA56_|via6_7_120_|via7_8_120_)} $via_name]} {
+                    lappend doomed $box
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M6" && [$box xMax] - [$box xMin] < 0.1 * $dbu} {
+                lappend doomed $box
+            }
+        }
+    }
+    foreach box $doomed {
+        odb::dbSBox_destroy $box
+    }
+    foreach stack $stacks {
+        ladder {*}$stack
+        incr ladders
+    }
+}
+puts "power: $ladders M5 to M8 stacks rebuilt as ladders"
+
 # Join the partition straps across the channels
 # pdngen ends each partition's M8 straps at their last via, which would leave the partitions' VDD_DET
 # apart. Extend each strap across the channel to its neighbour's.
