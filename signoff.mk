@@ -3,7 +3,7 @@
 SIGNOFF_THREADS ?= 8
 
 # Own checks that the sign-off command leaves to the project
-OWN_CHECKS := scan-shift xcheck-rtl xcheck-netlist flat-timing supply-lvs cell-report
+OWN_CHECKS := scan-shift xcheck-rtl xcheck-netlist flat-timing supply-lvs cell-report well-taps
 
 .PHONY: signoff signoff-det_part signoff-carpinus_det signoff-own
 

@@ -16,7 +16,7 @@ define run_check
 endef
 
 .PHONY: flat-timing flat-timing-placed flat-timing-unbounded supply-lvs supply-lvs-partition supply-lvs-placed \
-  supply-lvs-short cell-report cell-report-wide-channel
+  supply-lvs-short cell-report cell-report-wide-channel well-taps well-taps-stripe
 
 # Flat timing of the routed top with the routed partition in each of its eight places
 FLAT_TOP_NETLIST ?= build/carpinus_det/6_final.v
@@ -112,3 +112,18 @@ cell-report-wide-channel:
 	openroad -no_init -no_splash -exit -threads 1 $(CHECKS)/bad/wide_channel.tcl
 	$(MAKE) --no-print-directory cell-report CELL_TOP_DB=$(CHECKS)/bad/carpinus_det_wide_channel.odb \
 	  CELL_OUT=$(CHECKS)/cell_report_wide_channel
+
+# Every n-well that holds a logic cell touches a tap's n-well, at every level of the final GDS.
+# Sign-off's own well check counts only the tap cells that the top places, and judges no cell that
+# only a partition places.
+WELL_GDS ?= build/carpinus_det/6_final.gds
+WELL_OUT ?= $(CHECKS)/well_taps
+
+well-taps:
+	$(call run_check,well-taps,$(WELL_OUT),$(PYTHON_EXE) -u flow/checks/well_taps.py $(WELL_GDS))
+
+# Bad input: the final GDS with the taps of one n-well stripe taken out of the partition
+well-taps-stripe:
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON_EXE) -u flow/checks/tap_fault.py $(WELL_GDS) $(CHECKS)/bad/tap_fault.gds
+	$(MAKE) --no-print-directory well-taps WELL_GDS=$(CHECKS)/bad/tap_fault.gds WELL_OUT=$(CHECKS)/well_taps_stripe
