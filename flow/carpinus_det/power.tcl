@@ -14,7 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_DET
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+# Each net has an M5 feeder every 5.4 um. The rails carry a cell's current at about 28 ohm per um, and
+# at 10.8 um a clock buffer of the south strip midway between two feeders saw 11.1 mV, most of it
+# along its rail.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -47,10 +50,11 @@ foreach strap $full_straps {
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the partitions' M6 pins with M7 straps under M8 straps of VDD_DET and VSS
-# The stubs stand in VDD_DET and VSS pairs, with one VDD_DET stub over the middle of the partition:
-# the IR analysis draws a partition's current at the middle of each of its M6 supply pins.
+# The stubs stand in VDD_DET and VSS pairs, and the pair nearest the middle of the partition straddles
+# it, each stub 0.036 um from the middle. The IR analysis draws a partition's current at the middle of
+# each of its M6 supply pins, and a VSS stub 0.4 um east of the middle cost 0.75 mV on VSS.
 define_pdn_grid -macro -name partition -cells det_part -halo {5.5 0 5.5 0} -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 8.8 -nets {VDD_DET VSS}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -offset 8.492 -nets {VDD_DET VSS}
 add_pdn_stripe -grid partition -layer M8 -width $part_m8_width -spacing $part_m8_spacing \
     -pitch [expr {2 * ($part_m8_width + $part_m8_spacing)}] -offset 1.0 -nets {VDD_DET VSS}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -242,6 +246,120 @@ foreach net_name $bump_nets {
         }
     }
 }
+
+# Feed the short rows beside the channels
+# Rows within 2 um of a partition are cut back to the channel, and pdngen reaches such a row only
+# through one M5 piece and the next full rail, which left 58 mV on VDD. Each short row of a strip gets
+# M5 feeders of both nets in turn every 0.75 um, clear of other M5, that run to the nearest M8 strap
+# of their net.
+set m2 [[ord::get_db_tech] findLayer M2]
+set m3 [[ord::get_db_tech] findLayer M3]
+set m5 [[ord::get_db_tech] findLayer M5]
+set rail_vias {}
+foreach name {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58} {
+    set via [$block findVia $name]
+    if {$via eq "NULL" || $via eq ""} {
+        error "power: pdngen made no rail via $name"
+    }
+    lappend rail_vias $via
+}
+set short_rows [dict create]
+set strip_low [expr {round($south_strip * $dbu)}]
+set strip_high [expr {round(($die_height - $north_strip) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] > 20 * $dbu || ([$box yMin] < $strip_high && [$box yMax] > $strip_low)} continue
+    set span "[$box xMin] [$box xMax]"
+    set side [expr {[$box yMin] >= $strip_high ? "north" : "south"}]
+    set key "$span $side"
+    if {[dict exists $short_rows $key]} {
+        lassign [dict get $short_rows $key] low high
+        dict set short_rows $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+    } else {
+        dict set short_rows $key [list [$box yMin] [$box yMax]]
+    }
+}
+set m5_shapes {}
+set rails [dict create]
+foreach net_name [list $top_power $ground $part_power] {
+    dict set rails $net_name {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[$box getTechLayer] eq $m5} {
+                lappend m5_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } elseif {[$box getTechLayer] eq $m2} {
+                dict lappend rails $net_name [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+}
+set feeders 0
+set clearance [expr {round(0.25 * $dbu)}]
+set half_m5 [expr {round(0.06 * $dbu)}]
+dict for {key extent} $short_rows {
+    lassign $key west east side
+    lassign $extent short_low short_high
+    set nets [list $top_power $ground]
+    set slot 0
+    for {set x [expr {$west + round(0.3 * $dbu)}]} {$x < $east - round(0.2 * $dbu)} {incr x [expr {round(0.75 * $dbu)}]} {
+        set net_name [lindex $nets [expr {$slot % 2}]]
+        incr slot
+
+        # Find the nearest M8 strap of the net that covers the feeder
+        set strap ""
+        foreach shape [dict get $m8_shapes $net_name] {
+            lassign $shape left low right high
+            if {$left > $x - $half_m5 || $right < $x + $half_m5} continue
+            if {$side eq "north" && $low >= $short_low && ($strap eq "" || $low < [lindex $strap 0])} {
+                set strap [list $low $high]
+            }
+            if {$side eq "south" && $high <= $short_high && ($strap eq "" || $high > [lindex $strap 1])} {
+                set strap [list $low $high]
+            }
+        }
+        if {$strap eq ""} continue
+        lassign $strap strap_low strap_high
+        set low [expr {$side eq "north" ? $short_low : $strap_low}]
+        set high [expr {$side eq "north" ? $strap_high : $short_high}]
+
+        # Step east until the feeder is clear of other M5
+        set placed ""
+        for {set step 0} {$step < 6 && $placed eq ""} {incr step} {
+            set at [expr {$x + $step * round(0.048 * $dbu)}]
+            set clear 1
+            foreach shape $m5_shapes {
+                lassign $shape x0 y0 x1 y1
+                if {$y1 < $low || $y0 > $high} continue
+                if {$x0 < $at + $half_m5 + $clearance && $x1 > $at - $half_m5 - $clearance} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set placed $at
+            }
+        }
+        if {$placed eq ""} continue
+
+        # Draw the feeder, its rail vias and its ladder
+        set swire [lindex [[$block findNet $net_name] getSWires] 0]
+        odb::dbSBox_create $swire $m5 [expr {$placed - $half_m5}] $low [expr {$placed + $half_m5}] $high STRIPE
+        lappend m5_shapes [list [expr {$placed - $half_m5}] $low [expr {$placed + $half_m5}] $high]
+        foreach rail [dict get $rails $net_name] {
+            lassign $rail left right y
+            if {$left > $placed || $right < $placed || $y < $low || $y > $high} continue
+            foreach via $rail_vias {
+                odb::dbSBox_create $swire $via $placed $y STRIPE
+            }
+            odb::dbSBox_create $swire $m3 [expr {$placed - round(0.045 * $dbu)}] [expr {$y - round(0.017 * $dbu)}] \
+                [expr {$placed + round(0.045 * $dbu)}] [expr {$y + round(0.017 * $dbu)}] STRIPE
+        }
+        ladder $swire $placed $strap_low $strap_high
+        incr feeders
+    }
+}
+puts "power: $feeders M5 feeders in [dict size $short_rows] short rows"
 
 # Find pdngen's M8 to M9 via for each size of crossing
 set m8_m9_vias [dict create]
