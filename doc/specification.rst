@@ -983,9 +983,16 @@ Straps
   the partitions route only to M6, so every partition grid joins VDD_DET
   only.
 * The M7 stubs are 0.544 um wide and stand in pairs every 10.8 um, a VSS
-  stub 0.616 um east of each VDD_DET stub. One VDD_DET stub lies over the
-  middle of each partition (52.0 um from its west edge), with its VSS stub
-  beside it.
+  stub 0.616 um east of each VDD_DET stub. The pair nearest the middle of each
+  partition (52.0 um from its west edge) straddles it, each stub 0.036 um from
+  the middle.
+* In the strips and the west block, M5 feeders run north-south from the rails
+  to the M8 straps, one of each net every 5.4 um. The short rows beside each
+  channel, about 6 um wide, get a feeder of each net in turn every 0.75 um up
+  to the nearest M8 strap of its net. A feeder joins an M8 strap through a
+  0.16 um square M6 pad and a 0.032 um M7 stub across the strap, since one
+  stacked via as tall as the strap would draw M6 over the deck's 640 nm
+  width limit.
 
 IR drop
 -------
@@ -1019,8 +1026,8 @@ drops come from the ir check of each level's sign-off run.
 At the top, the ir check reads each partition from its abstract. It draws the
 partition's current at the middle of each of its M6 supply pins and joins
 those points inside the partition, so the top's share runs from the bumps to
-the middle of every partition. This is why a VDD_DET stub stands over the
-middle of each partition (Straps). Without it, the current runs several microns
+the middle of every partition. This is why a stub pair straddles the middle
+of each partition (Straps). Without it, the current runs several microns
 along each 0.288 um pin, which costs about 5 mV of the 11.2 mV that the top
 may drop at 0.7 V.
 
@@ -1028,7 +1035,9 @@ The top's own cells draw most of their current in the south strip, which
 holds the collector and the first registers. A strip has bumps of VDD and
 VSS only every 150 um along the end row beside it, and its current runs
 along two M8 straps of each net and down the M5 feeders to the rails, so the
-strips, not the partitions, take the top's largest drop of VDD and VSS.
+strips, not the partitions, take the top's largest drop of VDD and VSS. Most
+of it builds up in the short rows beside the channels, whose rails are cut
+within 2 um of a partition, which is why those rows get the dense feeders.
 
 Budgets
 =======
