@@ -8,12 +8,11 @@ OWN_CHECKS := scan-shift xcheck-rtl xcheck-netlist flat-timing supply-lvs cell-r
 .PHONY: signoff signoff-det_part signoff-carpinus_det signoff-own
 
 # The partition first, since the top's levels check reads its run
-signoff-det_part: build/det_part/6_final.gds build/det_part/views/det_part.lef \
-  build/det_part/views/det_part_slow.lib build/det_part/views/det_part_fast.lib
+signoff-det_part: build/det_part/6_final.gds det_part-views
 	signoff run -j $(SIGNOFF_THREADS) --record signoff/det_part.toml
 
 # The configuration's feed points must be those of the bumps that the power stage drew
-signoff-carpinus_det: build/carpinus_det/6_final.gds
+signoff-carpinus_det: build/carpinus_det/6_final.gds det_part-views
 	python3 flow/carpinus_det/check_sources.py signoff/carpinus_det.toml build/carpinus_det/power_sources.toml
 	signoff run -j $(SIGNOFF_THREADS) --record signoff/carpinus_det.toml
 
