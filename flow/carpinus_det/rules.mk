@@ -142,12 +142,18 @@ $(TOP)/5_3_detail_route.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/5_3_detail_route.odb: $(TOP_STAMPS)/5_3_detail_route
 	$(call TOP_STAGE,detail_route,$(TOP)/5_2_fill.odb,$@)
 
-# Hold repair against extracted parasitics by threshold swaps, which need no new routes
-$(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_3_detail_route.odb flow/scripts/extract.tcl flow/carpinus_det/hold_eco.tcl \
+# Clock balance against extracted parasitics, then hold repair, both by threshold swaps, which need
+# no new routes, so the extracted parasitics serve both
+$(TOP_STAMPS)/5_4_clock_balance: $(TOP)/5_3_detail_route.odb flow/scripts/extract.tcl flow/carpinus_det/clock_balance.tcl \
+  flow/carpinus_det/clock_settings.tcl flow/carpinus_det/open.tcl $(TOP_SDC) $(DET_PART_LIB_SLOW)
+$(TOP)/5_4_clock_balance.odb: $(TOP_STAMPS)/5_4_clock_balance
+	BUILD_DIR=$(TOP) EXTRACT_STAGE=5_3_detail_route $(TOP_OPENROAD) -log $(TOP)/logs/extract.log flow/scripts/extract.tcl
+	$(call TOP_STAGE,clock_balance,$(TOP)/5_3_detail_route.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+
+$(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_4_clock_balance.odb flow/carpinus_det/hold_eco.tcl \
   flow/carpinus_det/route_settings.tcl $(TOP_SDC)
 $(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
-	BUILD_DIR=$(TOP) EXTRACT_STAGE=5_3_detail_route $(TOP_OPENROAD) -log $(TOP)/logs/extract.log flow/scripts/extract.tcl
-	$(call TOP_STAGE,hold_eco,$(TOP)/5_3_detail_route.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+	$(call TOP_STAGE,hold_eco,$(TOP)/5_4_clock_balance.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
 
 # Final database, DEF, netlist, parasitics and timing at both corners, then the GDS with the partition's inside
 carpinus_det-final: $(TOP)/6_final.odb
