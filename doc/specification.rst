@@ -670,6 +670,13 @@ neither side of a boundary path pays for the other's insertion. hclk has one
 tree in the west block. The trees are built to 60 ps of slew at every clock pin
 at the slow corner.
 
+The long trunk wires come out faster or slower once routed than the tree stage
+and global routing estimate them, by up to 90 ps between the strips. After
+detailed routing, the groups are therefore balanced again on the extracted
+parasitics: clock buffers are swapped from LVT to RVT, which keeps their
+layout and routes, nearest the port first, until no tap and not the
+partitions lag the latest group by more than 6 ps at the slow corner.
+
 Resets
 ------
 
