@@ -4,33 +4,33 @@ carpinus_det,bench_llr_per_kcycle,7979
 carpinus_det,bench_llr_per_kcycle_staggered,7941
 carpinus_det,bench_window_from_ns,3402.2
 carpinus_det,bench_window_to_ns,43492.6
-carpinus_det,cell_area_um2,3223.39
+carpinus_det,cell_area_um2,3202.26
 carpinus_det,core_area_um2,185005
 carpinus_det,die_area_um2,185658
 carpinus_det,excepted_endpoints,808
 carpinus_det,exceptions,15
-carpinus_det,hold_slack_ns,-0.018967
+carpinus_det,hold_slack_ns,-0.011986
 carpinus_det,max_delays_ns,13.111
 carpinus_det,period_ns,1.111
-carpinus_det,power_mw,341.767
-carpinus_det,setup_slack_ns,-0.000437
+carpinus_det,power_mw,341.869
+carpinus_det,setup_slack_ns,0.065957
 carpinus_det,synth_cells,18122
 carpinus_det,timed_endpoints,27443
-carpinus_det,wire_length_um,352242
+carpinus_det,wire_length_um,346931
 det_part,bench_cycles,97371
 det_part,bench_llr_per_kcycle,7979
 det_part,bench_llr_per_kcycle_staggered,7941
 det_part,bench_window_from_ns,3402.2
 det_part,bench_window_to_ns,43492.6
-det_part,cell_area_um2,4588.85
+det_part,cell_area_um2,4588.11
 det_part,core_area_um2,16462.5
 det_part,die_area_um2,17056
 det_part,excepted_endpoints,0
 det_part,exceptions,5
-det_part,hold_slack_ns,0.007773
+det_part,hold_slack_ns,0.008162
 det_part,period_ns,1.111
-det_part,power_mw,41.2503
-det_part,setup_slack_ns,0.055545
+det_part,power_mw,41.2462
+det_part,setup_slack_ns,0.04869
 det_part,synth_cells,27421
 det_part,timed_endpoints,30865
-det_part,wire_length_um,175683
+det_part,wire_length_um,175544

@@ -4,9 +4,9 @@ Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, 
 
 ![Routed top](runs/carpinus_det_final.png)
 
-The picture is the routed top of run T4: the eight partitions in one row, the north and south strips and the west block with the top's cells, supply straps left out.
+The picture is the routed top of run T6: the eight partitions in one row, the north and south strips and the west block with the top's cells, supply straps left out.
 
-The design is **not signed off**. The partition is: its whole `signoff` run gives SIGNOFF PASS on the frozen RTL (run P3). The top is routed to GDS with no routing violation, and its whole run (run T4, 21 checks passed) misses hold, clock skew and slew at the dispatcher's inputs, fan-out slew, one well check, two deck rules on the top's grid and IR drop on VDD and VSS. Its levels check failed because the partition's run predated the frozen RTL; the partition's run on the frozen RTL has since passed again. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The partition is: its whole `signoff` run gives SIGNOFF PASS, on the build of a clean checkout too (runs P3 and P4). The top is routed to GDS with no routing violation, and its whole run (run T6) meets setup in every mode and corner, clock skew and slew, electrical limits, IR drop on every net and both LVS checks. It misses hold at the fast and typical corners by up to 12.0 ps on 60 of the sample inputs into the dispatcher. The deck finds no marker that it judges. Every miss stands in `signoff/pending` with its figure.
 
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -14,39 +14,38 @@ RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, all engines on 36,000-bit sectors | at least 7,900 LLRs per 1,000 clk_det cycles | 7,979 | P3, T4 bench |
-| Throughput, staggered sector starts | at least 7,900 | 7,941 | P3, T4 bench |
-| Every LLR against the reference model | bit-exact | nine bench runs pass at both levels; gate-level runs from random starts pass at the partition | P3 |
-| Coverage from the testbench | 90% of lines and branches | partition 99.8% and 99.4%, top 99.0% and 98.8% | P3; top run of aa2a39b |
-| Mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 90%, top 86.7% and 95% | P3; top run of aa2a39b |
-| Partition size | about 27,000 cells | 27,421 synthesized, 31,860 placed | P3 |
-| Top size | about 15,000 cells | 18,116 synthesized | top run of aa2a39b |
-| Partition timing, all modes, slow and fast | met with 5% OCV | setup +55.5 ps, hold +7.8 ps | P3 |
-| Top timing, all modes, slow and fast | met with 5% OCV | setup -0.4 ps at SS on one sample input, hold -19.0 ps at FF on 63; every other endpoint met | T4, 25e69bf |
-| Flat timing across the hierarchy | met | setup -64.3 ps (sample inputs, budget from the mean of all registers), hold -26.5 ps into `u_part_2` | T4 flat timing |
-| Partition utilization | 53% routed | 50.8% | P3 |
-| Channels between partitions | at most 12 um | 10 um | T4 cell report |
-| SLVT share | at most 25% per level | 15.8% partition, 0% top | cell report |
-| Static IR drop, partition | 0.8% | 0.59% at 41.25 mW (typical-only SRAM power, estimate) | P3 |
-| Static IR drop, top | 1.6% on each net | VDD_DET within it; VDD 8.29%, VSS 6.78% in the north strip | T4 |
-| Partition grids on VDD_DET only, top cells on VDD only | LVS of the final GDS | passes after an M8 repair; sign-off's lvs misses a well check inside partitions 6 and 7 | T4 supply LVS |
-| Scan shift, 18 chains, isolation preset | every chain passes | passes on the final netlists | T4 scan-shift |
-| Four-state top netlist, partitions unknown while off | nothing unknown past the clamps, one sector per engine matches | passes at two hclk phases on the final netlist | T4 xcheck-netlist |
+| Throughput, all engines on 36,000-bit sectors | at least 7,900 LLRs per 1,000 clk_det cycles | 7,979 | P4, T6 bench |
+| Throughput, staggered sector starts | at least 7,900 | 7,941 | P4, T6 bench |
+| Every LLR against the reference model | bit-exact | nine bench runs pass at both levels; gate-level runs from random starts pass at both levels (18 of 18) | P4, T6 |
+| Coverage from the testbench | 90% of lines and branches | partition 99.8% and 99.4%, top 99.0% and 98.8% | P4, T6 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 90%, top 86.7% and 95% | P4, T6 |
+| Partition size | about 27,000 cells | 27,421 synthesized, 31,853 placed | P4 |
+| Top size | about 15,000 cells | 18,122 synthesized | T6 |
+| Partition timing, all modes, slow and fast | met with 5% OCV | setup +48.7 ps, hold +8.2 ps | P4, eb6e2c5 |
+| Top timing, all modes, slow and fast | met with 5% OCV | setup +66.0 ps; hold -12.0 ps at FF on 60 sample inputs and -5.8 ps at TT on 4, every other endpoint met | T6, 0dc61b1 |
+| Top clocks | skew, port skew and slew within the specification | skew 55.1 ps, port skew 5.5 ps, slew 49.1 ps | T6 |
+| Flat timing across the hierarchy | met | setup +66.0 ps, hold -5.0 ps at FF on a sample input; across the partition boundary +26.5 ps into and +13.9 ps out of the partitions | T6 flat timing |
+| Partition utilization | 53% routed | 50.8% | P4, T6 cell report |
+| Channels between partitions | at most 12 um | 10 um | T6 cell report |
+| SLVT share | at most 25% per level | 15.8% partition, 0% top | T6 cell report |
+| Static IR drop, partition | 0.8% | 0.59% at 41.25 mW (typical-only SRAM power, estimate) | P4 |
+| Static IR drop, top | 1.6% on each net | VDD 1.13%, VSS 1.35%, VDD_DET 1.36% (typical-only SRAM power, estimate) | T6 |
+| Partition grids on VDD_DET only, top cells on VDD only | LVS of the final GDS | passes; every n-well tapped | T6 supply LVS, well taps |
+| Deck | no judged marker | 0 at both levels (the top's deck ran on 384 of 1,920 windows) | P4, T6 |
+| Scan shift, 18 chains, isolation preset | every chain passes | passes on the final netlists | T6 scan-shift |
+| Four-state top netlist, partitions unknown while off | nothing unknown past the clamps, one sector per engine matches | passes at two hclk phases on the final netlist | T6 xcheck-netlist |
 
 The SRAM models are typical-only, so every SRAM-bound timing figure, and power and IR drop, are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench with nine runs; constraints in all three modes; the partition from synthesis to GDS and its per-corner views (typical, slow and fast); the top's scan chains 16 and 17, its regional clock trees balanced to the partitions' insertion, its routing and GDS; the UPF; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL and of the top netlist with unpowered partitions, flat timing, LVS by supply, the cell and area report).
+Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench with nine runs; constraints in all three modes; the partition from synthesis to GDS and its per-corner views (typical, slow and fast), rebuilt from a clean checkout with the same sign-off result; the top's scan chains 16 and 17 with buffered scan ports, its clock trees (taps along both strips on equal-arm trunks, balanced to the partitions' insertion, then balanced again on the routes), its grid, routing and GDS; the UPF; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL and of the top netlist with unpowered partitions, flat timing, LVS by supply, n-well taps at every level of the GDS, the cell and area report).
 
 Open:
-- The top's misses in `signoff/pending`, with their figures (run T4).
-- IR drop at the top: the diagonal bump map meets the limit on VDD_DET, but the strips, which hold the top's cells, miss it on VDD (8.29%) and VSS (6.78%). They reach the bumps only along their own M8 and M5 feeders.
-- Sign-off's well check finds 2,400 n-wells with no tap inside partitions 6 and 7 of the top's GDS, which the partition's own run does not.
-- The deck finds 412 M6.W.2 and 147 V7.M7.EN.1 markers on the top's grid (M6 wider than 640 nm in the north strip, V7 enclosure by M7).
-- The north strip's clock tree: a few leaves drive long wires that the tree builder buffered in series, which clocks the dispatcher's sample registers up to 153 ps late with a slow edge (run T4). This causes the top's hold, port skew and clock slew misses.
-- The fan-out's long wires leave 63 pins over the slew limit, and three scan ports have no buffer.
-- `make signoff` has not yet been run as one command from a clean checkout; its parts were run on this machine's build (runs P3 and T4). The T4 database carries an ECO that removed misdrawn M8 straps (`flow/carpinus_det/eco_m8.tcl`); the grid stage is mended, so a rebuild does not need it.
+- Hold at the sample inputs: 60 endpoints into the dispatcher's spare register miss by up to 12.0 ps at the fast corner and 4 by up to 5.8 ps at the typical corner (run T6, and -5.0 ps in the flat timing). The input budget counts from a register near the mean with no reconvergence credit, so the derates cover both whole clock paths, and the paths' cells are already RVT. Hold buffers on the routed database, or more hold margin on these inputs at global routing, would close them.
+- `make signoff` has run from a clean checkout only as far as the partition's sign-off (run P4). The top of runs T5 and T6 was built in separate checkouts of later commits, from its grid stage on, and T6's whole run started with five pending rows that it found stale (ir, drc, clocks, electrical, lvs), so its verdict is FAIL rather than OPEN. Those rows have since been removed; only the hold miss is left.
+- The stage scripts of the two levels share code (the partition's under `flow/scripts`, the top's under `flow/carpinus_det`). Merging them changes the partition's stage inputs and so rebuilds it.
+- Sign-off's well check counts only the tap cells that the top places and judges no cell that only a partition places; the own well tap check covers those.
 - Power-on order: `det_rst_n` must rise no earlier than `hresetn` (the specification's resets section), because the four-state simulation cannot show that an arbitrary first request is harmless. Resetting the two request synchronizers' consumers would remove the rule.
 - Mutant survivors that no test at the ports can catch: the clamp gates and the `test_mode` gating of the clamp enable (only the four-state netlist simulation shows them), an extra warm-up read in a bubble slot (caught only by the RTL's own SRAM assertion, which mutant runs leave out), and redundant `busy` and reset terms.
 - Weight words written with the output stalled are tested at one phase of a sector-start load, not swept over each read cycle.
@@ -65,7 +64,7 @@ You need the installed sign-off command `signoff` (it judges every level; nothin
 | `make det_part-place`, `make carpinus_det-place` | each level through placement, with scan |
 | `make det_part-check`, `make carpinus_det-check` | floorplan and scan targets on the placed databases |
 | `make scan-shift`, `make xcheck-rtl`, `make xcheck-netlist` | the scan shift and four-state simulations |
-| `make flat-timing`, `make supply-lvs`, `make cell-report` | flat timing across the hierarchy, LVS by supply, SLVT share, utilization and channels |
+| `make flat-timing`, `make supply-lvs`, `make well-taps`, `make cell-report` | flat timing across the hierarchy, LVS by supply, n-well taps, SLVT share, utilization and channels |
 | `make model-check` | the reference model's self-test and the committed cases against a fresh generation |
 
 Each stage restarts only when the content of its inputs changes. `.ci/run` installs what the checks use and calls `make ci`.
