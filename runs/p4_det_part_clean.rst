@@ -42,4 +42,4 @@ the tree onward, by seven cells in the end. The repair stage, run again on
 P3's own clock-tree database at 6 threads, writes exactly the clean build's
 database, as the clean build did at 8. P3's databases were written in an
 earlier session, and what changed since was not found. The partition that the
-committed flow builds is therefore P4's, and the top of run T5 is built on it.
+committed flow builds is therefore P4's, and the top of run T6 is built on it.
