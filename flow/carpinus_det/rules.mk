@@ -155,13 +155,20 @@ $(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_4_clock_balance.odb flow/carpinus_det/hold_
 $(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
 	$(call TOP_STAGE,hold_eco,$(TOP)/5_4_clock_balance.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
 
+# Hold buffers where the swaps left endpoints under the margin, with the changed nets routed again
+$(TOP_STAMPS)/5_5_hold_buffers: $(TOP)/5_4_hold_eco.odb flow/carpinus_det/hold_buffers.tcl \
+  flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+$(TOP)/5_5_hold_buffers.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP)/5_5_hold_buffers.odb: $(TOP_STAMPS)/5_5_hold_buffers
+	$(call TOP_STAGE,hold_buffers,$(TOP)/5_4_hold_eco.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+
 # Final database, DEF, netlist, parasitics and timing at both corners, then the GDS with the partition's inside
 carpinus_det-final: $(TOP)/6_final.odb
 carpinus_det-gds: $(TOP)/6_final.gds
 
-$(TOP_STAMPS)/6_final: $(TOP)/5_4_hold_eco.odb flow/carpinus_det/final.tcl $(TOP_SDC)
+$(TOP_STAMPS)/6_final: $(TOP)/5_5_hold_buffers.odb flow/carpinus_det/final.tcl $(TOP_SDC)
 $(TOP)/6_final.odb: $(TOP_STAMPS)/6_final
-	$(call TOP_STAGE,final,$(TOP)/5_4_hold_eco.odb,$@)
+	$(call TOP_STAGE,final,$(TOP)/5_5_hold_buffers.odb,$@)
 	$(call TOP_CHECK,$@) || (rm -f $@; exit 1)
 
 TOP_CELL_GDS := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/det_part/6_final.gds

@@ -1,0 +1,127 @@
+# Carpinus-DET top hold buffers on the routes
+#
+# The threshold swaps of the hold stage cannot slow a path whose cells are RVT already, such as the
+# sample inputs into the dispatcher. This stage inserts hold buffers on the endpoints still under the
+# margin, legalizes them, and routes again only the nets that meet a new or moved cell.
+
+set ::clock_tree_built 1
+set top_corners {slow fast}
+source $::env(TOP_SCRIPTS)/open.tcl
+source $::env(TOP_SCRIPTS)/settings.tcl
+source $::env(TOP_SCRIPTS)/route_settings.tcl
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $top_corners {
+    read_spef -corner $corner $::env(TOP_SPEF)
+}
+set reports [file dirname $::env(TOP_OUT)]/reports
+file mkdir $reports
+
+proc report_slack {title} {
+    puts $title
+    foreach corner $::top_corners {
+        puts [format "  %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+    }
+}
+report_slack "Before the hold buffers:"
+set under [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $final_hold_margin]]
+puts "Hold buffers: $under endpoints under the $final_hold_margin ps margin"
+if {$under == 0} {
+    write_db $::env(TOP_OUT)
+    exit
+}
+
+# Note where every cell stands, to find the cells that the legalizer moves
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+
+# Hold the clock tree's drivers in place, so that the balanced tree keeps its wires
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend held $inst
+            $inst setPlacementStatus LOCKED
+            break
+        }
+    }
+}
+puts "Hold buffers: [llength $held] clock drivers held in place"
+
+# Insert the buffers in the gaps that the fill cells leave; the legalizer may move neighbours, whose
+# nets are then routed again too
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $final_hold_margin -verbose
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net that meets a new or moved cell
+set added 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [$inst getLocation]} {
+            continue
+        }
+        incr moved
+    } else {
+        incr added
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Hold buffers: $added buffers added, $moved cells moved, [dict size $touched] nets to route again"
+
+# Route those nets, fill the rows again and connect the supplies
+global_route -end_incremental
+detailed_route -output_drc $reports/5_5_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Hold buffers: detailed routing left $violations violations"
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+if {$violations || ![design_is_routed]} {
+    write_db [file rootname $::env(TOP_OUT)]_failed.odb
+    error "hold buffers: detailed routing left $violations violations or open nets; see $reports/5_5_route_drc.rpt"
+}
+
+# Write the database first, since extraction drops the router's patches, then time the result on
+# extracted parasitics
+set out [file rootname $::env(TOP_OUT)]
+write_db $out.odb.new
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out.spef
+foreach corner $top_corners {
+    read_spef -corner $corner $out.spef
+}
+report_slack "After the hold buffers:"
+set left [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $final_hold_margin]]
+puts "Hold buffers: $left endpoints left under the $final_hold_margin ps margin"
+file rename -force $out.odb.new $out.odb
