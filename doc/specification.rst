@@ -677,6 +677,13 @@ parasitics: clock buffers are swapped from LVT to RVT, which keeps their
 layout and routes, nearest the port first, until no tap and not the
 partitions lag the latest group by more than 6 ps at the slow corner.
 
+Hold is then repaired on the same parasitics, to 8 ps at both corners: first
+by swapping LVT cells on a short path to RVT, and where a path's cells are RVT
+already, as on the sample inputs into the dispatcher's spare register, by hold
+buffers. These are placed in the gaps of the fill with the clock tree's drivers
+held in place, and only the nets that meet a new or moved cell are routed
+again.
+
 Resets
 ------
 
