@@ -16,11 +16,13 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 .PHONY: content-check
 content-check:
 
+# Each make writes its stamp in a file of its own first and renames it into place, so that two makes in
+# one tree never read a half-written stamp as a change.
 define write_stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out content-check,$^) > $@.new
-	@echo "$(STAMP_SETTINGS_$*)" | sha256sum | sed 's/-$$/make settings/' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@mkdir -p $(@D); new=$$(mktemp $@.XXXXXX.new); \
+	sha256sum $(filter-out content-check,$^) > $$new; \
+	echo "$(STAMP_SETTINGS_$*)" | sha256sum | sed 's/-$$/make settings/' >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; echo "$*: inputs changed"; fi
 endef
 
 # Every result: both levels to GDS, the partition's views, the top's hand-off views and the layout pictures.
