@@ -28,8 +28,9 @@ Invocation                      Commit      What it built or ran
                                             sign-off
 ==============================  ==========  ==============================================
 
-No partition stage ran again after eb6e2c5, and the partition's sign-off was
-not run again: its inputs are those of run P4. ``make signoff`` itself runs
+Apart from the partition's synthesis, which the race below ran again with a
+byte-identical netlist, no partition stage ran after eb6e2c5, and the
+partition's sign-off was not run again: its inputs are those of run P4. ``make signoff`` itself runs
 the partition's sign-off, the top's and the own checks one after another;
 here the top's and the own checks ran side by side to fit the session.
 
