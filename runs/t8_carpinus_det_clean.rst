@@ -5,8 +5,8 @@ T8: both levels built by make from a clean checkout
 ``make`` and the sign-off targets in one clone of the repository, which
 began empty and was brought forward by ``git pull`` between invocations.
 Every stage that a pull left with the same inputs was kept, by its content
-stamp. Before the first pull, the run table that run P4's ``--record`` had
-rewritten was restored from the commit; no other file of the clone was
+stamp. Before the first pull and before the last, the figures file that a
+``--record`` had rewritten was restored from the commit; no other file of the clone was
 edited, except two stamps, below.
 
 ==============================  ==========  ==============================================
@@ -26,13 +26,18 @@ Invocation                      Commit      What it built or ran
 ``make signoff-carpinus_det``   f848781     the top's whole sign-off, with ``--record``
 ``make signoff-own``            ec00117     the seven own checks, beside the top's
                                             sign-off
+``make signoff-det_part``       9ca9e39     the partition's whole sign-off again, with
+                                            ``--record``: SIGNOFF PASS
 ==============================  ==========  ==============================================
 
 Apart from the partition's synthesis, which the race below ran again with a
-byte-identical netlist, no partition stage ran after eb6e2c5, and the
-partition's sign-off was not run again: its inputs are those of run P4. ``make signoff`` itself runs
+byte-identical netlist, no partition stage ran after eb6e2c5. The
+partition's sign-off, run again last, gave SIGNOFF PASS with 27 checks in
+about 1,330 s and the same recorded figures as run P4 (setup +48.7 ps, hold
++8.2 ps, IR drop 0.59%, 41.25 mW, estimates as in P4). ``make signoff`` itself runs
 the partition's sign-off, the top's and the own checks one after another;
-here the top's and the own checks ran side by side to fit the session.
+here the top's and the own checks ran side by side to fit the session, and
+the partition's ran after them.
 
 The first ``make signoff-own``, started at f848781 beside the top's sign-off,
 read the partition's synthesis stamp and the top's detailed routing stamp

@@ -42,7 +42,7 @@ The SRAM models are typical-only, so every SRAM-bound timing figure, and power a
 Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench with nine runs; constraints in all three modes; the partition from synthesis to GDS and its per-corner views (typical, slow and fast), rebuilt from a clean checkout with the same sign-off result; the top's scan chains 16 and 17 with buffered scan ports, its clock trees (taps along both strips on equal-arm trunks, balanced to the partitions' insertion, then balanced again on the routes), hold buffers on its routed database, its grid, routing and GDS; both levels built by `make` from a clean checkout and signed off whole (runs P4 and T8); the UPF; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL and of the top netlist with unpowered partitions, flat timing, LVS by supply, n-well taps at every level of the GDS, the cell and area report).
 
 Open:
-- `make signoff` has not run as one invocation from a clean checkout. Run T8's clone was built by `make` and the sign-off targets over five invocations at commits eb6e2c5 to ec00117, each pull keeping the stages whose inputs read the same; the partition's sign-off ran once there (run P4), and the top's sign-off and the own checks ran side by side rather than one after the other. Two stamps that a race between those two makes had corrupted were written back by hand (run T8's record); commit ec00117 removes the race.
+- `make signoff` has not run as one invocation from a clean checkout. Run T8's clone was built by `make` and the sign-off targets over six invocations at commits eb6e2c5 to 9ca9e39, each pull keeping the stages whose inputs read the same; the partition's sign-off ran there at eb6e2c5 (run P4) and again at 9ca9e39 with the same figures, and the top's sign-off and the own checks ran side by side rather than one after the other. Two stamps that a race between those two makes had corrupted were written back by hand (run T8's record); commit ec00117 removes the race.
 - The clock balance, hold and hold buffer stages time the top with both corners in one session. Before the buffers they read the fast corner's worst hold 4 ps worse than sign-off does (run T6), so they repair a little more than sign-off needs.
 - The stage scripts of the two levels share code (the partition's under `flow/scripts`, the top's under `flow/carpinus_det`), and the top's routed stages repeat the same opening lines. Merging them changes the stages' inputs and so rebuilds both levels.
 - Sign-off's well check counts only the tap cells that the top places and judges no cell that only a partition places; the own well tap check covers those.
