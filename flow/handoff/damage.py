@@ -5,7 +5,12 @@ import os
 import re
 import sys
 
+# With a third argument, partition-spef, only the partition SPEF is damaged: it loses the net of one
+# input port that has loads inside the partition, so that the loads across that boundary are unannotated
 source, target = sys.argv[1], sys.argv[2]
+what = sys.argv[3] if len(sys.argv) > 3 else "views"
+if what not in ("views", "partition-spef"):
+    sys.exit(f"damage: unknown damage {what}")
 
 # Find the end of the group that opens at an index, by its braces
 def group_end(text, start):
@@ -19,6 +24,26 @@ def group_end(text, start):
                 return index + 1
     sys.exit("damage: unbalanced braces")
 
+
+# Drop the first net of the partition SPEF that joins an input port to a load
+if what == "partition-spef":
+    with open(os.path.join(source, "det_part.spef")) as stream:
+        text = stream.read()
+    names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:text.find("*PORTS")], re.MULTILINE))
+    dropped = None
+    for block in re.finditer(r"^\*D_NET \*(\d+) .*?^\*END\n", text, re.MULTILINE | re.DOTALL):
+        ports = re.findall(r"^\*P (\S+) I", block.group(0), re.MULTILINE)
+        loads = re.findall(r"^\*I \S+ I", block.group(0), re.MULTILINE)
+        if ports and loads:
+            dropped = (block, ports[0])
+            break
+    if dropped is None:
+        sys.exit("damage: no net from an input port to a load in the partition SPEF")
+    block, port = dropped
+    with open(os.path.join(target, "det_part.spef"), "w") as stream:
+        stream.write(text[:block.start()] + text[block.end():])
+    print(f"damage: det_part.spef without net {names.get(block.group(1), block.group(1))} of input port {port}")
+    sys.exit(0)
 
 # Drop the first net of the top SPEF that has a driver and a load
 with open(os.path.join(source, "carpinus_det.spef")) as stream:

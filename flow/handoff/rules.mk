@@ -6,7 +6,7 @@ HANDOFF_RUN ?= not named
 HANDOFF_SESSIONS ?= 2
 PYTHON_EXE ?= python3
 
-.PHONY: carpinus_det-handoff handoff-check handoff-check-damaged
+.PHONY: carpinus_det-handoff handoff-check handoff-check-damaged handoff-check-cut-boundary
 
 # The final stage of each level writes its netlist and parasitics beside its database
 $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
@@ -55,3 +55,17 @@ handoff-check-damaged:
 	$(PYTHON_EXE) -u flow/handoff/damage.py $(HANDOFF) $(HANDOFF_DAMAGED)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_DAMAGED) \
 	  HANDOFF_CHECK_OUT=build/handoff_check_damaged HANDOFF_CHECK_ARGS="--modes func --corners slow"
+
+# Bad input: a copy of the folder whose partition SPEF lacks the net of one input port, so that its
+# loads inside every partition copy lie across a boundary without parasitics. The read-back must fail
+# on the unannotated loads and count them as boundary loads.
+HANDOFF_CUT := build/handoff_cut
+
+handoff-check-cut-boundary:
+	rm -rf $(HANDOFF_CUT)
+	mkdir -p $(HANDOFF_CUT)
+	for name in $$(ls $(HANDOFF)); do ln -s $(abspath $(HANDOFF))/$$name $(HANDOFF_CUT)/$$name; done
+	rm $(HANDOFF_CUT)/det_part.spef
+	$(PYTHON_EXE) -u flow/handoff/damage.py $(HANDOFF) $(HANDOFF_CUT) partition-spef
+	$(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_CUT) \
+	  HANDOFF_CHECK_OUT=build/handoff_check_cut HANDOFF_CHECK_ARGS="--modes func --corners slow"

@@ -51,7 +51,7 @@ Open:
 - `make signoff` has not run as one invocation from a clean checkout. Its branches were built for the partition's sign-off beside the top's flow and the top's sign-off beside the own checks, and tested with `make -n` and on built folders only. From the stage times of runs P5 and T9 it should take about 5 hours.
 - The clock balance, hold and hold buffer stages time the top with both corners in one session, so they read the fast corner's hold a few ps worse than sign-off does and repair a little more than sign-off needs.
 - The stage scripts of the two levels share code (the partition's under `flow/scripts`, the top's under `flow/carpinus_det`), and the top's routed stages repeat the same opening lines. Merging them changes the stages' inputs and so rebuilds both levels.
-- Flat timing and the hand-off read-back share their parsing of sta's annotation report (`flow/scripts/annotation.tcl`), but still repeat other code: the sorting of the endpoints that `check_setup` calls unconstrained, the result lines, the library reading and the black-box loop. The read-back's count of loads across the partition boundary was seen to fail only in a one-off run with a cut partition SPEF, which no make target repeats.
+- Flat timing and the hand-off read-back share their parsing of sta's annotation report (`flow/scripts/annotation.tcl`), but still repeat other code: the sorting of the endpoints that `check_setup` calls unconstrained, the result lines, the library reading and the black-box loop.
 - The top's timing views give `clk_det` a fall-edge clock tree path about 90 ps above the rise (run T9's views written again), because the top's registers take the rising edge only. A clock tree tool that averages the two would clock the SoC's registers at the ports about 70 ps early at SS. The integration notes say to balance to the rise values.
 - Sign-off's well check counts only the tap cells that the top places and judges no cell that only a partition places; the own well tap check covers those.
 - Power-on order: `det_rst_n` must rise no earlier than `hresetn` (the specification's resets section), because the four-state simulation cannot show that an arbitrary first request is harmless. Resetting the two request synchronizers' consumers would remove the rule.
@@ -69,7 +69,7 @@ You need the installed sign-off command `signoff` (it judges every level; nothin
 | `make` | every result: both levels to GDS, the partition's views, the top's hand-off views and the layout pictures |
 | `make signoff` | both levels to GDS with the partition's views, then `signoff` on the partition beside the top's flow and on the top beside the own checks, on 15 threads at most, with each branch's verdict and the wall time (logs in `build/signoff_logs`); `RELEASE=1` runs both levels' sign-off under the release bars, so that a pending item fails and the faults marked for release are planted |
 | `make carpinus_det-handoff` | GDS, LEF, Liberty at the slow, typical and fast corners, netlists, SPEF, an SDC a mode, the UPF and a manifest in `build/handoff` |
-| `make handoff-check` | reads `build/handoff` back: the manifest, the GDS, the LEF and each Liberty in OpenROAD, and the netlists with SPEF and SDC in sta in each mode and corner |
+| `make handoff-check` | reads `build/handoff` back: the manifest, the GDS, the LEF and each Liberty in OpenROAD, and the netlists with SPEF and SDC in sta in each mode and corner; `make handoff-check-damaged` and `make handoff-check-cut-boundary` read damaged copies and must fail, the second on the loads of one partition input port across the boundary |
 | `make det_part-place`, `make carpinus_det-place` | each level through placement, with scan |
 | `make det_part-check`, `make carpinus_det-check` | floorplan and scan targets on the placed databases |
 | `make scan-shift`, `make xcheck-rtl`, `make xcheck-netlist` | the scan shift and four-state simulations |
