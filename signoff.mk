@@ -10,8 +10,10 @@ OWN_THREADS ?= 4
 OWN_CHECKS := scan-shift xcheck-rtl xcheck-netlist flat-timing supply-lvs cell-report well-taps upf-check handoff-check
 
 # make signoff RELEASE=1 runs both levels' sign-off under the release bars: an item in
-# signoff/pending then fails, and the faults marked for release are planted too
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+# signoff/pending then fails, the faults marked for release are planted too, and the main figures
+# are compared with runs/signoff.csv. A release run may not write that record, so only a run
+# without RELEASE=1 renews it.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
 .PHONY: signoff signoff-det_part signoff-carpinus_det signoff-own
 
