@@ -117,9 +117,52 @@ limit of 320 ps, and neither Liberty nor the SDC limits fanout::
 
     place4861/A                             0.320000    0.306638    0.013362 (MET)
 
+Whole sign-off
+==============
+
+``signoff run -j 6 --out build/signoff/t10_full signoff/carpinus_det.toml``
+on T10, at commit e4779e8, which changes no stage, took 109 min beside the
+first release invocation's partition flow (run R1's record). It passed 29
+checks and failed one, the record, on two figures that still came from T9:
+setup +55.6 ps against +102.5 ps recorded, and 784 excepted endpoints against
+772. Its figures:
+
+=============================  ====================  ====================
+Figure                         T9 sign-off           T10 sign-off
+=============================  ====================  ====================
+Setup, worst (SS)              +102.5 ps             +55.6 ps
+Hold, worst (FF)               +7.6 ps               +1.2 ps
+Clock skew, port skew, slew    27.5, 15.6, 42.0 ps   24.7, 13.5, 50.2 ps
+clk_det insertion (SS)         727.5 ps              709.0 ps
+Pins over the slew limit       7                     0 (worst 306.6 ps)
+IR drop, VDD / VSS / VDD_DET   0.99, 1.33, 1.29%     0.98, 1.33, 1.29%
+  (estimate)
+Deck, judged markers           0 (360 windows)       0 (360 windows)
+LVS, opens and shorts          0                     0
+Cell area (sign-off)           3,140.7 um2           3,141.3 um2
+Workload power (estimate)      341.7 mW              341.7 mW
+=============================  ====================  ====================
+
+The worst hold path at FF runs from ``smp_data[0]`` to
+``u_dispatch/spare_data_q[0]``, at +1.2 ps; the next three are other
+``smp_data`` bits at +1.4 ps to +1.5 ps. The input's budget counts from a
+south strip port register, clocked at 403.6 ps, and the capturing register
+in the north strip is clocked at 463.2 ps. The flow's final report read
++6.8 ps there, with both corners in one session.
+
+``signoff run -j 4 --record --only placement,routing,power,slack,constrained,exceptions``
+on T10, at commit 7c77e9e, renewed those checks' figures in the sign-off
+record (14 min; committed in ea226bf). The bench, size and coverage figures
+are the same as T9's, from the same RTL.
+
+``make flat-timing CHECKS_THREADS=2`` on T10 passed: setup +55.6 ps at SS,
+hold +16.2 ps at SS and +8.1 ps at FF in every mode, with every boundary net
+annotated; across the partition boundary at FF +39.7 ps into and +15.7 ps
+out of the partitions.
+
 What was not run
 ================
 
-The top's whole sign-off and the own checks have not run on T10. Its setup,
-hold, clocks, IR drop, deck and LVS are known only from the flow's own
-reports above, or not at all.
+The other own checks have not run on T10 itself. Run R1 built the top again
+from an empty build folder, and its final DEF and netlist are the same as
+T10's, apart from the date line; R1's record gives the own checks on it.
