@@ -118,8 +118,12 @@ Each partition has an isolation strategy of its own (``ISO_DET_0`` to
 ``ISO_DET_7``), which clamps the partition's outputs to 0 in the top, on VDD,
 while the partition's bit of ``clamp_enable`` is high. That bit is the
 partition's isolation register, gated by ``test_mode``. The strategies map
-onto the 69 clamp gates of each partition (``AND2x2_ASAP7_75t_R``) that the
-netlist already holds, and add no cells.
+onto the 69 clamp gates of each partition that the netlist already holds,
+and add no cells. The clamps are ``AND2x2_ASAP7_75t_R`` as synthesized, and
+the UPF names every drive of the AND2 in both of the top's Vt flavours,
+because slew repair sizes the clamps of long nets. In run R1 the two
+``scan_out`` clamps of ``u_part_2`` to ``u_part_7`` are ``AND2x4`` or
+``AND2x6``.
 
 Bumps
 -----
@@ -237,19 +241,19 @@ them.
 The table below gives the insertion delay of each clock port, that is, the
 mean clock arrival at the block's port registers as sign-off measures it.
 The port budgets count from this arrival, so balance the registers on your
-side of each interface to the clock at the port plus this delay. In run T9
-the port registers of each clock stood within 15.6 ps of their mean at every
+side of each interface to the clock at the port plus this delay. In run R1
+the port registers of each clock stood within 13.5 ps of their mean at every
 corner.
 
 ===========  ================  ======  ===============
 Port         Corner            Run     Insertion delay
 ===========  ================  ======  ===============
-``clk_det``  slow (SS)         T9      727.5 ps
-``clk_det``  typical (TT)      T9      547.2 ps
-``clk_det``  fast (FF)         T9      441.5 ps
-``hclk``     slow (SS)         T9      82.9 ps
-``hclk``     typical (TT)      T9      60.4 ps
-``hclk``     fast (FF)         T9      48.2 ps
+``clk_det``  slow (SS)         R1      709.0 ps
+``clk_det``  typical (TT)      R1      533.2 ps
+``clk_det``  fast (FF)         R1      430.6 ps
+``hclk``     slow (SS)         R1      80.9 ps
+``hclk``     typical (TT)      R1      59.1 ps
+``hclk``     fast (FF)         R1      47.3 ps
 ===========  ================  ======  ===============
 
 The timing views give each clock pin the earliest and latest clock arrival
@@ -259,7 +263,8 @@ that reads them as the block's insertion delay therefore balances your
 registers to the port registers. The registers inside the partitions never
 meet your logic, so the views leave them out. Balance to the rise values,
 because the port registers take the rising edge. The fall values of
-``clk_det`` stand about 90 ps higher at SS in run T9.
+``clk_det`` stand about 90 ps higher at SS in run R1 (rise 680.6 ps to
+719.6 ps, fall 765.1 ps to 812.7 ps).
 
 Resets
 ======
@@ -375,8 +380,8 @@ Chain           Clock    Flip-flops                                 Length
 17              hclk     the top's hclk flip-flops                  149
 ==============  =======  =========================================  ======
 
-The lengths are those of run T9, with the partition of run P5, whose
-netlists are the ones in the hand-off set. Chain 16 is the longest, so a full load takes 4,019 shift
+The lengths are those of run R1, whose netlists are the ones in the
+hand-off set. Chain 16 is the longest, so a full load takes 4,019 shift
 cycles (40.2 us at 100 MHz). The tester budget of the scan ports is in the
 Port budgets table.
 
@@ -439,13 +444,13 @@ typical-only, and three kinds of figure rest on them.
 * IR drop. The drops are computed from that power, so they are estimates as
   well.
 
-The figures below are those of runs P5 and T9.
+The figures below are those of run R1.
 
 =========================  ====  ====================================  =====
 Figure                     Run   Value (estimate)                      Limit
 =========================  ====  ====================================  =====
-workload power, block      T9    341.7 mW
-workload power, partition  P5    41.23 mW
-IR drop, top               T9    VDD 0.99%, VSS 1.33%, VDD_DET 1.29%   1.6%
-IR drop, partition         P5    0.48%                                 0.8%
+workload power, block      R1    341.7 mW
+workload power, partition  R1    41.23 mW
+IR drop, top               R1    VDD 0.98%, VSS 1.33%, VDD_DET 1.29%   1.6%
+IR drop, partition         R1    0.48%                                 0.8%
 =========================  ====  ====================================  =====

@@ -34,6 +34,8 @@ add_power_state -group PST_DET -state {DETECTOR_OFF -logic_expr {SS_AON == ON &&
 
 # Clamp each partition's outputs to 0 in the parent, on VDD, with the partition's own enable bit.
 # The clamps are the AND2 cells that det_clamp instantiates, so the strategies map them instead of inserting new ones.
+# Slew repair may size a clamp that drives a long net (the scan outputs run to the west block), so every
+# drive of the AND2 in the top's two Vt flavours is a clamp cell.
 set_isolation ISO_DET_0 -domain PD_DET -elements {u_part_0} -applies_to outputs \
   -isolation_supply SS_AON -clamp_value 0 \
   -isolation_signal {clamp_enable[0]} -isolation_sense high -location parent
@@ -60,7 +62,7 @@ set_isolation ISO_DET_7 -domain PD_DET -elements {u_part_7} -applies_to outputs 
   -isolation_signal {clamp_enable[7]} -isolation_sense high -location parent
 use_interface_cell ISO_DET_CELLS -domain PD_DET \
   -strategy {ISO_DET_0 ISO_DET_1 ISO_DET_2 ISO_DET_3 ISO_DET_4 ISO_DET_5 ISO_DET_6 ISO_DET_7} \
-  -lib_cells {AND2x2_ASAP7_75t_R}
+  -lib_cells {AND2x2_ASAP7_75t_R AND2x4_ASAP7_75t_R AND2x6_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L}
 
 # The partitions' inputs come from always-on logic at the same voltage, so no level shifters are needed
 set_level_shifter NO_SHIFT_DET -domain PD_DET -applies_to both -rule both -no_shift
