@@ -25,41 +25,40 @@ def group_end(text, start):
     sys.exit("damage: unbalanced braces")
 
 
-# Drop the first net of the partition SPEF that joins an input port to a load
-if what == "partition-spef":
-    with open(os.path.join(source, "det_part.spef")) as stream:
+# Drop the first net of a SPEF whose block the test accepts; give the SPEF's text, the net's block and name
+def drop_net(name, accept, missing):
+    with open(os.path.join(source, name)) as stream:
         text = stream.read()
     names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:text.find("*PORTS")], re.MULTILINE))
-    dropped = None
     for block in re.finditer(r"^\*D_NET \*(\d+) .*?^\*END\n", text, re.MULTILINE | re.DOTALL):
-        ports = re.findall(r"^\*P (\S+) I", block.group(0), re.MULTILINE)
-        loads = re.findall(r"^\*I \S+ I", block.group(0), re.MULTILINE)
-        if ports and loads:
-            dropped = (block, ports[0])
-            break
-    if dropped is None:
-        sys.exit("damage: no net from an input port to a load in the partition SPEF")
-    block, port = dropped
+        if accept(block.group(0)):
+            return text, block, names.get(block.group(1), block.group(1))
+    sys.exit(f"damage: {missing}")
+
+
+# Drop the first net of the partition SPEF that joins an input port to a load
+if what == "partition-spef":
+    text, dropped, net = drop_net(
+        "det_part.spef",
+        lambda block: re.search(r"^\*P \S+ I", block, re.MULTILINE) and re.search(r"^\*I \S+ I", block, re.MULTILINE),
+        "no net from an input port to a load in the partition SPEF")
+    port = re.search(r"^\*P (\S+) I", dropped.group(0), re.MULTILINE).group(1)
     with open(os.path.join(target, "det_part.spef"), "w") as stream:
-        stream.write(text[:block.start()] + text[block.end():])
-    print(f"damage: det_part.spef without net {names.get(block.group(1), block.group(1))} of input port {port}")
+        stream.write(text[:dropped.start()] + text[dropped.end():])
+    print(f"damage: det_part.spef without net {net} of input port {port}")
     sys.exit(0)
 
+
 # Drop the first net of the top SPEF that has a driver and a load
-with open(os.path.join(source, "carpinus_det.spef")) as stream:
-    text = stream.read()
-names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:text.find("*PORTS")], re.MULTILINE))
-dropped = None
-for block in re.finditer(r"^\*D_NET \*(\d+) .*?^\*END\n", text, re.MULTILINE | re.DOTALL):
-    connections = re.findall(r"^\*[IP] \S+ ([IOB])", block.group(0), re.MULTILINE)
-    if "O" in connections and "I" in connections:
-        dropped = block
-        break
-if dropped is None:
-    sys.exit("damage: no net with a driver and a load in the top SPEF")
+def driven_and_loaded(block):
+    connections = re.findall(r"^\*[IP] \S+ ([IOB])", block, re.MULTILINE)
+    return "O" in connections and "I" in connections
+
+
+text, dropped, net = drop_net("carpinus_det.spef", driven_and_loaded, "no net with a driver and a load in the top SPEF")
 with open(os.path.join(target, "carpinus_det.spef"), "w") as stream:
     stream.write(text[:dropped.start()] + text[dropped.end():])
-print(f"damage: carpinus_det.spef without net {names.get(dropped.group(1), dropped.group(1))}")
+print(f"damage: carpinus_det.spef without net {net}")
 
 # Misspell one input port in the functional constraints
 with open(os.path.join(source, "carpinus_det_func.sdc")) as stream:
