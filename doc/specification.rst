@@ -886,21 +886,22 @@ Size of the built design
 
 The plan counted 231,000 placed cells, 27,000 in each partition and 15,000
 at the top. The cell report (``make cell-report``) counts the placed cells
-of each level by origin. Run P5's partition and run T9's top give:
+of each level by origin. Run R1, whose partition is the same as run P5's,
+gives:
 
 =========================  ==========  ========  ===================
 Origin                     Partition   Top       Die (8 partitions
                                                  and the top)
 =========================  ==========  ========  ===================
-synthesized cells          25,658      19,156    224,420
+synthesized cells          25,658      18,670    223,934
 taps and end cells         1,925       3,354     18,754
-clock tree                 1,204       557       10,189
-hold buffers               4,163       469       33,773
-timing and slew repair     1,119       1,230     10,182
-total                      34,069      24,766    297,318
+clock tree                 1,204       541       10,173
+hold buffers               4,163       454       33,758
+timing and slew repair     1,119       1,613     10,565
+total                      34,069      24,632    297,184
 =========================  ==========  ========  ===================
 
-The synthesized cells are within 3% of the plan. The 73,000 cells that the
+The synthesized cells are 3.1% below the plan. The 73,000 cells that the
 layout adds are mostly hold buffers, on the SRAM inputs and on the scan
 paths between neighbouring flip-flops (run P5's record), and the taps and
 end cells of the rows. The count goes by the names that each tool gives the

@@ -26,13 +26,14 @@ T7     carpinus_det  sign-off     +66.0 ps       0           +8.2 ps     0      
 T8     carpinus_det  sign-off     +86.2 ps       0           +8.9 ps     0         0      3,219 um2   t8_carpinus_det_clean.rst
 P5     det_part      sign-off     +90.5 ps       0           +8.1 ps     0         0      4,607 um2   p5_det_part_outline.rst
 T9     carpinus_det  sign-off     +102.5 ps      0           +7.6 ps     0         0      3,141 um2   t9_carpinus_det_outline.rst
-T10    carpinus_det  GDS          +55.6 ps       0           +6.8 ps     0         n/a    3,239 um2   t10_carpinus_det_slew.rst
+T10    carpinus_det  sign-off     +55.6 ps       0           +1.2 ps     0         0      3,141 um2   t10_carpinus_det_slew.rst
+R1     both          release      +55.6 ps       0           +1.2 ps     0         0      3,141 um2   r1_release.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.
-P2's, P3's, P4's, P5's, T4's, T6's, T7's, T8's and T9's slacks are sign-off's, on the final database, over all modes at the SS, TT and FF corners.
+P2's, P3's, P4's, P5's, T4's, T6's, T7's, T8's, T9's, T10's and R1's slacks are sign-off's, on the final database, over all modes at the SS, TT and FF corners.
 T5's slacks are the flow's own final report, before the clock balance stage existed.
-T10's slacks are the flow's own final report; only sign-off's electrical check has run on it.
+R1's slacks and cell area are the top's; its partition has P5's figures.
 T3's slacks are the flow's own after repair at global routing, on the RTL of commit aa2a39b.
 I1 and I2 changed only the top's grid; their figures are IR drop estimates, in their records.
 
