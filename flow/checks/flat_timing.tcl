@@ -7,14 +7,7 @@ set partitions {u_part_0 u_part_1 u_part_2 u_part_3 u_part_4 u_part_5 u_part_6 u
 set tag "flat $mode $corner:"
 file mkdir $out
 set results [open $out/results.txt w]
-
-# Record one figure for the driver
-proc result {name args} {
-  global results tag
-  puts $results "$name [join $args { }]"
-  flush $results
-  puts "$tag $name [join $args { }]"
-}
+source flow/scripts/sta_checks.tcl
 
 # Run a command with its report captured, and keep its errors
 proc capture {script} {
@@ -28,42 +21,17 @@ proc capture {script} {
   return $text
 }
 
-# Read the kit's views of the corner, kit first so that times stay in ps. The sequential views come
-# from the driver's copies, whose clock gates pass the clock while scan_en holds them open.
-suppress_msg 1212
-set process [dict get {slow SS fast FF} $corner]
-set kit_groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} $kit_groups {
-    set folder $::env(PLATFORM_DIR)/lib/NLDM
-    if {$group eq "SEQ"} {
-      set folder $::env(FLAT_SEQ_VIEWS)
-    }
-    read_liberty [glob $folder/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
-  }
-}
-
-# Read the SRAMs' typical views, which serve both corners under the extra derate
-set srams {fakeram7_128x64 fakeram7_64x256}
-foreach sram $srams {
-  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$sram.lib
-}
+# Read the kit's views of the corner, and the SRAMs' typical views, which serve both corners under the
+# extra derate
+read_kit_views $corner $::env(FLAT_SEQ_VIEWS)
+set srams [read_sram_views]
 puts "$tag libraries read"
 
 # Link both levels. Physical cells without a view become black boxes, and any other black box fails.
 read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design carpinus_det
-set black_boxes {}
-foreach cell [get_cells -hierarchical *] {
-  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ni {"" NULL}} {
-    continue
-  }
-  set master [get_property $cell ref_name]
-  if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-    lappend black_boxes "[get_full_name $cell] ($master)"
-  }
-}
+set black_boxes [black_box_list]
 result instances [llength [get_cells -hierarchical *]]
 result black_boxes [llength $black_boxes] {*}[lrange $black_boxes 0 9]
 
@@ -100,7 +68,6 @@ puts "$tag parasitics read"
 
 # Sort the drivers that no SPEF annotates, wholly or in part. A driver without a load (a clock tree
 # dummy load, a spare tie cell, an unused input port) starts no timed wire, so it is only counted.
-source flow/scripts/annotation.tcl
 set annotation [capture {report_parasitic_annotation -report_unannotated}]
 set annotation_file [open $out/annotation.rpt w]
 puts -nonewline $annotation_file $annotation
@@ -131,60 +98,16 @@ set setup_file [open $out/check_setup.rpt w]
 puts $setup_file $setup_text
 close $setup_file
 
-# Find the object of a name that check_setup lists
-proc pin_or_port {name} {
-  set found [get_pins -quiet $name]
-  if {$found eq ""} {
-    set found [get_ports -quiet $name]
-  }
-  return $found
-}
-
-# Sort the endpoints that check_setup calls unconstrained. A constant pin is idle, and a set_max_delay
-# from an input without input delay (the synchronizers and scan inputs) bounds its endpoint, as at sign-off.
-set unconstrained {}
-set idle 0
-set bounded 0
-foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
-  foreach name [lrange $finding 1 end] {
-    set pin [pin_or_port $name]
-    if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
-      incr idle
-      continue
-    }
-    set timed 0
-    if {$pin ne ""} {
-      foreach end [find_timing_paths -to $pin -path_delay max] {
-        if {![$end is_unconstrained]} {
-          set timed 1
-        }
-      }
-    }
-    if {$timed} {
-      incr bounded
-    } else {
-      lappend unconstrained $name
-    }
-  }
-}
+# Sort the endpoints that check_setup calls unconstrained
+set endpoints [sort_unconstrained]
+set unconstrained [dict get $endpoints unconstrained]
 result unconstrained [llength $unconstrained] {*}[lrange $unconstrained 0 9]
-result bounded_endpoints $bounded
-result idle_endpoints $idle
+result bounded_endpoints [dict get $endpoints bounded]
+result idle_endpoints [dict get $endpoints idle]
 
-# Count the other setup faults: unclocked or doubly clocked registers, loops, and stray generated clocks
-set faults {}
-foreach finding [sta::check_timing_cmd 0 0 1 1 0 1 1] {
-  lappend faults "[lindex $finding 0] [lrange $finding 1 3]"
-}
+# Count the other setup faults
+set faults [setup_fault_list]
 result setup_faults [llength $faults] {*}$faults
-
-# Convert a slack to ps, or to "none" where no path is constrained
-proc slack_ps {value} {
-  if {abs($value) > 1e20} {
-    return none
-  }
-  return [format %.1f $value]
-}
 
 # Report the corner's slack: setup at the slow corner only, hold at both
 set sides {min}

@@ -54,7 +54,6 @@ Open:
 - Global routing repairs no timing, because setup repair on the routes' estimates stalled once the slew limit bound the partitions' pins (run T10's record). The top comes out of the clock balance at +56.0 ps of setup at SS before the hold buffers, against T9's +105.0 ps.
 - The clock balance, hold and hold buffer stages time the top with both corners in one session, so they read the fast corner's hold a few ps worse than sign-off does and repair a little more than sign-off needs.
 - The stage scripts of the two levels share code (the partition's under `flow/scripts`, the top's under `flow/carpinus_det`), and the top's routed stages repeat the same opening lines. Merging them changes the stages' inputs and so rebuilds both levels.
-- Flat timing and the hand-off read-back share their parsing of sta's annotation report (`flow/scripts/annotation.tcl`), but still repeat other code: the sorting of the endpoints that `check_setup` calls unconstrained, the result lines, the library reading and the black-box loop.
 - The top's timing views give `clk_det` a fall-edge clock tree path about 90 ps above the rise (run R1), because the top's registers take the rising edge only. A clock tree tool that averages the two would clock the SoC's registers at the ports about 70 ps early at SS. The integration notes say to balance to the rise values.
 - Sign-off's well check counts only the tap cells that the top places and judges no cell that only a partition places; the own well tap check covers those.
 - Power-on order: `det_rst_n` must rise no earlier than `hresetn` (the specification's resets section), because the four-state simulation cannot show that an arbitrary first request is harmless. Resetting the two request synchronizers' consumers would remove the rule.
