@@ -121,7 +121,7 @@ partition's isolation register, gated by ``test_mode``. The strategies map
 onto the 69 clamp gates of each partition that the netlist already holds,
 and add no cells. The clamps are ``AND2x2_ASAP7_75t_R`` as synthesized, and
 the UPF names every drive of the AND2 in both of the top's Vt flavours,
-because slew repair sizes the clamps of long nets. In run R1 the two
+because slew repair sizes the clamps of long nets. In run R2 the two
 ``scan_out`` clamps of ``u_part_2`` to ``u_part_7`` are ``AND2x4`` or
 ``AND2x6``.
 
@@ -241,19 +241,19 @@ them.
 The table below gives the insertion delay of each clock port, that is, the
 mean clock arrival at the block's port registers as sign-off measures it.
 The port budgets count from this arrival, so balance the registers on your
-side of each interface to the clock at the port plus this delay. In run R1
+side of each interface to the clock at the port plus this delay. In run R2
 the port registers of each clock stood within 13.5 ps of their mean at every
 corner.
 
 ===========  ================  ======  ===============
 Port         Corner            Run     Insertion delay
 ===========  ================  ======  ===============
-``clk_det``  slow (SS)         R1      709.0 ps
-``clk_det``  typical (TT)      R1      533.2 ps
-``clk_det``  fast (FF)         R1      430.6 ps
-``hclk``     slow (SS)         R1      80.9 ps
-``hclk``     typical (TT)      R1      59.1 ps
-``hclk``     fast (FF)         R1      47.3 ps
+``clk_det``  slow (SS)         R2      709.0 ps
+``clk_det``  typical (TT)      R2      533.2 ps
+``clk_det``  fast (FF)         R2      430.6 ps
+``hclk``     slow (SS)         R2      80.9 ps
+``hclk``     typical (TT)      R2      59.1 ps
+``hclk``     fast (FF)         R2      47.3 ps
 ===========  ================  ======  ===============
 
 The timing views give each clock pin the earliest and latest clock arrival
@@ -263,7 +263,7 @@ that reads them as the block's insertion delay therefore balances your
 registers to the port registers. The registers inside the partitions never
 meet your logic, so the views leave them out. Balance to the rise values,
 because the port registers take the rising edge. The fall values of
-``clk_det`` stand about 90 ps higher at SS in run R1 (rise 680.6 ps to
+``clk_det`` stand about 90 ps higher at SS in run R2 (rise 680.6 ps to
 719.6 ps, fall 765.1 ps to 812.7 ps).
 
 Resets
@@ -380,7 +380,7 @@ Chain           Clock    Flip-flops                                 Length
 17              hclk     the top's hclk flip-flops                  149
 ==============  =======  =========================================  ======
 
-The lengths are those of run R1, whose netlists are the ones in the
+The lengths are those of run R2, whose netlists are the ones in the
 hand-off set. Chain 16 is the longest, so a full load takes 4,019 shift
 cycles (40.2 us at 100 MHz). The tester budget of the scan ports is in the
 Port budgets table.
@@ -444,13 +444,13 @@ typical-only, and three kinds of figure rest on them.
 * IR drop. The drops are computed from that power, so they are estimates as
   well.
 
-The figures below are those of run R1.
+The figures below are those of run R2.
 
 =========================  ====  ====================================  =====
 Figure                     Run   Value (estimate)                      Limit
 =========================  ====  ====================================  =====
-workload power, block      R1    341.7 mW
-workload power, partition  R1    41.23 mW
-IR drop, top               R1    VDD 0.98%, VSS 1.33%, VDD_DET 1.29%   1.6%
-IR drop, partition         R1    0.48%                                 0.8%
+workload power, block      R2    341.7 mW
+workload power, partition  R2    41.23 mW
+IR drop, top               R2    VDD 0.98%, VSS 1.33%, VDD_DET 1.29%   1.6%
+IR drop, partition         R2    0.48%                                 0.8%
 =========================  ====  ====================================  =====

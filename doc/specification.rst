@@ -886,7 +886,7 @@ Size of the built design
 
 The plan counted 231,000 placed cells, 27,000 in each partition and 15,000
 at the top. The cell report (``make cell-report``) counts the placed cells
-of each level by origin. Run R1, whose partition is the same as run P5's,
+of each level by origin. Run R2, the release run, whose partition is the same as run P5's,
 gives:
 
 =========================  ==========  ========  ===================

@@ -28,12 +28,13 @@ P5     det_part      sign-off     +90.5 ps       0           +8.1 ps     0      
 T9     carpinus_det  sign-off     +102.5 ps      0           +7.6 ps     0         0      3,141 um2   t9_carpinus_det_outline.rst
 T10    carpinus_det  sign-off     +55.6 ps       0           +1.2 ps     0         0      3,141 um2   t10_carpinus_det_slew.rst
 R1     both          release      +55.6 ps       0           +1.2 ps     0         0      3,141 um2   r1_release.rst
+R2     both          release      +55.6 ps       0           +1.2 ps     0         0      3,141 um2   r2_release.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.
-P2's, P3's, P4's, P5's, T4's, T6's, T7's, T8's, T9's, T10's and R1's slacks are sign-off's, on the final database, over all modes at the SS, TT and FF corners.
+P2's, P3's, P4's, P5's, T4's, T6's, T7's, T8's, T9's, T10's, R1's and R2's slacks are sign-off's, on the final database, over all modes at the SS, TT and FF corners.
 T5's slacks are the flow's own final report, before the clock balance stage existed.
-R1's slacks and cell area are the top's; its partition has P5's figures.
+R1's and R2's slacks and cell area are the top's; their partition has P5's figures.
 T3's slacks are the flow's own after repair at global routing, on the RTL of commit aa2a39b.
 I1 and I2 changed only the top's grid; their figures are IR drop estimates, in their records.
 
@@ -43,3 +44,6 @@ a failing test.
 
 T8 is the build of a clean checkout by ``make``: the partition of run P4 and the top,
 each signed off whole with SIGNOFF PASS (its record gives the invocations and commits).
+
+R2 is release 1.0: one ``make signoff RELEASE=1`` from an empty build folder at commit 924e0cd,
+with SIGNOFF PASS at both levels under the release bars and every own check passing.

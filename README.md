@@ -4,9 +4,9 @@ Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, 
 
 ![Routed top](runs/carpinus_det_final.png)
 
-The picture is the routed top of run R1: the eight partitions in one row, the north and south strips and the 20 um west block with the top's cells, supply straps left out.
+The picture is the routed top of run R2, release 1.0: the eight partitions in one row, the north and south strips and the 20 um west block with the top's cells, supply straps left out.
 
-The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). Run R1 built both levels with `make signoff RELEASE=1` from an empty build folder, in two invocations (its record says why), and ran both levels' sign-off under the release bars at commit ea226bf. The partition is signed off: SIGNOFF PASS under the release bars. The top is not signed off. Its release sign-off passed every check except the faults. That check failed because the power intent check failed on the unplanted copy: the UPF named only `AND2x2_ASAP7_75t_R` as the clamp cell, and the top's slew repair had sized 12 `scan_out` clamps to `AND2x4` and `AND2x6`. The UPF now names every AND2 drive (commit 56de26a), and on R1's netlist the check then resolves all 552 clamps. Sign-off without the release bars, run on run T10, which is the same layout, passed every check except the record, which was then renewed. The project's own checks on R1 passed 8 of 9; the power intent check was the ninth. Release 1.0 is not made.
+The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10. Later commits change no stage input: they record R2, and let flat timing and the hand-off read-back take their common procedures from one file (0440bfe), whose results on the same layout are unchanged.
 
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -14,52 +14,53 @@ RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, all engines on 36,000-bit sectors | at least 7,900 LLRs per 1,000 clk_det cycles | 7,979 | R1 bench, both levels |
-| Throughput, staggered sector starts | at least 7,900 | 7,941 | R1 bench, both levels |
-| Every LLR against the reference model | bit-exact | the bench runs pass at both levels; gate-level runs from random starts pass at both levels (18 of 18) | R1 |
-| Coverage from the testbench | 90% of lines and branches | partition 99.8% and 99.4%, top 99.0% and 98.8% | R1 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 90%, top 86.7% and 95% | R1 |
-| Partition size | about 27,000 cells | 27,421 synthesized, 34,069 placed with taps | R1 cell report |
-| Top size | about 15,000 cells | 18,122 synthesized, 24,632 placed with taps | R1 cell report |
-| Partition outline | at most 16,450 um2 | 16,400 um2 (100 um by 164 um) | R1 |
-| Die | at most 180,000 um2 | 174,600 um2 (900 um by 194 um) | R1 |
-| Partition timing, all modes, slow and fast | met with 5% OCV | setup +90.5 ps, hold +8.1 ps | R1 |
-| Top timing, all modes, slow and fast | met with 5% OCV | setup +55.6 ps, hold +1.2 ps (FF, on the `smp_data` inputs) | R1 |
-| Top clocks | skew, port skew and slew within the specification | skew 24.7 ps, port skew 13.5 ps, slew 50.2 ps | R1 |
-| Top electrical limits | no pin over the slew, capacitance or fanout limit | none, the partitions' pins included; the worst slew 306.6 ps against 320 ps | R1 |
-| Flat timing across the hierarchy | met | setup +55.6 ps, hold +16.2 ps at SS and +8.1 ps at FF, every mode; across the partition boundary at FF +39.7 ps into and +15.7 ps out of the partitions | R1 flat timing |
-| Partition utilization | 53% routed, within half a point | 53.02% | R1 cell report |
-| Channels between partitions | at most 12 um | 10.016 um | R1 cell report |
-| SLVT share | at most 25% per level | 15.7% partition, 0% top | R1 cell report |
-| Static IR drop, partition | 0.8% | 0.48% at 41.23 mW (typical-only SRAM power, estimate) | R1 |
-| Static IR drop, top | 1.6% on each net | VDD 0.98%, VSS 1.33%, VDD_DET 1.29% (typical-only SRAM power, estimate) | R1 |
-| Partition grids on VDD_DET only, top cells on VDD only | LVS of the final GDS | passes; every n-well tapped | R1 supply LVS, well taps |
-| Deck | no judged marker | 0 at both levels (the top's deck ran on 360 of 1,800 windows) | R1 |
-| Scan shift, 18 chains, isolation preset | every chain passes | passes on the final netlists | R1 scan-shift |
-| Four-state top netlist, partitions unknown while off | nothing unknown past the clamps, one sector per engine matches | passes at two hclk phases on the final netlist | R1 xcheck-netlist |
-| Power intent | every UPF name resolves in the final netlist | R1: 12 of the 552 clamps unresolved, sized by slew repair to cells that the UPF did not name; after the fix (56de26a), all 552 resolve on R1's netlist, eight strategies, each on its own enable bit | R1 upf-check, and `make upf-check` at 56de26a |
-| Hand-off set and read-back | every view reads back, no unannotated net, unconstrained endpoint or unmatched constraint | passes in 3 modes at 3 corners (R1's set carries the UPF from before the fix) | R1 handoff-check |
+| Throughput, all engines on 36,000-bit sectors | at least 7,900 LLRs per 1,000 clk_det cycles | 7,979 | R2 bench, both levels |
+| Throughput, staggered sector starts | at least 7,900 | 7,941 | R2 bench, both levels |
+| Every LLR against the reference model | bit-exact | the bench runs pass at both levels; gate-level runs from random starts pass at both levels (18 of 18) | R2 |
+| Coverage from the testbench | 90% of lines and branches | partition 99.8% and 99.4%, top 99.0% and 98.8% | R2 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 90%, top 86.7% and 95% | R2 |
+| Partition size | about 27,000 cells | 27,421 synthesized, 34,069 placed with taps | R2 cell report |
+| Top size | about 15,000 cells | 18,122 synthesized, 24,632 placed with taps | R2 cell report |
+| Partition outline | at most 16,450 um2 | 16,400 um2 (100 um by 164 um) | R2 |
+| Die | at most 180,000 um2 | 174,600 um2 (900 um by 194 um) | R2 |
+| Partition timing, all modes, slow and fast | met with 5% OCV | setup +90.5 ps, hold +8.1 ps | R2 |
+| Top timing, all modes, slow and fast | met with 5% OCV | setup +55.6 ps, hold +1.2 ps (FF, on the `smp_data` inputs) | R2 |
+| Top clocks | skew, port skew and slew within the specification | skew 24.7 ps, port skew 13.5 ps, slew 50.2 ps | R2 |
+| Top electrical limits | no pin over the slew, capacitance or fanout limit | none, the partitions' pins included; the worst slew 306.6 ps against 320 ps | R2 |
+| Flat timing across the hierarchy | met | setup +55.6 ps, hold +16.2 ps at SS and +8.1 ps at FF, every mode; across the partition boundary at FF +39.7 ps into and +15.7 ps out of the partitions | R2 flat timing |
+| Partition utilization | 53% routed, within half a point | 53.02% | R2 cell report |
+| Channels between partitions | at most 12 um | 10.016 um | R2 cell report |
+| SLVT share | at most 25% per level | 15.7% partition, 0% top | R2 cell report |
+| Static IR drop, partition | 0.8% | 0.48% at 41.23 mW (typical-only SRAM power, estimate) | R2 |
+| Static IR drop, top | 1.6% on each net | VDD 0.98%, VSS 1.33%, VDD_DET 1.29% (typical-only SRAM power, estimate) | R2 |
+| Partition grids on VDD_DET only, top cells on VDD only | LVS of the final GDS | passes; every n-well tapped | R2 supply LVS, well taps |
+| Deck | no judged marker | 0 at both levels (the top's deck ran on 360 of 1,800 windows) | R2 |
+| Scan shift, 18 chains, isolation preset | every chain passes | passes on the final netlists | R2 scan-shift |
+| Four-state top netlist, partitions unknown while off | nothing unknown past the clamps, one sector per engine matches | passes at two hclk phases on the final netlist | R2 xcheck-netlist |
+| Power intent | every UPF name resolves in the final netlist | all 552 clamps resolve, eight strategies, each on its own enable bit | R2 upf-check |
+| Hand-off set and read-back | every view reads back, no unannotated net, unconstrained endpoint or unmatched constraint | passes in 3 modes at 3 corners; the manifest names commit 924e0cd and run R2 | R2 handoff-check |
 
 The SRAM models are typical-only, so every SRAM-bound timing figure, and power and IR drop, are estimates.
 
+| Sign-off, partition | SIGNOFF PASS under the release bars | SIGNOFF PASS det_part, 29 passed | R2 |
+| Sign-off, top | SIGNOFF PASS under the release bars | SIGNOFF PASS carpinus_det, 31 passed, 10 of 10 faults | R2 |
+| One `make signoff` from an empty build folder | within six hours | 17,267 s (4 h 47 min) | R2 |
+
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench; constraints in all three modes, with the scan ports timed against the tester's budget in shift; the partition on the 53% outline, from synthesis to GDS and its per-corner views, signed off whole under the release bars (run R1, the same layout as run P5); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the new outline to GDS with no pin over a slew limit, its sign-off without the release bars failing only the record, since renewed (run T10, the same layout as R1's top); the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
+Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench; constraints in all three modes, with the scan ports timed against the tester's budget in shift; the partition on the 53% outline, from synthesis to GDS and its per-corner views, signed off whole under the release bars (runs R1 and R2, the same layout as run P5); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the new outline to GDS with no pin over a slew limit, signed off whole under the release bars with all ten planted faults shown (run R2, the same layout as run T10); one `make signoff RELEASE=1` from an empty build folder in 4 h 47 min (run R2); release 1.0 at commit 924e0cd; the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
 
 Open:
-- The top is not signed off under the release bars. Run R1's release sign-off failed only the faults check, because the power intent check failed on the unplanted copy with the UPF of that commit. The UPF is fixed (56de26a), but neither a release sign-off nor the hand-off set has run again since. The next run is one `make signoff RELEASE=1` from an empty build folder at the head. No stage input has changed since R1, which rebuilt the layouts of runs P5 and T10 exactly.
-- `make signoff` has not run as one invocation from an empty build folder. Run R1 took two: the first, at e4779e8, built the partition (5,878 s) and the top up to detailed routing, and its sign-off branch stopped because the sign-off command refuses `--record` with `--release`; the second, at ea226bf on the same folder, went on from there. The partition and top that R1 built are the same as runs P5 and T10 (DEF and netlist alike, apart from the date line).
-- Top hold at FF is +1.2 ps on the `smp_data` inputs (R1). Their budget counts from a register in the south strip, and the capturing registers in the north strip are clocked about 60 ps later; the flow's own report, with both corners in one session, read +6.8 ps there.
+- Top hold at FF is +1.2 ps on the `smp_data` inputs (R2). Their budget counts from a register in the south strip, and the capturing registers in the north strip are clocked about 60 ps later; the flow's own report, with both corners in one session, read +6.8 ps there.
 - Nothing but the slew repair on the extracted routes, which can only size a crossing's driver, keeps the nets that cross the partition row under the limit: routing them at twice the width and spacing left detailed routing at 12 violations (run T10's record).
 - Global routing repairs no timing, because setup repair on the routes' estimates stalled once the slew limit bound the partitions' pins (run T10's record). The top comes out of the clock balance at +56.0 ps of setup at SS before the hold buffers, against T9's +105.0 ps.
 - The clock balance, hold and hold buffer stages time the top with both corners in one session, so they read the fast corner's hold a few ps worse than sign-off does and repair a little more than sign-off needs.
 - The stage scripts of the two levels share code (the partition's under `flow/scripts`, the top's under `flow/carpinus_det`), and the top's routed stages repeat the same opening lines. Merging them changes the stages' inputs and so rebuilds both levels.
-- The top's timing views give `clk_det` a fall-edge clock tree path about 90 ps above the rise (run R1), because the top's registers take the rising edge only. A clock tree tool that averages the two would clock the SoC's registers at the ports about 70 ps early at SS. The integration notes say to balance to the rise values.
+- The top's timing views give `clk_det` a fall-edge clock tree path about 90 ps above the rise (runs R1 and R2), because the top's registers take the rising edge only. A clock tree tool that averages the two would clock the SoC's registers at the ports about 70 ps early at SS. The integration notes say to balance to the rise values.
 - Sign-off's well check counts only the tap cells that the top places and judges no cell that only a partition places; the own well tap check covers those.
 - Power-on order: `det_rst_n` must rise no earlier than `hresetn` (the specification's resets section), because the four-state simulation cannot show that an arbitrary first request is harmless. Resetting the two request synchronizers' consumers would remove the rule.
 - Mutant survivors of the testbench. The clamp gates and the `test_mode` gating of the clamp enable cannot show there, because the partitions' RTL holds its outputs at 0 whenever it is isolated, the testbench may not reach inside the design, and the mutant runs simulate the design flattened. The four-state RTL simulation drives every partition output with random values while VDD_DET is off and fails on a clamp that stays open or a stuck `test_mode` gate (`make xcheck-rtl BAD=2` to `4`), and the netlist simulation does so with unknown values. The other survivors are an extra warm-up read in a bubble slot (caught only by the RTL's own SRAM assertion, which mutant runs leave out), bit 0 of the warm-up unit's last-index comparison (every sector is a whole number of 8-bit beats, so that index is always odd), the `busy` terms of the partition's input, window and network, which the drain's open-sector table and 16-cycle hold cover, the port-reset gate of `smp_credit`, whose credits the dispatcher ignores while the engine is reset, and the stall enables of the backward unit's data select and one reorder entry.
 - The scan shift simulation is two-state and tests shift only, not capture; its isolation case holds the isolation registers by a force. No capture mode is constrained, so `scan_en` has no budget.
-- Release 1.0 is not made.
 
 ## Using the repository
 
