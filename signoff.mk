@@ -68,4 +68,13 @@ $(SIGNOFF_BRANCHES): signoff-branch-%:
 signoff:
 	@+rm -rf $(SIGNOFF_LOGS); start=$$(date +%s); \
 	$(BRANCH_MAKE) -j 2 signoff-branches; \
+	$(MAKE) --no-print-directory stage-hashes > /dev/null; echo "signoff: stage hashes in build/stage_hashes.txt"; \
 	$(call branch_summary,signoff,$(SIGNOFF_LOGS),$(SIGNOFF_STEPS),$(SIGNOFF_STEPS))
+
+# Hashes of each level's stage products in build order, so that a rebuild elsewhere can be compared
+# with this one stage by stage
+.PHONY: stage-hashes
+stage-hashes:
+	@cd build && for level in det_part carpinus_det; do \
+	  ls -d $$level/1_synth.v $$level/*.odb $$level/*.spef $$level/6_final.* $$level/views/* 2>/dev/null | LC_ALL=C sort -u | xargs -r sha256sum; \
+	done | tee stage_hashes.txt

@@ -73,6 +73,8 @@ carpinus_det-synth: $(TOP)/1_synth.v
 
 STAMP_SETTINGS_1_synth = $(TOP_DONT_USE)
 $(TOP_STAMPS)/1_synth: flow/carpinus_det/config.mk flow/carpinus_det/canonicalize.tcl $(TOP_VERILOG) $(TOP_SDC) $(DET_PART_LEF)
+# The netlist leaves out the source attributes, which hold the checkout's path, so that every clone
+# gives the same file
 $(TOP)/1_synth.v: $(TOP_STAMPS)/1_synth
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP)
@@ -84,7 +86,7 @@ $(TOP)/1_synth.v: $(TOP_STAMPS)/1_synth
 	  DET_PART_LEF="$(abspath $(DET_PART_LEF))" \
 	  $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	cp $(TOP_ORFS)/reports/asap7/carpinus_det/base/synth_stat.txt $(TOP)/1_synth_stat.txt
-	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	sed -E '/^\s*\(\* src = "[^"]*" \*\)\s*$$/d' $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@
 
 # Floorplan: outline, partitions, rows and pins, then taps and the power grid with its bumps
 carpinus_det-floorplan: $(TOP)/2_3_power.odb

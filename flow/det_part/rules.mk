@@ -35,6 +35,8 @@ det_part-synth: $(PART)/1_synth.v
 
 STAMP_SETTINGS_1_synth = $(PART_DONT_USE) $(PART_PARAMS)
 $(PART_STAMPS)/1_synth: flow/det_part/config.mk $(PART_VERILOG)
+# The netlist leaves out the source attributes, which hold the checkout's path, so that every clone
+# gives the same file
 $(PART)/1_synth.v: $(PART_STAMPS)/1_synth
 	rm -rf $(PART_ORFS)
 	mkdir -p $(PART)
@@ -46,7 +48,7 @@ $(PART)/1_synth.v: $(PART_STAMPS)/1_synth
 	  VERILOG_TOP_PARAMS="$(PART_PARAMS)" \
 	  $(PART_ORFS_RESULTS)/1_2_yosys.v
 	cp $(PART_ORFS)/reports/asap7/det_part/base/synth_stat.txt $(PART)/1_synth_stat.txt
-	cp $(PART_ORFS_RESULTS)/1_2_yosys.v $@
+	sed -E '/^\s*\(\* src = "[^"]*" \*\)\s*$$/d' $(PART_ORFS_RESULTS)/1_2_yosys.v > $@
 
 # Floorplan: outline, SRAMs and pins, taps, power grid, scan flops
 det_part-floorplan: $(PART)/2_floorplan.odb
