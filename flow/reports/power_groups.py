@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 import tomllib
 
@@ -12,6 +13,7 @@ GROUPS = ["clock network", "registers", "SRAMs", "hold buffers", "other combinat
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_ANTENNACELL"}
 LOGIC_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
 CLOCK_CELLS = ("BUF", "INV", "CKINV", "ICG")
+HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
 
 
 def fail(text):
@@ -94,7 +96,8 @@ def place(name, master, kind, register, clock, srams, partitions):
         return "clock network" if master.startswith(CLOCK_CELLS) and not register else None
     if register:
         return "registers" if kind == "CORE" else None
-    if name.startswith("hold"):
+    # Hold repair names its buffers holdN, inside a module's hierarchy too (u_dispatch/hold7045)
+    if HOLD_BUFFER.search(name):
         return "hold buffers" if master.startswith("BUF") and kind == "CORE" else None
     if kind in PHYSICAL_TYPES:
         return "physical"
