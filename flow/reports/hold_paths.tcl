@@ -73,7 +73,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [plain [$inst getName]]
-  set driver [[[$inst findITerm A] getNet] getName]
   set driver_pins {}
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -93,7 +92,9 @@ foreach inst [$block getInsts] {
     set buffered($endpoint) $end_pin
   }
   puts $trace [join [list $name [join $driver_pins ,] [join [final_loads $inst] ,] $endpoint $slack] \t]
-  incr count
+  if {[incr count] % 500 == 0} {
+    puts "hold-paths: $count hold buffers traced"
+  }
 }
 close $trace
 puts "hold-paths: $count hold buffers traced to $out/hold_buffers.tsv"

@@ -219,6 +219,20 @@ def report_terms(title, paths, margin):
     print(f"Buffers on paths that need none: {spare} without a margin, {spare_margin} with the flow margin")
 
 
+def report_typical(title, paths):
+    """Terms of the path with the median need among buffered paths."""
+    buffered = sorted((p for p in paths if p["buffers"]), key=lambda p: p["need"])
+    if not buffered:
+        return
+    typical = buffered[len(buffered) // 2]
+    print(f"\nTypical {title}: {typical['startpoint']} to {typical['endpoint']}")
+    for key in ("launch", "capture", "common_pin", "skew_nominal", "derate_own", "derate_common", "crpr",
+                "uncertainty", "hold_time", "clock_to_q", "wire", "cell_delay", "need", "buffers",
+                "buffer_delay", "slack"):
+        value = typical.get(key)
+        print(f"  {key:<16}{value:.1f}" if isinstance(value, float) else f"  {key:<16}{value}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -329,6 +343,7 @@ def main():
     for route, members in biggest[:3]:
         paths = list({id(path): path for _, path in members if path is not None}.values())
         report_terms(f"{args.level}, {route}", paths, args.hold_margin)
+        report_typical(f"path of {route}", paths)
 
     # Break down the hold requirement by endpoint group
     by_group = collections.defaultdict(list)
@@ -364,15 +379,8 @@ def main():
               f"{sum(1 for p in buffered if p['need'] > 0)} with no margin")
 
     # Show one typical buffered scan path
-    buffered = sorted((p for p in scan if p["buffers"]), key=lambda p: p["need"])
-    if buffered:
-        typical = buffered[len(buffered) // 2]
-        print(f"\nTypical buffered scan path: {typical['startpoint']} to {typical['endpoint']}")
-        for key in ("launch", "capture", "common_pin", "skew_nominal", "derate_own", "derate_common", "crpr",
-                    "uncertainty", "hold_time", "clock_to_q", "wire", "cell_delay", "need", "buffers",
-                    "buffer_delay", "slack"):
-            value = typical[key]
-            print(f"  {key:<16}{value:.1f}" if isinstance(value, float) else f"  {key:<16}{value}")
+    report_typical("buffered scan path", scan)
+
     print(f"HOLD REPORT DONE {args.level}")
 
 

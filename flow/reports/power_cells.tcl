@@ -12,7 +12,7 @@ proc plain {object} {
   string map {\\ {}} [get_full_name $object]
 }
 
-# Mark the drivers of every clock net below each clock port
+# Mark the drivers of every clock net below each clock port, the port aside
 foreach port $clock_ports {
   set entries [clock_network $port]
   foreach entry [lrange $entries 1 end] {
