@@ -105,7 +105,8 @@ proc origins {level block} {
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type in {BLOCK CORE_SPACER}} continue
-    set name [$inst getName]
+    # Match the leaf name, since repair inside a module's hierarchy names its cells u_dispatch/hold7045
+    set name [lindex [split [$inst getName] /] end]
     if {$type eq "CORE_WELLTAP"} {
       dict incr counts taps
     } elseif {[regexp {^(clkbuf|clkload|delaybuf|clk_)} $name]} {
