@@ -4,8 +4,9 @@ export PROJECT_ROOT := $(abspath .)
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Threads of every tool run, pinned so that runs repeat exactly
-THREADS ?= 8
+# Threads of every tool run, pinned so that runs repeat exactly. Only make's command line sets them,
+# never the environment.
+THREADS = 8
 export THREADS
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)

@@ -47,7 +47,10 @@ Same layouts as R1, P5 and T10
 R2's partition has the same final DEF and netlist as runs P5 and R1, and
 R2's top the same final DEF and netlist as runs T10 and R1, apart from the
 date line. The layout pictures are the same files as those in ``runs/``.
-Every stage's threads are pinned, so one ``make`` repeats the layout.
+Every stage's threads are pinned, but that alone does not make one ``make``
+repeat the layout: a build of the same flow on another machine gave other
+layouts, because ``optimize_mirroring`` chooses differently from one run to
+the next (run H2's record).
 
 Partition sign-off
 ==================

@@ -5,8 +5,8 @@ TOP_ORFS := $(PROJECT_ROOT)/$(TOP)/orfs
 TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/carpinus_det/base
 # Threads of the top's stages, and of its routing stages, which in make signoff start after the
 # partition's sign-off beside the top's flow has ended
-TOP_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 14
+TOP_THREADS = 8
+TOP_ROUTE_THREADS = 14
 TOP_STAMPS := $(TOP)/stamps
 
 # RTL as listed in the design file; the partitions inside it are black boxes

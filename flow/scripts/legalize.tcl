@@ -7,9 +7,9 @@ source flow/scripts/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Legalize, then fail on any overlap, gap or cell off its row
+# Legalize, then fail on any overlap, gap or cell off its row. optimize_mirroring is left out, because it
+# mirrors a different cell from one run to the next and so keeps the layout from repeating.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Report placed timing at the slow corner

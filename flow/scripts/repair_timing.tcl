@@ -28,9 +28,8 @@ report_tns -digits 1
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Legalize the new buffers
+# Legalize the new buffers, with no mirroring (see the legalization stage)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 source flow/scripts/check_supplies.tcl
