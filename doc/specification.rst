@@ -893,19 +893,20 @@ gives:
 Origin                     Partition   Top       Die (8 partitions
                                                  and the top)
 =========================  ==========  ========  ===================
-synthesized cells          25,658      18,670    223,934
+synthesized cells          25,658      17,031    222,295
 taps and end cells         1,925       3,354     18,754
 clock tree                 1,204       541       10,173
-hold buffers               4,163       454       33,758
-timing and slew repair     1,119       1,613     10,565
+hold buffers               4,163       1,048     34,352
+timing and slew repair     1,119       2,658     11,610
 total                      34,069      24,632    297,184
 =========================  ==========  ========  ===================
 
-The synthesized cells are 3.1% below the plan. The 73,000 cells that the
+The synthesized cells are 3.8% below the plan. The 75,000 cells that the
 layout adds are mostly hold buffers, on the SRAM inputs and on the scan
 paths between neighbouring flip-flops (run P5's record), and the taps and
 end cells of the rows. The count goes by the names that each tool gives the
-cells it adds, and every other cell counts as synthesized.
+cells it adds, by the leaf name of cells that a tool puts inside one of the top's
+modules, and every other cell counts as synthesized.
 
 Strips, west block and channels
 -------------------------------

@@ -6,7 +6,7 @@ Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, 
 
 The picture is the routed top of run R2, release 1.0: the eight partitions in one row, the north and south strips and the 20 um west block with the top's cells, supply straps left out.
 
-The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10. Later commits change no stage input: they record R2, and let flat timing and the hand-off read-back take their common procedures from one file (0440bfe), whose results on the same layout are unchanged.
+The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10 on this machine. A build of the same flow on another machine of the same kind gave other layouts, with partition setup +84.0 ps and top setup and hold +73.7 ps and +8.4 ps against R2's +90.5, +55.6 and +1.2 ps, because `optimize_mirroring` chooses differently from one run to the next (run H2's record). Later commits leave that command out and write the netlists without source attributes, so they rebuild both levels; release 1.0 stays buildable from its tag `release-1.0`.
 
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
 
