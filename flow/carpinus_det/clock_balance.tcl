@@ -3,7 +3,6 @@
 source $::env(TOP_SCRIPTS)/open.tcl
 source $::env(TOP_SCRIPTS)/clock_settings.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(TOP_SPEF)
 report_worst_slack -max -digits 1
 
 # Read the partition's insertion delay from its view, midway between the earliest and latest register

@@ -2,41 +2,38 @@
 #
 # The threshold swaps of the hold stage cannot slow a path whose cells are RVT already, such as the
 # sample inputs into the dispatcher. This stage inserts hold buffers on the endpoints still under the
-# margin, and repairs the pins that the extracted routes put over the slew limit, which the repair at
-# global routing cannot see since its estimates leave out coupling. It legalizes the new and resized
-# cells and routes again only the nets that meet a new, moved or resized cell.
+# margin, first in a session of the fast corner alone and then in one of the slow corner alone, and
+# in the slow session repairs the pins that the extracted routes put over the slew limit, which the
+# repair at global routing cannot see since its estimates leave out coupling. A session that changes
+# nothing routes nothing. Otherwise it legalizes the new and resized cells and routes again only the
+# nets that meet a new, moved or resized cell.
 
 set ::clock_tree_built 1
-set top_corners {slow fast}
+set top_corners $::env(TOP_CORNER)
 source $::env(TOP_SCRIPTS)/open.tcl
 source $::env(TOP_SCRIPTS)/settings.tcl
 source $::env(TOP_SCRIPTS)/route_settings.tcl
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $top_corners {
-    read_spef -corner $corner $::env(TOP_SPEF)
-}
 set reports [file dirname $::env(TOP_OUT)]/reports
 file mkdir $reports
+set out [file rootname $::env(TOP_OUT)]
 
-proc report_slack {title} {
-    puts $title
-    foreach corner $::top_corners {
-        puts [format "  %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
-    }
-}
-report_slack "Before the hold buffers:"
+puts [format "Before the hold buffers at the %s corner: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $top_corners [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set under [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $final_hold_margin]]
-puts "Hold buffers: $under endpoints under the $final_hold_margin ps margin"
-set over_slew [sta::max_slew_violation_count]
-puts "Slew repair: $over_slew pins over the slew limit on the extracted routes"
-report_check_types -max_slew -violators
+puts "Hold buffers: $under endpoints under the $final_hold_margin ps margin at the $top_corners corner"
+set over_slew 0
+if {$top_corners eq "slow"} {
+    set over_slew [sta::max_slew_violation_count]
+    puts "Slew repair: $over_slew pins over the slew limit on the extracted routes"
+    report_check_types -max_slew -violators
+}
 if {$under == 0 && $over_slew == 0} {
-    write_db $::env(TOP_OUT)
+    write_db $out.odb
+    file copy -force $::env(TOP_SPEF) $out.spef
     exit
 }
 
@@ -74,7 +71,9 @@ global_route -start_incremental
 if {$over_slew} {
     repair_design
 }
-repair_timing -hold -hold_margin $final_hold_margin -verbose
+if {$under} {
+    repair_timing -hold -hold_margin $final_hold_margin -verbose
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -119,24 +118,14 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement -verbose
 global_connect
 if {$violations || ![design_is_routed]} {
-    write_db [file rootname $::env(TOP_OUT)]_failed.odb
+    write_db ${out}_failed.odb
     error "hold buffers: detailed routing left $violations violations or open nets; see $reports/5_5_route_drc.rpt"
 }
 
-# Write the database first, since extraction drops the router's patches, then time the result on
-# extracted parasitics
-set out [file rootname $::env(TOP_OUT)]
+# Write the database first, since extraction drops the router's patches, then extract the new
+# routes. The next sessions read them ahead of the constraints.
 write_db $out.odb.new
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out.spef
-foreach corner $top_corners {
-    read_spef -corner $corner $out.spef
-}
-report_slack "After the hold buffers:"
-set left [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $final_hold_margin]]
-puts "Hold buffers: $left endpoints left under the $final_hold_margin ps margin"
-puts "Slew repair: [sta::max_slew_violation_count] pins left over the slew limit"
-report_check_types -max_slew -violators
 file rename -force $out.odb.new $out.odb

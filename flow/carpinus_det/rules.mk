@@ -48,6 +48,15 @@ TOP_ENV = TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_SDC) TOP_SLOW_LIBS="$(TOP_
 TOP_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_IN=$(2) TOP_OUT=$(3) $(4) \
   /usr/bin/time -f "$(1): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/$(1).log flow/carpinus_det/$(1).tcl
 
+# A stage at one corner, in a session of its own, with its log under the stage's and the corner's name
+TOP_CORNER_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_CORNER=$(2) TOP_IN=$(3) TOP_OUT=$(4) $(5) \
+  /usr/bin/time -f "$(1) $(2): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/$(1)_$(2).log flow/carpinus_det/$(1).tcl
+
+# Timing of a routed database at one corner, on the parasitics beside it
+TOP_REPORT = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_CORNER=$(2) TOP_IN=$(1) TOP_SPEF=$(basename $(1)).spef \
+  /usr/bin/time -f "report $(notdir $(basename $(1))) $(2): %e s, %M KB" $(TOP_OPENROAD) \
+  -log $(TOP)/logs/report_$(notdir $(basename $(1)))_$(2).log flow/carpinus_det/report.tcl
+
 # Floorplan and scan check of a top database
 TOP_CHECK = $(TOP_ENV) TOP_IN=$(1) $(TOP_OPENROAD) -log $(TOP)/logs/check_$(notdir $(basename $(1))).log \
   flow/carpinus_det/check_floorplan.tcl
@@ -162,25 +171,37 @@ $(TOP)/5_4_clock_balance.odb: $(TOP_STAMPS)/5_4_clock_balance
 	BUILD_DIR=$(TOP) EXTRACT_STAGE=5_3_detail_route $(TOP_OPENROAD) -log $(TOP)/logs/extract.log flow/scripts/extract.tcl
 	$(call TOP_STAGE,clock_balance,$(TOP)/5_3_detail_route.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
 
-$(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_4_clock_balance.odb flow/carpinus_det/hold_eco.tcl \
+# The swaps for hold are made at the fast corner alone, and those that cost setup are undone at the
+# slow corner alone, each corner in a session of its own as sign-off times it
+$(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_4_clock_balance.odb flow/carpinus_det/hold_eco.tcl flow/carpinus_det/open.tcl \
   flow/carpinus_det/route_settings.tcl $(TOP_SDC)
 $(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
-	$(call TOP_STAGE,hold_eco,$(TOP)/5_4_clock_balance.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+	$(call TOP_CORNER_STAGE,hold_eco,fast,$(TOP)/5_4_clock_balance.odb,$(TOP)/5_4_hold_eco_fast.odb,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+	$(call TOP_CORNER_STAGE,hold_eco,slow,$(TOP)/5_4_hold_eco_fast.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+	rm -f $(TOP)/5_4_hold_eco_fast.odb
 
-# Hold buffers where the swaps left endpoints under the margin, with the changed nets routed again
-$(TOP_STAMPS)/5_5_hold_buffers: $(TOP)/5_4_hold_eco.odb flow/carpinus_det/hold_buffers.tcl \
-  flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+# Hold buffers where the swaps left endpoints under the margin, at the fast corner and then at the
+# slow one, where slew is repaired too, each with the changed nets routed again, then setup at the
+# slow corner against its floor on the new routes
+$(TOP_STAMPS)/5_5_hold_buffers: $(TOP)/5_4_hold_eco.odb flow/carpinus_det/hold_buffers.tcl flow/carpinus_det/report.tcl \
+  flow/carpinus_det/open.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
 $(TOP)/5_5_hold_buffers.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/5_5_hold_buffers.odb: $(TOP_STAMPS)/5_5_hold_buffers
-	$(call TOP_STAGE,hold_buffers,$(TOP)/5_4_hold_eco.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+	$(call TOP_CORNER_STAGE,hold_buffers,fast,$(TOP)/5_4_hold_eco.odb,$(TOP)/5_5_hold_fast.odb,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
+	$(call TOP_CORNER_STAGE,hold_buffers,slow,$(TOP)/5_5_hold_fast.odb,$@,TOP_SPEF=$(TOP)/5_5_hold_fast.spef)
+	rm -f $(TOP)/5_5_hold_fast.odb $(TOP)/5_5_hold_fast.spef
+	$(call TOP_REPORT,$@,slow) || (rm -f $@; exit 1)
 
 # Final database, DEF, netlist, parasitics and timing at both corners, then the GDS with the partition's inside
 carpinus_det-final: $(TOP)/6_final.odb
 carpinus_det-gds: $(TOP)/6_final.gds
 
-$(TOP_STAMPS)/6_final: $(TOP)/5_5_hold_buffers.odb flow/carpinus_det/final.tcl $(TOP_SDC)
+$(TOP_STAMPS)/6_final: $(TOP)/5_5_hold_buffers.odb flow/carpinus_det/final.tcl flow/carpinus_det/report.tcl \
+  flow/carpinus_det/open.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
 $(TOP)/6_final.odb: $(TOP_STAMPS)/6_final
 	$(call TOP_STAGE,final,$(TOP)/5_5_hold_buffers.odb,$@)
+	$(call TOP_REPORT,$@,slow) || (rm -f $@; exit 1)
+	$(call TOP_REPORT,$@,fast) || (rm -f $@; exit 1)
 	$(call TOP_CHECK,$@) || (rm -f $@; exit 1)
 
 TOP_CELL_GDS := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/det_part/6_final.gds
@@ -228,11 +249,11 @@ $(TOP)/views/carpinus_det_%.lib: $(TOP_STAMPS)/views_%
 
 # Give each mode's stamp its inputs by name: a pattern rule without a recipe would cancel the stamp rule
 # instead, and leave the stamps with no inputs at all
-$(foreach mode,$(TOP_MODES),$(TOP_STAMPS)/sdc_$(mode)): $(TOP)/6_final.odb flow/carpinus_det/write_sdc.tcl \
+$(foreach mode,$(TOP_MODES),$(TOP_STAMPS)/sdc_$(mode)): $(TOP)/6_final.odb $(TOP)/6_final.spef flow/carpinus_det/write_sdc.tcl \
   flow/carpinus_det/open.tcl $(TOP_SDC)
 $(TOP)/views/carpinus_det_%.sdc: $(TOP_STAMPS)/sdc_%
 	mkdir -p $(TOP)/views
-	$(call TOP_VIEW_STAGE,write_sdc,SIGNOFF_MODE=$*)
+	$(call TOP_VIEW_STAGE,write_sdc,SIGNOFF_MODE=$* TOP_SPEF=$(TOP)/6_final.spef)
 
 # Floorplan and scan check of the placed top
 carpinus_det-check: $(TOP)/3_place.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
