@@ -14,6 +14,7 @@ source $::env(TOP_SCRIPTS)/open.tcl
 source $::env(TOP_SCRIPTS)/settings.tcl
 source $::env(TOP_SCRIPTS)/route_settings.tcl
 set_propagated_clock [all_clocks]
+source $::env(TOP_SCRIPTS)/boundary_hold.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file dirname $::env(TOP_OUT)]/reports

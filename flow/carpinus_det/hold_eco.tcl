@@ -10,6 +10,7 @@ source $::env(TOP_SCRIPTS)/open.tcl
 source $::env(TOP_SCRIPTS)/settings.tcl
 source $::env(TOP_SCRIPTS)/route_settings.tcl
 set_propagated_clock [all_clocks]
+source $::env(TOP_SCRIPTS)/boundary_hold.tcl
 puts "Before the hold repair at the $top_corners corner:"
 report_checks -path_delay max -format slack_only
 report_checks -path_delay min -format slack_only

@@ -13,6 +13,15 @@ set cap_margin 10
 set layer_adjustments {M2 0.55 M3 0.45 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Hold repair on the routes: margin in ps against extracted parasitics, and the setup slack in ps
-# that no swap may take a path below
-set final_hold_margin 8
+# that no swap may take a path below. The routed stages read hold as sign-off does on the same
+# database, so the margin covers only the change that the hold buffers' own routes bring, which in
+# run R2 took the worst hold at the fast corner from +8.0 ps at the repair to +6.8 ps once routed.
+set final_hold_margin 2
 set final_setup_floor 10
+
+# Hold uncertainty in ps on the partitions' boundary at the routed stages: the SDC's 8 ps and the
+# 10 ps by which flat timing read those paths below the top alone at the fast corner in run R2
+# (u_collect/part_llr_ready[6] into u_part_6 at +39.7 ps against +49.7 ps, and u_part_0/llr_data[10]
+# out of it at +15.7 ps against +23.8 ps), since the partitions' timing views leave out part of
+# their hold. Measure it again whenever the partition changes.
+set boundary_hold_uncertainty 18

@@ -174,7 +174,7 @@ $(TOP)/5_4_clock_balance.odb: $(TOP_STAMPS)/5_4_clock_balance
 # The swaps for hold are made at the fast corner alone, and those that cost setup are undone at the
 # slow corner alone, each corner in a session of its own as sign-off times it
 $(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_4_clock_balance.odb flow/carpinus_det/hold_eco.tcl flow/carpinus_det/open.tcl \
-  flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+  flow/carpinus_det/boundary_hold.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
 $(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
 	$(call TOP_CORNER_STAGE,hold_eco,fast,$(TOP)/5_4_clock_balance.odb,$(TOP)/5_4_hold_eco_fast.odb,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
 	$(call TOP_CORNER_STAGE,hold_eco,slow,$(TOP)/5_4_hold_eco_fast.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
@@ -184,7 +184,7 @@ $(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
 # slow one, where slew is repaired too, each with the changed nets routed again, then setup at the
 # slow corner against its floor on the new routes
 $(TOP_STAMPS)/5_5_hold_buffers: $(TOP)/5_4_hold_eco.odb flow/carpinus_det/hold_buffers.tcl flow/carpinus_det/report.tcl \
-  flow/carpinus_det/open.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+  flow/carpinus_det/boundary_hold.tcl flow/carpinus_det/open.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
 $(TOP)/5_5_hold_buffers.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/5_5_hold_buffers.odb: $(TOP_STAMPS)/5_5_hold_buffers
 	$(call TOP_CORNER_STAGE,hold_buffers,fast,$(TOP)/5_4_hold_eco.odb,$(TOP)/5_5_hold_fast.odb,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
