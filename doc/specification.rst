@@ -677,12 +677,17 @@ parasitics: clock buffers are swapped from LVT to RVT, which keeps their
 layout and routes, nearest the port first, until no tap and not the
 partitions lag the latest group by more than 6 ps at the slow corner.
 
-Hold is then repaired on the same parasitics, to 8 ps at both corners: first
-by swapping LVT cells on a short path to RVT, and where a path's cells are RVT
-already, as on the sample inputs into the dispatcher's spare register, by hold
-buffers. These are placed in the gaps of the fill with the clock tree's drivers
-held in place, and only the nets that meet a new or moved cell are routed
-again.
+Hold is then repaired on the same parasitics, each corner in a session of its
+own with the parasitics read ahead of the constraints, as sign-off times it:
+first by swapping LVT cells on a short path to RVT at the fast corner, undoing
+at the slow corner each swap that takes setup under 10 ps, and where a path's
+cells are RVT already, as on the sample inputs into the dispatcher's spare
+register, by hold buffers at the fast and then the slow corner. The margin is
+2 ps, for the change that the buffers' own routes bring. Paths across the
+partition boundary get 18 ps of hold uncertainty instead of 8 ps, because flat
+timing reads them up to 10 ps below the top alone at the fast corner. The
+buffers are placed in the gaps of the fill with the clock tree's drivers held
+in place, and only the nets that meet a new or moved cell are routed again.
 
 Resets
 ------
