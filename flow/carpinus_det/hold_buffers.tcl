@@ -73,6 +73,7 @@ if {$over_slew} {
     repair_design
 }
 if {$under} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $final_hold_margin -verbose
 }
 detailed_placement

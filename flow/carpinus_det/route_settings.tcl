@@ -25,3 +25,8 @@ set final_setup_floor 10
 # out of it at +15.7 ps against +23.8 ps), since the partitions' timing views leave out part of
 # their hold. Measure it again whenever the partition changes.
 set boundary_hold_uncertainty 18
+
+# Delay cells that the hold buffers on the routes may use, which the dont-use list of every other
+# repair bars with the rest of the *xp* cells. On run R2's routed database the fast corner's hold
+# repair used 67 HB4xp67 (about 34 ps each at the fast corner) in place of 136 BUFx2.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
