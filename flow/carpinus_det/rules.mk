@@ -141,7 +141,7 @@ $(TOP)/4_1_clock_tree.odb: $(TOP_STAMPS)/4_1_clock_tree
 	$(call TOP_STAGE,cts,$(TOP)/3_place.odb,$@)
 
 $(TOP_STAMPS)/4_cts: $(TOP)/4_1_clock_tree.odb flow/carpinus_det/repair_timing.tcl flow/carpinus_det/route_settings.tcl \
-  $(TOP_SDC) $(DET_PART_LIB_FAST)
+  flow/carpinus_det/open.tcl $(TOP_SDC) $(DET_PART_LIB_FAST)
 $(TOP)/4_cts.odb: $(TOP_STAMPS)/4_cts
 	$(call TOP_STAGE,repair_timing,$(TOP)/4_1_clock_tree.odb,$@)
 
