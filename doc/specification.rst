@@ -664,7 +664,7 @@ Each tap has a tree of its own below it, so that no leaf net runs far along a
 strip. Delay buffers, first ahead of each strip's trunk and then at each tap,
 bring the registers of every tap to the same mean arrival at the slow corner,
 within 12 ps, with the partitions' registers counted by the view's insertion
-delay and held 15 ps ahead. No tree crosses the partition row, and a top
+delay. No tree crosses the partition row, and a top
 register and a partition register that exchange data are clocked together, so
 neither side of a boundary path pays for the other's insertion. hclk has one
 tree in the west block. The trees are built to 60 ps of slew at every clock pin

@@ -24,9 +24,13 @@ set strip_windows 8
 set trunk_inset 7.7
 
 # Delay buffers that balance the regions and the partitions to within delay_tolerance ps, with the
-# partitions' registers clocked partition_lead ps ahead of the top's
+# partitions' registers clocked partition_lead ps ahead of the top's. The partitions get no lead:
+# every partition output pays it in hold on its path into the top's first register, while the paths
+# into the partitions have hold to spare. On run R2's placement a lead of 15 ps cost 229 hold buffers
+# after the tree (981 against 752), 168 of them on the partitions' outputs, and the worst hold into
+# a partition at the fast corner went only from +39.9 ps to +36.2 ps without it.
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
 set delay_tolerance 12.0
 set delay_limit 200
-set partition_lead 15.0
+set partition_lead 0.0
