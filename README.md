@@ -51,10 +51,10 @@ The SRAM models are typical-only, so every SRAM-bound timing figure, and power a
 Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench; constraints in all three modes, with the scan ports timed against the tester's budget in shift; the partition on the 53% outline, from synthesis to GDS and its per-corner views, signed off whole under the release bars (runs R1 and R2, the same layout as run P5); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the new outline to GDS with no pin over a slew limit, signed off whole under the release bars with all ten planted faults shown (run R2, the same layout as run T10); one `make signoff RELEASE=1` from an empty build folder in 4 h 47 min (run R2); release 1.0 at commit 924e0cd; the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
 
 Open:
-- Top hold at FF is +1.2 ps on the `smp_data` inputs (R2). Their budget counts from a register in the south strip, and the capturing registers in the north strip are clocked about 60 ps later; the flow's own report, with both corners in one session, read +6.8 ps there.
+- Top hold at FF is +1.2 ps on the `smp_data` inputs (R2). Their budget counts from a register in the south strip, which is clocked only 6 ps before the capturing registers in the north strip, but the two trees part at the port buffer, so the early and late derates on about 410 ps of tree each and those 6 ps put the capture 60 ps after the launch in the hold check.
 - Nothing but the slew repair on the extracted routes, which can only size a crossing's driver, keeps the nets that cross the partition row under the limit: routing them at twice the width and spacing left detailed routing at 12 violations (run T10's record).
 - Global routing repairs no timing, because setup repair on the routes' estimates stalled once the slew limit bound the partitions' pins (run T10's record). The top comes out of the clock balance at +56.0 ps of setup at SS before the hold buffers, against T9's +105.0 ps.
-- The clock balance, hold and hold buffer stages time the top with both corners in one session, so they read the fast corner's hold a few ps worse than sign-off does and repair a little more than sign-off needs.
+- R2's routed stages read the SDC ahead of the parasitics, so its port budgets counted from a register picked on an unannotated tree, and their report read +6.8 ps at FF where sign-off read +1.2 ps. The stages now read the parasitics first and time one corner a session, which on R2's final database gives sign-off's hold and setup at both corners, path by path. No full build has run with them yet.
 - The stage scripts of the two levels share code (the partition's under `flow/scripts`, the top's under `flow/carpinus_det`), and the top's routed stages repeat the same opening lines. Merging them changes the stages' inputs and so rebuilds both levels.
 - The top's timing views give `clk_det` a fall-edge clock tree path about 90 ps above the rise (runs R1 and R2), because the top's registers take the rising edge only. A clock tree tool that averages the two would clock the SoC's registers at the ports about 70 ps early at SS. The integration notes say to balance to the rise values.
 - Sign-off's well check counts only the tap cells that the top places and judges no cell that only a partition places; the own well tap check covers those.
