@@ -684,8 +684,8 @@ at the slow corner each swap that takes setup under 10 ps, and where a path's
 cells are RVT already, as on the sample inputs into the dispatcher's spare
 register, by hold buffers at the fast and then the slow corner. The margin is
 2 ps, for the change that the buffers' own routes bring. Paths across the
-partition boundary get 18 ps of hold uncertainty instead of 8 ps, because flat
-timing reads them up to 10 ps below the top alone at the fast corner. The
+partition boundary get 20 ps of hold uncertainty instead of 8 ps, because flat
+timing reads them up to 11.4 ps below the top alone at the fast corner. The
 buffers are placed in the gaps of the fill with the clock tree's drivers held
 in place, and only the nets that meet a new or moved cell are routed again.
 

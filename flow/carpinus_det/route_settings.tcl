@@ -20,11 +20,11 @@ set final_hold_margin 2
 set final_setup_floor 10
 
 # Hold uncertainty in ps on the partitions' boundary at the routed stages: the SDC's 8 ps and the
-# 10 ps by which flat timing read those paths below the top alone at the fast corner in run R2
-# (u_collect/part_llr_ready[6] into u_part_6 at +39.7 ps against +49.7 ps, and u_part_0/llr_data[10]
+# up to 11.4 ps by which flat timing read those paths below the top alone at the fast corner in run
+# R2 (u_power_seq/part_rst_n[3] into u_part_3 at +40.5 ps against +51.9 ps, u_part_0/llr_data[10]
 # out of it at +15.7 ps against +23.8 ps), since the partitions' timing views leave out part of
 # their hold. Measure it again whenever the partition changes.
-set boundary_hold_uncertainty 18
+set boundary_hold_uncertainty 20
 
 # Delay cells that the hold buffers on the routes may use, which the dont-use list of every other
 # repair bars with the rest of the *xp* cells. On run R2's routed database the fast corner's hold
