@@ -113,7 +113,7 @@ puts "Hold buffers and slew repair: $added cells added, $moved cells moved or re
 
 # Route those nets, fill the rows again and connect the supplies
 global_route -end_incremental
-detailed_route -output_drc $reports/5_5_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_5_route_drc_$top_corners.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "Hold buffers: detailed routing left $violations violations"
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -121,7 +121,7 @@ check_placement -verbose
 global_connect
 if {$violations || ![design_is_routed]} {
     write_db ${out}_failed.odb
-    error "hold buffers: detailed routing left $violations violations or open nets; see $reports/5_5_route_drc.rpt"
+    error "hold buffers: detailed routing left $violations violations or open nets; see $reports/5_5_route_drc_$top_corners.rpt"
 }
 
 # Write the database first, since extraction drops the router's patches, then extract the new
