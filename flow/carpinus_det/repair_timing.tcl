@@ -22,6 +22,11 @@ report_tns -digits 1
 
 # Repair setup, which binds at the slow corner, then hold, which binds at the fast corner
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Leave the hold of the partitions' outputs to the routed stages, which read it with the boundary's
+# own uncertainty. On these estimates they read it a median 23 ps below the routes (run R2), and
+# the repair here put 721 buffers on them that sign-off did not need.
+set_false_path -hold -through [get_pins u_part_*/* -filter "direction == output"]
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the new buffers
