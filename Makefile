@@ -9,7 +9,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS = 8
 export THREADS
 
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Content stamps. Each stage depends on a stamp that holds the hashes of its inputs, and the stamp is
 # rewritten only when one of them changes. A fresh checkout, whose files are all newer than build/,

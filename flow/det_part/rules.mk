@@ -147,6 +147,11 @@ $(PART)/5_2_fill.odb: $(PART_STAMPS)/5_2_fill
 	$(call PART_STAGE,5_2_fill,fill.tcl)
 
 $(PART_STAMPS)/5_3_detail_route: $(PART)/5_2_fill.odb flow/scripts/detail_route.tcl flow/det_part/settings.tcl
+# Detailed routing is most of the partition's run time, and in make signoff it runs alone, so it gets
+# more threads
+PART_ROUTE_THREADS = 14
+STAMP_SETTINGS_5_3_detail_route = threads $(PART_ROUTE_THREADS)
+$(PART)/5_3_detail_route.odb: private THREADS = $(PART_ROUTE_THREADS)
 $(PART)/5_3_detail_route.odb: $(PART_STAMPS)/5_3_detail_route
 	$(call PART_STAGE,5_3_detail_route,detail_route.tcl)
 
