@@ -796,6 +796,13 @@ chains, which form top chains 0 to 15 (partition ``p`` has chains ``2p`` and
 flip-flops. No chain ends on a synchronizer's first stage. Clock gates are
 the kit's ICG with ``scan_en`` on their test enable.
 
+A partition's chains are stitched by location after placement and again
+after its clock tree is built. The second stitch walks the tree depth first
+and takes the flip-flops leaf net by leaf net, so that most neighbours in a
+chain share their last clock buffer. A shift path between such neighbours
+carries no on-chip variation of an unshared clock path, and needs no hold
+buffer. The chain order that the shift simulation reads is the second one.
+
 Floorplan
 =========
 

@@ -25,6 +25,9 @@ set clock_slew_limit 60
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 
+# Stitch the scan chains again after the tree, leaf net by leaf net
+set scan_chains_by_leaf 1
+
 # Repair margins in ps after the tree. The hold margin leaves 6 ps for flat timing at the top,
 # where hold inside a partition reads worse than alone, and a few more for routing.
 set setup_margin 10

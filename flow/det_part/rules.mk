@@ -107,13 +107,15 @@ $(PART)/3_place.odb: $(PART_STAMPS)/3_place
 	LEVEL=det_part CHECK_DB=$(PART)/3_4_legalize.odb $(OPENROAD) -log $(PART)/logs/3_check.log flow/scripts/check_floorplan.tcl
 	cp $(PART)/3_4_legalize.odb $@
 
-# Clock tree: the registers' tree with the SRAMs hung on it, then setup repair at the slow corner
-# and hold repair at the fast corner against the constraints read again
+# Clock tree: the registers' tree with the SRAMs hung on it ahead of their registers and the scan
+# chains stitched again by leaf net, which rewrites scan_chains.txt, then setup repair at the slow
+# corner and hold repair at the fast corner against the constraints read again
 det_part-cts: $(PART)/4_cts.odb
 det_part-clock-tree: $(PART)/4_1_clock_tree.odb
 det_part-repair-timing: $(PART)/4_2_repair_timing.odb
 
-$(PART_STAMPS)/4_1_clock_tree: $(PART)/3_place.odb flow/scripts/clock_tree.tcl flow/det_part/cts.tcl flow/det_part/place.tcl
+$(PART_STAMPS)/4_1_clock_tree: $(PART)/3_place.odb flow/scripts/clock_tree.tcl flow/scripts/scan_chains_by_leaf.tcl \
+  flow/det_part/cts.tcl flow/det_part/place.tcl flow/det_part/settings.tcl
 $(PART)/4_1_clock_tree.odb: $(PART_STAMPS)/4_1_clock_tree
 	$(call PART_STAGE,4_1_clock_tree,clock_tree.tcl)
 

@@ -151,6 +151,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
+# Stitch the scan chains again, leaf net by leaf net, and repair the slew of their new nets
+if {[info exists scan_chains_by_leaf] && $scan_chains_by_leaf} {
+  source flow/scripts/scan_chains_by_leaf.tcl
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Legalize the tree buffers
 detailed_placement
 check_placement -verbose
