@@ -645,7 +645,12 @@ Clock trees
 -----------
 
 Each partition builds its own clk_det tree, with its SRAMs hung on the
-register tree at the depth of their nearest leaf. Its view gives the insertion
+register tree at the depth of their nearest leaf. Each SRAM's tap is then
+moved up the delay buffers above that leaf until its clock leads the earliest
+register that drives it by 60 ps at the slow corner (about 40 ps at the fast
+corner), which covers the SRAM's hold time of 50 ps. The SRAMs' paths in and
+out have hundreds of picoseconds of setup slack, so the lead costs them
+nothing that binds. Its view gives the insertion
 delay from the ``clk_det`` pin to its registers (271 to 350 ps at the slow
 corner, 310 ps taken as the mean).
 

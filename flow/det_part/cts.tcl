@@ -25,6 +25,10 @@ set clock_slew_limit 60
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 
+# Lead of each SRAM's clock over the registers that drive it, in ps at the slow corner. About 40 ps
+# at the fast corner covers the SRAM's 50 ps hold time against a register's clock-to-output.
+set sram_clock_lead 60
+
 # Stitch the scan chains again after the tree, leaf net by leaf net
 set scan_chains_by_leaf 1
 

@@ -126,6 +126,52 @@ set y [expr {min($y, [$core yMax] - [ord::microns_to_dbu 1.0])}]
 insert_buffer -buffer_cell $clock_port_buffer -net [[[$block findBTerm clk_det] getNet] getName] \
   -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_port_clk_det -net_name clknet_port_clk_det
 
+# Move each SRAM's tap up the tree until its clock leads the registers that drive it. The SRAM
+# needs 50 ps of hold on every input, while its paths in and out have hundreds of ps of setup slack.
+if {[info exists sram_clock_lead]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach entry $sram_clocks {
+    lassign $entry inst root_name
+    set name [$inst getName]
+    set second [[[$inst findITerm $sram_clock_pin] getNet] getFirstOutput]
+    set buffer [[[[$second getInst] findITerm A] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    set clock_arrival [get_property [get_pins $name/$sram_clock_pin] arrival_max_rise]
+    set hookup [expr {$clock_arrival - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+
+    # Find the earliest clock of the registers that drive the SRAM
+    set data_pins [get_pins $name/* -filter "direction==input"]
+    set earliest 1e9
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $start]
+      if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
+        set earliest [expr {min($earliest, [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise])}]
+      }
+    }
+
+    # Climb through the buffers above the tap, never past a clock gate
+    set tap [[$buffer findITerm A] getNet]
+    set tap_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    while {$tap_arrival + $hookup > $earliest - $sram_clock_lead} {
+      set driver [$tap getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set tap [[[$driver getInst] findITerm A] getNet]
+      set tap_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+      set location [[$driver getInst] getLocation]
+    }
+    if {$tap ne [[$buffer findITerm A] getNet]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tap
+      $buffer setLocation {*}$location
+    }
+    puts [format "Clock tree: %s clocked at %.1f ps, its registers from %.1f ps, tap %s now at %.1f ps" \
+      $name $clock_arrival $earliest [$tap getName] $tap_arrival]
+  }
+}
+
 # Upsize the drivers of clock nets that are over the slew limit, a size at a time
 source flow/scripts/clock_network.tcl
 for {set pass 1} {$pass <= 4} {incr pass} {
