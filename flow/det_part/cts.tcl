@@ -32,6 +32,10 @@ set sram_clock_lead 60
 # Stitch the scan chains again after the tree, leaf net by leaf net
 set scan_chains_by_leaf 1
 
+# Hold-delay cells of the kit, which the platform's bar on *xp* cells keeps from every other repair.
+# Only the RVT flavour is freed, so that hold repair adds no SLVT cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Repair margins in ps after the tree. The hold margin leaves 6 ps for flat timing at the top,
 # where hold inside a partition reads worse than alone, and a few more for routing.
 set setup_margin 10

@@ -280,7 +280,7 @@ proc from_port {net port} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]

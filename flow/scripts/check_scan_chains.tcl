@@ -34,7 +34,7 @@ proc reached {net} {
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {$pin eq "SI"} {
         lappend found [list flop $inst]

@@ -40,7 +40,18 @@ if {$repair_at_global_route} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -verbose
+
+  # Free the kit's hold-delay cells for hold repair alone, then mop up with buffers
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+    set_opt_config -disable_buffer_pruning true
+  }
   repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+    set_opt_config -disable_buffer_pruning false
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

@@ -24,9 +24,23 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair setup, which binds at the slow corner, then hold, which binds at the fast corner
+# Repair setup, which binds at the slow corner
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Repair hold, which binds at the fast corner, with the kit's hold-delay cells freed for this alone
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+  set_opt_config -disable_buffer_pruning true
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Bar the hold-delay cells again, and repair with buffers what they could not reach, such as the
+# scan enables behind a buffer of wide fanout, where a weak delay cell would break the slew limit
+if {[info exists hold_cells]} {
+  set_dont_use $hold_cells
+  set_opt_config -disable_buffer_pruning false
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # Legalize the new buffers, with no mirroring (see the legalization stage)
 detailed_placement
