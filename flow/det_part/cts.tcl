@@ -36,7 +36,8 @@ set scan_chains_by_leaf 1
 # Only the RVT flavour is freed, so that hold repair adds no SLVT cells.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Repair margins in ps after the tree. The hold margin leaves 6 ps for flat timing at the top,
-# where hold inside a partition reads worse than alone, and a few more for routing.
+# Repair margins in ps after the tree. The hold margin covers the 7 ps that the worst hold path
+# lost from global to detailed routing. The hold repair on the routed level keeps the margin for
+# flat timing at the top.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 7

@@ -1,8 +1,8 @@
 # det_part hold repair settings on the routed level
 
-# Hold margin in ps against extracted parasitics. It keeps 6 ps for flat timing at the top, where
-# hold inside a partition reads 4 to 6 ps worse than alone, and 2 ps more for the final extraction.
-set final_hold_margin 8
+# Hold margin in ps against extracted parasitics: 2 ps for the final extraction and 2 ps for flat
+# timing at the top, which read the partition's worst hold path exactly as the partition alone did
+set final_hold_margin 4
 
 # Setup slack in ps that no swap may take a path below
 set final_setup_floor 10
