@@ -197,7 +197,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
-# Stitch the scan chains again, leaf net by leaf net, and repair the slew of their new nets
+# Stitch the scan chains again, leaf net by leaf net, and repair the slew of their new nets. Most
+# neighbours by location sit on different leaf nets, so their shift paths carry the derate of an
+# unshared clock path and need hold buffers. Neighbours on one leaf net share the whole clock path.
 if {[info exists scan_chains_by_leaf] && $scan_chains_by_leaf} {
   source flow/scripts/scan_chains_by_leaf.tcl
   estimate_parasitics -placement

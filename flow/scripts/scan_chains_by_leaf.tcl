@@ -1,10 +1,5 @@
 # Scan chains by leaf clock net
 
-# The chains of the placement stage join neighbours by location, and most of those neighbours sit on
-# different leaf nets of the tree. Their shift paths then carry the on-chip variation of the unshared
-# clock path and need hold buffers. Stitched again here, leaf net by leaf net, neighbours in a chain
-# share their last clock buffer, so only the hops between leaves see the derate.
-
 set block [ord::get_db_block]
 
 proc leaf_um {dbu} {
