@@ -167,8 +167,8 @@ if {[info exists sram_clock_lead]} {
       [$buffer findITerm A] connect $tap
       $buffer setLocation {*}$location
     }
-    puts [format "Clock tree: %s clocked at %.1f ps, its registers from %.1f ps, tap %s now at %.1f ps" \
-      $name $clock_arrival $earliest [$tap getName] $tap_arrival]
+    puts [format "Clock tree: %s tapped on %s, its clock from %.1f ps to about %.1f ps, its registers from %.1f ps" \
+      $name [$tap getName] $clock_arrival [expr {$tap_arrival + $hookup}] $earliest]
   }
 }
 
