@@ -77,9 +77,9 @@ model = ["$part_model"]
 # power_sources.toml here (flow/carpinus_det/check_sources.py --write), and the stage fails while they differ
 [power]
 mode = "func"
-sources.VSS = [["M9", 25.0, 16.0], ["M9", 25.0, 22.0], ["M9", 25.0, 28.0], ["M9", 21.0, 16.0], ["M9", 21.0, 22.0], ["M9", 21.0, 28.0], ["M9", 29.0, 16.0], ["M9", 29.0, 22.0], ["M9", 29.0, 28.0], ["M9", 17.4, 16.0], ["M9", 17.4, 22.0], ["M9", 17.4, 28.0], ["M9", 32.6, 16.0], ["M9", 32.6, 22.0], ["M9", 32.6, 28.0], ["M9", 25.0, 166.0], ["M9", 25.0, 172.0], ["M9", 25.0, 178.0], ["M9", 21.0, 166.0], ["M9", 21.0, 172.0], ["M9", 21.0, 178.0], ["M9", 29.0, 166.0], ["M9", 29.0, 172.0], ["M9", 29.0, 178.0], ["M9", 17.4, 166.0], ["M9", 17.4, 172.0], ["M9", 17.4, 178.0], ["M9", 32.6, 166.0], ["M9", 32.6, 172.0], ["M9", 32.6, 178.0], ["M9", 75.0, 116.0], ["M9", 75.0, 122.0], ["M9", 75.0, 128.0], ["M9", 71.0, 116.0], ["M9", 71.0, 122.0], ["M9", 71.0, 128.0], ["M9", 79.0, 116.0], ["M9", 79.0, 122.0], ["M9", 79.0, 128.0], ["M9", 67.4, 116.0], ["M9", 67.4, 122.0], ["M9", 67.4, 128.0], ["M9", 82.6, 116.0], ["M9", 82.6, 122.0], ["M9", 82.6, 128.0], ["M9", 125.0, 66.0], ["M9", 125.0, 72.0], ["M9", 125.0, 78.0], ["M9", 121.0, 66.0], ["M9", 121.0, 72.0], ["M9", 121.0, 78.0], ["M9", 129.0, 66.0], ["M9", 129.0, 72.0], ["M9", 129.0, 78.0], ["M9", 117.4, 66.0], ["M9", 117.4, 72.0], ["M9", 117.4, 78.0], ["M9", 132.6, 66.0], ["M9", 132.6, 72.0], ["M9", 132.6, 78.0], ["M9", 175.0, 16.0], ["M9", 175.0, 22.0], ["M9", 175.0, 28.0], ["M9", 171.0, 16.0], ["M9", 171.0, 22.0], ["M9", 171.0, 28.0], ["M9", 179.0, 16.0], ["M9", 179.0, 22.0], ["M9", 179.0, 28.0], ["M9", 167.4, 16.0], ["M9", 167.4, 22.0], ["M9", 167.4, 28.0], ["M9", 182.6, 16.0], ["M9", 182.6, 22.0], ["M9", 182.6, 28.0], ["M9", 175.0, 166.0], ["M9", 175.0, 172.0], ["M9", 175.0, 178.0], ["M9", 171.0, 166.0], ["M9", 171.0, 172.0], ["M9", 171.0, 178.0], ["M9", 179.0, 166.0], ["M9", 179.0, 172.0], ["M9", 179.0, 178.0], ["M9", 167.4, 166.0], ["M9", 167.4, 172.0], ["M9", 167.4, 178.0], ["M9", 182.6, 166.0], ["M9", 182.6, 172.0], ["M9", 182.6, 178.0], ["M9", 225.0, 116.0], ["M9", 225.0, 122.0], ["M9", 225.0, 128.0], ["M9", 221.0, 116.0], ["M9", 221.0, 122.0], ["M9", 221.0, 128.0], ["M9", 229.0, 116.0], ["M9", 229.0, 122.0], ["M9", 229.0, 128.0], ["M9", 217.4, 116.0], ["M9", 217.4, 122.0], ["M9", 217.4, 128.0], ["M9", 232.6, 116.0], ["M9", 232.6, 122.0], ["M9", 232.6, 128.0], ["M9", 275.0, 66.0], ["M9", 275.0, 72.0], ["M9", 275.0, 78.0], ["M9", 271.0, 66.0], ["M9", 271.0, 72.0], ["M9", 271.0, 78.0], ["M9", 279.0, 66.0], ["M9", 279.0, 72.0], ["M9", 279.0, 78.0], ["M9", 267.4, 66.0], ["M9", 267.4, 72.0], ["M9", 267.4, 78.0], ["M9", 282.6, 66.0], ["M9", 282.6, 72.0], ["M9", 282.6, 78.0], ["M9", 325.0, 16.0], ["M9", 325.0, 22.0], ["M9", 325.0, 28.0], ["M9", 321.0, 16.0], ["M9", 321.0, 22.0], ["M9", 321.0, 28.0], ["M9", 329.0, 16.0], ["M9", 329.0, 22.0], ["M9", 329.0, 28.0], ["M9", 317.4, 16.0], ["M9", 317.4, 22.0], ["M9", 317.4, 28.0], ["M9", 332.6, 16.0], ["M9", 332.6, 22.0], ["M9", 332.6, 28.0], ["M9", 325.0, 166.0], ["M9", 325.0, 172.0], ["M9", 325.0, 178.0], ["M9", 321.0, 166.0], ["M9", 321.0, 172.0], ["M9", 321.0, 178.0], ["M9", 329.0, 166.0], ["M9", 329.0, 172.0], ["M9", 329.0, 178.0], ["M9", 317.4, 166.0], ["M9", 317.4, 172.0], ["M9", 317.4, 178.0], ["M9", 332.6, 166.0], ["M9", 332.6, 172.0], ["M9", 332.6, 178.0], ["M9", 375.0, 116.0], ["M9", 375.0, 122.0], ["M9", 375.0, 128.0], ["M9", 371.0, 116.0], ["M9", 371.0, 122.0], ["M9", 371.0, 128.0], ["M9", 379.0, 116.0], ["M9", 379.0, 122.0], ["M9", 379.0, 128.0], ["M9", 367.4, 116.0], ["M9", 367.4, 122.0], ["M9", 367.4, 128.0], ["M9", 382.6, 116.0], ["M9", 382.6, 122.0], ["M9", 382.6, 128.0], ["M9", 425.0, 66.0], ["M9", 425.0, 72.0], ["M9", 425.0, 78.0], ["M9", 421.0, 66.0], ["M9", 421.0, 72.0], ["M9", 421.0, 78.0], ["M9", 429.0, 66.0], ["M9", 429.0, 72.0], ["M9", 429.0, 78.0], ["M9", 417.4, 66.0], ["M9", 417.4, 72.0], ["M9", 417.4, 78.0], ["M9", 432.6, 66.0], ["M9", 432.6, 72.0], ["M9", 432.6, 78.0], ["M9", 475.0, 16.0], ["M9", 475.0, 22.0], ["M9", 475.0, 28.0], ["M9", 471.0, 16.0], ["M9", 471.0, 22.0], ["M9", 471.0, 28.0], ["M9", 479.0, 16.0], ["M9", 479.0, 22.0], ["M9", 479.0, 28.0], ["M9", 467.4, 16.0], ["M9", 467.4, 22.0], ["M9", 467.4, 28.0], ["M9", 482.6, 16.0], ["M9", 482.6, 22.0], ["M9", 482.6, 28.0], ["M9", 475.0, 166.0], ["M9", 475.0, 172.0], ["M9", 475.0, 178.0], ["M9", 471.0, 166.0], ["M9", 471.0, 172.0], ["M9", 471.0, 178.0], ["M9", 479.0, 166.0], ["M9", 479.0, 172.0], ["M9", 479.0, 178.0], ["M9", 467.4, 166.0], ["M9", 467.4, 172.0], ["M9", 467.4, 178.0], ["M9", 482.6, 166.0], ["M9", 482.6, 172.0], ["M9", 482.6, 178.0], ["M9", 525.0, 116.0], ["M9", 525.0, 122.0], ["M9", 525.0, 128.0], ["M9", 521.0, 116.0], ["M9", 521.0, 122.0], ["M9", 521.0, 128.0], ["M9", 529.0, 116.0], ["M9", 529.0, 122.0], ["M9", 529.0, 128.0], ["M9", 517.4, 116.0], ["M9", 517.4, 122.0], ["M9", 517.4, 128.0], ["M9", 532.6, 116.0], ["M9", 532.6, 122.0], ["M9", 532.6, 128.0], ["M9", 575.0, 66.0], ["M9", 575.0, 72.0], ["M9", 575.0, 78.0], ["M9", 571.0, 66.0], ["M9", 571.0, 72.0], ["M9", 571.0, 78.0], ["M9", 579.0, 66.0], ["M9", 579.0, 72.0], ["M9", 579.0, 78.0], ["M9", 567.4, 66.0], ["M9", 567.4, 72.0], ["M9", 567.4, 78.0], ["M9", 582.6, 66.0], ["M9", 582.6, 72.0], ["M9", 582.6, 78.0], ["M9", 625.0, 16.0], ["M9", 625.0, 22.0], ["M9", 625.0, 28.0], ["M9", 621.0, 16.0], ["M9", 621.0, 22.0], ["M9", 621.0, 28.0], ["M9", 629.0, 16.0], ["M9", 629.0, 22.0], ["M9", 629.0, 28.0], ["M9", 617.4, 16.0], ["M9", 617.4, 22.0], ["M9", 617.4, 28.0], ["M9", 632.6, 16.0], ["M9", 632.6, 22.0], ["M9", 632.6, 28.0], ["M9", 625.0, 166.0], ["M9", 625.0, 172.0], ["M9", 625.0, 178.0], ["M9", 621.0, 166.0], ["M9", 621.0, 172.0], ["M9", 621.0, 178.0], ["M9", 629.0, 166.0], ["M9", 629.0, 172.0], ["M9", 629.0, 178.0], ["M9", 617.4, 166.0], ["M9", 617.4, 172.0], ["M9", 617.4, 178.0], ["M9", 632.6, 166.0], ["M9", 632.6, 172.0], ["M9", 632.6, 178.0], ["M9", 675.0, 116.0], ["M9", 675.0, 122.0], ["M9", 675.0, 128.0], ["M9", 671.0, 116.0], ["M9", 671.0, 122.0], ["M9", 671.0, 128.0], ["M9", 679.0, 116.0], ["M9", 679.0, 122.0], ["M9", 679.0, 128.0], ["M9", 667.4, 116.0], ["M9", 667.4, 122.0], ["M9", 667.4, 128.0], ["M9", 682.6, 116.0], ["M9", 682.6, 122.0], ["M9", 682.6, 128.0], ["M9", 725.0, 66.0], ["M9", 725.0, 72.0], ["M9", 725.0, 78.0], ["M9", 721.0, 66.0], ["M9", 721.0, 72.0], ["M9", 721.0, 78.0], ["M9", 729.0, 66.0], ["M9", 729.0, 72.0], ["M9", 729.0, 78.0], ["M9", 717.4, 66.0], ["M9", 717.4, 72.0], ["M9", 717.4, 78.0], ["M9", 732.6, 66.0], ["M9", 732.6, 72.0], ["M9", 732.6, 78.0], ["M9", 775.0, 16.0], ["M9", 775.0, 22.0], ["M9", 775.0, 28.0], ["M9", 771.0, 16.0], ["M9", 771.0, 22.0], ["M9", 771.0, 28.0], ["M9", 779.0, 16.0], ["M9", 779.0, 22.0], ["M9", 779.0, 28.0], ["M9", 767.4, 16.0], ["M9", 767.4, 22.0], ["M9", 767.4, 28.0], ["M9", 782.6, 16.0], ["M9", 782.6, 22.0], ["M9", 782.6, 28.0], ["M9", 775.0, 166.0], ["M9", 775.0, 172.0], ["M9", 775.0, 178.0], ["M9", 771.0, 166.0], ["M9", 771.0, 172.0], ["M9", 771.0, 178.0], ["M9", 779.0, 166.0], ["M9", 779.0, 172.0], ["M9", 779.0, 178.0], ["M9", 767.4, 166.0], ["M9", 767.4, 172.0], ["M9", 767.4, 178.0], ["M9", 782.6, 166.0], ["M9", 782.6, 172.0], ["M9", 782.6, 178.0], ["M9", 825.0, 116.0], ["M9", 825.0, 122.0], ["M9", 825.0, 128.0], ["M9", 821.0, 116.0], ["M9", 821.0, 122.0], ["M9", 821.0, 128.0], ["M9", 829.0, 116.0], ["M9", 829.0, 122.0], ["M9", 829.0, 128.0], ["M9", 817.4, 116.0], ["M9", 817.4, 122.0], ["M9", 817.4, 128.0], ["M9", 832.6, 116.0], ["M9", 832.6, 122.0], ["M9", 832.6, 128.0], ["M9", 875.0, 66.0], ["M9", 875.0, 72.0], ["M9", 875.0, 78.0], ["M9", 871.0, 66.0], ["M9", 871.0, 72.0], ["M9", 871.0, 78.0], ["M9", 879.0, 66.0], ["M9", 879.0, 72.0], ["M9", 879.0, 78.0], ["M9", 867.4, 66.0], ["M9", 867.4, 72.0], ["M9", 867.4, 78.0], ["M9", 882.6, 66.0], ["M9", 882.6, 72.0], ["M9", 882.6, 78.0]]
-sources.VDD = [["M9", 25.0, 66.0], ["M9", 25.0, 72.0], ["M9", 25.0, 78.0], ["M9", 21.0, 66.0], ["M9", 21.0, 72.0], ["M9", 21.0, 78.0], ["M9", 29.0, 66.0], ["M9", 29.0, 72.0], ["M9", 29.0, 78.0], ["M9", 17.4, 66.0], ["M9", 17.4, 72.0], ["M9", 17.4, 78.0], ["M9", 32.6, 66.0], ["M9", 32.6, 72.0], ["M9", 32.6, 78.0], ["M9", 75.0, 16.0], ["M9", 75.0, 22.0], ["M9", 75.0, 28.0], ["M9", 71.0, 16.0], ["M9", 71.0, 22.0], ["M9", 71.0, 28.0], ["M9", 79.0, 16.0], ["M9", 79.0, 22.0], ["M9", 79.0, 28.0], ["M9", 67.4, 16.0], ["M9", 67.4, 22.0], ["M9", 67.4, 28.0], ["M9", 82.6, 16.0], ["M9", 82.6, 22.0], ["M9", 82.6, 28.0], ["M9", 75.0, 166.0], ["M9", 75.0, 172.0], ["M9", 75.0, 178.0], ["M9", 71.0, 166.0], ["M9", 71.0, 172.0], ["M9", 71.0, 178.0], ["M9", 79.0, 166.0], ["M9", 79.0, 172.0], ["M9", 79.0, 178.0], ["M9", 67.4, 166.0], ["M9", 67.4, 172.0], ["M9", 67.4, 178.0], ["M9", 82.6, 166.0], ["M9", 82.6, 172.0], ["M9", 82.6, 178.0], ["M9", 125.0, 116.0], ["M9", 125.0, 122.0], ["M9", 125.0, 128.0], ["M9", 121.0, 116.0], ["M9", 121.0, 122.0], ["M9", 121.0, 128.0], ["M9", 129.0, 116.0], ["M9", 129.0, 122.0], ["M9", 129.0, 128.0], ["M9", 117.4, 116.0], ["M9", 117.4, 122.0], ["M9", 117.4, 128.0], ["M9", 132.6, 116.0], ["M9", 132.6, 122.0], ["M9", 132.6, 128.0], ["M9", 175.0, 66.0], ["M9", 175.0, 72.0], ["M9", 175.0, 78.0], ["M9", 171.0, 66.0], ["M9", 171.0, 72.0], ["M9", 171.0, 78.0], ["M9", 179.0, 66.0], ["M9", 179.0, 72.0], ["M9", 179.0, 78.0], ["M9", 167.4, 66.0], ["M9", 167.4, 72.0], ["M9", 167.4, 78.0], ["M9", 182.6, 66.0], ["M9", 182.6, 72.0], ["M9", 182.6, 78.0], ["M9", 225.0, 16.0], ["M9", 225.0, 22.0], ["M9", 225.0, 28.0], ["M9", 221.0, 16.0], ["M9", 221.0, 22.0], ["M9", 221.0, 28.0], ["M9", 229.0, 16.0], ["M9", 229.0, 22.0], ["M9", 229.0, 28.0], ["M9", 217.4, 16.0], ["M9", 217.4, 22.0], ["M9", 217.4, 28.0], ["M9", 232.6, 16.0], ["M9", 232.6, 22.0], ["M9", 232.6, 28.0], ["M9", 225.0, 166.0], ["M9", 225.0, 172.0], ["M9", 225.0, 178.0], ["M9", 221.0, 166.0], ["M9", 221.0, 172.0], ["M9", 221.0, 178.0], ["M9", 229.0, 166.0], ["M9", 229.0, 172.0], ["M9", 229.0, 178.0], ["M9", 217.4, 166.0], ["M9", 217.4, 172.0], ["M9", 217.4, 178.0], ["M9", 232.6, 166.0], ["M9", 232.6, 172.0], ["M9", 232.6, 178.0], ["M9", 275.0, 116.0], ["M9", 275.0, 122.0], ["M9", 275.0, 128.0], ["M9", 271.0, 116.0], ["M9", 271.0, 122.0], ["M9", 271.0, 128.0], ["M9", 279.0, 116.0], ["M9", 279.0, 122.0], ["M9", 279.0, 128.0], ["M9", 267.4, 116.0], ["M9", 267.4, 122.0], ["M9", 267.4, 128.0], ["M9", 282.6, 116.0], ["M9", 282.6, 122.0], ["M9", 282.6, 128.0], ["M9", 325.0, 66.0], ["M9", 325.0, 72.0], ["M9", 325.0, 78.0], ["M9", 321.0, 66.0], ["M9", 321.0, 72.0], ["M9", 321.0, 78.0], ["M9", 329.0, 66.0], ["M9", 329.0, 72.0], ["M9", 329.0, 78.0], ["M9", 317.4, 66.0], ["M9", 317.4, 72.0], ["M9", 317.4, 78.0], ["M9", 332.6, 66.0], ["M9", 332.6, 72.0], ["M9", 332.6, 78.0], ["M9", 375.0, 16.0], ["M9", 375.0, 22.0], ["M9", 375.0, 28.0], ["M9", 371.0, 16.0], ["M9", 371.0, 22.0], ["M9", 371.0, 28.0], ["M9", 379.0, 16.0], ["M9", 379.0, 22.0], ["M9", 379.0, 28.0], ["M9", 367.4, 16.0], ["M9", 367.4, 22.0], ["M9", 367.4, 28.0], ["M9", 382.6, 16.0], ["M9", 382.6, 22.0], ["M9", 382.6, 28.0], ["M9", 375.0, 166.0], ["M9", 375.0, 172.0], ["M9", 375.0, 178.0], ["M9", 371.0, 166.0], ["M9", 371.0, 172.0], ["M9", 371.0, 178.0], ["M9", 379.0, 166.0], ["M9", 379.0, 172.0], ["M9", 379.0, 178.0], ["M9", 367.4, 166.0], ["M9", 367.4, 172.0], ["M9", 367.4, 178.0], ["M9", 382.6, 166.0], ["M9", 382.6, 172.0], ["M9", 382.6, 178.0], ["M9", 425.0, 116.0], ["M9", 425.0, 122.0], ["M9", 425.0, 128.0], ["M9", 421.0, 116.0], ["M9", 421.0, 122.0], ["M9", 421.0, 128.0], ["M9", 429.0, 116.0], ["M9", 429.0, 122.0], ["M9", 429.0, 128.0], ["M9", 417.4, 116.0], ["M9", 417.4, 122.0], ["M9", 417.4, 128.0], ["M9", 432.6, 116.0], ["M9", 432.6, 122.0], ["M9", 432.6, 128.0], ["M9", 475.0, 66.0], ["M9", 475.0, 72.0], ["M9", 475.0, 78.0], ["M9", 471.0, 66.0], ["M9", 471.0, 72.0], ["M9", 471.0, 78.0], ["M9", 479.0, 66.0], ["M9", 479.0, 72.0], ["M9", 479.0, 78.0], ["M9", 467.4, 66.0], ["M9", 467.4, 72.0], ["M9", 467.4, 78.0], ["M9", 482.6, 66.0], ["M9", 482.6, 72.0], ["M9", 482.6, 78.0], ["M9", 525.0, 16.0], ["M9", 525.0, 22.0], ["M9", 525.0, 28.0], ["M9", 521.0, 16.0], ["M9", 521.0, 22.0], ["M9", 521.0, 28.0], ["M9", 529.0, 16.0], ["M9", 529.0, 22.0], ["M9", 529.0, 28.0], ["M9", 517.4, 16.0], ["M9", 517.4, 22.0], ["M9", 517.4, 28.0], ["M9", 532.6, 16.0], ["M9", 532.6, 22.0], ["M9", 532.6, 28.0], ["M9", 525.0, 166.0], ["M9", 525.0, 172.0], ["M9", 525.0, 178.0], ["M9", 521.0, 166.0], ["M9", 521.0, 172.0], ["M9", 521.0, 178.0], ["M9", 529.0, 166.0], ["M9", 529.0, 172.0], ["M9", 529.0, 178.0], ["M9", 517.4, 166.0], ["M9", 517.4, 172.0], ["M9", 517.4, 178.0], ["M9", 532.6, 166.0], ["M9", 532.6, 172.0], ["M9", 532.6, 178.0], ["M9", 575.0, 116.0], ["M9", 575.0, 122.0], ["M9", 575.0, 128.0], ["M9", 571.0, 116.0], ["M9", 571.0, 122.0], ["M9", 571.0, 128.0], ["M9", 579.0, 116.0], ["M9", 579.0, 122.0], ["M9", 579.0, 128.0], ["M9", 567.4, 116.0], ["M9", 567.4, 122.0], ["M9", 567.4, 128.0], ["M9", 582.6, 116.0], ["M9", 582.6, 122.0], ["M9", 582.6, 128.0], ["M9", 625.0, 66.0], ["M9", 625.0, 72.0], ["M9", 625.0, 78.0], ["M9", 621.0, 66.0], ["M9", 621.0, 72.0], ["M9", 621.0, 78.0], ["M9", 629.0, 66.0], ["M9", 629.0, 72.0], ["M9", 629.0, 78.0], ["M9", 617.4, 66.0], ["M9", 617.4, 72.0], ["M9", 617.4, 78.0], ["M9", 632.6, 66.0], ["M9", 632.6, 72.0], ["M9", 632.6, 78.0], ["M9", 675.0, 16.0], ["M9", 675.0, 22.0], ["M9", 675.0, 28.0], ["M9", 671.0, 16.0], ["M9", 671.0, 22.0], ["M9", 671.0, 28.0], ["M9", 679.0, 16.0], ["M9", 679.0, 22.0], ["M9", 679.0, 28.0], ["M9", 667.4, 16.0], ["M9", 667.4, 22.0], ["M9", 667.4, 28.0], ["M9", 682.6, 16.0], ["M9", 682.6, 22.0], ["M9", 682.6, 28.0], ["M9", 675.0, 166.0], ["M9", 675.0, 172.0], ["M9", 675.0, 178.0], ["M9", 671.0, 166.0], ["M9", 671.0, 172.0], ["M9", 671.0, 178.0], ["M9", 679.0, 166.0], ["M9", 679.0, 172.0], ["M9", 679.0, 178.0], ["M9", 667.4, 166.0], ["M9", 667.4, 172.0], ["M9", 667.4, 178.0], ["M9", 682.6, 166.0], ["M9", 682.6, 172.0], ["M9", 682.6, 178.0], ["M9", 725.0, 116.0], ["M9", 725.0, 122.0], ["M9", 725.0, 128.0], ["M9", 721.0, 116.0], ["M9", 721.0, 122.0], ["M9", 721.0, 128.0], ["M9", 729.0, 116.0], ["M9", 729.0, 122.0], ["M9", 729.0, 128.0], ["M9", 717.4, 116.0], ["M9", 717.4, 122.0], ["M9", 717.4, 128.0], ["M9", 732.6, 116.0], ["M9", 732.6, 122.0], ["M9", 732.6, 128.0], ["M9", 775.0, 66.0], ["M9", 775.0, 72.0], ["M9", 775.0, 78.0], ["M9", 771.0, 66.0], ["M9", 771.0, 72.0], ["M9", 771.0, 78.0], ["M9", 779.0, 66.0], ["M9", 779.0, 72.0], ["M9", 779.0, 78.0], ["M9", 767.4, 66.0], ["M9", 767.4, 72.0], ["M9", 767.4, 78.0], ["M9", 782.6, 66.0], ["M9", 782.6, 72.0], ["M9", 782.6, 78.0], ["M9", 825.0, 16.0], ["M9", 825.0, 22.0], ["M9", 825.0, 28.0], ["M9", 821.0, 16.0], ["M9", 821.0, 22.0], ["M9", 821.0, 28.0], ["M9", 829.0, 16.0], ["M9", 829.0, 22.0], ["M9", 829.0, 28.0], ["M9", 817.4, 16.0], ["M9", 817.4, 22.0], ["M9", 817.4, 28.0], ["M9", 832.6, 16.0], ["M9", 832.6, 22.0], ["M9", 832.6, 28.0], ["M9", 825.0, 166.0], ["M9", 825.0, 172.0], ["M9", 825.0, 178.0], ["M9", 821.0, 166.0], ["M9", 821.0, 172.0], ["M9", 821.0, 178.0], ["M9", 829.0, 166.0], ["M9", 829.0, 172.0], ["M9", 829.0, 178.0], ["M9", 817.4, 166.0], ["M9", 817.4, 172.0], ["M9", 817.4, 178.0], ["M9", 832.6, 166.0], ["M9", 832.6, 172.0], ["M9", 832.6, 178.0], ["M9", 875.0, 116.0], ["M9", 875.0, 122.0], ["M9", 875.0, 128.0], ["M9", 871.0, 116.0], ["M9", 871.0, 122.0], ["M9", 871.0, 128.0], ["M9", 879.0, 116.0], ["M9", 879.0, 122.0], ["M9", 879.0, 128.0], ["M9", 867.4, 116.0], ["M9", 867.4, 122.0], ["M9", 867.4, 128.0], ["M9", 882.6, 116.0], ["M9", 882.6, 122.0], ["M9", 882.6, 128.0]]
-sources.VDD_DET = [["M9", 25.0, 116.0], ["M9", 25.0, 122.0], ["M9", 25.0, 128.0], ["M9", 21.0, 116.0], ["M9", 21.0, 122.0], ["M9", 21.0, 128.0], ["M9", 29.0, 116.0], ["M9", 29.0, 122.0], ["M9", 29.0, 128.0], ["M9", 17.4, 116.0], ["M9", 17.4, 122.0], ["M9", 17.4, 128.0], ["M9", 32.6, 116.0], ["M9", 32.6, 122.0], ["M9", 32.6, 128.0], ["M9", 75.0, 66.0], ["M9", 75.0, 72.0], ["M9", 75.0, 78.0], ["M9", 71.0, 66.0], ["M9", 71.0, 72.0], ["M9", 71.0, 78.0], ["M9", 79.0, 66.0], ["M9", 79.0, 72.0], ["M9", 79.0, 78.0], ["M9", 67.4, 66.0], ["M9", 67.4, 72.0], ["M9", 67.4, 78.0], ["M9", 82.6, 66.0], ["M9", 82.6, 72.0], ["M9", 82.6, 78.0], ["M9", 125.0, 16.0], ["M9", 125.0, 22.0], ["M9", 125.0, 28.0], ["M9", 121.0, 16.0], ["M9", 121.0, 22.0], ["M9", 121.0, 28.0], ["M9", 129.0, 16.0], ["M9", 129.0, 22.0], ["M9", 129.0, 28.0], ["M9", 117.4, 16.0], ["M9", 117.4, 22.0], ["M9", 117.4, 28.0], ["M9", 132.6, 16.0], ["M9", 132.6, 22.0], ["M9", 132.6, 28.0], ["M9", 125.0, 166.0], ["M9", 125.0, 172.0], ["M9", 125.0, 178.0], ["M9", 121.0, 166.0], ["M9", 121.0, 172.0], ["M9", 121.0, 178.0], ["M9", 129.0, 166.0], ["M9", 129.0, 172.0], ["M9", 129.0, 178.0], ["M9", 117.4, 166.0], ["M9", 117.4, 172.0], ["M9", 117.4, 178.0], ["M9", 132.6, 166.0], ["M9", 132.6, 172.0], ["M9", 132.6, 178.0], ["M9", 175.0, 116.0], ["M9", 175.0, 122.0], ["M9", 175.0, 128.0], ["M9", 171.0, 116.0], ["M9", 171.0, 122.0], ["M9", 171.0, 128.0], ["M9", 179.0, 116.0], ["M9", 179.0, 122.0], ["M9", 179.0, 128.0], ["M9", 167.4, 116.0], ["M9", 167.4, 122.0], ["M9", 167.4, 128.0], ["M9", 182.6, 116.0], ["M9", 182.6, 122.0], ["M9", 182.6, 128.0], ["M9", 225.0, 66.0], ["M9", 225.0, 72.0], ["M9", 225.0, 78.0], ["M9", 221.0, 66.0], ["M9", 221.0, 72.0], ["M9", 221.0, 78.0], ["M9", 229.0, 66.0], ["M9", 229.0, 72.0], ["M9", 229.0, 78.0], ["M9", 217.4, 66.0], ["M9", 217.4, 72.0], ["M9", 217.4, 78.0], ["M9", 232.6, 66.0], ["M9", 232.6, 72.0], ["M9", 232.6, 78.0], ["M9", 275.0, 16.0], ["M9", 275.0, 22.0], ["M9", 275.0, 28.0], ["M9", 271.0, 16.0], ["M9", 271.0, 22.0], ["M9", 271.0, 28.0], ["M9", 279.0, 16.0], ["M9", 279.0, 22.0], ["M9", 279.0, 28.0], ["M9", 267.4, 16.0], ["M9", 267.4, 22.0], ["M9", 267.4, 28.0], ["M9", 282.6, 16.0], ["M9", 282.6, 22.0], ["M9", 282.6, 28.0], ["M9", 275.0, 166.0], ["M9", 275.0, 172.0], ["M9", 275.0, 178.0], ["M9", 271.0, 166.0], ["M9", 271.0, 172.0], ["M9", 271.0, 178.0], ["M9", 279.0, 166.0], ["M9", 279.0, 172.0], ["M9", 279.0, 178.0], ["M9", 267.4, 166.0], ["M9", 267.4, 172.0], ["M9", 267.4, 178.0], ["M9", 282.6, 166.0], ["M9", 282.6, 172.0], ["M9", 282.6, 178.0], ["M9", 325.0, 116.0], ["M9", 325.0, 122.0], ["M9", 325.0, 128.0], ["M9", 321.0, 116.0], ["M9", 321.0, 122.0], ["M9", 321.0, 128.0], ["M9", 329.0, 116.0], ["M9", 329.0, 122.0], ["M9", 329.0, 128.0], ["M9", 317.4, 116.0], ["M9", 317.4, 122.0], ["M9", 317.4, 128.0], ["M9", 332.6, 116.0], ["M9", 332.6, 122.0], ["M9", 332.6, 128.0], ["M9", 375.0, 66.0], ["M9", 375.0, 72.0], ["M9", 375.0, 78.0], ["M9", 371.0, 66.0], ["M9", 371.0, 72.0], ["M9", 371.0, 78.0], ["M9", 379.0, 66.0], ["M9", 379.0, 72.0], ["M9", 379.0, 78.0], ["M9", 367.4, 66.0], ["M9", 367.4, 72.0], ["M9", 367.4, 78.0], ["M9", 382.6, 66.0], ["M9", 382.6, 72.0], ["M9", 382.6, 78.0], ["M9", 425.0, 16.0], ["M9", 425.0, 22.0], ["M9", 425.0, 28.0], ["M9", 421.0, 16.0], ["M9", 421.0, 22.0], ["M9", 421.0, 28.0], ["M9", 429.0, 16.0], ["M9", 429.0, 22.0], ["M9", 429.0, 28.0], ["M9", 417.4, 16.0], ["M9", 417.4, 22.0], ["M9", 417.4, 28.0], ["M9", 432.6, 16.0], ["M9", 432.6, 22.0], ["M9", 432.6, 28.0], ["M9", 425.0, 166.0], ["M9", 425.0, 172.0], ["M9", 425.0, 178.0], ["M9", 421.0, 166.0], ["M9", 421.0, 172.0], ["M9", 421.0, 178.0], ["M9", 429.0, 166.0], ["M9", 429.0, 172.0], ["M9", 429.0, 178.0], ["M9", 417.4, 166.0], ["M9", 417.4, 172.0], ["M9", 417.4, 178.0], ["M9", 432.6, 166.0], ["M9", 432.6, 172.0], ["M9", 432.6, 178.0], ["M9", 475.0, 116.0], ["M9", 475.0, 122.0], ["M9", 475.0, 128.0], ["M9", 471.0, 116.0], ["M9", 471.0, 122.0], ["M9", 471.0, 128.0], ["M9", 479.0, 116.0], ["M9", 479.0, 122.0], ["M9", 479.0, 128.0], ["M9", 467.4, 116.0], ["M9", 467.4, 122.0], ["M9", 467.4, 128.0], ["M9", 482.6, 116.0], ["M9", 482.6, 122.0], ["M9", 482.6, 128.0], ["M9", 525.0, 66.0], ["M9", 525.0, 72.0], ["M9", 525.0, 78.0], ["M9", 521.0, 66.0], ["M9", 521.0, 72.0], ["M9", 521.0, 78.0], ["M9", 529.0, 66.0], ["M9", 529.0, 72.0], ["M9", 529.0, 78.0], ["M9", 517.4, 66.0], ["M9", 517.4, 72.0], ["M9", 517.4, 78.0], ["M9", 532.6, 66.0], ["M9", 532.6, 72.0], ["M9", 532.6, 78.0], ["M9", 575.0, 16.0], ["M9", 575.0, 22.0], ["M9", 575.0, 28.0], ["M9", 571.0, 16.0], ["M9", 571.0, 22.0], ["M9", 571.0, 28.0], ["M9", 579.0, 16.0], ["M9", 579.0, 22.0], ["M9", 579.0, 28.0], ["M9", 567.4, 16.0], ["M9", 567.4, 22.0], ["M9", 567.4, 28.0], ["M9", 582.6, 16.0], ["M9", 582.6, 22.0], ["M9", 582.6, 28.0], ["M9", 575.0, 166.0], ["M9", 575.0, 172.0], ["M9", 575.0, 178.0], ["M9", 571.0, 166.0], ["M9", 571.0, 172.0], ["M9", 571.0, 178.0], ["M9", 579.0, 166.0], ["M9", 579.0, 172.0], ["M9", 579.0, 178.0], ["M9", 567.4, 166.0], ["M9", 567.4, 172.0], ["M9", 567.4, 178.0], ["M9", 582.6, 166.0], ["M9", 582.6, 172.0], ["M9", 582.6, 178.0], ["M9", 625.0, 116.0], ["M9", 625.0, 122.0], ["M9", 625.0, 128.0], ["M9", 621.0, 116.0], ["M9", 621.0, 122.0], ["M9", 621.0, 128.0], ["M9", 629.0, 116.0], ["M9", 629.0, 122.0], ["M9", 629.0, 128.0], ["M9", 617.4, 116.0], ["M9", 617.4, 122.0], ["M9", 617.4, 128.0], ["M9", 632.6, 116.0], ["M9", 632.6, 122.0], ["M9", 632.6, 128.0], ["M9", 675.0, 66.0], ["M9", 675.0, 72.0], ["M9", 675.0, 78.0], ["M9", 671.0, 66.0], ["M9", 671.0, 72.0], ["M9", 671.0, 78.0], ["M9", 679.0, 66.0], ["M9", 679.0, 72.0], ["M9", 679.0, 78.0], ["M9", 667.4, 66.0], ["M9", 667.4, 72.0], ["M9", 667.4, 78.0], ["M9", 682.6, 66.0], ["M9", 682.6, 72.0], ["M9", 682.6, 78.0], ["M9", 725.0, 16.0], ["M9", 725.0, 22.0], ["M9", 725.0, 28.0], ["M9", 721.0, 16.0], ["M9", 721.0, 22.0], ["M9", 721.0, 28.0], ["M9", 729.0, 16.0], ["M9", 729.0, 22.0], ["M9", 729.0, 28.0], ["M9", 717.4, 16.0], ["M9", 717.4, 22.0], ["M9", 717.4, 28.0], ["M9", 732.6, 16.0], ["M9", 732.6, 22.0], ["M9", 732.6, 28.0], ["M9", 725.0, 166.0], ["M9", 725.0, 172.0], ["M9", 725.0, 178.0], ["M9", 721.0, 166.0], ["M9", 721.0, 172.0], ["M9", 721.0, 178.0], ["M9", 729.0, 166.0], ["M9", 729.0, 172.0], ["M9", 729.0, 178.0], ["M9", 717.4, 166.0], ["M9", 717.4, 172.0], ["M9", 717.4, 178.0], ["M9", 732.6, 166.0], ["M9", 732.6, 172.0], ["M9", 732.6, 178.0], ["M9", 775.0, 116.0], ["M9", 775.0, 122.0], ["M9", 775.0, 128.0], ["M9", 771.0, 116.0], ["M9", 771.0, 122.0], ["M9", 771.0, 128.0], ["M9", 779.0, 116.0], ["M9", 779.0, 122.0], ["M9", 779.0, 128.0], ["M9", 767.4, 116.0], ["M9", 767.4, 122.0], ["M9", 767.4, 128.0], ["M9", 782.6, 116.0], ["M9", 782.6, 122.0], ["M9", 782.6, 128.0], ["M9", 825.0, 66.0], ["M9", 825.0, 72.0], ["M9", 825.0, 78.0], ["M9", 821.0, 66.0], ["M9", 821.0, 72.0], ["M9", 821.0, 78.0], ["M9", 829.0, 66.0], ["M9", 829.0, 72.0], ["M9", 829.0, 78.0], ["M9", 817.4, 66.0], ["M9", 817.4, 72.0], ["M9", 817.4, 78.0], ["M9", 832.6, 66.0], ["M9", 832.6, 72.0], ["M9", 832.6, 78.0], ["M9", 875.0, 16.0], ["M9", 875.0, 22.0], ["M9", 875.0, 28.0], ["M9", 871.0, 16.0], ["M9", 871.0, 22.0], ["M9", 871.0, 28.0], ["M9", 879.0, 16.0], ["M9", 879.0, 22.0], ["M9", 879.0, 28.0], ["M9", 867.4, 16.0], ["M9", 867.4, 22.0], ["M9", 867.4, 28.0], ["M9", 882.6, 16.0], ["M9", 882.6, 22.0], ["M9", 882.6, 28.0], ["M9", 875.0, 166.0], ["M9", 875.0, 172.0], ["M9", 875.0, 178.0], ["M9", 871.0, 166.0], ["M9", 871.0, 172.0], ["M9", 871.0, 178.0], ["M9", 879.0, 166.0], ["M9", 879.0, 172.0], ["M9", 879.0, 178.0], ["M9", 867.4, 166.0], ["M9", 867.4, 172.0], ["M9", 867.4, 178.0], ["M9", 882.6, 166.0], ["M9", 882.6, 172.0], ["M9", 882.6, 178.0]]
+sources.VSS = [["M9", 37.2, 16.0], ["M9", 37.2, 22.0], ["M9", 37.2, 28.0], ["M9", 33.2, 16.0], ["M9", 33.2, 22.0], ["M9", 33.2, 28.0], ["M9", 41.2, 16.0], ["M9", 41.2, 22.0], ["M9", 41.2, 28.0], ["M9", 29.6, 16.0], ["M9", 29.6, 22.0], ["M9", 29.6, 28.0], ["M9", 44.8, 16.0], ["M9", 44.8, 22.0], ["M9", 44.8, 28.0], ["M9", 37.2, 166.0], ["M9", 37.2, 172.0], ["M9", 37.2, 178.0], ["M9", 33.2, 166.0], ["M9", 33.2, 172.0], ["M9", 33.2, 178.0], ["M9", 41.2, 166.0], ["M9", 41.2, 172.0], ["M9", 41.2, 178.0], ["M9", 29.6, 166.0], ["M9", 29.6, 172.0], ["M9", 29.6, 178.0], ["M9", 44.8, 166.0], ["M9", 44.8, 172.0], ["M9", 44.8, 178.0], ["M9", 87.2, 116.0], ["M9", 87.2, 122.0], ["M9", 87.2, 128.0], ["M9", 83.2, 116.0], ["M9", 83.2, 122.0], ["M9", 83.2, 128.0], ["M9", 91.2, 116.0], ["M9", 91.2, 122.0], ["M9", 91.2, 128.0], ["M9", 79.6, 116.0], ["M9", 79.6, 122.0], ["M9", 79.6, 128.0], ["M9", 94.8, 116.0], ["M9", 94.8, 122.0], ["M9", 94.8, 128.0], ["M9", 137.2, 66.0], ["M9", 137.2, 72.0], ["M9", 137.2, 78.0], ["M9", 133.2, 66.0], ["M9", 133.2, 72.0], ["M9", 133.2, 78.0], ["M9", 141.2, 66.0], ["M9", 141.2, 72.0], ["M9", 141.2, 78.0], ["M9", 129.6, 66.0], ["M9", 129.6, 72.0], ["M9", 129.6, 78.0], ["M9", 144.8, 66.0], ["M9", 144.8, 72.0], ["M9", 144.8, 78.0], ["M9", 187.2, 16.0], ["M9", 187.2, 22.0], ["M9", 187.2, 28.0], ["M9", 183.2, 16.0], ["M9", 183.2, 22.0], ["M9", 183.2, 28.0], ["M9", 191.2, 16.0], ["M9", 191.2, 22.0], ["M9", 191.2, 28.0], ["M9", 179.6, 16.0], ["M9", 179.6, 22.0], ["M9", 179.6, 28.0], ["M9", 194.8, 16.0], ["M9", 194.8, 22.0], ["M9", 194.8, 28.0], ["M9", 187.2, 166.0], ["M9", 187.2, 172.0], ["M9", 187.2, 178.0], ["M9", 183.2, 166.0], ["M9", 183.2, 172.0], ["M9", 183.2, 178.0], ["M9", 191.2, 166.0], ["M9", 191.2, 172.0], ["M9", 191.2, 178.0], ["M9", 179.6, 166.0], ["M9", 179.6, 172.0], ["M9", 179.6, 178.0], ["M9", 194.8, 166.0], ["M9", 194.8, 172.0], ["M9", 194.8, 178.0], ["M9", 237.2, 116.0], ["M9", 237.2, 122.0], ["M9", 237.2, 128.0], ["M9", 233.2, 116.0], ["M9", 233.2, 122.0], ["M9", 233.2, 128.0], ["M9", 241.2, 116.0], ["M9", 241.2, 122.0], ["M9", 241.2, 128.0], ["M9", 229.6, 116.0], ["M9", 229.6, 122.0], ["M9", 229.6, 128.0], ["M9", 244.8, 116.0], ["M9", 244.8, 122.0], ["M9", 244.8, 128.0], ["M9", 287.2, 66.0], ["M9", 287.2, 72.0], ["M9", 287.2, 78.0], ["M9", 283.2, 66.0], ["M9", 283.2, 72.0], ["M9", 283.2, 78.0], ["M9", 291.2, 66.0], ["M9", 291.2, 72.0], ["M9", 291.2, 78.0], ["M9", 279.6, 66.0], ["M9", 279.6, 72.0], ["M9", 279.6, 78.0], ["M9", 294.8, 66.0], ["M9", 294.8, 72.0], ["M9", 294.8, 78.0], ["M9", 337.2, 16.0], ["M9", 337.2, 22.0], ["M9", 337.2, 28.0], ["M9", 333.2, 16.0], ["M9", 333.2, 22.0], ["M9", 333.2, 28.0], ["M9", 341.2, 16.0], ["M9", 341.2, 22.0], ["M9", 341.2, 28.0], ["M9", 329.6, 16.0], ["M9", 329.6, 22.0], ["M9", 329.6, 28.0], ["M9", 344.8, 16.0], ["M9", 344.8, 22.0], ["M9", 344.8, 28.0], ["M9", 337.2, 166.0], ["M9", 337.2, 172.0], ["M9", 337.2, 178.0], ["M9", 333.2, 166.0], ["M9", 333.2, 172.0], ["M9", 333.2, 178.0], ["M9", 341.2, 166.0], ["M9", 341.2, 172.0], ["M9", 341.2, 178.0], ["M9", 329.6, 166.0], ["M9", 329.6, 172.0], ["M9", 329.6, 178.0], ["M9", 344.8, 166.0], ["M9", 344.8, 172.0], ["M9", 344.8, 178.0], ["M9", 387.2, 116.0], ["M9", 387.2, 122.0], ["M9", 387.2, 128.0], ["M9", 383.2, 116.0], ["M9", 383.2, 122.0], ["M9", 383.2, 128.0], ["M9", 391.2, 116.0], ["M9", 391.2, 122.0], ["M9", 391.2, 128.0], ["M9", 379.6, 116.0], ["M9", 379.6, 122.0], ["M9", 379.6, 128.0], ["M9", 394.8, 116.0], ["M9", 394.8, 122.0], ["M9", 394.8, 128.0], ["M9", 437.2, 66.0], ["M9", 437.2, 72.0], ["M9", 437.2, 78.0], ["M9", 433.2, 66.0], ["M9", 433.2, 72.0], ["M9", 433.2, 78.0], ["M9", 441.2, 66.0], ["M9", 441.2, 72.0], ["M9", 441.2, 78.0], ["M9", 429.6, 66.0], ["M9", 429.6, 72.0], ["M9", 429.6, 78.0], ["M9", 444.8, 66.0], ["M9", 444.8, 72.0], ["M9", 444.8, 78.0], ["M9", 487.2, 16.0], ["M9", 487.2, 22.0], ["M9", 487.2, 28.0], ["M9", 483.2, 16.0], ["M9", 483.2, 22.0], ["M9", 483.2, 28.0], ["M9", 491.2, 16.0], ["M9", 491.2, 22.0], ["M9", 491.2, 28.0], ["M9", 479.6, 16.0], ["M9", 479.6, 22.0], ["M9", 479.6, 28.0], ["M9", 494.8, 16.0], ["M9", 494.8, 22.0], ["M9", 494.8, 28.0], ["M9", 487.2, 166.0], ["M9", 487.2, 172.0], ["M9", 487.2, 178.0], ["M9", 483.2, 166.0], ["M9", 483.2, 172.0], ["M9", 483.2, 178.0], ["M9", 491.2, 166.0], ["M9", 491.2, 172.0], ["M9", 491.2, 178.0], ["M9", 479.6, 166.0], ["M9", 479.6, 172.0], ["M9", 479.6, 178.0], ["M9", 494.8, 166.0], ["M9", 494.8, 172.0], ["M9", 494.8, 178.0], ["M9", 537.2, 116.0], ["M9", 537.2, 122.0], ["M9", 537.2, 128.0], ["M9", 533.2, 116.0], ["M9", 533.2, 122.0], ["M9", 533.2, 128.0], ["M9", 541.2, 116.0], ["M9", 541.2, 122.0], ["M9", 541.2, 128.0], ["M9", 529.6, 116.0], ["M9", 529.6, 122.0], ["M9", 529.6, 128.0], ["M9", 544.8, 116.0], ["M9", 544.8, 122.0], ["M9", 544.8, 128.0], ["M9", 587.2, 66.0], ["M9", 587.2, 72.0], ["M9", 587.2, 78.0], ["M9", 583.2, 66.0], ["M9", 583.2, 72.0], ["M9", 583.2, 78.0], ["M9", 591.2, 66.0], ["M9", 591.2, 72.0], ["M9", 591.2, 78.0], ["M9", 579.6, 66.0], ["M9", 579.6, 72.0], ["M9", 579.6, 78.0], ["M9", 594.8, 66.0], ["M9", 594.8, 72.0], ["M9", 594.8, 78.0], ["M9", 637.2, 16.0], ["M9", 637.2, 22.0], ["M9", 637.2, 28.0], ["M9", 633.2, 16.0], ["M9", 633.2, 22.0], ["M9", 633.2, 28.0], ["M9", 641.2, 16.0], ["M9", 641.2, 22.0], ["M9", 641.2, 28.0], ["M9", 629.6, 16.0], ["M9", 629.6, 22.0], ["M9", 629.6, 28.0], ["M9", 644.8, 16.0], ["M9", 644.8, 22.0], ["M9", 644.8, 28.0], ["M9", 637.2, 166.0], ["M9", 637.2, 172.0], ["M9", 637.2, 178.0], ["M9", 633.2, 166.0], ["M9", 633.2, 172.0], ["M9", 633.2, 178.0], ["M9", 641.2, 166.0], ["M9", 641.2, 172.0], ["M9", 641.2, 178.0], ["M9", 629.6, 166.0], ["M9", 629.6, 172.0], ["M9", 629.6, 178.0], ["M9", 644.8, 166.0], ["M9", 644.8, 172.0], ["M9", 644.8, 178.0], ["M9", 687.2, 116.0], ["M9", 687.2, 122.0], ["M9", 687.2, 128.0], ["M9", 683.2, 116.0], ["M9", 683.2, 122.0], ["M9", 683.2, 128.0], ["M9", 691.2, 116.0], ["M9", 691.2, 122.0], ["M9", 691.2, 128.0], ["M9", 679.6, 116.0], ["M9", 679.6, 122.0], ["M9", 679.6, 128.0], ["M9", 694.8, 116.0], ["M9", 694.8, 122.0], ["M9", 694.8, 128.0], ["M9", 737.2, 66.0], ["M9", 737.2, 72.0], ["M9", 737.2, 78.0], ["M9", 733.2, 66.0], ["M9", 733.2, 72.0], ["M9", 733.2, 78.0], ["M9", 741.2, 66.0], ["M9", 741.2, 72.0], ["M9", 741.2, 78.0], ["M9", 729.6, 66.0], ["M9", 729.6, 72.0], ["M9", 729.6, 78.0], ["M9", 744.8, 66.0], ["M9", 744.8, 72.0], ["M9", 744.8, 78.0], ["M9", 787.2, 16.0], ["M9", 787.2, 22.0], ["M9", 787.2, 28.0], ["M9", 783.2, 16.0], ["M9", 783.2, 22.0], ["M9", 783.2, 28.0], ["M9", 791.2, 16.0], ["M9", 791.2, 22.0], ["M9", 791.2, 28.0], ["M9", 779.6, 16.0], ["M9", 779.6, 22.0], ["M9", 779.6, 28.0], ["M9", 794.8, 16.0], ["M9", 794.8, 22.0], ["M9", 794.8, 28.0], ["M9", 787.2, 166.0], ["M9", 787.2, 172.0], ["M9", 787.2, 178.0], ["M9", 783.2, 166.0], ["M9", 783.2, 172.0], ["M9", 783.2, 178.0], ["M9", 791.2, 166.0], ["M9", 791.2, 172.0], ["M9", 791.2, 178.0], ["M9", 779.6, 166.0], ["M9", 779.6, 172.0], ["M9", 779.6, 178.0], ["M9", 794.8, 166.0], ["M9", 794.8, 172.0], ["M9", 794.8, 178.0], ["M9", 837.2, 116.0], ["M9", 837.2, 122.0], ["M9", 837.2, 128.0], ["M9", 833.2, 116.0], ["M9", 833.2, 122.0], ["M9", 833.2, 128.0], ["M9", 841.2, 116.0], ["M9", 841.2, 122.0], ["M9", 841.2, 128.0], ["M9", 829.6, 116.0], ["M9", 829.6, 122.0], ["M9", 829.6, 128.0], ["M9", 844.8, 116.0], ["M9", 844.8, 122.0], ["M9", 844.8, 128.0]]
+sources.VDD = [["M9", 37.2, 66.0], ["M9", 37.2, 72.0], ["M9", 37.2, 78.0], ["M9", 33.2, 66.0], ["M9", 33.2, 72.0], ["M9", 33.2, 78.0], ["M9", 41.2, 66.0], ["M9", 41.2, 72.0], ["M9", 41.2, 78.0], ["M9", 29.6, 66.0], ["M9", 29.6, 72.0], ["M9", 29.6, 78.0], ["M9", 44.8, 66.0], ["M9", 44.8, 72.0], ["M9", 44.8, 78.0], ["M9", 87.2, 16.0], ["M9", 87.2, 22.0], ["M9", 87.2, 28.0], ["M9", 83.2, 16.0], ["M9", 83.2, 22.0], ["M9", 83.2, 28.0], ["M9", 91.2, 16.0], ["M9", 91.2, 22.0], ["M9", 91.2, 28.0], ["M9", 79.6, 16.0], ["M9", 79.6, 22.0], ["M9", 79.6, 28.0], ["M9", 94.8, 16.0], ["M9", 94.8, 22.0], ["M9", 94.8, 28.0], ["M9", 87.2, 166.0], ["M9", 87.2, 172.0], ["M9", 87.2, 178.0], ["M9", 83.2, 166.0], ["M9", 83.2, 172.0], ["M9", 83.2, 178.0], ["M9", 91.2, 166.0], ["M9", 91.2, 172.0], ["M9", 91.2, 178.0], ["M9", 79.6, 166.0], ["M9", 79.6, 172.0], ["M9", 79.6, 178.0], ["M9", 94.8, 166.0], ["M9", 94.8, 172.0], ["M9", 94.8, 178.0], ["M9", 137.2, 116.0], ["M9", 137.2, 122.0], ["M9", 137.2, 128.0], ["M9", 133.2, 116.0], ["M9", 133.2, 122.0], ["M9", 133.2, 128.0], ["M9", 141.2, 116.0], ["M9", 141.2, 122.0], ["M9", 141.2, 128.0], ["M9", 129.6, 116.0], ["M9", 129.6, 122.0], ["M9", 129.6, 128.0], ["M9", 144.8, 116.0], ["M9", 144.8, 122.0], ["M9", 144.8, 128.0], ["M9", 187.2, 66.0], ["M9", 187.2, 72.0], ["M9", 187.2, 78.0], ["M9", 183.2, 66.0], ["M9", 183.2, 72.0], ["M9", 183.2, 78.0], ["M9", 191.2, 66.0], ["M9", 191.2, 72.0], ["M9", 191.2, 78.0], ["M9", 179.6, 66.0], ["M9", 179.6, 72.0], ["M9", 179.6, 78.0], ["M9", 194.8, 66.0], ["M9", 194.8, 72.0], ["M9", 194.8, 78.0], ["M9", 237.2, 16.0], ["M9", 237.2, 22.0], ["M9", 237.2, 28.0], ["M9", 233.2, 16.0], ["M9", 233.2, 22.0], ["M9", 233.2, 28.0], ["M9", 241.2, 16.0], ["M9", 241.2, 22.0], ["M9", 241.2, 28.0], ["M9", 229.6, 16.0], ["M9", 229.6, 22.0], ["M9", 229.6, 28.0], ["M9", 244.8, 16.0], ["M9", 244.8, 22.0], ["M9", 244.8, 28.0], ["M9", 237.2, 166.0], ["M9", 237.2, 172.0], ["M9", 237.2, 178.0], ["M9", 233.2, 166.0], ["M9", 233.2, 172.0], ["M9", 233.2, 178.0], ["M9", 241.2, 166.0], ["M9", 241.2, 172.0], ["M9", 241.2, 178.0], ["M9", 229.6, 166.0], ["M9", 229.6, 172.0], ["M9", 229.6, 178.0], ["M9", 244.8, 166.0], ["M9", 244.8, 172.0], ["M9", 244.8, 178.0], ["M9", 287.2, 116.0], ["M9", 287.2, 122.0], ["M9", 287.2, 128.0], ["M9", 283.2, 116.0], ["M9", 283.2, 122.0], ["M9", 283.2, 128.0], ["M9", 291.2, 116.0], ["M9", 291.2, 122.0], ["M9", 291.2, 128.0], ["M9", 279.6, 116.0], ["M9", 279.6, 122.0], ["M9", 279.6, 128.0], ["M9", 294.8, 116.0], ["M9", 294.8, 122.0], ["M9", 294.8, 128.0], ["M9", 337.2, 66.0], ["M9", 337.2, 72.0], ["M9", 337.2, 78.0], ["M9", 333.2, 66.0], ["M9", 333.2, 72.0], ["M9", 333.2, 78.0], ["M9", 341.2, 66.0], ["M9", 341.2, 72.0], ["M9", 341.2, 78.0], ["M9", 329.6, 66.0], ["M9", 329.6, 72.0], ["M9", 329.6, 78.0], ["M9", 344.8, 66.0], ["M9", 344.8, 72.0], ["M9", 344.8, 78.0], ["M9", 387.2, 16.0], ["M9", 387.2, 22.0], ["M9", 387.2, 28.0], ["M9", 383.2, 16.0], ["M9", 383.2, 22.0], ["M9", 383.2, 28.0], ["M9", 391.2, 16.0], ["M9", 391.2, 22.0], ["M9", 391.2, 28.0], ["M9", 379.6, 16.0], ["M9", 379.6, 22.0], ["M9", 379.6, 28.0], ["M9", 394.8, 16.0], ["M9", 394.8, 22.0], ["M9", 394.8, 28.0], ["M9", 387.2, 166.0], ["M9", 387.2, 172.0], ["M9", 387.2, 178.0], ["M9", 383.2, 166.0], ["M9", 383.2, 172.0], ["M9", 383.2, 178.0], ["M9", 391.2, 166.0], ["M9", 391.2, 172.0], ["M9", 391.2, 178.0], ["M9", 379.6, 166.0], ["M9", 379.6, 172.0], ["M9", 379.6, 178.0], ["M9", 394.8, 166.0], ["M9", 394.8, 172.0], ["M9", 394.8, 178.0], ["M9", 437.2, 116.0], ["M9", 437.2, 122.0], ["M9", 437.2, 128.0], ["M9", 433.2, 116.0], ["M9", 433.2, 122.0], ["M9", 433.2, 128.0], ["M9", 441.2, 116.0], ["M9", 441.2, 122.0], ["M9", 441.2, 128.0], ["M9", 429.6, 116.0], ["M9", 429.6, 122.0], ["M9", 429.6, 128.0], ["M9", 444.8, 116.0], ["M9", 444.8, 122.0], ["M9", 444.8, 128.0], ["M9", 487.2, 66.0], ["M9", 487.2, 72.0], ["M9", 487.2, 78.0], ["M9", 483.2, 66.0], ["M9", 483.2, 72.0], ["M9", 483.2, 78.0], ["M9", 491.2, 66.0], ["M9", 491.2, 72.0], ["M9", 491.2, 78.0], ["M9", 479.6, 66.0], ["M9", 479.6, 72.0], ["M9", 479.6, 78.0], ["M9", 494.8, 66.0], ["M9", 494.8, 72.0], ["M9", 494.8, 78.0], ["M9", 537.2, 16.0], ["M9", 537.2, 22.0], ["M9", 537.2, 28.0], ["M9", 533.2, 16.0], ["M9", 533.2, 22.0], ["M9", 533.2, 28.0], ["M9", 541.2, 16.0], ["M9", 541.2, 22.0], ["M9", 541.2, 28.0], ["M9", 529.6, 16.0], ["M9", 529.6, 22.0], ["M9", 529.6, 28.0], ["M9", 544.8, 16.0], ["M9", 544.8, 22.0], ["M9", 544.8, 28.0], ["M9", 537.2, 166.0], ["M9", 537.2, 172.0], ["M9", 537.2, 178.0], ["M9", 533.2, 166.0], ["M9", 533.2, 172.0], ["M9", 533.2, 178.0], ["M9", 541.2, 166.0], ["M9", 541.2, 172.0], ["M9", 541.2, 178.0], ["M9", 529.6, 166.0], ["M9", 529.6, 172.0], ["M9", 529.6, 178.0], ["M9", 544.8, 166.0], ["M9", 544.8, 172.0], ["M9", 544.8, 178.0], ["M9", 587.2, 116.0], ["M9", 587.2, 122.0], ["M9", 587.2, 128.0], ["M9", 583.2, 116.0], ["M9", 583.2, 122.0], ["M9", 583.2, 128.0], ["M9", 591.2, 116.0], ["M9", 591.2, 122.0], ["M9", 591.2, 128.0], ["M9", 579.6, 116.0], ["M9", 579.6, 122.0], ["M9", 579.6, 128.0], ["M9", 594.8, 116.0], ["M9", 594.8, 122.0], ["M9", 594.8, 128.0], ["M9", 637.2, 66.0], ["M9", 637.2, 72.0], ["M9", 637.2, 78.0], ["M9", 633.2, 66.0], ["M9", 633.2, 72.0], ["M9", 633.2, 78.0], ["M9", 641.2, 66.0], ["M9", 641.2, 72.0], ["M9", 641.2, 78.0], ["M9", 629.6, 66.0], ["M9", 629.6, 72.0], ["M9", 629.6, 78.0], ["M9", 644.8, 66.0], ["M9", 644.8, 72.0], ["M9", 644.8, 78.0], ["M9", 687.2, 16.0], ["M9", 687.2, 22.0], ["M9", 687.2, 28.0], ["M9", 683.2, 16.0], ["M9", 683.2, 22.0], ["M9", 683.2, 28.0], ["M9", 691.2, 16.0], ["M9", 691.2, 22.0], ["M9", 691.2, 28.0], ["M9", 679.6, 16.0], ["M9", 679.6, 22.0], ["M9", 679.6, 28.0], ["M9", 694.8, 16.0], ["M9", 694.8, 22.0], ["M9", 694.8, 28.0], ["M9", 687.2, 166.0], ["M9", 687.2, 172.0], ["M9", 687.2, 178.0], ["M9", 683.2, 166.0], ["M9", 683.2, 172.0], ["M9", 683.2, 178.0], ["M9", 691.2, 166.0], ["M9", 691.2, 172.0], ["M9", 691.2, 178.0], ["M9", 679.6, 166.0], ["M9", 679.6, 172.0], ["M9", 679.6, 178.0], ["M9", 694.8, 166.0], ["M9", 694.8, 172.0], ["M9", 694.8, 178.0], ["M9", 737.2, 116.0], ["M9", 737.2, 122.0], ["M9", 737.2, 128.0], ["M9", 733.2, 116.0], ["M9", 733.2, 122.0], ["M9", 733.2, 128.0], ["M9", 741.2, 116.0], ["M9", 741.2, 122.0], ["M9", 741.2, 128.0], ["M9", 729.6, 116.0], ["M9", 729.6, 122.0], ["M9", 729.6, 128.0], ["M9", 744.8, 116.0], ["M9", 744.8, 122.0], ["M9", 744.8, 128.0], ["M9", 787.2, 66.0], ["M9", 787.2, 72.0], ["M9", 787.2, 78.0], ["M9", 783.2, 66.0], ["M9", 783.2, 72.0], ["M9", 783.2, 78.0], ["M9", 791.2, 66.0], ["M9", 791.2, 72.0], ["M9", 791.2, 78.0], ["M9", 779.6, 66.0], ["M9", 779.6, 72.0], ["M9", 779.6, 78.0], ["M9", 794.8, 66.0], ["M9", 794.8, 72.0], ["M9", 794.8, 78.0], ["M9", 837.2, 16.0], ["M9", 837.2, 22.0], ["M9", 837.2, 28.0], ["M9", 833.2, 16.0], ["M9", 833.2, 22.0], ["M9", 833.2, 28.0], ["M9", 841.2, 16.0], ["M9", 841.2, 22.0], ["M9", 841.2, 28.0], ["M9", 829.6, 16.0], ["M9", 829.6, 22.0], ["M9", 829.6, 28.0], ["M9", 844.8, 16.0], ["M9", 844.8, 22.0], ["M9", 844.8, 28.0], ["M9", 837.2, 166.0], ["M9", 837.2, 172.0], ["M9", 837.2, 178.0], ["M9", 833.2, 166.0], ["M9", 833.2, 172.0], ["M9", 833.2, 178.0], ["M9", 841.2, 166.0], ["M9", 841.2, 172.0], ["M9", 841.2, 178.0], ["M9", 829.6, 166.0], ["M9", 829.6, 172.0], ["M9", 829.6, 178.0], ["M9", 844.8, 166.0], ["M9", 844.8, 172.0], ["M9", 844.8, 178.0]]
+sources.VDD_DET = [["M9", 37.2, 116.0], ["M9", 37.2, 122.0], ["M9", 37.2, 128.0], ["M9", 33.2, 116.0], ["M9", 33.2, 122.0], ["M9", 33.2, 128.0], ["M9", 41.2, 116.0], ["M9", 41.2, 122.0], ["M9", 41.2, 128.0], ["M9", 29.6, 116.0], ["M9", 29.6, 122.0], ["M9", 29.6, 128.0], ["M9", 44.8, 116.0], ["M9", 44.8, 122.0], ["M9", 44.8, 128.0], ["M9", 87.2, 66.0], ["M9", 87.2, 72.0], ["M9", 87.2, 78.0], ["M9", 83.2, 66.0], ["M9", 83.2, 72.0], ["M9", 83.2, 78.0], ["M9", 91.2, 66.0], ["M9", 91.2, 72.0], ["M9", 91.2, 78.0], ["M9", 79.6, 66.0], ["M9", 79.6, 72.0], ["M9", 79.6, 78.0], ["M9", 94.8, 66.0], ["M9", 94.8, 72.0], ["M9", 94.8, 78.0], ["M9", 137.2, 16.0], ["M9", 137.2, 22.0], ["M9", 137.2, 28.0], ["M9", 133.2, 16.0], ["M9", 133.2, 22.0], ["M9", 133.2, 28.0], ["M9", 141.2, 16.0], ["M9", 141.2, 22.0], ["M9", 141.2, 28.0], ["M9", 129.6, 16.0], ["M9", 129.6, 22.0], ["M9", 129.6, 28.0], ["M9", 144.8, 16.0], ["M9", 144.8, 22.0], ["M9", 144.8, 28.0], ["M9", 137.2, 166.0], ["M9", 137.2, 172.0], ["M9", 137.2, 178.0], ["M9", 133.2, 166.0], ["M9", 133.2, 172.0], ["M9", 133.2, 178.0], ["M9", 141.2, 166.0], ["M9", 141.2, 172.0], ["M9", 141.2, 178.0], ["M9", 129.6, 166.0], ["M9", 129.6, 172.0], ["M9", 129.6, 178.0], ["M9", 144.8, 166.0], ["M9", 144.8, 172.0], ["M9", 144.8, 178.0], ["M9", 187.2, 116.0], ["M9", 187.2, 122.0], ["M9", 187.2, 128.0], ["M9", 183.2, 116.0], ["M9", 183.2, 122.0], ["M9", 183.2, 128.0], ["M9", 191.2, 116.0], ["M9", 191.2, 122.0], ["M9", 191.2, 128.0], ["M9", 179.6, 116.0], ["M9", 179.6, 122.0], ["M9", 179.6, 128.0], ["M9", 194.8, 116.0], ["M9", 194.8, 122.0], ["M9", 194.8, 128.0], ["M9", 237.2, 66.0], ["M9", 237.2, 72.0], ["M9", 237.2, 78.0], ["M9", 233.2, 66.0], ["M9", 233.2, 72.0], ["M9", 233.2, 78.0], ["M9", 241.2, 66.0], ["M9", 241.2, 72.0], ["M9", 241.2, 78.0], ["M9", 229.6, 66.0], ["M9", 229.6, 72.0], ["M9", 229.6, 78.0], ["M9", 244.8, 66.0], ["M9", 244.8, 72.0], ["M9", 244.8, 78.0], ["M9", 287.2, 16.0], ["M9", 287.2, 22.0], ["M9", 287.2, 28.0], ["M9", 283.2, 16.0], ["M9", 283.2, 22.0], ["M9", 283.2, 28.0], ["M9", 291.2, 16.0], ["M9", 291.2, 22.0], ["M9", 291.2, 28.0], ["M9", 279.6, 16.0], ["M9", 279.6, 22.0], ["M9", 279.6, 28.0], ["M9", 294.8, 16.0], ["M9", 294.8, 22.0], ["M9", 294.8, 28.0], ["M9", 287.2, 166.0], ["M9", 287.2, 172.0], ["M9", 287.2, 178.0], ["M9", 283.2, 166.0], ["M9", 283.2, 172.0], ["M9", 283.2, 178.0], ["M9", 291.2, 166.0], ["M9", 291.2, 172.0], ["M9", 291.2, 178.0], ["M9", 279.6, 166.0], ["M9", 279.6, 172.0], ["M9", 279.6, 178.0], ["M9", 294.8, 166.0], ["M9", 294.8, 172.0], ["M9", 294.8, 178.0], ["M9", 337.2, 116.0], ["M9", 337.2, 122.0], ["M9", 337.2, 128.0], ["M9", 333.2, 116.0], ["M9", 333.2, 122.0], ["M9", 333.2, 128.0], ["M9", 341.2, 116.0], ["M9", 341.2, 122.0], ["M9", 341.2, 128.0], ["M9", 329.6, 116.0], ["M9", 329.6, 122.0], ["M9", 329.6, 128.0], ["M9", 344.8, 116.0], ["M9", 344.8, 122.0], ["M9", 344.8, 128.0], ["M9", 387.2, 66.0], ["M9", 387.2, 72.0], ["M9", 387.2, 78.0], ["M9", 383.2, 66.0], ["M9", 383.2, 72.0], ["M9", 383.2, 78.0], ["M9", 391.2, 66.0], ["M9", 391.2, 72.0], ["M9", 391.2, 78.0], ["M9", 379.6, 66.0], ["M9", 379.6, 72.0], ["M9", 379.6, 78.0], ["M9", 394.8, 66.0], ["M9", 394.8, 72.0], ["M9", 394.8, 78.0], ["M9", 437.2, 16.0], ["M9", 437.2, 22.0], ["M9", 437.2, 28.0], ["M9", 433.2, 16.0], ["M9", 433.2, 22.0], ["M9", 433.2, 28.0], ["M9", 441.2, 16.0], ["M9", 441.2, 22.0], ["M9", 441.2, 28.0], ["M9", 429.6, 16.0], ["M9", 429.6, 22.0], ["M9", 429.6, 28.0], ["M9", 444.8, 16.0], ["M9", 444.8, 22.0], ["M9", 444.8, 28.0], ["M9", 437.2, 166.0], ["M9", 437.2, 172.0], ["M9", 437.2, 178.0], ["M9", 433.2, 166.0], ["M9", 433.2, 172.0], ["M9", 433.2, 178.0], ["M9", 441.2, 166.0], ["M9", 441.2, 172.0], ["M9", 441.2, 178.0], ["M9", 429.6, 166.0], ["M9", 429.6, 172.0], ["M9", 429.6, 178.0], ["M9", 444.8, 166.0], ["M9", 444.8, 172.0], ["M9", 444.8, 178.0], ["M9", 487.2, 116.0], ["M9", 487.2, 122.0], ["M9", 487.2, 128.0], ["M9", 483.2, 116.0], ["M9", 483.2, 122.0], ["M9", 483.2, 128.0], ["M9", 491.2, 116.0], ["M9", 491.2, 122.0], ["M9", 491.2, 128.0], ["M9", 479.6, 116.0], ["M9", 479.6, 122.0], ["M9", 479.6, 128.0], ["M9", 494.8, 116.0], ["M9", 494.8, 122.0], ["M9", 494.8, 128.0], ["M9", 537.2, 66.0], ["M9", 537.2, 72.0], ["M9", 537.2, 78.0], ["M9", 533.2, 66.0], ["M9", 533.2, 72.0], ["M9", 533.2, 78.0], ["M9", 541.2, 66.0], ["M9", 541.2, 72.0], ["M9", 541.2, 78.0], ["M9", 529.6, 66.0], ["M9", 529.6, 72.0], ["M9", 529.6, 78.0], ["M9", 544.8, 66.0], ["M9", 544.8, 72.0], ["M9", 544.8, 78.0], ["M9", 587.2, 16.0], ["M9", 587.2, 22.0], ["M9", 587.2, 28.0], ["M9", 583.2, 16.0], ["M9", 583.2, 22.0], ["M9", 583.2, 28.0], ["M9", 591.2, 16.0], ["M9", 591.2, 22.0], ["M9", 591.2, 28.0], ["M9", 579.6, 16.0], ["M9", 579.6, 22.0], ["M9", 579.6, 28.0], ["M9", 594.8, 16.0], ["M9", 594.8, 22.0], ["M9", 594.8, 28.0], ["M9", 587.2, 166.0], ["M9", 587.2, 172.0], ["M9", 587.2, 178.0], ["M9", 583.2, 166.0], ["M9", 583.2, 172.0], ["M9", 583.2, 178.0], ["M9", 591.2, 166.0], ["M9", 591.2, 172.0], ["M9", 591.2, 178.0], ["M9", 579.6, 166.0], ["M9", 579.6, 172.0], ["M9", 579.6, 178.0], ["M9", 594.8, 166.0], ["M9", 594.8, 172.0], ["M9", 594.8, 178.0], ["M9", 637.2, 116.0], ["M9", 637.2, 122.0], ["M9", 637.2, 128.0], ["M9", 633.2, 116.0], ["M9", 633.2, 122.0], ["M9", 633.2, 128.0], ["M9", 641.2, 116.0], ["M9", 641.2, 122.0], ["M9", 641.2, 128.0], ["M9", 629.6, 116.0], ["M9", 629.6, 122.0], ["M9", 629.6, 128.0], ["M9", 644.8, 116.0], ["M9", 644.8, 122.0], ["M9", 644.8, 128.0], ["M9", 687.2, 66.0], ["M9", 687.2, 72.0], ["M9", 687.2, 78.0], ["M9", 683.2, 66.0], ["M9", 683.2, 72.0], ["M9", 683.2, 78.0], ["M9", 691.2, 66.0], ["M9", 691.2, 72.0], ["M9", 691.2, 78.0], ["M9", 679.6, 66.0], ["M9", 679.6, 72.0], ["M9", 679.6, 78.0], ["M9", 694.8, 66.0], ["M9", 694.8, 72.0], ["M9", 694.8, 78.0], ["M9", 737.2, 16.0], ["M9", 737.2, 22.0], ["M9", 737.2, 28.0], ["M9", 733.2, 16.0], ["M9", 733.2, 22.0], ["M9", 733.2, 28.0], ["M9", 741.2, 16.0], ["M9", 741.2, 22.0], ["M9", 741.2, 28.0], ["M9", 729.6, 16.0], ["M9", 729.6, 22.0], ["M9", 729.6, 28.0], ["M9", 744.8, 16.0], ["M9", 744.8, 22.0], ["M9", 744.8, 28.0], ["M9", 737.2, 166.0], ["M9", 737.2, 172.0], ["M9", 737.2, 178.0], ["M9", 733.2, 166.0], ["M9", 733.2, 172.0], ["M9", 733.2, 178.0], ["M9", 741.2, 166.0], ["M9", 741.2, 172.0], ["M9", 741.2, 178.0], ["M9", 729.6, 166.0], ["M9", 729.6, 172.0], ["M9", 729.6, 178.0], ["M9", 744.8, 166.0], ["M9", 744.8, 172.0], ["M9", 744.8, 178.0], ["M9", 787.2, 116.0], ["M9", 787.2, 122.0], ["M9", 787.2, 128.0], ["M9", 783.2, 116.0], ["M9", 783.2, 122.0], ["M9", 783.2, 128.0], ["M9", 791.2, 116.0], ["M9", 791.2, 122.0], ["M9", 791.2, 128.0], ["M9", 779.6, 116.0], ["M9", 779.6, 122.0], ["M9", 779.6, 128.0], ["M9", 794.8, 116.0], ["M9", 794.8, 122.0], ["M9", 794.8, 128.0], ["M9", 837.2, 66.0], ["M9", 837.2, 72.0], ["M9", 837.2, 78.0], ["M9", 833.2, 66.0], ["M9", 833.2, 72.0], ["M9", 833.2, 78.0], ["M9", 841.2, 66.0], ["M9", 841.2, 72.0], ["M9", 841.2, 78.0], ["M9", 829.6, 66.0], ["M9", 829.6, 72.0], ["M9", 829.6, 78.0], ["M9", 844.8, 66.0], ["M9", 844.8, 72.0], ["M9", 844.8, 78.0]]
 
 # Inputs that the specification calls asynchronous
 [[crossing]]
