@@ -96,9 +96,9 @@ def place(name, master, kind, register, clock, srams, partitions):
         return "clock network" if master.startswith(CLOCK_CELLS) and not register else None
     if register:
         return "registers" if kind == "CORE" else None
-    # Hold repair names its buffers holdN, inside a module's hierarchy too (u_dispatch/hold7045)
+    # Hold repair names its buffers and delay cells holdN, inside a module's hierarchy too (u_dispatch/hold7045)
     if HOLD_BUFFER.search(name):
-        return "hold buffers" if master.startswith("BUF") and kind == "CORE" else None
+        return "hold buffers" if master.startswith(("BUF", "HB")) and kind == "CORE" else None
     if kind in PHYSICAL_TYPES:
         return "physical"
     if kind in LOGIC_TYPES:
