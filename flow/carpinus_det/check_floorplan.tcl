@@ -1,6 +1,7 @@
 # Carpinus-DET top floorplan and scan check
 
 source $::env(TOP_SCRIPTS)/settings.tcl
+source flow/scripts/procs.tcl
 puts "check: $::env(TOP_IN) against $::env(TOP_SCRIPTS)/settings.tcl and $::env(TOP_BUMPS)"
 read_db $::env(TOP_IN)
 source $::env(TOP_SCRIPTS)/outline.tcl
@@ -8,27 +9,6 @@ source $::env(TOP_SCRIPTS)/outline.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failures {}
-
-# Record one check's result
-proc verdict {name problems} {
-  global failures
-  if {[llength $problems]} {
-    lappend failures $name
-    puts "FAIL $name"
-    foreach problem [lrange $problems 0 9] {
-      puts "     $problem"
-    }
-    if {[llength $problems] > 10} {
-      puts "     and [expr {[llength $problems] - 10}] more"
-    }
-  } else {
-    puts "PASS $name"
-  }
-}
-
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
 
 proc dbu {um} {
   return [ord::microns_to_dbu $um]
@@ -130,14 +110,7 @@ set problems {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set wanted ""
-  foreach {side patterns} $pin_edges {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set wanted $side
-      }
-    }
-  }
+  set wanted [settings_edge $name $pin_edges]
   if {$wanted eq ""} {
     lappend problems "$name has no edge in the settings"
     continue
@@ -293,18 +266,11 @@ foreach net [$block getNets] {
     lappend problems "supply net [$net getName] should not exist"
   }
 }
+lappend problems {*}[supply_problems]
 foreach inst [$block getInsts] {
-  set power [expr {[[$inst getMaster] isBlock] ? $part_power : $top_power}]
   set seen {}
   foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set wanted [expr {$type eq "POWER" ? $power : $ground}]
-    lappend seen $type
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne $wanted} {
-      lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
-    }
+    lappend seen [[$iterm getMTerm] getSigType]
   }
   if {"POWER" ni $seen || "GROUND" ni $seen} {
     lappend problems "[$inst getName] has no supply pin of each kind"
@@ -453,19 +419,7 @@ if {$scan_flops} {
 }
 
 # Check the SLVT share of the top's cells
-set slvt 0
-set counted 0
-foreach inst $cells {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
-  incr counted
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt
-  }
-}
-set share [expr {$counted ? 100.0 * $slvt / $counted : 0}]
-puts [format "check: SLVT %d of %d cells, %.1f%%" $slvt $counted $share]
-verdict slvt_share [expr {$share > $slvt_share_limit ? [list [format "%.1f%% is over %d%%" $share $slvt_share_limit]] : {}}]
+check_slvt_share $cells $slvt_share_limit
 
 if {[llength $failures]} {
   puts "check: [llength $failures] failed ([join $failures {, }])"

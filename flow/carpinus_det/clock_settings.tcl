@@ -12,6 +12,9 @@ set clock_ladders {
   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 }
 
+# Estimate clock wires on M5
+set clock_wire_layer M5
+
 # Taps of the register trees, one a region, and the partition trunk in the north strip with
 # repeaters at most trunk_step um apart
 set tap_buffer BUFx24_ASAP7_75t_L

@@ -3,7 +3,6 @@
 source $::env(TOP_SCRIPTS)/open.tcl
 source $::env(TOP_SCRIPTS)/settings.tcl
 source $::env(TOP_SCRIPTS)/clock_settings.tcl
-source flow/scripts/clock_network.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
@@ -310,28 +309,7 @@ if {$inserted} {
 
 # Upsize the drivers of clock nets that are over the slew limit, a size at a time
 foreach clock {clk_det hclk} {
-    for {set pass 1} {$pass <= 4} {incr pass} {
-        estimate_parasitics -placement
-        set upsized 0
-        foreach entry [clock_network $clock] {
-            lassign $entry net driver loads
-            if {[worst_slew $loads] <= $clock_slew_limit || [get_cells -quiet -of_objects $driver] eq ""} {
-                continue
-            }
-            set cell [get_cells -of_objects $driver]
-            foreach ladder $clock_ladders {
-                set step [lsearch -exact $ladder [get_property $cell ref_name]]
-                if {$step >= 0 && $step < [llength $ladder] - 1} {
-                    replace_cell $cell [lindex $ladder [expr {$step + 1}]]
-                    incr upsized
-                }
-            }
-        }
-        puts "cts: $clock pass $pass upsized $upsized drivers over the $clock_slew_limit ps slew limit"
-        if {!$upsized} {
-            break
-        }
-    }
+    upsize_clock_drivers $clock $clock_slew_limit $clock_ladders
 }
 
 # Legalize the tree, trunk and delay buffers

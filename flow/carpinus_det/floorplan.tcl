@@ -1,17 +1,5 @@
-# Carpinus-DET top floorplan
+# Carpinus-DET top outline, partitions, rows and pins
 
-source $::env(TOP_SCRIPTS)/settings.tcl
-
-# Read the kit, the partition abstract and the netlist
-foreach lef $::env(TOP_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(TOP_SLOW_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(TOP_IN)
-link_design carpinus_det
-read_sdc $::env(TOP_SDC)
 set block [ord::get_db_block]
 
 # Size the die from the partition's abstract
@@ -89,4 +77,3 @@ foreach {edge patterns} $pin_edges {
     }
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
-write_db $::env(TOP_OUT)

@@ -16,45 +16,9 @@ report_checks -path_delay max -format slack_only
 report_checks -path_delay min -format slack_only
 
 if {$top_corners eq "fast"} {
-    # Collect each hold path under the margin as its endpoint and the output pins along it, before
-    # any swap, since a change to the netlist frees the paths that the timer found
-    set paths {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $final_hold_margin] {
-        set outputs {}
-        foreach point [get_property $end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
-                lappend outputs $pin
-            }
-        }
-        lappend paths [list [get_property $end endpoint] $outputs]
-    }
-
-    # Swap LVT cells on each path to RVT, one at a time from the start of the path, while hold gains.
-    # The flavours share their layout outside the implant, so the routes and parasitics stay.
-    set swaps {}
-    set kept 0
-    foreach path $paths {
-        lassign $path endpoint outputs
-        foreach pin $outputs {
-            if {[get_property $endpoint slack_min] >= $final_hold_margin} {
-                break
-            }
-            set cell [get_cells -of_objects $pin]
-            set master [get_property $cell ref_name]
-            if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
-                continue
-            }
-            set before [get_property $endpoint slack_min]
-            replace_cell $cell $slower
-            if {[get_property $endpoint slack_min] <= $before} {
-                replace_cell $cell $master
-                incr kept
-            } else {
-                lappend swaps [list [get_full_name $cell] $master]
-            }
-        }
-    }
+    # Swap LVT cells on each path to RVT while hold gains
+    set paths [hold_paths $final_hold_margin 0]
+    lassign [swap_for_hold $paths $final_hold_margin L] swaps kept
     puts "Hold repair: [llength $swaps] cells swapped to RVT, $kept kept for no gain"
     set stream [open [file rootname $::env(TOP_OUT)].swaps w]
     foreach swap $swaps {

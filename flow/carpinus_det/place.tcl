@@ -7,7 +7,8 @@ source $::env(TOP_SCRIPTS)/settings.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
 # Swap the flops for scan flops, which are wider, before anything is placed
-source $::env(TOP_SCRIPTS)/scan_swap.tcl
+swap_scan_flops
+global_connect
 
 # Fix the staging registers beside the partitions and pairs they serve
 source $::env(TOP_SCRIPTS)/staging.tcl

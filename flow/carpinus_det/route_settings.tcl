@@ -8,9 +8,22 @@ set hold_margin 10
 # 21% over the estimates of global routing on the fan-out's long nets.
 set slew_margin 25
 set cap_margin 10
+set repair_design_margins [list -slew_margin $slew_margin -cap_margin $cap_margin]
 
 # Global routing capacity kept back on each signal layer. M2 and M3 carry the pin access.
 set layer_adjustments {M2 0.55 M3 0.45 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Timing is repaired after the tree on the placement's estimates, and after detailed routing on the
+# extracted routes, but not at global routing. On the routes' estimates, every repair move that met
+# local overflow rerouted the nets around it up to 30 times, and setup repair, which took minutes in
+# run T9, made fewer than ten moves in 15 minutes once the slew limit bound the partitions' pins.
+set repair_timing_at_global_route 0
+
+# Leave the hold of the partitions' outputs out of the repair after the tree, for the routed stages,
+# which read it with the boundary's own uncertainty. On the placement's estimates they read it a
+# median 23 ps below the routes (run R2), and the repair put 721 buffers on them that sign-off did
+# not need.
+set routed_hold_outputs {u_part_*/*}
 
 # Hold repair on the routes: margin in ps against extracted parasitics, and the setup slack in ps
 # that no swap may take a path below. The routed stages read hold as sign-off does on the same

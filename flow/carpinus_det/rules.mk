@@ -43,7 +43,8 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(DET_PART_LEF)
 
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
-TOP_ENV = TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_SDC) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
+TOP_ENV = LEVEL=carpinus_det BUILD_DIR=$(TOP) TOP_SCRIPTS=flow/carpinus_det TOP_SDC=$(TOP_SDC) \
+  TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
   TOP_LEFS="$(TOP_LEFS)" TOP_BUMPS=$(TOP)/bumps.tsv TOP_SOURCES=$(TOP)/power_sources.toml TOP_CHAINS=$(TOP)/scan_chains.txt
 TOP_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_IN=$(2) TOP_OUT=$(3) $(4) \
   /usr/bin/time -f "$(1): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/$(1).log flow/carpinus_det/$(1).tcl
@@ -57,7 +58,18 @@ TOP_REPORT = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_CORNER=$(2) TOP_IN=$(1) TOP_
   /usr/bin/time -f "report $(notdir $(basename $(1))) $(2): %e s, %M KB" $(TOP_OPENROAD) \
   -log $(TOP)/logs/report_$(notdir $(basename $(1)))_$(2).log flow/carpinus_det/report.tcl
 
+# A stage whose script both levels share, with the top's settings files for it in SETTINGS
+TOP_SHARED_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) SETTINGS="$(TOP_SETTINGS_$(1))" $(3) \
+  /usr/bin/time -f "$(1): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/$(1).log flow/scripts/$(2)
+
+# Files that every stage sources with the shared procedures, and with them those that open a
+# database for timing
+TOP_PROCS := flow/scripts/procs.tcl flow/carpinus_det/level.tcl
+TOP_OPEN := flow/carpinus_det/open.tcl $(TOP_PROCS) $(TOP_SDC) $(DET_PART_LIB_SLOW)
+
 # Floorplan and scan check of a top database
+TOP_CHECK_FILES := flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl flow/carpinus_det/outline.tcl \
+  flow/carpinus_det/scan_trace.tcl $(TOP_PROCS)
 TOP_CHECK = $(TOP_ENV) TOP_IN=$(1) $(TOP_OPENROAD) -log $(TOP)/logs/check_$(notdir $(basename $(1))).log \
   flow/carpinus_det/check_floorplan.tcl
 
@@ -99,24 +111,27 @@ $(TOP)/1_synth.v: $(TOP_STAMPS)/1_synth
 
 # Floorplan: outline, partitions, rows and pins, then taps and the power grid with its bumps
 carpinus_det-floorplan: $(TOP)/2_3_power.odb
-carpinus_det-taps: $(TOP)/2_2_taps.odb
+carpinus_det-taps: $(TOP)/2_2_tap.odb
 carpinus_det-power: $(TOP)/2_3_power.odb
 
-$(TOP_STAMPS)/2_1_floorplan: $(TOP)/1_synth.v flow/carpinus_det/floorplan.tcl flow/carpinus_det/settings.tcl \
-  flow/carpinus_det/outline.tcl $(TOP_SDC) $(DET_PART_LEF)
+TOP_SETTINGS_floorplan := flow/carpinus_det/settings.tcl
+$(TOP_STAMPS)/2_1_floorplan: $(TOP)/1_synth.v flow/scripts/floorplan.tcl flow/carpinus_det/floorplan.tcl \
+  flow/carpinus_det/outline.tcl $(TOP_PROCS) $(TOP_SDC) $(TOP_SETTINGS_floorplan) $(DET_PART_LEF) $(DET_PART_LIB_SLOW)
 $(TOP)/2_1_floorplan.odb: $(TOP_STAMPS)/2_1_floorplan
-	$(call TOP_STAGE,floorplan,$(TOP)/1_synth.v,$@)
+	$(call TOP_SHARED_STAGE,floorplan,floorplan.tcl)
 
-$(TOP_STAMPS)/2_2_taps: $(TOP)/2_1_floorplan.odb flow/carpinus_det/taps.tcl flow/carpinus_det/open.tcl
-$(TOP)/2_2_taps.odb: $(TOP_STAMPS)/2_2_taps
-	$(call TOP_STAGE,taps,$(TOP)/2_1_floorplan.odb,$@)
+TOP_SETTINGS_taps := flow/carpinus_det/settings.tcl
+$(TOP_STAMPS)/2_2_tap: $(TOP)/2_1_floorplan.odb flow/scripts/tap.tcl $(TOP_PROCS) $(TOP_SDC) $(TOP_SETTINGS_taps) \
+  $(DET_PART_LIB_SLOW)
+$(TOP)/2_2_tap.odb: $(TOP_STAMPS)/2_2_tap
+	$(call TOP_SHARED_STAGE,taps,tap.tcl)
 
 # The sign-off configuration's feed points must be those that the stage writes. Where they differ the
 # stage fails and leaves its feed points, and make carpinus_det-sources writes them into the configuration.
-$(TOP_STAMPS)/2_3_power: $(TOP)/2_2_taps.odb flow/carpinus_det/power.tcl flow/carpinus_det/settings.tcl \
-  flow/carpinus_det/outline.tcl flow/carpinus_det/open.tcl
+$(TOP_STAMPS)/2_3_power: $(TOP)/2_2_tap.odb flow/carpinus_det/power.tcl flow/carpinus_det/settings.tcl \
+  flow/carpinus_det/outline.tcl $(TOP_OPEN)
 $(TOP)/2_3_power.odb: $(TOP_STAMPS)/2_3_power
-	$(call TOP_STAGE,power,$(TOP)/2_2_taps.odb,$@)
+	$(call TOP_STAGE,power,$(TOP)/2_2_tap.odb,$@)
 	python3 flow/carpinus_det/check_sources.py signoff/carpinus_det.toml $(TOP)/power_sources.toml || (rm -f $@; exit 1)
 
 carpinus_det-sources:
@@ -126,8 +141,7 @@ carpinus_det-sources:
 carpinus_det-place: $(TOP)/3_place.odb
 
 $(TOP_STAMPS)/3_place: $(TOP)/2_3_power.odb flow/carpinus_det/place.tcl flow/carpinus_det/staging.tcl \
-  flow/carpinus_det/scan_swap.tcl flow/carpinus_det/scan_chains.tcl flow/carpinus_det/settings.tcl \
-  flow/carpinus_det/open.tcl $(TOP_SDC)
+  flow/carpinus_det/scan_chains.tcl flow/carpinus_det/scan_trace.tcl flow/carpinus_det/settings.tcl $(TOP_OPEN)
 $(TOP)/3_place.odb: $(TOP_STAMPS)/3_place
 	$(call TOP_STAGE,place,$(TOP)/2_3_power.odb,$@)
 
@@ -135,46 +149,59 @@ $(TOP)/3_place.odb: $(TOP_STAMPS)/3_place
 # setup repair at the slow corner and hold repair at the fast corner
 carpinus_det-cts: $(TOP)/4_cts.odb
 
-$(TOP_STAMPS)/4_1_clock_tree: $(TOP)/3_place.odb flow/carpinus_det/cts.tcl flow/carpinus_det/clock_settings.tcl \
-  flow/carpinus_det/open.tcl flow/scripts/clock_network.tcl $(TOP_SDC) $(DET_PART_LIB_SLOW)
+$(TOP_STAMPS)/4_1_clock_tree: $(TOP)/3_place.odb flow/carpinus_det/cts.tcl flow/carpinus_det/settings.tcl \
+  flow/carpinus_det/clock_settings.tcl $(TOP_OPEN)
 $(TOP)/4_1_clock_tree.odb: $(TOP_STAMPS)/4_1_clock_tree
 	$(call TOP_STAGE,cts,$(TOP)/3_place.odb,$@)
 
-$(TOP_STAMPS)/4_cts: $(TOP)/4_1_clock_tree.odb flow/carpinus_det/repair_timing.tcl flow/carpinus_det/route_settings.tcl \
-  flow/carpinus_det/open.tcl $(TOP_SDC) $(DET_PART_LIB_FAST)
+TOP_SETTINGS_repair_timing := flow/carpinus_det/settings.tcl flow/carpinus_det/clock_settings.tcl \
+  flow/carpinus_det/route_settings.tcl
+$(TOP_STAMPS)/4_2_repair_timing: $(TOP)/4_1_clock_tree.odb flow/scripts/repair_timing.tcl $(TOP_PROCS) $(TOP_SDC) \
+  $(TOP_SETTINGS_repair_timing) $(DET_PART_LIB_SLOW) $(DET_PART_LIB_FAST)
+$(TOP)/4_2_repair_timing.odb: $(TOP_STAMPS)/4_2_repair_timing
+	$(call TOP_SHARED_STAGE,repair_timing,repair_timing.tcl)
+
+$(TOP_STAMPS)/4_cts: $(TOP)/4_2_repair_timing.odb
 $(TOP)/4_cts.odb: $(TOP_STAMPS)/4_cts
-	$(call TOP_STAGE,repair_timing,$(TOP)/4_1_clock_tree.odb,$@)
+	cp $(TOP)/4_2_repair_timing.odb $@
 
 # Routing on M2 to M7: global route with repair, fill, detailed route
 carpinus_det-global-route: $(TOP)/5_1_global_route.odb
 carpinus_det-route: $(TOP)/5_3_detail_route.odb
 
-$(TOP_STAMPS)/5_1_global_route: $(TOP)/4_cts.odb flow/carpinus_det/global_route.tcl flow/carpinus_det/route_settings.tcl
+TOP_SETTINGS_global_route := flow/carpinus_det/settings.tcl flow/carpinus_det/route_settings.tcl
+$(TOP_STAMPS)/5_1_global_route: $(TOP)/4_cts.odb flow/scripts/global_route.tcl $(TOP_PROCS) $(TOP_SDC) \
+  $(TOP_SETTINGS_global_route) $(DET_PART_LIB_SLOW) $(DET_PART_LIB_FAST)
 $(TOP)/5_1_global_route.odb: $(TOP_STAMPS)/5_1_global_route
-	$(call TOP_STAGE,global_route,$(TOP)/4_cts.odb,$@)
+	$(call TOP_SHARED_STAGE,global_route,global_route.tcl)
 
-$(TOP_STAMPS)/5_2_fill: $(TOP)/5_1_global_route.odb flow/carpinus_det/fill.tcl
+# The top opens every database with timing, so fill and detailed routing read the constraints too
+TOP_SETTINGS_fill := flow/carpinus_det/settings.tcl
+$(TOP_STAMPS)/5_2_fill: $(TOP)/5_1_global_route.odb flow/scripts/fill.tcl $(TOP_PROCS) $(TOP_SDC) $(TOP_SETTINGS_fill) \
+  $(DET_PART_LIB_SLOW)
 $(TOP)/5_2_fill.odb: $(TOP_STAMPS)/5_2_fill
-	$(call TOP_STAGE,fill,$(TOP)/5_1_global_route.odb,$@)
+	$(call TOP_SHARED_STAGE,fill,fill.tcl)
 
-$(TOP_STAMPS)/5_3_detail_route: $(TOP)/5_2_fill.odb flow/carpinus_det/detail_route.tcl
+TOP_SETTINGS_detail_route := flow/carpinus_det/settings.tcl
+$(TOP_STAMPS)/5_3_detail_route: $(TOP)/5_2_fill.odb flow/scripts/detail_route.tcl $(TOP_PROCS) $(TOP_SDC) \
+  $(TOP_SETTINGS_detail_route) $(DET_PART_LIB_SLOW)
 # Detailed routing is most of the top's run time, so it gets more threads
 $(TOP)/5_3_detail_route.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/5_3_detail_route.odb: $(TOP_STAMPS)/5_3_detail_route
-	$(call TOP_STAGE,detail_route,$(TOP)/5_2_fill.odb,$@)
+	$(call TOP_SHARED_STAGE,detail_route,detail_route.tcl)
 
 # Clock balance against extracted parasitics, then hold repair, both by threshold swaps, which need
 # no new routes, so the extracted parasitics serve both
 $(TOP_STAMPS)/5_4_clock_balance: $(TOP)/5_3_detail_route.odb flow/scripts/extract.tcl flow/carpinus_det/clock_balance.tcl \
-  flow/carpinus_det/clock_settings.tcl flow/carpinus_det/open.tcl $(TOP_SDC) $(DET_PART_LIB_SLOW)
+  flow/carpinus_det/clock_settings.tcl $(TOP_OPEN)
 $(TOP)/5_4_clock_balance.odb: $(TOP_STAMPS)/5_4_clock_balance
-	BUILD_DIR=$(TOP) EXTRACT_STAGE=5_3_detail_route $(TOP_OPENROAD) -log $(TOP)/logs/extract.log flow/scripts/extract.tcl
+	$(TOP_ENV) EXTRACT_STAGE=5_3_detail_route $(TOP_OPENROAD) -log $(TOP)/logs/extract.log flow/scripts/extract.tcl
 	$(call TOP_STAGE,clock_balance,$(TOP)/5_3_detail_route.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
 
 # The swaps for hold are made at the fast corner alone, and those that cost setup are undone at the
 # slow corner alone, each corner in a session of its own as sign-off times it
-$(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_4_clock_balance.odb flow/carpinus_det/hold_eco.tcl flow/carpinus_det/open.tcl \
-  flow/carpinus_det/boundary_hold.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+$(TOP_STAMPS)/5_4_hold_eco: $(TOP)/5_4_clock_balance.odb flow/carpinus_det/hold_eco.tcl flow/carpinus_det/settings.tcl \
+  flow/carpinus_det/boundary_hold.tcl flow/carpinus_det/route_settings.tcl $(TOP_OPEN) $(DET_PART_LIB_FAST)
 $(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
 	$(call TOP_CORNER_STAGE,hold_eco,fast,$(TOP)/5_4_clock_balance.odb,$(TOP)/5_4_hold_eco_fast.odb,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
 	$(call TOP_CORNER_STAGE,hold_eco,slow,$(TOP)/5_4_hold_eco_fast.odb,$@,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
@@ -184,7 +211,8 @@ $(TOP)/5_4_hold_eco.odb: $(TOP_STAMPS)/5_4_hold_eco
 # slow one, where slew is repaired too, each with the changed nets routed again, then setup at the
 # slow corner against its floor on the new routes
 $(TOP_STAMPS)/5_5_hold_buffers: $(TOP)/5_4_hold_eco.odb flow/carpinus_det/hold_buffers.tcl flow/carpinus_det/report.tcl \
-  flow/carpinus_det/boundary_hold.tcl flow/carpinus_det/open.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+  flow/carpinus_det/settings.tcl flow/carpinus_det/boundary_hold.tcl flow/carpinus_det/route_settings.tcl $(TOP_OPEN) \
+  $(DET_PART_LIB_FAST)
 $(TOP)/5_5_hold_buffers.odb: private TOP_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/5_5_hold_buffers.odb: $(TOP_STAMPS)/5_5_hold_buffers
 	$(call TOP_CORNER_STAGE,hold_buffers,fast,$(TOP)/5_4_hold_eco.odb,$(TOP)/5_5_hold_fast.odb,TOP_SPEF=$(TOP)/5_3_detail_route.spef)
@@ -196,10 +224,11 @@ $(TOP)/5_5_hold_buffers.odb: $(TOP_STAMPS)/5_5_hold_buffers
 carpinus_det-final: $(TOP)/6_final.odb
 carpinus_det-gds: $(TOP)/6_final.gds
 
-$(TOP_STAMPS)/6_final: $(TOP)/5_5_hold_buffers.odb flow/carpinus_det/final.tcl flow/carpinus_det/report.tcl \
-  flow/carpinus_det/open.tcl flow/carpinus_det/route_settings.tcl $(TOP_SDC)
+TOP_SETTINGS_final := flow/carpinus_det/settings.tcl
+$(TOP_STAMPS)/6_final: $(TOP)/5_5_hold_buffers.odb flow/scripts/final.tcl flow/carpinus_det/report.tcl \
+  flow/carpinus_det/route_settings.tcl $(TOP_OPEN) $(TOP_SETTINGS_final) $(TOP_CHECK_FILES) $(DET_PART_LIB_FAST)
 $(TOP)/6_final.odb: $(TOP_STAMPS)/6_final
-	$(call TOP_STAGE,final,$(TOP)/5_5_hold_buffers.odb,$@)
+	$(call TOP_SHARED_STAGE,final,final.tcl)
 	$(call TOP_REPORT,$@,slow) || (rm -f $@; exit 1)
 	$(call TOP_REPORT,$@,fast) || (rm -f $@; exit 1)
 	$(call TOP_CHECK,$@) || (rm -f $@; exit 1)
@@ -224,13 +253,12 @@ carpinus_det-views: $(TOP)/views/carpinus_det.lef $(foreach corner,$(TOP_VIEW_CO
 
 # Log each view under its own name, since several views come from one script
 TOP_VIEW_STAGE = mkdir -p $(TOP)/logs && $(TOP_ENV) TOP_IN=$(TOP)/6_final.odb TOP_OUT=$@ $(2) \
-  /usr/bin/time -f "$(notdir $@): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/views_$(notdir $@).log \
-  flow/carpinus_det/$(1).tcl
+  /usr/bin/time -f "$(notdir $@): %e s, %M KB" $(TOP_OPENROAD) -log $(TOP)/logs/views_$(notdir $@).log $(1)
 
-$(TOP_STAMPS)/views_lef: $(TOP)/6_final.odb flow/carpinus_det/abstract_top.tcl
+$(TOP_STAMPS)/views_lef: $(TOP)/6_final.odb flow/scripts/write_abstract.tcl
 $(TOP)/views/carpinus_det.lef: $(TOP_STAMPS)/views_lef
 	mkdir -p $(TOP)/views
-	$(call TOP_VIEW_STAGE,abstract_top)
+	$(call TOP_VIEW_STAGE,flow/scripts/write_abstract.tcl)
 
 # The typical view reads the kit's TT views, which no stage of the flow times, and the partition's typical view
 ifeq ($(TOP_VIEWS),routed)
@@ -238,25 +266,25 @@ DET_PART_LIB_TYPICAL := build/det_part/views/det_part_typical.lib
 endif
 TOP_TYPICAL_LIBS := $(call top_libs,TT) $(DET_PART_LIB_TYPICAL)
 
-TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP)/6_final.spef flow/carpinus_det/views.tcl flow/carpinus_det/open.tcl \
-  flow/constraints/carpinus_det_views.sdc
+TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP)/6_final.spef flow/scripts/write_views.tcl flow/carpinus_det/views.tcl \
+  $(TOP_PROCS) flow/constraints/carpinus_det_views.sdc
 $(TOP_STAMPS)/views_slow: $(TOP_VIEW_INPUTS) $(DET_PART_LIB_SLOW)
 $(TOP_STAMPS)/views_typical: $(TOP_VIEW_INPUTS) $(DET_PART_LIB_TYPICAL)
 $(TOP_STAMPS)/views_fast: $(TOP_VIEW_INPUTS) $(DET_PART_LIB_FAST)
 $(TOP)/views/carpinus_det_%.lib: $(TOP_STAMPS)/views_%
 	mkdir -p $(TOP)/views
-	$(call TOP_VIEW_STAGE,views,CORNER=$* TOP_SDC=flow/constraints/carpinus_det_views.sdc TOP_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)")
+	$(call TOP_VIEW_STAGE,flow/scripts/write_views.tcl,CORNER=$* TOP_TYPICAL_LIBS="$(TOP_TYPICAL_LIBS)")
 
 # Give each mode's stamp its inputs by name: a pattern rule without a recipe would cancel the stamp rule
 # instead, and leave the stamps with no inputs at all
 $(foreach mode,$(TOP_MODES),$(TOP_STAMPS)/sdc_$(mode)): $(TOP)/6_final.odb $(TOP)/6_final.spef flow/carpinus_det/write_sdc.tcl \
-  flow/carpinus_det/open.tcl $(TOP_SDC)
+  $(TOP_OPEN)
 $(TOP)/views/carpinus_det_%.sdc: $(TOP_STAMPS)/sdc_%
 	mkdir -p $(TOP)/views
-	$(call TOP_VIEW_STAGE,write_sdc,SIGNOFF_MODE=$* TOP_SPEF=$(TOP)/6_final.spef)
+	$(call TOP_VIEW_STAGE,flow/carpinus_det/write_sdc.tcl,SIGNOFF_MODE=$* TOP_SPEF=$(TOP)/6_final.spef)
 
 # Floorplan and scan check of the placed top
-carpinus_det-check: $(TOP)/3_place.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
+carpinus_det-check: $(TOP)/3_place.odb $(TOP_CHECK_FILES)
 	$(call TOP_CHECK,$<)
 
 # Constraints and taps before routing
@@ -268,7 +296,7 @@ carpinus_det-early: $(TOP)/3_place.odb
 carpinus_det-ci:
 	$(MAKE) --no-print-directory TOP=build/carpinus_det_ci TOP_VIEWS=floorplan carpinus_det-ci-check
 
-carpinus_det-ci-check: $(TOP)/2_3_power.odb flow/carpinus_det/check_floorplan.tcl flow/carpinus_det/settings.tcl
+carpinus_det-ci-check: $(TOP)/2_3_power.odb $(TOP_CHECK_FILES)
 	$(call TOP_CHECK,$<)
 	signoff run -j $(TOP_THREADS) signoff/carpinus_det.toml $(TOP_SIGNOFF_VARS) --early $< --out build/signoff_top_early
 

@@ -90,17 +90,6 @@ foreach chain $scan_chains {
     lappend orders $order
 }
 
-# Return the net on an output pin, creating one for an unused output
-proc output_net {iterm name} {
-    global block
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $iterm connect $net
-    }
-    return $net
-}
-
 # Put a buffer between a port and its logic, beside the port's pin
 set scan_port_buffer BUFx2_ASAP7_75t_R
 proc port_buffer {term} {
@@ -129,20 +118,7 @@ proc port_buffer {term} {
 foreach order $orders chain $scan_chains {
     lassign $chain clock input output
     set input_term [$block findBTerm $input]
-    set net [$input_term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $input]
-        $input_term connect $net
-    }
-    foreach flop $order {
-        set inst [$block findInst [lindex $flop 0]]
-        set scan_input [$inst findITerm SI]
-        if {[$scan_input getNet] ne "NULL"} {
-            error "scan: [$inst getName]/SI is already connected"
-        }
-        $scan_input connect $net
-        set net [output_net [$inst findITerm QN] "scan_[lindex $flop 0]"]
-    }
+    set net [stitch_chain $input $order]
 
     # Replace the RTL's tie cell on the scan output by the last flop
     set output_term [$block findBTerm $output]

@@ -11,6 +11,9 @@ set part_gap 10.0
 set part_count 8
 set channel_limit 12.0
 
+# Taps fill every row, since the channels and strips have no keep-outs
+set tap_halo {}
+
 # Pin edges by interface; the north and south groups stand in a window centred on the edge
 set pin_edges {
   north {smp_* clk_det det_rst_n}
@@ -23,6 +26,16 @@ set pin_window 100.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
+
+# Final stage: its input, timed by the report sessions at each corner on its parasitics
+set final_input 5_5_hold_buffers
+set final_timing 0
+
+# Cells kept out of repair: those that the platform bars, scan flops, ICGs and the flop with no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Fill cells in the flavours that the top uses
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Supplies of the top's cells and of the partitions
 set top_power VDD

@@ -1,16 +1,4 @@
-# Carpinus-DET top timing view of one corner
-
-# Load only this corner, since a session with several gives every view the slow clock-to-output
-set top_corners $::env(CORNER)
-source $::env(TOP_SCRIPTS)/open.tcl
-set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(TOP_IN)].spef
-
-# Leave the SoC's source latency out of the arcs; the trees' insertion delay stays in
-set_clock_latency -source 0 [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-write_timing_model -library_name carpinus_det_$top_corners -cell_name carpinus_det $::env(TOP_OUT)
+# Carpinus-DET top clock tree arcs of a timing view
 
 # Find each clock's earliest and latest arrival at the top's own registers, the only ones that the
 # functional ports reach. write_timing_model picks the partitions' clock pins as these sinks, counting
@@ -42,7 +30,7 @@ foreach clock [all_clocks] {
 }
 
 # Write those arrivals into the clock pins' clock tree arcs of the view
-set stream [open $::env(TOP_OUT)]
+set stream [open $view]
 set lines [split [read $stream] \n]
 close $stream
 set rewritten {}
@@ -68,7 +56,7 @@ dict for {port arcs} $tree_arcs {
         error "views: clock tree arcs of $port not found in the view"
     }
 }
-set stream [open $::env(TOP_OUT) w]
+set stream [open $view w]
 puts -nonewline $stream [join $rewritten \n]
 close $stream
-puts "views: $::env(TOP_OUT)"
+puts "views: $view"

@@ -17,10 +17,17 @@ PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 #   make build/det_part_hidden3/1_synth.v PART=build/det_part_hidden3 PART_PARAMS="HIDDEN 3"
 PART_PARAMS ?=
 
-PART_STAGE = mkdir -p $(PART)/logs && LEVEL=det_part BUILD_DIR=$(PART) $(3) \
+# A stage's settings files, where its script is shared with the top, go to it in SETTINGS
+PART_STAGE = mkdir -p $(PART)/logs && LEVEL=det_part BUILD_DIR=$(PART) SETTINGS="$(PART_SETTINGS_$(1))" $(3) \
   /usr/bin/time -f "$(1): %e s, %M KB" $(OPENROAD) -log $(PART)/logs/$(1).log flow/scripts/$(2)
 
 PART_STAMPS := $(PART)/stamps
+
+# Files that every stage sources with the shared procedures, and with them those that open a
+# database for timing
+PART_PROCS := flow/scripts/procs.tcl flow/det_part/level.tcl
+PART_OPEN := $(PART_PROCS) flow/scripts/read_constraints.tcl $(PART_SDC)
+
 $(PART_STAMPS)/%: content-check
 	$(write_stamp)
 
@@ -56,20 +63,22 @@ det_part-tap: $(PART)/2_2_tap.odb
 det_part-pdn: $(PART)/2_3_pdn.odb
 det_part-scan: $(PART)/2_4_scan.odb
 
-$(PART_STAMPS)/2_1_floorplan: $(PART)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/read_libraries.tcl \
-  flow/scripts/read_constraints.tcl flow/det_part/floorplan.tcl flow/det_part/settings.tcl $(PART_SDC)
+PART_SETTINGS_2_1_floorplan := flow/det_part/settings.tcl
+$(PART_STAMPS)/2_1_floorplan: $(PART)/1_synth.v flow/scripts/floorplan.tcl $(PART_OPEN) flow/det_part/floorplan.tcl \
+  $(PART_SETTINGS_2_1_floorplan)
 $(PART)/2_1_floorplan.odb: $(PART_STAMPS)/2_1_floorplan
 	$(call PART_STAGE,2_1_floorplan,floorplan.tcl)
 
-$(PART_STAMPS)/2_2_tap: $(PART)/2_1_floorplan.odb flow/scripts/tap.tcl
+PART_SETTINGS_2_2_tap := flow/det_part/settings.tcl
+$(PART_STAMPS)/2_2_tap: $(PART)/2_1_floorplan.odb flow/scripts/tap.tcl $(PART_PROCS) $(PART_SETTINGS_2_2_tap)
 $(PART)/2_2_tap.odb: $(PART_STAMPS)/2_2_tap
 	$(call PART_STAGE,2_2_tap,tap.tcl)
 
-$(PART_STAMPS)/2_3_pdn: $(PART)/2_2_tap.odb flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl flow/det_part/pdn.tcl
+$(PART_STAMPS)/2_3_pdn: $(PART)/2_2_tap.odb flow/scripts/pdn.tcl $(PART_PROCS) flow/det_part/pdn.tcl flow/det_part/settings.tcl
 $(PART)/2_3_pdn.odb: $(PART_STAMPS)/2_3_pdn
 	$(call PART_STAGE,2_3_pdn,pdn.tcl)
 
-$(PART_STAMPS)/2_4_scan: $(PART)/2_3_pdn.odb flow/scripts/scan.tcl flow/scripts/check_supplies.tcl
+$(PART_STAMPS)/2_4_scan: $(PART)/2_3_pdn.odb flow/scripts/scan.tcl $(PART_PROCS) flow/det_part/settings.tcl
 $(PART)/2_4_scan.odb: $(PART_STAMPS)/2_4_scan
 	$(call PART_STAGE,2_4_scan,scan.tcl)
 
@@ -84,25 +93,26 @@ det_part-scan-chains: $(PART)/3_2_scan_chains.odb
 det_part-repair: $(PART)/3_3_repair.odb
 det_part-legalize: $(PART)/3_4_legalize.odb
 
-$(PART_STAMPS)/3_1_global_place: $(PART)/2_floorplan.odb flow/scripts/global_place.tcl flow/scripts/read_libraries.tcl \
-  flow/scripts/read_constraints.tcl flow/det_part/place.tcl $(PART_SDC)
+$(PART_STAMPS)/3_1_global_place: $(PART)/2_floorplan.odb flow/scripts/global_place.tcl $(PART_OPEN) \
+  flow/det_part/settings.tcl flow/det_part/place.tcl
 $(PART)/3_1_global_place.odb: $(PART_STAMPS)/3_1_global_place
 	$(call PART_STAGE,3_1_global_place,global_place.tcl)
 
 # The chain order goes to scan_chains.txt for the shift simulation
-$(PART_STAMPS)/3_2_scan_chains: $(PART)/3_1_global_place.odb flow/scripts/scan_chains.tcl flow/det_part/settings.tcl
+$(PART_STAMPS)/3_2_scan_chains: $(PART)/3_1_global_place.odb flow/scripts/scan_chains.tcl $(PART_PROCS) flow/det_part/settings.tcl
 $(PART)/3_2_scan_chains.odb: $(PART_STAMPS)/3_2_scan_chains
 	$(call PART_STAGE,3_2_scan_chains,scan_chains.tcl)
 
-$(PART_STAMPS)/3_3_repair: $(PART)/3_2_scan_chains.odb flow/scripts/repair.tcl flow/det_part/place.tcl
+$(PART_STAMPS)/3_3_repair: $(PART)/3_2_scan_chains.odb flow/scripts/repair.tcl $(PART_OPEN) flow/det_part/settings.tcl \
+  flow/det_part/place.tcl
 $(PART)/3_3_repair.odb: $(PART_STAMPS)/3_3_repair
 	$(call PART_STAGE,3_3_repair,repair.tcl)
 
-$(PART_STAMPS)/3_4_legalize: $(PART)/3_3_repair.odb flow/scripts/legalize.tcl
+$(PART_STAMPS)/3_4_legalize: $(PART)/3_3_repair.odb flow/scripts/legalize.tcl $(PART_OPEN) flow/det_part/settings.tcl
 $(PART)/3_4_legalize.odb: $(PART_STAMPS)/3_4_legalize
 	$(call PART_STAGE,3_4_legalize,legalize.tcl)
 
-$(PART_STAMPS)/3_place: $(PART)/3_4_legalize.odb flow/scripts/check_floorplan.tcl flow/det_part/settings.tcl
+$(PART_STAMPS)/3_place: $(PART)/3_4_legalize.odb flow/scripts/check_floorplan.tcl $(PART_PROCS) flow/det_part/settings.tcl
 $(PART)/3_place.odb: $(PART_STAMPS)/3_place
 	LEVEL=det_part CHECK_DB=$(PART)/3_4_legalize.odb $(OPENROAD) -log $(PART)/logs/3_check.log flow/scripts/check_floorplan.tcl
 	cp $(PART)/3_4_legalize.odb $@
@@ -115,11 +125,13 @@ det_part-clock-tree: $(PART)/4_1_clock_tree.odb
 det_part-repair-timing: $(PART)/4_2_repair_timing.odb
 
 $(PART_STAMPS)/4_1_clock_tree: $(PART)/3_place.odb flow/scripts/clock_tree.tcl flow/scripts/scan_chains_by_leaf.tcl \
-  flow/det_part/cts.tcl flow/det_part/place.tcl flow/det_part/settings.tcl
+  $(PART_OPEN) flow/det_part/settings.tcl flow/det_part/cts.tcl flow/det_part/place.tcl
 $(PART)/4_1_clock_tree.odb: $(PART_STAMPS)/4_1_clock_tree
 	$(call PART_STAGE,4_1_clock_tree,clock_tree.tcl)
 
-$(PART_STAMPS)/4_2_repair_timing: $(PART)/4_1_clock_tree.odb flow/scripts/repair_timing.tcl flow/det_part/cts.tcl $(PART_SDC)
+PART_SETTINGS_4_2_repair_timing := flow/det_part/settings.tcl flow/det_part/place.tcl flow/det_part/cts.tcl
+$(PART_STAMPS)/4_2_repair_timing: $(PART)/4_1_clock_tree.odb flow/scripts/repair_timing.tcl $(PART_OPEN) \
+  $(PART_SETTINGS_4_2_repair_timing)
 $(PART)/4_2_repair_timing.odb: $(PART_STAMPS)/4_2_repair_timing
 	$(call PART_STAGE,4_2_repair_timing,repair_timing.tcl)
 
@@ -140,15 +152,18 @@ det_part-global-route: $(PART)/5_1_global_route.odb
 det_part-fill: $(PART)/5_2_fill.odb
 det_part-detail-route: $(PART)/5_3_detail_route.odb
 
-$(PART_STAMPS)/5_1_global_route: $(PART)/4_cts.odb flow/scripts/global_route.tcl flow/det_part/route.tcl flow/det_part/cts.tcl $(PART_SDC)
+PART_SETTINGS_5_1_global_route := flow/det_part/settings.tcl flow/det_part/place.tcl flow/det_part/cts.tcl flow/det_part/route.tcl
+$(PART_STAMPS)/5_1_global_route: $(PART)/4_cts.odb flow/scripts/global_route.tcl $(PART_OPEN) $(PART_SETTINGS_5_1_global_route)
 $(PART)/5_1_global_route.odb: $(PART_STAMPS)/5_1_global_route
 	$(call PART_STAGE,5_1_global_route,global_route.tcl)
 
-$(PART_STAMPS)/5_2_fill: $(PART)/5_1_global_route.odb flow/scripts/fill.tcl flow/det_part/fill.tcl
+PART_SETTINGS_5_2_fill := flow/det_part/settings.tcl flow/det_part/fill.tcl
+$(PART_STAMPS)/5_2_fill: $(PART)/5_1_global_route.odb flow/scripts/fill.tcl $(PART_PROCS) $(PART_SETTINGS_5_2_fill)
 $(PART)/5_2_fill.odb: $(PART_STAMPS)/5_2_fill
 	$(call PART_STAGE,5_2_fill,fill.tcl)
 
-$(PART_STAMPS)/5_3_detail_route: $(PART)/5_2_fill.odb flow/scripts/detail_route.tcl flow/det_part/settings.tcl
+PART_SETTINGS_5_3_detail_route := flow/det_part/settings.tcl
+$(PART_STAMPS)/5_3_detail_route: $(PART)/5_2_fill.odb flow/scripts/detail_route.tcl $(PART_PROCS) $(PART_SETTINGS_5_3_detail_route)
 # Detailed routing is most of the partition's run time, and in make signoff it runs alone, so it gets
 # more threads
 PART_ROUTE_THREADS = 14
@@ -160,8 +175,9 @@ $(PART)/5_3_detail_route.odb: $(PART_STAMPS)/5_3_detail_route
 # Hold repair against extracted parasitics by threshold swaps, which need no new routes
 det_part-hold-eco: $(PART)/5_4_hold_eco.odb
 
-$(PART_STAMPS)/5_4_hold_eco: $(PART)/5_3_detail_route.odb flow/scripts/extract.tcl flow/scripts/hold_eco.tcl \
-  flow/det_part/eco.tcl $(PART_SDC)
+PART_SETTINGS_5_4_hold_eco := flow/det_part/settings.tcl flow/det_part/eco.tcl
+$(PART_STAMPS)/5_4_hold_eco: $(PART)/5_3_detail_route.odb flow/scripts/extract.tcl flow/scripts/hold_eco.tcl $(PART_OPEN) \
+  $(PART_SETTINGS_5_4_hold_eco)
 $(PART)/5_4_hold_eco.odb: $(PART_STAMPS)/5_4_hold_eco
 	$(call PART_STAGE,5_4_extract,extract.tcl,EXTRACT_STAGE=5_3_detail_route)
 	$(call PART_STAGE,5_4_hold_eco,hold_eco.tcl)
@@ -170,8 +186,9 @@ $(PART)/5_4_hold_eco.odb: $(PART_STAMPS)/5_4_hold_eco
 det_part-final: $(PART)/6_final.odb
 det_part-gds: $(PART)/6_final.gds
 
-$(PART_STAMPS)/6_final: $(PART)/5_4_hold_eco.odb flow/scripts/final.tcl flow/scripts/check_floorplan.tcl \
-  flow/det_part/settings.tcl flow/det_part/fill.tcl $(PART_SDC)
+PART_SETTINGS_6_final := flow/det_part/settings.tcl flow/det_part/fill.tcl
+$(PART_STAMPS)/6_final: $(PART)/5_4_hold_eco.odb flow/scripts/final.tcl flow/scripts/check_floorplan.tcl $(PART_OPEN) \
+  $(PART_SETTINGS_6_final)
 $(PART)/6_final.odb: $(PART_STAMPS)/6_final
 	$(call PART_STAGE,6_final,final.tcl)
 	LEVEL=det_part CHECK_DB=$@ $(OPENROAD) -log $(PART)/logs/6_check.log flow/scripts/check_floorplan.tcl || (rm -f $@; exit 1)
@@ -200,7 +217,8 @@ $(PART)/views/det_part.lef: $(PART_STAMPS)/views_lef
 	mkdir -p $(PART)/views
 	$(call PART_STAGE,views_lef,write_abstract.tcl)
 
-$(PART_STAMPS)/views_slow $(PART_STAMPS)/views_fast $(PART_STAMPS)/views_typical: $(PART)/6_final.odb flow/scripts/write_views.tcl $(PART_VIEW_SDC)
+$(PART_STAMPS)/views_slow $(PART_STAMPS)/views_fast $(PART_STAMPS)/views_typical: $(PART)/6_final.odb flow/scripts/write_views.tcl \
+  $(PART_PROCS) $(PART_VIEW_SDC)
 $(PART)/views/det_part_%.lib: $(PART_STAMPS)/views_%
 	mkdir -p $(PART)/views
 	$(call PART_STAGE,views_$*,write_views.tcl,CORNER=$*)
@@ -224,8 +242,8 @@ CI_TARGETS += det_part-ci
 # Layout pictures of the placed and the routed partition
 det_part-image: $(PART)/3_place.png $(PART)/6_final.png
 
-$(PART_STAMPS)/image_3_place: $(PART)/3_place.odb flow/scripts/save_image.tcl
-$(PART_STAMPS)/image_6_final: $(PART)/6_final.odb flow/scripts/save_image.tcl
+$(PART_STAMPS)/image_3_place: $(PART)/3_place.odb flow/scripts/save_image.tcl flow/det_part/settings.tcl
+$(PART_STAMPS)/image_6_final: $(PART)/6_final.odb flow/scripts/save_image.tcl flow/det_part/settings.tcl
 $(PART)/%.png: $(PART_STAMPS)/image_%
 	LEVEL=det_part BUILD_DIR=$(PART) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/save_image.tcl
 	@echo "Layout picture: $@"

@@ -6,6 +6,9 @@ set die_height 164
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 
+# Keep-outs that the taps leave out of the rows
+set tap_halo [list -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y]
+
 # Supplies
 set power_net VDD_DET
 set ground_net VSS
@@ -13,6 +16,10 @@ set ground_net VSS
 # Routing, which stays below the top's M7
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Final stage: its input, and its timing at both corners on its own parasitics
+set final_input 5_4_hold_eco
+set final_timing 1
 
 # Pin edges by interface
 set pin_edges {

@@ -8,8 +8,9 @@ set out $::env(HOLD_OUT)
 file mkdir $out
 
 # Read the fast corner, the level's database and its extracted parasitics
-set library_corners fast
-source flow/scripts/read_libraries.tcl
+source flow/scripts/procs.tcl
+source flow/det_part/level.tcl
+read_libraries fast
 foreach lib [split [expr {[info exists ::env(HOLD_MACRO_LIBS)] ? $::env(HOLD_MACRO_LIBS) : ""}]] {
   read_liberty $lib
 }

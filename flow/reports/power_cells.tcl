@@ -4,8 +4,10 @@ set database $::env(POWER_DB)
 set clock_ports $::env(POWER_CLOCKS)
 set output $::env(POWER_CELLS)
 
-source flow/scripts/read_libraries.tcl
-source flow/scripts/clock_network.tcl
+# Read the kit's slow views in the partition's flavours, and the SRAMs'
+source flow/scripts/procs.tcl
+source flow/det_part/level.tcl
+read_libraries slow
 read_db $database
 
 proc plain {object} {

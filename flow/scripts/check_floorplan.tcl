@@ -1,33 +1,13 @@
 # Floorplan and scan check
 
 source flow/$::env(LEVEL)/settings.tcl
+source flow/scripts/procs.tcl
 set database $::env(CHECK_DB)
 puts "Checking $database against flow/$::env(LEVEL)/settings.tcl"
 read_db $database
 
 set block [ord::get_db_block]
 set failures {}
-
-# Record one check's result
-proc verdict {name problems} {
-  global failures
-  if {[llength $problems]} {
-    lappend failures $name
-    puts "FAIL $name"
-    foreach problem [lrange $problems 0 9] {
-      puts "     $problem"
-    }
-    if {[llength $problems] > 10} {
-      puts "     and [expr {[llength $problems] - 10}] more"
-    }
-  } else {
-    puts "PASS $name"
-  }
-}
-
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -198,14 +178,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set edge east
   }
-  set wanted ""
-  foreach {side patterns} $pin_edges {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set wanted $side
-      }
-    }
-  }
+  set wanted [settings_edge $name $pin_edges]
   if {$wanted eq ""} {
     lappend problems "$name has no edge in the settings"
   } elseif {$edge ne $wanted} {
@@ -250,19 +223,7 @@ foreach net [$block getNets] {
     lappend problems "supply net [$net getName] should not exist"
   }
 }
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} {
-      continue
-    }
-    set wanted [expr {$type eq "POWER" ? $power_net : $ground_net}]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne $wanted} {
-      lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
-    }
-  }
-}
+lappend problems {*}[supply_problems]
 foreach name [list $power_net $ground_net] {
   set net [$block findNet $name]
   if {$net eq "NULL" || ![llength [$net getSWires]]} {
@@ -318,21 +279,7 @@ puts "Scan: $flops flops, $open_inputs scan inputs not yet stitched"
 verdict scan_flops $problems
 
 # Check the SLVT share of the cells
-set slvt 0
-set counted 0
-foreach inst $cells {
-  set name [[$inst getMaster] getName]
-  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
-    continue
-  }
-  incr counted
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt
-  }
-}
-set share [expr {$counted ? 100.0 * $slvt / $counted : 0}]
-puts [format "SLVT: %d of %d cells, %.1f%%" $slvt $counted $share]
-verdict slvt_share [expr {$share > $slvt_share_limit ? [list [format "%.1f%% is over %d%%" $share $slvt_share_limit]] : {}}]
+check_slvt_share $cells $slvt_share_limit
 
 # Check legal placement
 set problems {}

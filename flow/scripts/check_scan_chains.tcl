@@ -1,6 +1,7 @@
 # Scan chains in a database against the recorded order
 
 source flow/$::env(LEVEL)/settings.tcl
+source flow/scripts/procs.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set chain_file $::env(BUILD_DIR)/scan_chains.txt
@@ -16,34 +17,6 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# Return the scan input or scan output pins that a net reaches through buffers
-proc reached {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found [list port [$bterm getName]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {$pin eq "SI"} {
-        lappend found [list flop $inst]
-      }
-    }
-  }
-  return $found
-}
-
 # Trace each chain from its scan input to its scan output
 set failures 0
 set index 0
@@ -53,7 +26,7 @@ foreach chain $scan_chains {
   set net [[$block findBTerm $input] getNet]
   set end ""
   while {$end eq "" && [llength $traced] < 100000} {
-    set next [reached $net]
+    set next [scan_loads $net]
     if {[llength $next] != 1} {
       puts "FAIL chain $index: after [llength $traced] flops the chain reaches [llength $next] scan pins"
       incr failures

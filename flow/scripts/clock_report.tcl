@@ -2,16 +2,11 @@
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/cts.tcl
+source flow/scripts/procs.tcl
 set corner $::env(CORNER)
-set library_corners $corner
-read_db $::env(CLOCK_DB)
-source flow/scripts/read_libraries.tcl
-set ::clock_tree_built 1
-source flow/scripts/read_constraints.tcl
-set_propagated_clock [all_clocks]
+open_database $::env(CLOCK_DB) $corner -tree -wires
 
 # Read extracted parasitics where they exist, else estimate them as the tree stages did
-source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
@@ -20,7 +15,6 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # Sort the clock network's pins into tree pins and sinks: registers, SRAMs and the tree's dummy loads
-source flow/scripts/clock_network.tcl
 set tree_pins {}
 set sinks {}
 foreach entry [clock_network clk_det] {

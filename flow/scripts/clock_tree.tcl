@@ -3,10 +3,8 @@
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/place.tcl
 source flow/$::env(LEVEL)/cts.tcl
-read_db $::env(BUILD_DIR)/3_place.odb
-source flow/scripts/read_libraries.tcl
-source flow/scripts/read_constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/procs.tcl
+open_database $::env(BUILD_DIR)/3_place.odb slow -wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -173,29 +171,7 @@ if {[info exists sram_clock_lead]} {
 }
 
 # Upsize the drivers of clock nets that are over the slew limit, a size at a time
-source flow/scripts/clock_network.tcl
-for {set pass 1} {$pass <= 4} {incr pass} {
-  estimate_parasitics -placement
-  set upsized 0
-  foreach entry [clock_network clk_det] {
-    lassign $entry net driver loads
-    if {[worst_slew $loads] <= $clock_slew_limit || [get_cells -quiet -of_objects $driver] eq ""} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    foreach ladder $clock_ladders {
-      set step [lsearch -exact $ladder [get_property $cell ref_name]]
-      if {$step >= 0 && $step < [llength $ladder] - 1} {
-        replace_cell $cell [lindex $ladder [expr {$step + 1}]]
-        incr upsized
-      }
-    }
-  }
-  puts "Clock tree: pass $pass upsized $upsized drivers over the $clock_slew_limit ps slew limit"
-  if {!$upsized} {
-    break
-  }
-}
+upsize_clock_drivers clk_det $clock_slew_limit $clock_ladders
 
 # Stitch the scan chains again, leaf net by leaf net, and repair the slew of their new nets. Most
 # neighbours by location sit on different leaf nets, so their shift paths carry the derate of an
@@ -210,6 +186,6 @@ if {[info exists scan_chains_by_leaf] && $scan_chains_by_leaf} {
 detailed_placement
 check_placement -verbose
 global_connect
-source flow/scripts/check_supplies.tcl
+check_supplies
 
 write_db $::env(BUILD_DIR)/4_1_clock_tree.odb

@@ -1,7 +1,11 @@
 # Detailed routing stage
 
-source flow/$::env(LEVEL)/settings.tcl
-read_db $::env(BUILD_DIR)/5_2_fill.odb
+# Read the level's settings for this stage
+foreach file $::env(SETTINGS) {
+  source $file
+}
+source flow/scripts/procs.tcl
+open_database $::env(BUILD_DIR)/5_2_fill.odb
 
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports

@@ -2,12 +2,10 @@
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/place.tcl
-read_db $::env(BUILD_DIR)/2_floorplan.odb
-source flow/scripts/read_libraries.tcl
-source flow/scripts/read_constraints.tcl
+source flow/scripts/procs.tcl
 
 # Estimate wires at the slow corner on the level's layers
-source $::env(PLATFORM_DIR)/setRC.tcl
+open_database $::env(BUILD_DIR)/2_floorplan.odb slow -wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -16,6 +14,6 @@ global_placement -timing_driven -density $place_density
 
 # Connect the supply pins of the buffers that timing-driven placement added
 global_connect
-source flow/scripts/check_supplies.tcl
+check_supplies
 
 write_db $::env(BUILD_DIR)/3_1_global_place.odb

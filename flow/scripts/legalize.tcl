@@ -1,10 +1,8 @@
 # Legalization stage
 
 source flow/$::env(LEVEL)/settings.tcl
-read_db $::env(BUILD_DIR)/3_3_repair.odb
-source flow/scripts/read_libraries.tcl
-source flow/scripts/read_constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/procs.tcl
+open_database $::env(BUILD_DIR)/3_3_repair.odb slow -wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Legalize, then fail on any overlap, gap or cell off its row. optimize_mirroring is left out, because it

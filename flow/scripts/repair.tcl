@@ -2,10 +2,8 @@
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/place.tcl
-read_db $::env(BUILD_DIR)/3_2_scan_chains.odb
-source flow/scripts/read_libraries.tcl
-source flow/scripts/read_constraints.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/procs.tcl
+open_database $::env(BUILD_DIR)/3_2_scan_chains.odb slow -wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
@@ -19,6 +17,6 @@ repair_timing -setup
 
 # Connect the new buffers' supply pins
 global_connect
-source flow/scripts/check_supplies.tcl
+check_supplies
 
 write_db $::env(BUILD_DIR)/3_3_repair.odb

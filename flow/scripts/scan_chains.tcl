@@ -1,13 +1,10 @@
 # Scan chains by location
 
 source flow/$::env(LEVEL)/settings.tcl
+source flow/scripts/procs.tcl
 read_db $::env(BUILD_DIR)/3_1_global_place.odb
 
 set block [ord::get_db_block]
-
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
 
 proc centre {object} {
   set box [$object getBBox]
@@ -87,36 +84,10 @@ foreach group $groups chain $scan_chains {
   lappend orders $order
 }
 
-# Return the net on an output pin, creating one for an unused output
-proc output_net {iterm name} {
-  global block
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # Stitch each chain from its scan input to its scan output
 foreach order $orders chain $scan_chains {
   lassign $chain input output
-
-  set input_term [$block findBTerm $input]
-  set net [$input_term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $input]
-    $input_term connect $net
-  }
-  foreach flop $order {
-    set inst [$block findInst [lindex $flop 0]]
-    set scan_input [$inst findITerm SI]
-    if {[$scan_input getNet] ne "NULL"} {
-      error "[$inst getName]/SI is already connected"
-    }
-    $scan_input connect $net
-    set net [output_net [$inst findITerm QN] "scan_[lindex $flop 0]"]
-  }
+  set net [stitch_chain $input $order]
 
   # Replace the RTL's constant driver of the scan output by the last flop
   set output_term [$block findBTerm $output]
@@ -194,6 +165,6 @@ puts "Scan: chain order written to $chain_file"
 
 # Connect the supply pins of every cell again and write the stage
 global_connect
-source flow/scripts/check_supplies.tcl
+check_supplies
 
 write_db $::env(BUILD_DIR)/3_2_scan_chains.odb
