@@ -120,17 +120,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [$bterm getBBox]
-  if {[$box yMax] == [$die yMax]} {
-    set edge north
-  } elseif {[$box yMin] == [$die yMin]} {
-    set edge south
-  } elseif {[$box xMin] == [$die xMin]} {
-    set edge west
-  } elseif {[$box xMax] == [$die xMax]} {
-    set edge east
-  } else {
-    set edge inside
-  }
+  set edge [die_edge $box $die]
   if {$edge ne $wanted} {
     lappend problems "$name is on the $edge edge, not the $wanted edge"
   } elseif {$edge in {north south} && ([$box xMin] < $window_low || [$box xMax] > $window_high)} {

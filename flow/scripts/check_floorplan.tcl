@@ -169,15 +169,7 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  if {[$box yMax] == [$die yMax]} {
-    set edge north
-  } elseif {[$box yMin] == [$die yMin]} {
-    set edge south
-  } elseif {[$box xMin] == [$die xMin]} {
-    set edge west
-  } else {
-    set edge east
-  }
+  set edge [die_edge $box $die]
   set wanted [settings_edge $name $pin_edges]
   if {$wanted eq ""} {
     lappend problems "$name has no edge in the settings"

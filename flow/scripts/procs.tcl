@@ -279,6 +279,20 @@ proc settings_edge {name pin_edges} {
   return $wanted
 }
 
+# Return the edge of the die that a pin's box stands on, or inside
+proc die_edge {box die} {
+  if {[$box yMax] == [$die yMax]} {
+    return north
+  } elseif {[$box yMin] == [$die yMin]} {
+    return south
+  } elseif {[$box xMin] == [$die xMin]} {
+    return west
+  } elseif {[$box xMax] == [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
 # Check the SLVT share of some cells, taps, fill and decaps left out
 proc check_slvt_share {cells limit} {
   set slvt 0
