@@ -47,11 +47,7 @@ proc open_database {path {corners slow} args} {
     estimate_parasitics -[dict get $options estimate]
   }
   if {![dict get $options no_constraints]} {
-    if {[dict get $options sdc] ne ""} {
-      read_sdc [dict get $options sdc]
-    } else {
-      read_level_constraints
-    }
+    read_open_constraints $options
   }
   if {[dict get $options tree]} {
     set_propagated_clock [all_clocks]

@@ -140,25 +140,15 @@ foreach order $orders chain $scan_chains {
 
 # Write the chain order for the shift simulation, in the partition's format.
 # SDFHx cells have only QN, so each flop inverts.
-set stream [open $::env(TOP_CHAINS) w]
-puts $stream "# chain index, scan input, scan output, length, output inverted"
-puts $stream "# then one line a flop from scan input to scan output: chain index, position, instance"
-puts $stream "# (instance names as the Verilog netlist spells them, without the database's escapes)"
-foreach order $orders chain $scan_chains {
+set chains {}
+set indices {}
+foreach chain $scan_chains {
     lassign $chain clock input output
     regexp {\[(\d+)\]} $input -> index
-    set length [llength $order]
-    puts $stream "chain $index $input $output $length [expr {$length % 2 ? "inverted" : "upright"}]"
+    lappend chains [list $input $output]
+    lappend indices $index
 }
-foreach order $orders chain $scan_chains {
-    regexp {\[(\d+)\]} [lindex $chain 1] -> index
-    set position 0
-    foreach flop $order {
-        puts $stream "$index $position [string map {\\\[ \[ \\\] \]} [lindex $flop 0]]"
-        incr position
-    }
-}
-close $stream
+write_chain_file $::env(TOP_CHAINS) $chains $orders $indices
 
 # Report each chain's length and wire estimate
 foreach order $orders chain $scan_chains {

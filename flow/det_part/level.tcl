@@ -51,11 +51,7 @@ proc open_database {path {corners {}} args} {
   if {[dict get $options tree]} {
     set ::clock_tree_built 1
   }
-  if {[dict get $options sdc] ne ""} {
-    read_sdc [dict get $options sdc]
-  } else {
-    read_level_constraints
-  }
+  read_open_constraints $options
   if {[dict get $options tree]} {
     set_propagated_clock [all_clocks]
   }

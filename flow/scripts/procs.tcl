@@ -40,6 +40,15 @@ proc open_options {words} {
   return $options
 }
 
+# Read the SDC of open_database's -sdc, or else the level's own constraints
+proc read_open_constraints {options} {
+  if {[dict get $options sdc] ne ""} {
+    read_sdc [dict get $options sdc]
+  } else {
+    read_level_constraints
+  }
+}
+
 # Read one SPEF for some corners, into each corner's scene where there are several
 proc read_parasitics {spef corners} {
   foreach corner $corners {
@@ -152,6 +161,34 @@ proc stitch_chain {input order} {
     set net [output_net [$inst findITerm QN] "scan_[lindex $flop 0]"]
   }
   return $net
+}
+
+# Write the chain order for the shift simulation: a line a chain, each given as its scan input and
+# scan output and numbered from 0 unless indices are given, then a line a flop from scan input to
+# scan output
+proc write_chain_file {path chains orders {indices {}}} {
+  if {![llength $indices]} {
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+      lappend indices $index
+    }
+  }
+  set stream [open $path w]
+  puts $stream "# chain index, scan input, scan output, length, output inverted"
+  puts $stream "# then one line a flop from scan input to scan output: chain index, position, instance"
+  puts $stream "# (instance names as the Verilog netlist spells them, without the database's escapes)"
+  foreach order $orders chain $chains index $indices {
+    lassign $chain input output
+    set length [llength $order]
+    puts $stream "chain $index $input $output $length [expr {$length % 2 ? "inverted" : "upright"}]"
+  }
+  foreach order $orders index $indices {
+    set position 0
+    foreach flop $order {
+      puts $stream "$index $position [string map {\\\[ \[ \\\] \]} [lindex $flop 0]]"
+      incr position
+    }
+  }
+  close $stream
 }
 
 # Return the scan flops and output ports that a net reaches through buffers

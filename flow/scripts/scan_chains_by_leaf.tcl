@@ -284,26 +284,7 @@ puts "Scan by leaf: $shared of $links links join flops on one leaf net"
 
 # Write the chain order for the shift simulation, in the format of the placement stage
 set chain_file $::env(BUILD_DIR)/scan_chains.txt
-set stream [open $chain_file w]
-puts $stream "# chain index, scan input, scan output, length, output inverted"
-puts $stream "# then one line a flop from scan input to scan output: chain index, position, instance"
-puts $stream "# (instance names as the Verilog netlist spells them, without the database's escapes)"
-set index 0
-foreach order $orders chain $scan_chains {
-  set length [llength $order]
-  puts $stream "chain $index [lindex $chain 0] [lindex $chain 1] $length [expr {$length % 2 ? "inverted" : "upright"}]"
-  incr index
-}
-set index 0
-foreach order $orders {
-  set position 0
-  foreach flop $order {
-    puts $stream "$index $position [string map {\\\[ \[ \\\] \]} [lindex $flop 0]]"
-    incr position
-  }
-  incr index
-}
-close $stream
+write_chain_file $chain_file $scan_chains $orders
 
 # Report lengths, parity and wire estimate
 foreach order $orders chain $scan_chains {
