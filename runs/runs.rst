@@ -29,6 +29,7 @@ T9     carpinus_det  sign-off     +102.5 ps      0           +7.6 ps     0      
 T10    carpinus_det  sign-off     +55.6 ps       0           +1.2 ps     0         0      3,141 um2   t10_carpinus_det_slew.rst
 R1     both          release      +55.6 ps       0           +1.2 ps     0         0      3,141 um2   r1_release.rst
 R2     both          release      +55.6 ps       0           +1.2 ps     0         0      3,141 um2   r2_release.rst
+M1     both          stage merge  n/a            n/a         n/a         n/a       n/a    n/a         m1_stage_merge.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.
@@ -44,6 +45,10 @@ a failing test.
 
 T8 is the build of a clean checkout by ``make``: the partition of run P4 and the top,
 each signed off whole with SIGNOFF PASS (its record gives the invocations and commits).
+
+M1 ran every partition stage of the merged stage scripts alone on a build of commit 1e56ffa,
+and traced the tool commands of every stage of both levels before and after the merge (its
+record). The top's products were not compared.
 
 R2 is release 1.0: one ``make signoff RELEASE=1`` from an empty build folder at commit 924e0cd,
 with SIGNOFF PASS at both levels under the release bars and every own check passing.

@@ -6,7 +6,7 @@ Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, 
 
 The picture is the routed top of run R2, release 1.0: the eight partitions in one row, the north and south strips and the 20 um west block with the top's cells, supply straps left out.
 
-The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10 on this machine. A build of the same flow on another machine of the same kind gave other layouts, with partition setup +84.0 ps and top setup and hold +73.7 ps and +8.4 ps against R2's +90.5, +55.6 and +1.2 ps, because `optimize_mirroring` chooses differently from one run to the next (run H2's record). Later commits leave that command out and write the netlists without source attributes, so they rebuild both levels; release 1.0 stays buildable from its tag `release-1.0`.
+The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10 on this machine. A build of the same flow on another machine of the same kind gave other layouts, with partition setup +84.0 ps and top setup and hold +73.7 ps and +8.4 ps against R2's +90.5, +55.6 and +1.2 ps, because `optimize_mirroring` chooses differently from one run to the next (run H2's record). Later commits leave that command out and write the netlists without source attributes, so they rebuild both levels; release 1.0 stays buildable from its tag `release-1.0`. They also give both levels one set of stage scripts, which run the same tool commands as before, apart from a warning filter and the form of one argument, and write the same partition products (run M1).
 
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -48,14 +48,13 @@ The SRAM models are typical-only, so every SRAM-bound timing figure, and power a
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench; constraints in all three modes, with the scan ports timed against the tester's budget in shift; the partition on the 53% outline, from synthesis to GDS and its per-corner views, signed off whole under the release bars (runs R1 and R2, the same layout as run P5); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the new outline to GDS with no pin over a slew limit, signed off whole under the release bars with all ten planted faults shown (run R2, the same layout as run T10); one `make signoff RELEASE=1` from an empty build folder in 4 h 47 min (run R2); release 1.0 at commit 924e0cd; the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
+Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench; constraints in all three modes, with the scan ports timed against the tester's budget in shift; the partition on the 53% outline, from synthesis to GDS and its per-corner views, signed off whole under the release bars (runs R1 and R2, the same layout as run P5); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the new outline to GDS with no pin over a slew limit, signed off whole under the release bars with all ten planted faults shown (run R2, the same layout as run T10); one `make signoff RELEASE=1` from an empty build folder in 4 h 47 min (run R2); release 1.0 at commit 924e0cd; the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; one stage script for every stage that both levels run; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
 
 Open:
 - Top hold at FF is +1.2 ps on the `smp_data` inputs (R2). Their budget counts from a register in the south strip, which is clocked only 6 ps before the capturing registers in the north strip, but the two trees part at the port buffer, so the early and late derates on about 410 ps of tree each and those 6 ps put the capture 60 ps after the launch in the hold check.
 - Nothing but the slew repair on the extracted routes, which can only size a crossing's driver, keeps the nets that cross the partition row under the limit: routing them at twice the width and spacing left detailed routing at 12 violations (run T10's record).
 - Global routing repairs no timing, because setup repair on the routes' estimates stalled once the slew limit bound the partitions' pins (run T10's record). The top comes out of the clock balance at +56.0 ps of setup at SS before the hold buffers, against T9's +105.0 ps.
 - R2's routed stages read the SDC ahead of the parasitics, so its port budgets counted from a register picked on an unannotated tree, and their report read +6.8 ps at FF where sign-off read +1.2 ps. The stages now read the parasitics first and time one corner a session, which on R2's final database gives sign-off's hold and setup at both corners, path by path. No full build has run with them yet.
-- The stage scripts of the two levels share code (the partition's under `flow/scripts`, the top's under `flow/carpinus_det`), and the top's routed stages repeat the same opening lines. Merging them changes the stages' inputs and so rebuilds both levels.
 - The top's timing views give `clk_det` a fall-edge clock tree path about 90 ps above the rise (runs R1 and R2), because the top's registers take the rising edge only. A clock tree tool that averages the two would clock the SoC's registers at the ports about 70 ps early at SS. The integration notes say to balance to the rise values.
 - Sign-off's well check counts only the tap cells that the top places and judges no cell that only a partition places; the own well tap check covers those.
 - Power-on order: `det_rst_n` must rise no earlier than `hresetn` (the specification's resets section), because the four-state simulation cannot show that an arbitrary first request is harmless. Resetting the two request synchronizers' consumers would remove the rule.
@@ -90,6 +89,8 @@ Each stage restarts only when the content of its inputs changes. `.ci/run` insta
 | `rtl/`, `sim/` | RTL, and the simulation models of the SRAMs and kit cells |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/`, `tests/` | top-level testbench; scan shift and four-state simulations |
-| `flow/` | constraints, UPF, the flow's stages by level, and the own checks |
+| `flow/` | constraints, UPF, the own checks, the stage scripts and procedures that both levels share (`flow/scripts`), and each level's settings, hooks and own stages (`flow/det_part`, `flow/carpinus_det`) |
 | `designs/`, `signoff/` | sign-off configuration; the limits files are locked copies |
 | `runs/` | table and records of the runs that decided something |
+
+A stage that both levels run has one script in `flow/scripts`: floorplan, taps, timing repair after the tree, global routing, fill, detailed routing, extraction, the final stage, the abstract and the timing views. Make gives it the level (`LEVEL`), the level's build folder (`BUILD_DIR`) and the level's settings files for that stage (`SETTINGS`). The script reads views, abstracts and constraints and opens databases through the level's hooks in `flow/<level>/level.tcl`, which keep each level's own order: the partition reads its constraints ahead of any parasitics, and the top reads the routes' parasitics or the placement's estimates ahead of its SDC. Procedures that both levels use, such as the hold path collection and threshold swaps of the partition's hold repair and of the top's two sessions of one corner, are in `flow/scripts/procs.tcl`. Each stage's stamp lists every file that the stage sources. Run M1's record shows what the merged scripts were compared against.
