@@ -851,31 +851,33 @@ Partition size
 --------------
 
 A partition must end at 53% utilization after routing, counted as the area of
-its cells, taps and SRAMs over its core. The outline is sized from the routed
-areas of the partition at RTL freeze (run P4), in which the same netlist
-filled 50.8% of a 104 um by 164 um outline.
+its cells, taps and SRAMs over its core. The outline is sized from run H3's
+trial T5, which took run R2's placed partition through the clock tree and the
+repair after it with the hold fixes of this release (Hold buffers), and from
+the 9 um2 that R2's routing stages added to its partition.
 
 ================================================  ==========
-Item, routed partition of run P4                  Area (um2)
+Item                                              Area (um2)
 ================================================  ==========
 six ``fakeram7_128x64``, 16.72 um x 21.6 um each  2,166.9
 one ``fakeram7_64x256``, 33.25 um x 46.8 um       1,556.1
-standard cells, hold buffers included             4,588.1
-well taps                                         57.5
-total                                             8,368.6
+standard cells and taps after the tree, T5        4,379
+added by routing, R2                              9
+total                                             8,111
 ================================================  ==========
 
-The standard cells are those of the routed database, so they include the
-scan flip-flops, the tree, the repair buffers and the 3,895 hold buffers of
-run P4. At 53% these areas need 15,790 um2 of core. The core stands 1.08 um inside
-the outline on every side. The height stays at 164 um, which gives 599 rows
-of 0.27 um, and so 15,790 um2 needs 97.6 um of sites. The outline is
-therefore 100 um by 164 um (16,400 um2), whose core of 599 rows of 1,811
-sites (0.054 um) holds 15,816 um2. The same routed areas then fill 52.9% of
-it. The cell area is only approximately the same on the smaller outline,
-because the repair and the hold buffers follow the new placement. The cell
-report of the routed partition (``make cell-report``) fails outside 52.5% to
-53.5%.
+The standard cells include the scan flip-flops, the tree, the repair buffers
+and T5's 196 hold cells. At 53% these areas need 15,304 um2 of core. The core
+stands 1.08 um inside the outline on every side. The height stays at 164 um,
+which gives 599 rows of 0.27 um, and so 15,304 um2 needs 94.6 um of sites.
+The outline is therefore 96.8 um by 164 um (15,875.2 um2), whose core of 599
+rows of 1,752 sites (0.054 um) holds 15,301 um2. The same areas then fill
+53.0% of it. The cell area is only approximately the same on the smaller
+outline, because the repair and the hold cells follow the new placement. The
+cell report of the routed partition (``make cell-report``) fails outside 52.5%
+to 53.5%. The width is also a multiple of 48 nm, so the partitions' pitch
+stays on the top's M5 tracks with channels of exactly 10 um (Strips, west
+block and channels).
 
 The area comes from the width rather than the height. Each 4 um off a
 partition shortens by 32 um the sample and LLR buses that run the whole row
@@ -889,14 +891,11 @@ The SRAM columns take 89.7 um of the west edge and 91.1 um of the east edge
 
 Each SRAM has a keep-out of 2.16 um beside it, which keeps cells off the
 pins' M4 access, and of 1.08 um (four rows) above and below it, and the
-SRAMs of a column stand 1.08 um apart, so that the gap gets no rows. The
-placed partition of run P4 held 7,837 um2 of cells and SRAMs, and routing
-added 531 um2 to it. On the new core the placed estimate is therefore 50%.
+SRAMs of a column stand 1.08 um apart, so that the gap gets no rows.
 
-The SRAM hold buffers are an estimate, because the SRAM timing comes from
-typical-only models. Each of the 702 SRAM inputs besides the clocks (73 on
-each 128x64 and 264 on the 64x256) needs about five buffers of 0.0729 um2
-(``BUFx2``) to meet the SRAM's hold time at every corner.
+The SRAMs are clocked ahead of the registers that drive them (Clock trees),
+so their inputs need no hold buffers at any corner. That rests on the
+typical-only SRAM models and is an estimate.
 
 Size of the built design
 ------------------------

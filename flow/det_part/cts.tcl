@@ -36,6 +36,12 @@ set scan_chains_by_leaf 1
 # Only the RVT flavour is freed, so that hold repair adds no SLVT cells.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Setup slack in ps that a hold-delay cell must leave. One adds about 100 ps at SS against 40 ps at FF,
+# and in run P6 one on llr_ready set the partition's worst setup at sign-off, +45.7 ps, where the
+# placement's estimates had read +115.6 ps. Where a cell would take setup under this, the buffers of the
+# second pass repair the hold instead.
+set hold_cell_setup_margin 150
+
 # Repair margins in ps after the tree. The hold margin covers the 7 ps that the worst hold path
 # lost from global to detailed routing. The hold repair on the routed level keeps the margin for
 # flat timing at the top.

@@ -5,7 +5,7 @@ foreach file $::env(SETTINGS) {
   source $file
 }
 source flow/scripts/procs.tcl
-open_database $::env(BUILD_DIR)/4_cts.odb {slow fast} -tree -wires
+open_database $::env(BUILD_DIR)/4_cts.odb {slow fast} -tree -wires -no_constraints
 set_dont_use $dont_use_cells
 
 set reports $::env(BUILD_DIR)/reports
@@ -19,7 +19,12 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# Report timing from the routes' estimates
+# Read the constraints once the routes' estimates stand, since the SDC picks the register that the port
+# budgets count from as it is read, then time the routes
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_level_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "After global routing:"
 report_worst_slack -max -digits 1

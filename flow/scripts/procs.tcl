@@ -363,7 +363,11 @@ proc repair_hold {margin} {
   }
   unset_dont_use $::hold_cells
   set_opt_config -disable_buffer_pruning true
-  repair_timing -hold -hold_margin $margin -verbose
+  set setup {}
+  if {[info exists ::hold_cell_setup_margin]} {
+    set setup [list -setup_margin $::hold_cell_setup_margin]
+  }
+  repair_timing -hold -hold_margin $margin {*}$setup -verbose
   set_dont_use $::hold_cells
   set_opt_config -disable_buffer_pruning false
   repair_timing -hold -hold_margin $margin -verbose
