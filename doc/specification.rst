@@ -853,7 +853,7 @@ Partition size
 A partition must end at 53% utilization after routing, counted as the area of
 its cells, taps and SRAMs over its core. The outline is sized from run H3's
 trial T5, which took run R2's placed partition through the clock tree and the
-repair after it with the hold fixes of this release (Hold buffers), and from
+repair after it with the hold fixes of this release (Hold buffers and power), and from
 the 9 um2 that R2's routing stages added to its partition.
 
 ================================================  ==========
@@ -1262,6 +1262,53 @@ from a flip-flop beside its pin, so the 481 ps inside are mostly margin for
 the skew between the partition's clock tree and the top's. Neither level's
 sign-off compares the two budgets, so the flat timing script times these paths
 whole.
+
+Hold buffers and power
+----------------------
+
+Hold repair adds a cell only where the layout calls for one. In each
+partition the scan chains are stitched a second time after the clock tree,
+leaf net by leaf net, so that a shift path leaves its leaf buffer only where
+a chain passes to the next leaf (4,036 of 4,681 links share one in run P6).
+Each SRAM is clocked 60 ps at SS ahead of the earliest register that drives
+it. The kit's hold-delay cells (``HB1xp67`` to ``HB4xp67``, RVT) are allowed
+in hold repair alone, and only where they leave 150 ps of setup, since one
+adds about 100 ps at SS for its 40 ps at FF. The margins come from measured
+differences: 7 ps after the tree, the 6.7 ps that run R2's worst hold path
+lost from global to detailed routing, and 4 ps on the routes, 2 ps for the
+final extraction and 2 ps for flat timing. At the top the partitions' outputs
+are left to the routed stages, which give the partition boundary 20 ps of
+hold uncertainty (Clock trees), and the routes keep a 2 ps margin. Every
+stage after the tree reads its parasitics or estimates ahead of the
+constraints, as sign-off does, because the SDC picks the register that the
+port budgets count from as it is read.
+
+Run H1 splits R2's workload power by cell group. The SRAMs draw 29.9 mW of
+each partition's 41.2 mW on their typical-only models and the locked
+per-macro figures, and are no part of this target. Of the logic, the hold
+buffers draw 0.272 mW in each partition and 0.083 mW at the top, 2.26 mW in
+the array, against 102.2 mW of logic in all (8 x 11.30 mW and the top's
+11.85 mW). The fixes take out the hold buffers and nothing else, and run P6
+measured 0.03 mW a partition that its longer chains and unmirrored placement
+add back, so the breakdown supports a reduction of about 2.0 mW.
+
+=================================  =================  =========  ===========  ====
+Target                             Limit              R2         Measured     Run
+=================================  =================  =========  ===========  ====
+hold cells in a partition          at most 2,000      4,163      171          P6
+hold cells at the top              fewer than 454     1,048      not built
+partition utilization after        53% +/- 0.5        53.02%     53.3%        P6
+routing
+setup at SS, partition             at least +50 ps    +90.5 ps   +45.7 ps     P6
+setup at SS, top                   at least +50 ps    +55.6 ps   not built
+array workload power (estimate)    below 341.7 mW     341.7 mW   not built
+array logic power (estimate)       1.8 mW below R2's  102.2 mW   not built
+=================================  =================  =========  ===========  ====
+
+P6's utilization is its design area over its core, since the cell report
+needs the top. P6 missed the setup target on one input path through a
+hold-delay cell (its record), and the setup margin of the hold-delay cells
+comes from it.
 
 Targets
 -------

@@ -29,6 +29,11 @@ T9     carpinus_det  sign-off     +102.5 ps      0           +7.6 ps     0      
 T10    carpinus_det  sign-off     +55.6 ps       0           +1.2 ps     0         0      3,141 um2   t10_carpinus_det_slew.rst
 R1     both          release      +55.6 ps       0           +1.2 ps     0         0      3,141 um2   r1_release.rst
 R2     both          release      +55.6 ps       0           +1.2 ps     0         0      3,141 um2   r2_release.rst
+H1     both          analysis     n/a            n/a         n/a         n/a       n/a    n/a         h1_hold_power.rst
+H2     det_part      repeat       n/a            n/a         n/a         n/a       n/a    n/a         h2_repeatability.rst
+H3     det_part      global rte   +14.3 ps       0           +7.0 ps     0         n/a    4,381 um2   h3_det_part_hold.rst
+H4     carpinus_det  hold trials  n/a            n/a         n/a         n/a       n/a    n/a         h4_carpinus_det_hold.rst
+P6     det_part      sign-off     +45.7 ps       0           +6.3 ps     0         0      4,370 um2   p6_det_part_hold.rst
 M1     both          stage merge  n/a            n/a         n/a         n/a       n/a    n/a         m1_stage_merge.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
@@ -38,6 +43,10 @@ T5's slacks are the flow's own final report, before the clock balance stage exis
 R1's and R2's slacks and cell area are the top's; their partition has P5's figures.
 T3's slacks are the flow's own after repair at global routing, on the RTL of commit aa2a39b.
 I1 and I2 changed only the top's grid; their figures are IR drop estimates, in their records.
+
+H1 and H2 read run R2's databases and reran some of its stages; H3 and H4 are trials from R2's
+databases, with the flow's own figures (H3's at global routing, with the cells still mirrored).
+P6's slacks are sign-off's; it missed the setup target of +50 ps (its record).
 
 RTL freeze is at commit aa2a39b, after the sequencer reset change that the four-state netlist
 simulation called for (run T3's record). Later RTL changes need a reason from a report, a review or
