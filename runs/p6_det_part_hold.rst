@@ -95,13 +95,18 @@ flow were too kind to it. The partition's stages read the SDC ahead of the
 parasitics, so the register that the port budgets count from was picked on
 an unannotated tree, and the input delay counted from a clock 19.8 ps
 earlier than sign-off's. The ``BUFx10``'s 82 fF also slowed the NAND behind it
-from 48.5 ps to 107.6 ps once routed. Commit of this record's fix: the stages
-after the tree read the placement's estimates, the routes' estimates or the
-extracted parasitics ahead of the SDC, and a hold-delay cell goes only where
-it leaves at least 150 ps of setup (``hold_cell_setup_margin``), the buffers
-of the second pass repairing the rest. On P6's tree the repair then put
-149 hold cells and 3 buffers in, and the path reads +204.4 ps with buffers
-in place of the hold cell. The partition is to be built again with it.
+from 48.5 ps to 107.6 ps once routed. With the SDC read after the routes'
+parasitics, the flow reads this path on P6's final database at +45.7 ps, as
+sign-off does, against +65.5 ps before.
+
+In commit 0d14882 the stages after the tree read the placement's estimates,
+the routes' estimates or the extracted parasitics ahead of the SDC, and a
+hold-delay cell goes only where it leaves at least 150 ps of setup
+(``hold_cell_setup_margin``), the buffers of the second pass repairing the
+rest. On P6's tree the repair after it then put in 149 hold cells and 3
+buffers, and global routing 17 more, with the flow's setup at +7.9 ps and
+hold at +7.1 ps after repair there. The routes and sign-off were not run on
+it.
 
 Not run
 =======
