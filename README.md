@@ -8,6 +8,8 @@ The picture is the routed top of run R2, release 1.0: the eight partitions in on
 
 The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10 on this machine. A build of the same flow on another machine of the same kind gave other layouts, with partition setup +84.0 ps and top setup and hold +73.7 ps and +8.4 ps against R2's +90.5, +55.6 and +1.2 ps, because `optimize_mirroring` chooses differently from one run to the next (run H2's record). Later commits leave that command out and write the netlists without source attributes, so they rebuild both levels; release 1.0 stays buildable from its tag `release-1.0`. They also give both levels one set of stage scripts, which run the same tool commands as before, apart from a warning filter and the form of one argument, and write the same partition products (run M1).
 
+Release 1.1 is not made yet. The work toward it removes hold buffers at their cause and resizes the partition (the specification's Hold buffers and power and Partition size sections). Run H1 split R2's power by cell group and traced its hold buffers, run H2 found why R2's layout did not repeat elsewhere, and runs H3 and H4 decided the fixes from R2's databases. Run P6 built the partition with them on a 96.8 um by 164 um outline and signed it off (SIGNOFF PASS, 27 passed): 171 hold cells against R2's 4,163, 41.002 mW against 41.231 mW, hold +6.3 ps, but setup +45.7 ps, under the +50 ps target, on one input path through a hold-delay cell. Commit 0d14882 mends that cause, and neither level has been built on it yet.
+
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
@@ -51,6 +53,9 @@ The SRAM models are typical-only, so every SRAM-bound timing figure, and power a
 Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels; the self-checking testbench; constraints in all three modes, with the scan ports timed against the tester's budget in shift; the partition on the 53% outline, from synthesis to GDS and its per-corner views, signed off whole under the release bars (runs R1 and R2, the same layout as run P5); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the new outline to GDS with no pin over a slew limit, signed off whole under the release bars with all ten planted faults shown (run R2, the same layout as run T10); one `make signoff RELEASE=1` from an empty build folder in 4 h 47 min (run R2); release 1.0 at commit 924e0cd; the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; one stage script for every stage that both levels run; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
 
 Open:
+- Release 1.1: both levels are to be built on the current flow, their record figures renewed by a sign-off with `--record`, and one `make signoff RELEASE=1` run from a clean checkout. Until then the figures above are release 1.0's, and P6's are in its record.
+- The partition's setup at SS was +45.7 ps in run P6, under the +50 ps target. Commit 0d14882 keeps hold-delay cells off paths with less than 150 ps of setup and reads the SDC after the parasitics; it was judged after the tree and at global routing only.
+- The top's global routing stage wrote a different database from one run to the next on the same input, with the same log, DEF and timing reports (run M1's record); its cause is not known.
 - Top hold at FF is +1.2 ps on the `smp_data` inputs (R2). Their budget counts from a register in the south strip, which is clocked only 6 ps before the capturing registers in the north strip, but the two trees part at the port buffer, so the early and late derates on about 410 ps of tree each and those 6 ps put the capture 60 ps after the launch in the hold check.
 - Nothing but the slew repair on the extracted routes, which can only size a crossing's driver, keeps the nets that cross the partition row under the limit: routing them at twice the width and spacing left detailed routing at 12 violations (run T10's record).
 - Global routing repairs no timing, because setup repair on the routes' estimates stalled once the slew limit bound the partitions' pins (run T10's record). The top comes out of the clock balance at +56.0 ps of setup at SS before the hold buffers, against T9's +105.0 ps.
@@ -93,4 +98,4 @@ Each stage restarts only when the content of its inputs changes. `.ci/run` insta
 | `designs/`, `signoff/` | sign-off configuration; the limits files are locked copies |
 | `runs/` | table and records of the runs that decided something |
 
-A stage that both levels run has one script in `flow/scripts`: floorplan, taps, timing repair after the tree, global routing, fill, detailed routing, extraction, the final stage, the abstract and the timing views. Make gives it the level (`LEVEL`), the level's build folder (`BUILD_DIR`) and the level's settings files for that stage (`SETTINGS`). The script reads views, abstracts and constraints and opens databases through the level's hooks in `flow/<level>/level.tcl`, which keep each level's own order: the partition reads its constraints ahead of any parasitics, and the top reads the routes' parasitics or the placement's estimates ahead of its SDC. Procedures that both levels use, such as the hold path collection and threshold swaps of the partition's hold repair and of the top's two sessions of one corner, are in `flow/scripts/procs.tcl`. Each stage's stamp lists every file that the stage sources. Run M1's record shows what the merged scripts were compared against.
+A stage that both levels run has one script in `flow/scripts`: floorplan, taps, timing repair after the tree, global routing, fill, detailed routing, extraction, the final stage, the abstract and the timing views. Make gives it the level (`LEVEL`), the level's build folder (`BUILD_DIR`) and the level's settings files for that stage (`SETTINGS`). The script reads views, abstracts and constraints and opens databases through the level's hooks in `flow/<level>/level.tcl`, which read the routes' parasitics or the placement's estimates ahead of the constraints at both levels, as sign-off does, since the SDC picks the register that the port budgets count from as it is read. Procedures that both levels use, such as the hold path collection and threshold swaps of the partition's hold repair and of the top's two sessions of one corner, are in `flow/scripts/procs.tcl`. Each stage's stamp lists every file that the stage sources. Run M1's record shows what the merged scripts were compared against.
