@@ -6,7 +6,7 @@ Carpinus-DET is the soft-output detector array of a hard-disk read-channel SoC, 
 
 The picture is the routed top of run R2, release 1.0: the eight partitions in one row, the north and south strips and the 20 um west block with the top's cells, supply straps left out.
 
-The design is on the outline for 53% routed utilization: partitions of 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10 on this machine. A build of the same flow on another machine of the same kind gave other layouts, with partition setup +84.0 ps and top setup and hold +73.7 ps and +8.4 ps against R2's +90.5, +55.6 and +1.2 ps, because `optimize_mirroring` chooses differently from one run to the next (run H2's record). Later commits leave that command out and write the netlists without source attributes, so they rebuild both levels; release 1.0 stays buildable from its tag `release-1.0`. They also give both levels one set of stage scripts, which run the same tool commands as before, apart from a warning filter and the form of one argument, and write the same partition products (run M1).
+Release 1.0 is on the outline for 53% routed utilization of its partitions: 100 um by 164 um in a die of 900 um by 194 um (174,600 um2). The current flow narrows the partitions to 96.8 um, in a die of 874.4 um by 194 um (169,634 um2, 4.51:1), for the cells that the hold fixes leave (the specification's Partition size section); the integration notes still describe release 1.0. **Release 1.0 is commit 924e0cd.** Run R2 built both levels there with one `make signoff RELEASE=1` in a clean clone, from an empty build folder and beside the sign-off limits, in 17,267 s (4 h 47 min). Both levels' sign-off, under the release bars with nothing pending, gives SIGNOFF PASS: `det_part` with 29 checks passed and `carpinus_det` with 31, the die-area goals, the record and the ten planted faults included. The project's own checks passed 9 of 9, and the hand-off set that the run built names commit 924e0cd and run R2. R2's layouts are the same as those of runs R1, P5 and T10 on this machine. A build of the same flow on another machine of the same kind gave other layouts, with partition setup +84.0 ps and top setup and hold +73.7 ps and +8.4 ps against R2's +90.5, +55.6 and +1.2 ps, because `optimize_mirroring` chooses differently from one run to the next (run H2's record). Later commits leave that command out and write the netlists without source attributes, so they rebuild both levels; release 1.0 stays buildable from its tag `release-1.0`. They also give both levels one set of stage scripts, which run the same tool commands as before, apart from a warning filter and the form of one argument, and write the same partition products (run M1).
 
 Release 1.1 is not made yet. The work toward it removes hold buffers at their cause and resizes the partition (the specification's Hold buffers and power and Partition size sections). Run H1 split R2's power by cell group and traced its hold buffers, run H2 found why R2's layout did not repeat elsewhere, and runs H3 and H4 decided the fixes from R2's databases. Run P6 built the partition with them on a 96.8 um by 164 um outline and signed it off (SIGNOFF PASS, 27 passed): 171 hold cells against R2's 4,163, 41.002 mW against 41.231 mW, hold +6.3 ps, but setup +45.7 ps, under the +50 ps target, on one input path through a hold-delay cell. Commit 0d14882 mends that cause, and neither level has been built on it yet.
 
