@@ -85,6 +85,12 @@ The fix
   ``build/stage_hashes.txt`` (``make stage-hashes``), so that a build
   elsewhere can be compared with a release stage by stage.
 
+Since then, a build of commit fec47e2 from an empty build folder wrote the
+same clock tree database as run P6's build of 1e56ffa, synthesis to the tree
+all run again in other sessions and with the merged stage scripts, and the
+same database after the repair as a rerun of that stage on P6's tree
+(``ffa66ca6...``).
+
 Not run
 =======
 
