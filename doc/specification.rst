@@ -1029,8 +1029,14 @@ tried in run T10 and left detailed routing at 12 violations.
 Global routing therefore keeps M3 and M5 out of the channels, the gap east of
 the west block and the east margin, and out of the outer 2 um of each
 partition beside them, which the partition's abstract leaves free below M7
-(1.08 um of it). A crossing then runs on M7, over a partition or in a
-channel, with about a third of M3's resistance per um. On run T12's tree the
+(1.08 um of it). A crossing then runs on M7, with about a third of M3's
+resistance per um, in a channel or at a partition's edge: global routing
+blocks the top routing layer over a macro whose obstructions reach the layer
+under it, so the top's M7 has no track over a partition's middle (run T15).
+With M8 as the top routing layer and kept free of signals, 16 of 22 crossings
+ran over the partitions' middles in a trial at global routing, but setup
+there read 16.4 ps lower and one partition pin 0.46 ps over the slew limit;
+the flow does not use it. On run T12's tree the
 clamp enables' crossings moved from about 170 um of M3 to about 170 um of M7,
 and their far ends on the estimates of global routing went from about
 398 ps to 222 ps. In run T13 the crossings ran on M7 in the channels and at

@@ -40,6 +40,7 @@ P7     det_part      sign-off     +80.8 ps       0           +6.1 ps     0      
 T12    carpinus_det  final        +59.0 ps       0           +6.7 ps     0         0      n/a         t12_carpinus_det_p7.rst
 T13    carpinus_det  clock bal.   +54.6 ps       not read    not read    0         0      n/a         t14_carpinus_det_crossings.rst
 T14    carpinus_det  sign-off     +68.1 ps       0           +2.9 ps     0         0      3,070 um2   t14_carpinus_det_crossings.rst
+T15    carpinus_det  global rte   -79.1 ps       -473.5 ps   -13.1 ps    0         n/a    n/a         t15_carpinus_det_m7.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.
@@ -57,7 +58,8 @@ does on the same database; T11 was not signed off. P7's slacks are sign-off's.
 T12's slacks are sign-off's slack check alone; its electrical check fails on 9 pins over the slew
 limit, and the rest of its sign-off did not run.
 T13's slack is the flow's own at SS after the clock balance stage; T13 was stopped in the hold
-buffer stage. T14's slacks are sign-off's.
+buffer stage. T14's slacks are sign-off's. T15 is a trial of the global routing stage alone on
+T14's tree; its slacks are the flow's own after the slew repair at global routing.
 
 RTL freeze is at commit aa2a39b, after the sequencer reset change that the four-state netlist
 simulation called for (run T3's record). Later RTL changes need a reason from a report, a review or

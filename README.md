@@ -54,7 +54,7 @@ Closed: the specification, interface and integration notes; the bit-exact refere
 
 Open:
 - Release 1.1: both levels are signed off with `--record` on this machine (P7 and T14), and their rows are in `runs/signoff.csv`, but one `make signoff RELEASE=1` from a clean checkout has not run yet, so the targets table above still gives release 1.0's figures. P7's and T14's are in their records and in the specification's Hold buffers and power section.
-- The top's crossings of the partition row run on M7 in the channels and at the partitions' edges, never over a partition's middle, although the partition leaves M7 free there (run T14's record). Their far ends read 115.6 ps to 237.9 ps on T14's routes.
+- The top's crossings of the partition row run on M7 in the channels and at the partitions' edges, never over a partition's middle (run T14's record). Their far ends read 115.6 ps to 237.9 ps on T14's routes. Global routing blocks the top routing layer, M7, over a macro whose obstructions reach M6, as the partition's do (run T15). A trial at global routing with M8 as the top layer, held free of signals, put 16 of 22 crossings over the partitions and took the clamp enables' estimated far ends from at most 318.2 ps to at most 163.0 ps, but read setup 16.4 ps lower and left one partition pin 0.46 ps over the slew limit. It is not in the flow, and was not routed in detail.
 - Resistance-aware global routing gave the top +69.2 ps at global routing on T12's tree, but the slew repair after it stopped with GRT-0183 (heap underflow in 3D maze routing) each time, so it is not in the flow (run T11's record).
 - The top's hold buffer stage routes again the nets of the cells beside each new or moved cell, since T12's first attempt stopped with DRT-1231 on an untouched scan input beside a new cell (commit d8b3f59), repairs slew ahead of setup, since a resize ahead of the slew repair stopped it with RSZ-0074 (commit e8e2bbb), and routes again every net that incremental global routing leaves without wires, since one threshold swap in T14's slow session left two nets open (commit 8302d34). T14's slow session ran with that script by hand on the fast session's database, whose commands the fix leaves as they were. A setup repair ahead of incremental routing crashed in global routing's netlist callback.
 - The top's global routing stage wrote a different database from one run to the next on the same input, with the same log, DEF and timing reports (run M1's record); its cause is not known.
