@@ -41,6 +41,7 @@ T12    carpinus_det  final        +59.0 ps       0           +6.7 ps     0      
 T13    carpinus_det  clock bal.   +54.6 ps       not read    not read    0         0      n/a         t14_carpinus_det_crossings.rst
 T14    carpinus_det  sign-off     +68.1 ps       0           +2.9 ps     0         0      3,070 um2   t14_carpinus_det_crossings.rst
 T15    carpinus_det  global rte   -79.1 ps       -473.5 ps   -13.1 ps    0         n/a    n/a         t15_carpinus_det_m7.rst
+T16    carpinus_det  repeat       n/a            n/a         n/a         n/a       n/a    n/a         t16_carpinus_det_gr_repeat.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.

@@ -57,7 +57,7 @@ Open:
 - The top's crossings of the partition row run on M7 in the channels and at the partitions' edges, never over a partition's middle (run T14's record). Their far ends read 115.6 ps to 237.9 ps on T14's routes. Global routing blocks the top routing layer, M7, over a macro whose obstructions reach M6, as the partition's do (run T15). A trial at global routing with M8 as the top layer, held free of signals, put 16 of 22 crossings over the partitions and took the clamp enables' estimated far ends from at most 318.2 ps to at most 163.0 ps, but read setup 16.4 ps lower and left one partition pin 0.46 ps over the slew limit. It is not in the flow, and was not routed in detail.
 - Resistance-aware global routing gave the top +69.2 ps at global routing on T12's tree, but the slew repair after it stopped with GRT-0183 (heap underflow in 3D maze routing) each time, so it is not in the flow (run T11's record).
 - The top's hold buffer stage routes again the nets of the cells beside each new or moved cell, since T12's first attempt stopped with DRT-1231 on an untouched scan input beside a new cell (commit d8b3f59), repairs slew ahead of setup, since a resize ahead of the slew repair stopped it with RSZ-0074 (commit e8e2bbb), and routes again every net that incremental global routing leaves without wires, since one threshold swap in T14's slow session left two nets open (commit 8302d34). T14's slow session ran with that script by hand on the fast session's database, whose commands the fix leaves as they were. A setup repair ahead of incremental routing crashed in global routing's netlist callback.
-- The top's global routing stage wrote a different database from one run to the next on the same input, with the same log, DEF and timing reports (run M1's record); its cause is not known.
+- The top's global routing stage writes a different database from one run to the next on the same input, with the same log, DEF and timing reports (run M1's record). In two runs on T14's tree, instances, nets, routing guides, the capacity map and every pin's preferred access point were the same, and 575 bytes that look like lists of object ids differed (run T16). Their cause is not known, and whether they reach detailed routing was not tested.
 - Top hold at FF is +2.9 ps in T14, on a scan path in `u_collect` (`skid_q[0][554]` to `skid_q[0][628]`), with a 2 ps margin in the flow. In R2 it was +1.2 ps on the `smp_data` inputs. Their budget counts from a register in the south strip, which is clocked only 6 ps before the capturing registers in the north strip, but the two trees part at the port buffer, so the early and late derates on about 410 ps of tree each and those 6 ps put the capture 60 ps after the launch in the hold check.
 - Global routing repairs no timing, because setup repair on the routes' estimates stalled once the slew limit bound the partitions' pins (run T10's record). The top comes out of the clock balance at +49.7 ps of setup at SS before the hold buffers in T14, against T9's +105.0 ps, and the slow session's threshold swaps take it past the 60 ps margin.
 - R2's routed stages read the SDC ahead of the parasitics, so its port budgets counted from a register picked on an unannotated tree, and their report read +6.8 ps at FF where sign-off read +1.2 ps. The stages now read the parasitics first and time one corner a session, which on R2's final database gives sign-off's hold and setup at both corners, path by path. Run P7's partition and the tops of runs T12 to T14 were built with them.
