@@ -124,7 +124,7 @@ partition's isolation register, gated by ``test_mode``. The strategies map
 onto the 69 clamp gates of each partition that the netlist already holds,
 and add no cells. The clamps are ``AND2x2_ASAP7_75t_R`` as synthesized, and
 the UPF names every drive of the AND2 in both of the top's Vt flavours,
-because slew repair sizes the clamps of long nets. In run R2 the two
+because slew repair sizes the clamps of long nets. In runs R2 and R3 the two
 ``scan_out`` clamps of ``u_part_2`` to ``u_part_7`` are ``AND2x4`` or
 ``AND2x6``.
 
@@ -246,9 +246,10 @@ them.
 The table below gives the insertion delay of each clock port, that is, the
 mean clock arrival at the block's port registers as sign-off measures it.
 The port budgets count from this arrival, so balance the registers on your
-side of each interface to the clock at the port plus this delay. In run T14
-the port registers of each clock stood within 14.6 ps of their mean at every
-corner. Release 1.0's run R2 gave 709.0 ps, 533.2 ps and 430.6 ps for
+side of each interface to the clock at the port plus this delay. Release
+1.1's run R3 built the same layout as run T14, and R3's sign-off measured
+the table, as T14's did. The port registers of each clock stood within 14.6 ps of their mean
+at every corner. Release 1.0's run R2 gave 709.0 ps, 533.2 ps and 430.6 ps for
 ``clk_det`` and 80.9 ps, 59.1 ps and 47.3 ps for ``hclk``.
 
 ===========  ================  ======  ===============
@@ -269,7 +270,7 @@ that reads them as the block's insertion delay therefore balances your
 registers to the port registers. The registers inside the partitions never
 meet your logic, so the views leave them out. Balance to the rise values,
 because the port registers take the rising edge. The fall values of
-``clk_det`` stand about 75 ps higher at SS in run T14 (rise 628.8 ps to
+``clk_det`` stand about 75 ps higher at SS in runs T14 and R3 (rise 628.8 ps to
 666.7 ps, fall 703.2 ps to 744.6 ps; R2: rise 680.6 ps to 719.6 ps).
 
 Resets
@@ -386,8 +387,8 @@ Chain           Clock    Flip-flops                                 Length
 17              hclk     the top's hclk flip-flops                  149
 ==============  =======  =========================================  ======
 
-The lengths are those of run R2, whose netlists are the ones in the
-hand-off set. Chain 16 is the longest, so a full load takes 4,019 shift
+The lengths are those of release 1.1's run R3, whose netlists are the ones
+in the hand-off set, and the same as release 1.0's run R2. Chain 16 is the longest, so a full load takes 4,019 shift
 cycles (40.2 us at 100 MHz). The tester budget of the scan ports is in the
 Port budgets table.
 
@@ -450,8 +451,10 @@ typical-only, and three kinds of figure rest on them.
 * IR drop. The drops are computed from that power, so they are estimates as
   well.
 
-The figures below are those of runs T14 (the top) and P7 (the partition).
-Release 1.0's run R2 gave 341.7 mW and 41.23 mW.
+The figures below are those of runs T14 (the top) and P7 (the partition),
+whose layouts release 1.1's run R3 built again; R3's sign-off gave the same
+figures. Release 1.0's run R2 gave
+341.7 mW and 41.23 mW.
 
 =========================  ====  ====================================  =====
 Figure                     Run   Value (estimate)                      Limit

@@ -911,7 +911,8 @@ Size of the built design
 The plan counted 231,000 placed cells, 27,000 in each partition and 15,000
 at the top. The cell report (``make cell-report``) counts the placed cells
 of each level by origin. Run P7's partition and run T14's top, on the hold
-fixes of this release (Hold buffers and power), give:
+fixes of this release (Hold buffers and power), whose layouts release 1.1's
+run R3 built again, give:
 
 =========================  ==========  ========  ===================
 Origin                     Partition   Top       Die (8 partitions
@@ -1336,18 +1337,21 @@ the array, against 102.2 mW of logic in all (8 x 11.30 mW and the top's
 measured 0.03 mW a partition that its longer chains and unmirrored placement
 add back, so the breakdown supports a reduction of about 2.0 mW.
 
-=================================  =================  =========  ===========  ====
+=================================  =================  =========  ===========  =======
 Target                             Limit              R2         Measured     Run
-=================================  =================  =========  ===========  ====
-hold cells in a partition          at most 2,000      4,163      169          P7
-hold cells at the top              fewer than 454     1,048      217          T14
-partition utilization after        53% +/- 0.5        53.02%     53.30%       P7
+=================================  =================  =========  ===========  =======
+hold cells in a partition          at most 2,000      4,163      169          P7, R3
+hold cells at the top              fewer than 454     1,048      217          T14, R3
+partition utilization after        53% +/- 0.5        53.02%     53.30%       P7, R3
 routing
-setup at SS, partition             at least +50 ps    +90.5 ps   +80.8 ps     P7
-setup at SS, top                   at least +50 ps    +55.6 ps   +68.1 ps     T14
-array workload power (estimate)    below 341.7 mW     341.7 mW   339.7 mW     T14
-array logic power (estimate)       1.8 mW below R2's  102.2 mW   100.2 mW     T14
-=================================  =================  =========  ===========  ====
+setup at SS, partition             at least +50 ps    +90.5 ps   +80.8 ps     P7, R3
+setup at SS, top                   at least +50 ps    +55.6 ps   +68.1 ps     T14, R3
+array workload power (estimate)    below 341.7 mW     341.7 mW   339.7 mW     T14, R3
+array logic power (estimate)       1.8 mW below R2's  102.2 mW   100.2 mW     T14, R3
+=================================  =================  =========  ===========  =======
+
+Release 1.1's run R3 built the same layouts again from an empty build folder
+and signed them off under the release bars (its record).
 
 Run P6 missed the setup target at +45.7 ps on one input path through a
 hold-delay cell (its record), and the setup margin of the hold-delay cells

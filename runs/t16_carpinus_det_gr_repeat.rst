@@ -16,7 +16,8 @@ the whole file (51,480,500 bytes each)      575 bytes differ, in four
                                             places
 console output, apart from times and        same
 memory
-instances: name, master, place, orientation same, 23,571
+instances: name, master, place and          same, 23,571
+orientation
 nets: pins, routing rule, order             same, 20,874
 routing guides of every net                 same
 capacity and usage of every tile on M2      same, 521,560 tiles a layer
