@@ -12,8 +12,11 @@ module det_sram_128x64 (
 );
 
   logic [63:0] ram_data;
+  logic [63:0] held_data;
   logic        read_q;
+  logic        held_q;
   logic        data_clk;
+  logic        held_clk;
 
   fakeram7_128x64 u_ram (
     .rd_out  (ram_data),
@@ -24,24 +27,47 @@ module det_sram_128x64 (
     .ce_in   (ce)
   );
 
-  // Track a read issued in the last advancing cycle
+  // Track a read issued at the last edge
   always_ff @(posedge clk) begin
     if (!reset_n)
       read_q <= 1'b0;
-    else if (advance)
+    else
       read_q <= ce & ~we;
   end
 
-  // Capture the macro output in the next advancing cycle, so a freeze keeps its place
+  // Keep a word that arrives during a stall
+  // The macro's output is valid only until the next edge, but rdata must keep the previous word until the
+  // pipeline advances, so the word read just before a stall waits here.
+  det_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (read_q & ~advance),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= ram_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      held_q <= 1'b0;
+    else if (advance)
+      held_q <= 1'b0;
+    else if (read_q)
+      held_q <= 1'b1;
+  end
+
+  // Load rdata at the next advancing edge, from the macro or from the kept word
   det_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (advance & read_q),
+    .enable      (advance & (read_q | held_q)),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    rdata <= ram_data;
+    rdata <= held_q ? held_data : ram_data;
   end
 
 endmodule

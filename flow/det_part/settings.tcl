@@ -1,7 +1,7 @@
 # det_part flow settings
 
 # Floorplan
-set die_width 96.8
+set die_width 99.296
 set die_height 164
 set macro_halo_x 2.16
 set macro_halo_y 1.08
