@@ -70,6 +70,8 @@ module det_control (
   logic        window_end;
   logic        next_complete;
   logic        previous_last;
+  logic        fw_last;
+  logic        wu_hold;
   logic        slot_end;
   logic        slot_start;
 
@@ -77,11 +79,16 @@ module det_control (
   assign window_free = ~window_busy[write_window];
   assign window_end  = net_write & ((net_index == 7'd127) | net_last);
 
-  // Decide the slot start: a complete window, or a bubble behind a sector's last window
+  // Decide the slot start: a complete window, a bubble behind a sector's last window, or a held warm-up
+  // The warm-up unit keeps the next sector's first window while its second is incomplete, so that the
+  // previous sector's last window can leave the forward unit. The first window must stay in the warm-up
+  // unit until the second one enters it, because its backward pass starts from that warm-up.
   assign next_complete = window_complete[next_window] | (window_end & (write_window == next_window));
   assign previous_last = last_table[next_window - 2'd1];
+  assign fw_last       = fw_valid & last_table[fw_window];
+  assign wu_hold       = ~next_complete & ~previous_last & wu_valid & fw_last;
   assign slot_end      = ~slot_run | (slot_cycle == 7'd127);
-  assign slot_start    = advance & slot_end & (next_complete | (previous_last & (wu_valid | fw_valid)));
+  assign slot_start    = advance & slot_end & (next_complete | (previous_last & (wu_valid | fw_valid)) | wu_hold);
 
   // Record the network's writes
   always_ff @(posedge clk) begin
@@ -122,11 +129,15 @@ module det_control (
         if (slot_start) begin
           slot_run   <= 1'b1;
           slot_cycle <= '0;
-          wu_valid   <= next_complete;
-          fw_valid   <= wu_valid;
           bw_valid   <= fw_valid;
-          fw_window  <= wu_window;
           bw_window  <= fw_window;
+          if (wu_hold) begin
+            fw_valid <= 1'b0;
+          end else begin
+            wu_valid  <= next_complete;
+            fw_valid  <= wu_valid;
+            fw_window <= wu_window;
+          end
           if (next_complete) begin
             wu_window                    <= next_window;
             next_window                  <= next_window + 2'd1;
