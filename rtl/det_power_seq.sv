@@ -37,6 +37,7 @@ module det_power_seq (
 
   typedef enum logic [3:0] {
     Off,
+    Settle,
     Request,
     Reset,
     Release,
@@ -56,7 +57,6 @@ module det_power_seq (
   logic        ack_q;
   logic        armed_q;
   logic        cmd_new;
-  logic        cmd_wait;
   logic        cmd_take;
   logic        up_take;
   logic        down_take;
@@ -119,10 +119,9 @@ module det_power_seq (
     .sync_out (request_det)
   );
 
-  // Take each command once, holding a power-up in OFF until pwr_ack is low
+  // Take each command once
   assign cmd_new = request_det && !ack_q;
-  assign cmd_wait = !cmd_down && state_q == Off && pwr_ack_det;
-  assign cmd_take = cmd_new && armed_q && !cmd_wait;
+  assign cmd_take = cmd_new && armed_q;
   assign up_take = cmd_take && !cmd_down;
   assign down_take = cmd_take && cmd_down;
 
@@ -132,7 +131,7 @@ module det_power_seq (
       ack_q <= 1'b0;
       armed_q <= 1'b0;
     end else begin
-      if (cmd_new && (!armed_q || !cmd_wait))
+      if (cmd_new)
         ack_q <= 1'b1;
       else if (!request_det)
         ack_q <= 1'b0;
@@ -224,6 +223,11 @@ module det_power_seq (
     case (state_q)
       Off:
         if (up_take)
+          state_next = pwr_ack_det ? Settle : Request;
+      Settle:
+        if (down_take)
+          state_next = Off;
+        else if (!pwr_ack_det)
           state_next = Request;
       Request:
         if (down_take)
@@ -296,7 +300,7 @@ module det_power_seq (
     end else begin
       isolate_q <= !(state_next == On || state_next == Stop || state_next == Drain);
       run_q <= state_next == Release || state_next == On || state_next == Stop || state_next == Drain;
-      supply_q <= !(state_next == Off || state_next == Drop);
+      supply_q <= !(state_next == Off || state_next == Settle || state_next == Drop);
       first_enable_q <= state_next == On;
       stop_req_q <= state_next == Stop || state_next == Drain;
       on_q <= state_next == On;
