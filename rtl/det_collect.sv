@@ -207,7 +207,8 @@ module det_collect (
       out_spare_data_q <= merge_data;
   end
 
-  assign llr_valid = out_valid_q;
+  // Drop valid in the first cycle of a reset too, before the valid register has cleared
+  assign llr_valid = out_valid_q && reset_n;
   assign llr_data = out_data_q;
 
   // Gather held beats westward, one pair of partitions a cycle
