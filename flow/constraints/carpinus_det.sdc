@@ -47,9 +47,10 @@ if {$shift} {
 
 # Isolate the partitions in det_off
 if {$mode eq "det_off"} {
-    set clamps [get_cells -hierarchical -filter "ref_name == AND2x2_ASAP7_75t_R" *u_clamp*]
-    if {![llength $clamps]} {
-        error "carpinus_det.sdc: no clamp gates found"
+    # Select the clamps by instance and by any AND2 drive, since slew repair resizes some of them.
+    set clamps [get_cells -hierarchical -filter "ref_name =~ AND2x*" *u_clamp_*]
+    if {[llength $clamps] != 552} {
+        error "carpinus_det.sdc: [llength $clamps] clamp gates found, 552 expected"
     }
     # The sequencer holds isolation on while VDD_DET is down, so every clamp gate's open input is 0.
     set_case_analysis 0 [get_pins -of_objects $clamps -filter "lib_pin_name == B"]
