@@ -227,7 +227,8 @@ therefore be good before scan shifting starts and stay on until the test
 ends, because the open clamps would pass the outputs of an unpowered
 partition into the top. If the block is off, it ignores your ``pwr_ack`` and
 ``pwr_good`` in answer to the forced request, and a power-up command written
-meanwhile waits until ``pwr_ack`` falls. ``STATUS.PWR_REQ`` shows the
+meanwhile waits, with ``pwr_req`` low behind the force, until ``pwr_ack``
+falls. ``STATUS.PWR_REQ`` shows the
 request without the force.
 
 Clocks
@@ -236,7 +237,9 @@ Clocks
 ===========  ==========  =============  =======================================
 Port         Frequency   Scan shift     Note
 ===========  ==========  =============  =======================================
-``clk_det``  900 MHz     100 MHz        must run while VDD_DET is on
+``clk_det``  900 MHz     100 MHz        must run while VDD_DET is on, and
+                                        from a ``POWER_CMD`` write until
+                                        ``STATUS.CMD_PENDING`` reads 0
 ``hclk``     500 MHz     100 MHz        AHB-Lite fabric clock
 ===========  ==========  =============  =======================================
 
@@ -339,7 +342,8 @@ multiple of 8 and at least 8. It must keep to these rules:
   of its first beat to the transfer of its last.
 * Beats of different open sectors may interleave in any order.
 * The tag of an open sector differs from the tag of every other open sector.
-  A tag can be used again once its sector's last beat has been transferred.
+  A tag can be used again once the last LLR beat of its sector has been
+  transferred on ``llr_*``.
 * The five low bits of the tag select the weight set.
 
 To reach the throughput target you keep eight sectors open, interleave their
@@ -401,11 +405,13 @@ Power-up:
    suit you. Each ``POWER_CMD`` write takes a copy of both, so set them
    first. Read ``STATUS``, because its sticky bits clear when the power-up
    command is taken.
-#. Write 1 to ``POWER_CMD.UP``. The command waits, with ``CMD_PENDING`` at
-   1, while ``pwr_ack`` is still high from the last power-down.
+#. Write 1 to ``POWER_CMD.UP``. While ``pwr_ack`` is still high from the
+   last power-down, the block waits with ``OFF``, ``ON`` and ``PWR_REQ`` at 0
+   before it raises ``pwr_req``.
 #. Poll ``STATUS`` until ``ON`` is 1. The block waits for ``pwr_ack`` and
    ``pwr_good`` without a time limit, so give up after your own time-out and
-   write 1 to ``POWER_CMD.DOWN``.
+   write 1 to ``POWER_CMD.DOWN``. A give-up before ``pwr_req`` has risen
+   returns the block to ``OFF`` at once.
 #. Reload all 512 weight words at ``0x800`` to ``0xFFC``. A weight write made
    before ``STATUS.ON`` reads 1 gets ERROR. The slave inserts wait states so
    that words reach the partitions at least 16 clk_det cycles apart, so a
@@ -422,9 +428,11 @@ Power-down:
    open sector that never ends holds the drain until its time-out.
 #. Write 1 to ``POWER_CMD.DOWN``.
 #. Poll ``STATUS`` until ``OFF`` is 1. ``DRAIN_TIMEOUT`` set means that the
-   drain was cut short and sectors in flight were lost. Wait for ``OFF``
-   before the next power-up, because a power-up command taken before it is
-   ignored.
+   drain was cut short and sectors in flight may have been lost. Set
+   ``DRAIN_TIMEOUT`` above the drain bound of the specification's drain time
+   section, which grows with the number of sectors queued in an engine,
+   because a drain that times out drops them. Wait for ``OFF`` before the
+   next power-up, because a power-up command taken before it is ignored.
 
 The weights are lost with VDD_DET, so every power-up is followed by a full
 reload. If ``STATUS.POWER_LOST`` sets, the block has isolated and reset the

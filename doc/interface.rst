@@ -57,7 +57,8 @@ is either sent to an engine or
 discarded by the dispatcher's rules, so a source that keeps ``smp_valid``
 high never waits longer than an engine takes to return a credit.
 
-``llr_valid`` and ``llr_data`` come from registers. The collector holds beats
+``llr_valid`` comes from a register, gated by the collector's synchronized
+reset, and ``llr_data`` from a register. The collector holds beats
 while ``llr_ready`` is low, and the engines freeze when their skids fill, so
 no LLR is lost however long ``llr_ready`` stays low.
 
@@ -109,7 +110,9 @@ Writing 1 to ``UP`` issues a power-up command and 1 to ``DOWN`` a power-down
 command. A write with both bits or neither bit set issues nothing. What the
 sequencer does with each command in each state is in the specification's
 power sequence section. A command is taken once, about four clk_det and four
-hclk cycles after the write. Each write to ``POWER_CMD`` copies
+hclk cycles after the write. clk_det must run until then, since a command
+waits for it, with ``CMD_PENDING`` at 1, and a further ``POWER_CMD`` write is
+held in wait states meanwhile. Each write to ``POWER_CMD`` copies
 ``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` into the command, so a later change of
 either applies only to later commands.
 
@@ -120,7 +123,7 @@ STATUS
 Bit    Name               Meaning
 =====  =================  ==============================================
 0      ``ON``             sequencer in ``ON``
-1      ``OFF``            sequencer in ``OFF``
+1      ``OFF``            sequencer in ``OFF`` (not in ``SETTLE``)
 2      ``CMD_PENDING``    a power command has been written and not
                           yet taken
 3      ``PWR_REQ``        the sequencer's ``pwr_req`` register,
@@ -147,7 +150,8 @@ WEIGHT
 The word at offset ``0x800 + 4 * (16s + q)`` is word ``q`` of weight set
 ``s``, broadcast to every partition. The layout of a set is in the
 specification's weights section, which also bounds the time after the write
-by which a word has landed in every partition. A sector whose weight load
+by which a word has landed in every partition, with both clocks at their
+rated periods. A sector whose weight load
 starts later uses the word. Writes reach the partitions in the order in which
 they were made.
 
@@ -218,7 +222,10 @@ Port               Dir  Width  Function
 ``cfg_valid``      in   1      weight word valid, at least 16 cycles apart
 ``cfg_addr``       in   9      ``16 * set + word``
 ``cfg_data``       in   32     weight word
-``busy``           out  1      the engine holds sector data; weight
+``busy``           out  1      the engine holds sector data: high from
+                               the second cycle after a beat stands on
+                               the pins until the LLR beat with the
+                               beat's bits has been transferred; weight
                                loads and merges do not raise it
 ``llr_valid``      out  1      LLR beat valid
 ``llr_ready``      in   1      LLR beat ready
@@ -230,7 +237,8 @@ Port               Dir  Width  Function
 =================  ===  =====  ================================================
 
 The top sends a sample beat only when the engine has a credit, so the FIFO
-never overflows.
+never overflows. Once ``llr_valid`` is high, it stays high with ``llr_data``
+unchanged until the beat is transferred or ``rst_n`` falls.
 
 The partition registers ``rst_n`` once for its own logic, but the raw
 ``rst_n`` also gates ``smp_valid`` and ``cfg_valid`` and clears ``llr_valid``,
@@ -277,9 +285,13 @@ as follows.
 | flight                                         | previous word's acknowledge has    |
 |                                                | fallen on hclk                     |
 +------------------------------------------------+------------------------------------+
-| power-up command in ``OFF`` while ``pwr_ack``  | not taken; ``CMD_PENDING`` stays 1 |
-| is still high                                  | until ``pwr_ack`` falls, and the   |
-|                                                | command is taken then              |
+| power-up command in ``OFF`` while ``pwr_ack``  | taken at once, and the write ends  |
+| is still high                                  | as for any other command.          |
+|                                                | ``CMD_PENDING``, ``OFF``, ``ON``   |
+|                                                | and ``PWR_REQ`` read 0 in          |
+|                                                | ``SETTLE`` until ``pwr_ack``       |
+|                                                | falls, and a power-down command    |
+|                                                | there returns to ``OFF``           |
 +------------------------------------------------+------------------------------------+
 | last cycle of the drain timeout and 16th empty | the drain ends without the         |
 | cycle of the drain in one cycle                | ``DRAIN_TIMEOUT`` flag             |

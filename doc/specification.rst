@@ -220,17 +220,22 @@ is, if the network has written its last valid bit, and otherwise holds a
 bubble. A slot starts under these rules:
 
 #. The previous slot has ended.
-#. If the next window is not complete, the slot starts only when the window
-   that last entered WU was its sector's last window, and some stage still
-   holds a window. WU then takes a bubble. This lets a sector drain while the
-   next sector's samples are late, without waiting for them.
+#. If the next window is complete, WU takes it.
+#. Otherwise, if the window that last entered WU was its sector's last
+   window, and some stage still holds a window, WU takes a bubble.
+#. Otherwise, if FW holds its sector's last window, WU keeps its window and
+   reads it again, FW takes a bubble and BW takes the last window. WU then
+   holds the next sector's first window, which must not reach BW before the
+   warm-up of its successor.
 #. Otherwise the slot waits for the next window to complete.
 
-A slot never starts with every stage empty. A slot that ends without a new
-start retires the window in BW, and the windows in WU and FW wait, with no
-SRAM access, for the next start. The rules keep the backward unit's seed
-ready: when window ``n`` enters BW, window ``n + 1`` has already passed WU,
-unless ``n`` is its sector's last window, whose seed is zero.
+Rules 3 and 4 let a sector drain while the next sector's samples are late,
+without waiting for them. A slot never starts with every stage empty. A slot
+that ends without a new start retires the window in BW, and the windows in
+WU and FW wait, with no SRAM access, for the next start. The rules keep the
+backward unit's seed ready: when window ``n`` enters BW, window ``n + 1`` has
+already passed WU, unless ``n`` is its sector's last window, whose seed is
+zero.
 
 The network may write the first bit of window ``n`` only when window
 ``n - 4`` has left BW. A sector's last window always takes a full slot in each
@@ -277,7 +282,10 @@ The engine has three stalls.
 * Output. When the output skid has no free entry for a beat that could be
   completed in the next cycle, the advance enable falls for the next cycle and
   every stage holds, SRAM accesses included. The enable is a register, so it
-  drives clock gates directly.
+  drives clock gates directly. A macro's read data is valid only until its
+  next clock edge, so each branch-metric and forward-metric SRAM keeps a word
+  read just before a stall in a register of its own and passes it on at the
+  next advancing edge.
 * Input. While samples of the current sector are still due and the FIFO is
   empty, only the input and the window hold. The network's stages keep
   moving and pass bubbles, so the bits already in the network still reach
@@ -311,16 +319,20 @@ last beat.
 Drain time
 ----------
 
-With ``llr_ready`` high, an engine's ``busy`` falls within 1,000 clk_det
-cycles after the last beat of its last sector reaches the partition, that is,
-after the cycle in which that beat stands on the partition's ``smp_valid``
-and ``smp_data`` pins. The bound covers 16 beats in the FIFO (128 cycles), a
-wait for a free SRAM (128), the three stages (384), the reorder buffer (128)
-and the pipelines. A beat that passes the dispatcher without waiting for a
-credit stands on the partition's pins three cycles after the cycle of its
-transfer on ``smp_valid`` and ``smp_ready``. From the top's ports the bound
-is therefore 1,003 cycles after that transfer, plus any cycles in which the
-beat waited in the dispatcher.
+With ``llr_ready`` high, an engine's ``busy`` falls within
+1,000 + 128 (k - 1) clk_det cycles after the last beat of its last sector
+reaches the partition, that is, after the cycle in which that beat stands on
+the partition's ``smp_valid`` and ``smp_data`` pins. Here k is the number of
+sectors with beats in the FIFO at that cycle, from 1 to 16. For one sector
+the bound covers 16 beats in the FIFO (128 cycles), a wait for a free SRAM
+(128), the three stages (384), the reorder buffer (128) and the pipelines.
+Each further sector in the FIFO adds 128 cycles, because its last window
+takes a full slot in each stage however few bits it has, so 16 one-beat
+sectors sent back to back take up to 2,920 cycles. A beat that passes the
+dispatcher without waiting for a credit stands on the partition's pins three
+cycles after the cycle of its transfer on ``smp_valid`` and ``smp_ready``.
+From the top's ports the bound is therefore 1,003 + 128 (k - 1) cycles after
+that transfer, plus any cycles in which the beat waited in the dispatcher.
 
 ``busy`` is high while any unit holds sector data, and ignores weight loads
 and merges. With ``llr_ready`` high and the FIFO empty, the first LLR beat
@@ -364,8 +376,9 @@ clk_det cycles between words, so a merge always ends before the next word
 arrives. A weight change takes effect at the next sector that starts in that
 engine.
 
-A word has landed in the weight SRAM of every partition within 16 clk_det
-cycles (17.8 ns) of the hclk edge at which its AHB-Lite write completes. The
+With both clocks at their rated periods, a word has landed in the weight SRAM
+of every partition within 16 clk_det cycles (17.8 ns) of the hclk edge at
+which its AHB-Lite write completes. The
 bridge's request passes a two-stage synchronizer, so the bridge takes the
 word at most 4 cycles (4.4 ns) after the write completes. A word written
 right behind another may wait instead for the 16-cycle spacing after the
@@ -511,8 +524,11 @@ supply, the isolation or the engines.
 =============  ==================================  ===================================
 State          Outputs                             Leaves when
 =============  ==================================  ===================================
-``OFF``        isolation on, ``rst_n`` low,        power-up command and ``pwr_ack``
-               ``pwr_req`` low                     low: to ``REQUEST``
+``OFF``        isolation on, ``rst_n`` low,        power-up command: to ``REQUEST``,
+               ``pwr_req`` low                     or to ``SETTLE`` while ``pwr_ack``
+                                                   is high
+``SETTLE``     as ``OFF``                          ``pwr_ack`` low: to ``REQUEST``;
+                                                   power-down command: to ``OFF``
 ``REQUEST``    ``pwr_req`` high                    ``pwr_ack`` and ``pwr_good`` high:
                                                    to ``RESET``
 ``RESET``      ``rst_n`` low, isolation on         ``RESET_CYCLES`` cycles: to
@@ -540,20 +556,24 @@ Commands
 ``RESET_CYCLES`` and ``DRAIN_TIMEOUT`` are copied with the command when
 ``POWER_CMD`` is written, and the sequencer uses the copy that came with the
 command it takes: the reset length of the power-up taken in ``OFF`` and the
-timeout of the power-down taken in ``ON``. A power-up command that reaches
-``OFF`` while ``pwr_ack`` is still high is not taken. It stays pending
-(``STATUS.CMD_PENDING`` at 1) until ``pwr_ack`` falls, and is taken then.
-Sticky status bits clear when a power-up command is taken in ``OFF``. After
-power-up, firmware reloads the weights.
+timeout of the power-down taken in ``ON``. Every command is taken within a
+few cycles of the write, so a ``POWER_CMD`` write never waits for the power
+controller. A power-up command taken in ``OFF`` while ``pwr_ack`` is still
+high, as after a ``det_rst_n`` reset in ``ON``, goes to ``SETTLE``, which
+keeps ``pwr_req`` low until ``pwr_ack`` falls. Sticky status bits clear when
+a power-up command is taken in ``OFF``. After power-up, firmware reloads the
+weights.
 
-A power-down command in ``REQUEST``, ``RESET`` or ``RELEASE`` goes to
-``ISOLATE``, as a drain is not needed before ``ON``. A power-up command in any
-state but ``OFF``, and a power-down command in ``OFF``, ``STOP``, ``DRAIN``,
-``ISOLATE`` or ``DROP``, is taken and ignored.
+A power-down command in ``SETTLE`` goes back to ``OFF``, and one in
+``REQUEST``, ``RESET`` or ``RELEASE`` goes to ``ISOLATE``, as a drain is not
+needed before ``ON``. A power-up command in any state but ``OFF``, and a
+power-down command in ``OFF``, ``STOP``, ``DRAIN``, ``ISOLATE`` or ``DROP``,
+is taken and ignored.
 
 While ``test_mode`` forces ``pwr_req`` high in ``OFF``, the sequencer ignores
 ``pwr_ack`` and ``pwr_good``. If the controller answers with ``pwr_ack``, a
-power-up command written meanwhile stays pending until ``pwr_ack`` falls.
+power-up command written meanwhile waits in ``SETTLE`` until ``pwr_ack``
+falls.
 
 Stop and drain
 --------------
@@ -767,22 +787,28 @@ Port               When the reset asserts                      When the reset en
                    sent to an engine, is dropped
 ``llr_valid``      falls at the same edge                      rises with the first LLR beat
 ``pwr_req``,       ``pwr_req`` falls, isolation turns on and   stay so until a power-up command
-isolation,         ``rst_n`` falls at the same edge
-``rst_n``          (``pwr_req`` stays high while
-                   ``test_mode`` is high)
+isolation,         ``rst_n`` falls at the third clk_det edge
+``rst_n``          after ``det_rst_n`` falls, one edge after
+                   ``smp_ready`` (``pwr_req`` stays high
+                   while ``test_mode`` is high)
 AHB-Lite slave     a transfer still in wait states when the    a transfer captured while the
                    synchronized ``hresetn`` falls ends OKAY    synchronized ``hresetn`` is still low is
-                   in the next cycle and has no effect         held with wait states for up to 3 hclk
-                                                               cycles and then decided normally
+                   in the next cycle and has no effect; one    held with wait states for up to 3 hclk
+                   whose address phase falls at the first or   cycles; it has no effect, except that one
+                   second hclk edge after ``hresetn`` falls    at the last two hclk edges before
+                   may be carried out or have no effect        ``hresetn`` rises may be carried out
 =================  ==========================================  ==========================================
 
-``smp_ready`` is the ready register gated by the dispatcher's synchronized
-reset, so it falls in the same cycle in which the dispatcher enters reset.
+``smp_ready`` and ``llr_valid`` are registers gated by the synchronized
+reset of the dispatcher and of the collector, so each falls in the same cycle
+in which its unit enters reset.
 No port accepts a transfer while the logic behind it is in reset. The 3-cycle hold of the AHB-Lite slave
 covers its synchronizer, so a transfer in the first cycle after ``hresetn``
-rises is completed normally. A transfer made while
-``hresetn`` itself is still low ends OKAY after the 3 cycles and has no
-effect. The partition's own reset timing is given with its ports in the
+rises is completed normally. A transfer whose address phase falls while
+``hresetn`` itself is low ends OKAY with at most 3 wait states and has no
+effect, except at the first two hclk edges after ``hresetn`` falls and the
+last two before it rises, where it may be carried out or have no effect,
+because the synchronizer's delay decides it. The partition's own reset timing is given with its ports in the
 interface description. The sequencer's 4-cycle ``RELEASE`` and the stages to
 the dispatcher keep every transfer to a partition well after it leaves
 reset. While ``test_mode`` is high the partition's reset register is
