@@ -39,7 +39,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 29,
-    "plusargs": ["+test=workload", "+test=drain", "+test=weights", "+test=power_lost",
+    "plusargs": ["+test=workload", "+test=stalls", "+test=drain", "+test=weights", "+test=power_lost",
                  "+test=resets", "+test=xfer_resets", "+test=powerdown", "+test=dispatch", "+test=ahb"]
   },
   "spec": "doc/specification.rst",

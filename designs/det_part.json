@@ -40,7 +40,7 @@
     "data": ["tests/cases"],
     "seconds": 29,
     "instance": "dut.u_part_0",
-    "plusargs": ["+test=workload", "+test=drain", "+test=weights", "+test=power_lost",
+    "plusargs": ["+test=workload", "+test=stalls", "+test=drain", "+test=weights", "+test=power_lost",
                  "+test=resets", "+test=xfer_resets", "+test=powerdown", "+test=dispatch", "+test=ahb"]
   },
   "spec": "doc/specification.rst",

@@ -9,14 +9,23 @@ module fakeram7_128x64 (
 );
 
   logic [63:0] memory [128];
+  logic [63:0] last_out;
 
-  // Write or read one word per enabled edge
+  // A two-state simulator turns X into a value that may equal the word still expected, so an edge with
+  // ce_in low gives the inverse of the last word put out, and X where the simulator has it. The probe
+  // is written without $isunknown, which Yosys does not read.
+  logic unknown_probe = 1'bx;
+  wire  four_state = unknown_probe !== 1'b0 && unknown_probe !== 1'b1;
+
+  // Read, or write and put out the old word, at an enabled edge; lose the read data at any other
   always_ff @(posedge clk) begin
     if (ce_in) begin
+      rd_out <= memory[addr_in];
+      last_out <= memory[addr_in];
       if (we_in)
         memory[addr_in] <= wd_in;
-      else
-        rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= four_state ? 'x : ~last_out;
     end
   end
 

@@ -50,6 +50,7 @@ module carpinus_det_tb;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_BURSTS = 3;
+  localparam int READY_PERIOD = 4;
 
   // Run identity and cycle count
   string  test_name = "workload";
@@ -640,6 +641,9 @@ module carpinus_det_tb;
   int          ready_mode = READY_HIGH;
   int          ready_pct = 50;
   int          ready_left = 0;
+  int          ready_period = 6000;
+  int          ready_low_cycles = 2500;
+  longint      ready_origin = 0;
   bit          ready_level = 1'b1;
   bit          hold_valid = 1'b0;
   bit          hold_ready = 1'b0;
@@ -677,6 +681,7 @@ module carpinus_det_tb;
         ready_left--;
         llr_ready <= ready_level;
       end
+      READY_PERIOD: llr_ready <= (cycle - ready_origin) % ready_period < ready_period - ready_low_cycles;
       default: llr_ready <= 1'b1;
     endcase
   end
@@ -714,7 +719,11 @@ module carpinus_det_tb;
   logic pwr_req_last = 1'b0;
   bit   pwr_req_frozen = 1'b0;
   bit   pwr_req_low_expected = 1'b0;
+  bit   pwr_req_cancelled = 1'b0;
   longint pwr_req_fall_cycle = -1;
+  longint pwr_req_rise_cycle = -1;
+  logic   pwr_ack_last = 1'b0;
+  longint pwr_ack_fall_cycle = -1;
 
   always @(posedge clk_det) begin : port_monitor
     if (det_ports_known) begin
@@ -723,13 +732,17 @@ module carpinus_det_tb;
       if (pwr_req === 1'b1 && pwr_req_last === 1'b0 && pwr_ack === 1'b1 && !test_mode) fail("pwr_req rose while pwr_ack was still high");
       if (pwr_req_frozen && pwr_req !== pwr_req_last) fail("pwr_req moved while only hclk logic was reset");
       if (pwr_req_low_expected && pwr_req !== 1'b0 && !test_mode) fail("pwr_req rose without a power-up command");
+      if (pwr_req_cancelled && pwr_req !== 1'b0 && !test_mode) fail("pwr_req rose for a power-up command that a power-down command had cancelled");
       if (cycle >= det_fall_cycle + 4 && (det_low || cycle <= det_rise_cycle + 1)) begin
         if (smp_ready !== 1'b0) fail("smp_ready is high while the clk_det logic is in reset");
         if (pwr_req !== 1'b0 && !test_mode) fail("pwr_req is high while the clk_det logic is in reset");
       end
     end
     if (det_ports_known && pwr_req_last === 1'b1 && pwr_req === 1'b0) pwr_req_fall_cycle = cycle;
+    if (det_ports_known && pwr_req_last === 1'b0 && pwr_req === 1'b1) pwr_req_rise_cycle = cycle;
+    if (pwr_ack_last === 1'b1 && pwr_ack === 1'b0) pwr_ack_fall_cycle = cycle;
     pwr_req_last = pwr_req;
+    pwr_ack_last = pwr_ack;
   end
 
   // Clamps on the partitions' scan outputs, which reach scan_out[15:0] directly. Isolation is on from the
@@ -779,6 +792,7 @@ module carpinus_det_tb;
 
   // AHB-Lite master
   int     ahb_wait_limit = 20000;
+  string  ahb_wait_what = "";
   longint ahb_count = 0;
 
   // Drive just after an edge, and sample outputs at the falling edge before the next one
@@ -830,7 +844,9 @@ module carpinus_det_tb;
       if (error_first) fail($sformatf("ERROR response to 0x%03h held ahb_hreadyout low for more than one cycle", addr));
       error_first = response;
       waits++;
-      if (waits > ahb_wait_limit) fail($sformatf("AHB-Lite transfer to 0x%03h held for %0d cycles", addr, waits));
+      if (waits > ahb_wait_limit)
+        fail(ahb_wait_what == "" ? $sformatf("AHB-Lite transfer to 0x%03h held for %0d cycles", addr, waits)
+                                 : $sformatf("%s: held for more than %0d wait states", ahb_wait_what, ahb_wait_limit));
     end
     error = response;
     if (error && !error_first) fail($sformatf("ERROR response to 0x%03h without its first cycle", addr));
@@ -1141,7 +1157,89 @@ module carpinus_det_tb;
     note($sformatf("workload: the cut sectors gave %0d LLR beats, all checked", cut_beats));
   endtask
 
+  // Sectors of 120 to 1,024 bits on sets 8 to 15, and how many rounds of them each engine decodes
+  int stall_libs [9] = '{27, 28, 29, 40, 41, 42, 43, 44, 45};
+  localparam int STALL_ROUNDS = 10;
+
+  // Long output stalls, each of which freezes every engine with its SRAM reads in flight
+  task automatic test_stalls();
+    longint low_start;
+    longint held;
+    int periods;
+    watchdog_ns = 80000.0;
+    power_up();
+    load_weights(8, 15);
+    note($sformatf("stalls: llr_ready low for %0d of every %0d cycles, %0d rounds of 120- to 1,024-bit sectors on every engine",
+                   ready_low_cycles, ready_period, STALL_ROUNDS));
+    for (int r = 0; r < STALL_ROUNDS; r++)
+      for (int e = 0; e < ENGINES; e++) lane_push(e, stall_libs[(e + r) % 9]);
+    ready_origin = cycle + 1;
+    ready_mode = READY_PERIOD;
+
+    // Check in each stall that the engines froze, so that the source was held
+    periods = 0;
+    while (!source_is_idle) begin
+      low_start = ready_origin + longint'(periods) * ready_period + ready_period - ready_low_cycles;
+      if (low_start + ready_low_cycles - 1000 > cycle) wait_det(int'(low_start + ready_low_cycles - 1000 - cycle));
+      held = samples_in;
+      wait_det(1000);
+      if (source_is_idle) break;
+      if (samples_in != held) fail($sformatf("sample beats were still taken %0d cycles into an LLR stall", ready_low_cycles - 1000));
+      periods++;
+      note($sformatf("stalls: stall %0d held every engine, %0d sectors whole so far", periods, sectors_whole));
+    end
+    wait_done(40000.0, "stalls");
+    ready_mode = READY_HIGH;
+    if (periods < 3) fail($sformatf("bench: only %0d stalls met engines that held samples", periods));
+    note($sformatf("stalls: %0d sectors and %0d LLR beats matched the reference across %0d stalls", sectors_whole, llr_beats, periods));
+  endtask
+
   int drain_libs [ENGINES] = '{27, 28, 29, 24, 26, 40, 39, 38};
+
+  // Pairs of sectors for engine 0. The sector ahead has 8, 104 or 32 valid bits in its last window, and the
+  // sector behind stops after 17 to 32 beats, which complete its first window and the two samples after it.
+  localparam int LATE_CASES = 3;
+  localparam int LATE_PAUSE = 1500;
+  int late_ahead [LATE_CASES] = '{42, 45, 8};
+  int late_behind [LATE_CASES] = '{44, 28, 45};
+  int late_beats [LATE_CASES] = '{17, 24, 32};
+
+  // The sector ahead must drain while the samples of the sector behind are late
+  task automatic late_samples();
+    int ahead;
+    int behind;
+    int earlier;
+    longint deadline;
+    note($sformatf("drain: a sector drains on engine 0 while the next sector's samples stop for %0d cycles after 17 to 32 beats", LATE_PAUSE));
+    for (int k = 0; k < LATE_CASES; k++) begin
+      // Send the next sector's first beat 3 cycles after the last beat ahead, and stop it after its first window
+      earlier = lib_last_inst[late_behind[k]];
+      lane_pause_lib[0] = late_ahead[k];
+      lane_pause_at[0] = lib_beats[late_ahead[k]];
+      lane_pause_cycles[0] = 3;
+      lane_push(0, late_ahead[k]);
+      lane_push(0, late_behind[k]);
+      wait (lane_pause_lib[0] < 0);
+      lane_pause_lib[0] = late_behind[k];
+      lane_pause_at[0] = late_beats[k];
+      lane_pause_cycles[0] = LATE_PAUSE;
+      ahead = lib_last_inst[late_ahead[k]];
+
+      // Judge the sector ahead at the end of its drain time
+      deadline = inst_last_sample[ahead] + 1100;
+      wait_det(int'(deadline - cycle));
+      behind = lib_last_inst[late_behind[k]];
+      if (behind == earlier || inst_sent[behind] != late_beats[k] || inst_engine[behind] != 0 || inst_engine[ahead] != 0)
+        fail($sformatf("bench: library sector %0d did not stand on engine 0 with %0d beats behind library sector %0d", late_behind[k], late_beats[k], late_ahead[k]));
+      if (inst_got[ahead] != lib_beats[late_ahead[k]])
+        fail($sformatf("library sector %0d gave %0d of %0d LLR beats in the 1,100 cycles after its last sample beat, with %0d beats of the next sector in its engine and the rest late",
+                       late_ahead[k], inst_got[ahead], lib_beats[late_ahead[k]], late_beats[k]));
+      else note($sformatf("drain: library sector %0d (%0d bits) left whole %0d cycles after its last sample beat, %0d beats of library sector %0d behind it",
+                     late_ahead[k], 8 * lib_beats[late_ahead[k]], inst_last_cycle[ahead] - inst_last_sample[ahead], late_beats[k], late_behind[k]));
+      wait_done(20000.0, "drain, late samples");
+      note($sformatf("drain: library sector %0d matched once its samples resumed", late_behind[k]));
+    end
+  endtask
 
   // One sector per engine and then no more traffic
   task automatic test_drain();
@@ -1149,7 +1247,8 @@ module carpinus_det_tb;
     watchdog_ns = 100000.0;
     pc_ack_ns = 100;
     power_up();
-    load_weights(8, 10);
+    load_weights(8, 15);
+    late_samples();
     note("drain: one sector per engine, then no traffic; every LLR within 1,100 cycles of the last sample beat");
     for (int e = 0; e < ENGINES; e++) lane_push(e, drain_libs[e]);
     wait_done(30000.0, "drain");
@@ -1459,6 +1558,47 @@ module carpinus_det_tb;
     end
   endtask
 
+  // det_rst_n falls between clk_det edges 0 and 1 while an LLR beat waits, and llr_ready rises at edge 2
+  task automatic reset_with_beat_waiting();
+    longint deadline;
+    longint beats;
+    note("resets: det_rst_n while an LLR beat waits with llr_ready low, llr_ready high from the second edge");
+    ready_mode = READY_LOW;
+    lane_push(0, 41);
+    deadline = cycle + 2000;
+    while (!(source_is_idle && llr_valid === 1'b1)) begin
+      wait_det(4);
+      if (cycle > deadline) fail("bench: no LLR beat waited on llr_valid 2,000 cycles after a sector with llr_ready low");
+    end
+    wait_det(20);
+    kill_in_flight(40);
+    det_view = DET_OFF;
+    after_clk_det();
+    if (llr_valid !== 1'b1 || smp_ready !== 1'b1) fail("bench: llr_valid and smp_ready were not both high before det_rst_n");
+    fork
+      det_reset_pulse(4, 1'b0);
+      begin
+        // Check both ports just after each edge, which is what the next edge samples
+        after_clk_det();
+        ready_mode = READY_HIGH;
+        if (llr_valid !== smp_ready)
+          fail($sformatf("after the first clk_det edge of det_rst_n llr_valid is %b and smp_ready %b; they fall at the same edge", llr_valid, smp_ready));
+        after_clk_det();
+        if (smp_ready !== 1'b0) fail("smp_ready still high after the second clk_det edge of det_rst_n");
+        if (llr_valid !== 1'b0) fail("llr_valid still high after the second clk_det edge of det_rst_n, at which smp_ready fell");
+        beats = llr_beats;
+        for (int edge_number = 3; edge_number <= 12; edge_number++) begin
+          after_clk_det();
+          if (llr_beats != beats) fail($sformatf("an LLR beat was transferred at clk_det edge %0d of det_rst_n, with the collector in reset", edge_number));
+          if (llr_valid !== 1'b0) fail($sformatf("llr_valid high after clk_det edge %0d of det_rst_n", edge_number));
+        end
+      end
+    join
+    wait_status(ST_OFF, 1'b1, 500.0, "OFF after det_rst_n with an LLR beat waiting");
+    void'(resolve_instances("det_rst_n with an LLR beat waiting"));
+    note("resets: llr_valid fell with smp_ready at the second edge, and no LLR beat left in reset");
+  endtask
+
   // Each reset alone and together, in mid-traffic and from random states
   task automatic test_resets();
     logic [31:0] status;
@@ -1467,6 +1607,9 @@ module carpinus_det_tb;
     power_up();
     ahb_write(RESET_CYCLES_ADDR, 32'd20);
     ahb_write(DRAIN_TIMEOUT_ADDR, 32'h100);
+    load_weights(8, 12);
+    reset_with_beat_waiting();
+    power_up();
     load_weights(8, 12);
 
     note("resets: hresetn alone for 4 hclk cycles in mid-traffic");
@@ -1815,6 +1958,102 @@ module carpinus_det_tb;
     if (!status[ST_DISCARD]) fail("DISCARD not set after discarded beats");
   endtask
 
+  // A POWER_CMD write that ends within this many wait states whatever pwr_ack does
+  localparam int POWER_CMD_WAITS = 16;
+
+  task automatic power_cmd_bounded(input logic [31:0] command, input string what);
+    int waits;
+    ahb_wait_limit = POWER_CMD_WAITS;
+    ahb_wait_what = what;
+    ahb_write_waits(POWER_CMD_ADDR, command, waits);
+    ahb_wait_limit = 20000;
+    ahb_wait_what = "";
+    note($sformatf("ahb: %s ended after %0d wait states", what, waits));
+  endtask
+
+  // Take the detector from ON to OFF by det_rst_n, with pwr_ack and pwr_good kept high after pwr_req falls
+  task automatic reset_with_late_ack(input int ack_ns);
+    power_up();
+    pc_good_off_ns = ack_ns - pc_ack_off_ns;
+    det_view = DET_OFF;
+    after_clk_det();
+    det_reset_pulse(5, 1'b0);
+    if (pwr_req !== 1'b0) fail("pwr_req still high after det_rst_n");
+    wait_status(ST_OFF, 1'b1, 500.0, "OFF after det_rst_n");
+    if (pwr_ack !== 1'b1) fail("bench: pwr_ack fell before the power commands");
+    pc_good_off_ns = 15;
+  endtask
+
+  // Power commands while the controller still holds pwr_ack high after the supply was released
+  task automatic test_late_ack();
+    logic [31:0] status;
+    int reads;
+    note("ahb: det_rst_n while on, pwr_ack and pwr_good held high for 20 us; POWER_CMD UP, then DOWN 200 cycles later");
+    reset_with_late_ack(20000);
+    pwr_req_cancelled = 1'b1;
+    power_cmd_bounded(CMD_UP, "POWER_CMD UP in OFF with pwr_ack high");
+    wait_det(200);
+    power_cmd_bounded(CMD_DOWN, "POWER_CMD DOWN behind it");
+    wait_status(ST_OFF, 1'b1, 200.0, "OFF after a power-down while a power-up waited for pwr_ack");
+    if (pwr_ack !== 1'b1) fail("bench: pwr_ack fell before the power-down was judged");
+    wait (pwr_ack === 1'b0);
+    wait_det(300);
+    read_status(status);
+    if (status[3:0] != 4'b0010) fail($sformatf("STATUS 0x%03h after pwr_ack fell behind a cancelled power-up; expected OFF alone", status));
+    pwr_req_cancelled = 1'b0;
+    note("ahb: the block stayed OFF and pwr_req never rose");
+
+    note("ahb: POWER_CMD UP in OFF with pwr_ack high for 4 us; STATUS reads 0 in its low bits until pwr_ack falls");
+    reset_with_late_ack(4000);
+    power_cmd_bounded(CMD_UP, "POWER_CMD UP in OFF with pwr_ack high");
+    read_status(status);
+    if (!status[ST_CMD_PENDING]) fail("CMD_PENDING not set right after a POWER_CMD write with pwr_ack high");
+    wait_status(ST_CMD_PENDING, 1'b0, 100.0, "power-up taken while pwr_ack is high");
+    reads = 0;
+    while (pwr_ack === 1'b1) begin
+      read_status(status);
+      // A read that ended before pwr_ack fell cannot show the sequencer's answer to the fall
+      if (pwr_ack === 1'b1) begin
+        if (status[3:0] != 4'b0000) fail($sformatf("STATUS 0x%03h while a taken power-up waits for pwr_ack; expected ON, OFF, CMD_PENDING and PWR_REQ at 0", status));
+        reads++;
+      end
+      wait_det(50);
+    end
+    while (pwr_req !== 1'b1) begin
+      @(posedge clk_det);
+      if (cycle - pwr_ack_fall_cycle > 16) fail("pwr_req not high 16 cycles after pwr_ack fell behind a taken power-up");
+    end
+    note($sformatf("ahb: %0d STATUS reads of 0x000 while pwr_ack was high, pwr_req rose %0d cycles after pwr_ack fell",
+                   reads, pwr_req_rise_cycle - pwr_ack_fall_cycle));
+    wait_status(ST_ON, 1'b1, 20000.0, "power-up after pwr_ack fell");
+    expect_sticky(1'b0, 1'b0, 1'b0, "after a power-up that waited for pwr_ack");
+    det_view = DET_ON;
+    power_down(1'b0, 5000.0);
+
+    note("ahb: test_mode forces pwr_req high and the controller answers; POWER_CMD UP, then DOWN 200 cycles later");
+    after_clk_det();
+    test_mode = 1'b1;
+    wait (pwr_ack === 1'b1 && pwr_good === 1'b1);
+    wait_det(8);
+    power_cmd_bounded(CMD_UP, "POWER_CMD UP in test_mode with pwr_ack high");
+    wait_det(200);
+    read_status(status);
+    if (status[ST_PWR_REQ] || status[ST_ON]) fail($sformatf("STATUS 0x%03h in test_mode after a power-up with pwr_ack high", status));
+    power_cmd_bounded(CMD_DOWN, "POWER_CMD DOWN in test_mode");
+    wait_det(20);
+
+    // Move test_mode away from the clock edge, where the port monitor would race it
+    after_clk_det();
+    test_mode = 1'b0;
+    pwr_req_cancelled = 1'b1;
+    wait (pwr_ack === 1'b0);
+    wait_det(300);
+    read_status(status);
+    if (status[3:0] != 4'b0010) fail($sformatf("STATUS 0x%03h after test_mode and pwr_ack fell behind a cancelled power-up; expected OFF alone", status));
+    pwr_req_cancelled = 1'b0;
+    note("ahb: the block stayed OFF and pwr_req never rose after test_mode fell");
+  endtask
+
   // AHB-Lite registers, errors and wait states
   task automatic test_ahb();
     logic [31:0] data;
@@ -1963,6 +2202,7 @@ module carpinus_det_tb;
     wait_done(20000.0, "after register tests");
     power_down(1'b0, 10000.0);
     expect_sticky(1'b0, 1'b0, 1'b1, "after power-down");
+    test_late_ack();
   endtask
 
   // Test cases from the repository
@@ -2065,6 +2305,7 @@ module carpinus_det_tb;
 
     case (test_name)
       "workload":     test_workload();
+      "stalls":       test_stalls();
       "drain":        test_drain();
       "weights":      test_weights();
       "power_lost":   test_power_lost();
