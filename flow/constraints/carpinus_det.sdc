@@ -47,8 +47,14 @@ if {$shift} {
 
 # Isolate the partitions in det_off
 if {$mode eq "det_off"} {
-    # Select the clamps by instance and by any AND2 drive, since slew repair resizes some of them.
-    set clamps [get_cells -hierarchical -filter "ref_name =~ AND2x*" *u_clamp_*]
+    # Select the clamps by instance path and by any AND2 drive, since slew repair resizes some of
+    # them. The path test serves the synthesized netlist, which keeps det_clamp, and the flat ones.
+    set clamps {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ AND2x*" *] {
+        if {[string match *u_clamp_* [get_full_name $cell]]} {
+            lappend clamps $cell
+        }
+    }
     if {[llength $clamps] != 552} {
         error "carpinus_det.sdc: [llength $clamps] clamp gates found, 552 expected"
     }
