@@ -77,9 +77,9 @@ model = ["$part_model"]
 # power_sources.toml here (flow/carpinus_det/check_sources.py --write), and the stage fails while they differ
 [power]
 mode = "func"
-sources.VSS = [["M9", 37.2, 16.0], ["M9", 37.2, 22.0], ["M9", 37.2, 28.0], ["M9", 33.2, 16.0], ["M9", 33.2, 22.0], ["M9", 33.2, 28.0], ["M9", 41.2, 16.0], ["M9", 41.2, 22.0], ["M9", 41.2, 28.0], ["M9", 29.6, 16.0], ["M9", 29.6, 22.0], ["M9", 29.6, 28.0], ["M9", 44.8, 16.0], ["M9", 44.8, 22.0], ["M9", 44.8, 28.0], ["M9", 37.2, 166.0], ["M9", 37.2, 172.0], ["M9", 37.2, 178.0], ["M9", 33.2, 166.0], ["M9", 33.2, 172.0], ["M9", 33.2, 178.0], ["M9", 41.2, 166.0], ["M9", 41.2, 172.0], ["M9", 41.2, 178.0], ["M9", 29.6, 166.0], ["M9", 29.6, 172.0], ["M9", 29.6, 178.0], ["M9", 44.8, 166.0], ["M9", 44.8, 172.0], ["M9", 44.8, 178.0], ["M9", 87.2, 116.0], ["M9", 87.2, 122.0], ["M9", 87.2, 128.0], ["M9", 83.2, 116.0], ["M9", 83.2, 122.0], ["M9", 83.2, 128.0], ["M9", 91.2, 116.0], ["M9", 91.2, 122.0], ["M9", 91.2, 128.0], ["M9", 79.6, 116.0], ["M9", 79.6, 122.0], ["M9", 79.6, 128.0], ["M9", 94.8, 116.0], ["M9", 94.8, 122.0], ["M9", 94.8, 128.0], ["M9", 137.2, 66.0], ["M9", 137.2, 72.0], ["M9", 137.2, 78.0], ["M9", 133.2, 66.0], ["M9", 133.2, 72.0], ["M9", 133.2, 78.0], ["M9", 141.2, 66.0], ["M9", 141.2, 72.0], ["M9", 141.2, 78.0], ["M9", 129.6, 66.0], ["M9", 129.6, 72.0], ["M9", 129.6, 78.0], ["M9", 144.8, 66.0], ["M9", 144.8, 72.0], ["M9", 144.8, 78.0], ["M9", 187.2, 16.0], ["M9", 187.2, 22.0], ["M9", 187.2, 28.0], ["M9", 183.2, 16.0], ["M9", 183.2, 22.0], ["M9", 183.2, 28.0], ["M9", 191.2, 16.0], ["M9", 191.2, 22.0], ["M9", 191.2, 28.0], ["M9", 179.6, 16.0], ["M9", 179.6, 22.0], ["M9", 179.6, 28.0], ["M9", 194.8, 16.0], ["M9", 194.8, 22.0], ["M9", 194.8, 28.0], ["M9", 187.2, 166.0], ["M9", 187.2, 172.0], ["M9", 187.2, 178.0], ["M9", 183.2, 166.0], ["M9", 183.2, 172.0], ["M9", 183.2, 178.0], ["M9", 191.2, 166.0], ["M9", 191.2, 172.0], ["M9", 191.2, 178.0], ["M9", 179.6, 166.0], ["M9", 179.6, 172.0], ["M9", 179.6, 178.0], ["M9", 194.8, 166.0], ["M9", 194.8, 172.0], ["M9", 194.8, 178.0], ["M9", 237.2, 116.0], ["M9", 237.2, 122.0], ["M9", 237.2, 128.0], ["M9", 233.2, 116.0], ["M9", 233.2, 122.0], ["M9", 233.2, 128.0], ["M9", 241.2, 116.0], ["M9", 241.2, 122.0], ["M9", 241.2, 128.0], ["M9", 229.6, 116.0], ["M9", 229.6, 122.0], ["M9", 229.6, 128.0], ["M9", 244.8, 116.0], ["M9", 244.8, 122.0], ["M9", 244.8, 128.0], ["M9", 287.2, 66.0], ["M9", 287.2, 72.0], ["M9", 287.2, 78.0], ["M9", 283.2, 66.0], ["M9", 283.2, 72.0], ["M9", 283.2, 78.0], ["M9", 291.2, 66.0], ["M9", 291.2, 72.0], ["M9", 291.2, 78.0], ["M9", 279.6, 66.0], ["M9", 279.6, 72.0], ["M9", 279.6, 78.0], ["M9", 294.8, 66.0], ["M9", 294.8, 72.0], ["M9", 294.8, 78.0], ["M9", 337.2, 16.0], ["M9", 337.2, 22.0], ["M9", 337.2, 28.0], ["M9", 333.2, 16.0], ["M9", 333.2, 22.0], ["M9", 333.2, 28.0], ["M9", 341.2, 16.0], ["M9", 341.2, 22.0], ["M9", 341.2, 28.0], ["M9", 329.6, 16.0], ["M9", 329.6, 22.0], ["M9", 329.6, 28.0], ["M9", 344.8, 16.0], ["M9", 344.8, 22.0], ["M9", 344.8, 28.0], ["M9", 337.2, 166.0], ["M9", 337.2, 172.0], ["M9", 337.2, 178.0], ["M9", 333.2, 166.0], ["M9", 333.2, 172.0], ["M9", 333.2, 178.0], ["M9", 341.2, 166.0], ["M9", 341.2, 172.0], ["M9", 341.2, 178.0], ["M9", 329.6, 166.0], ["M9", 329.6, 172.0], ["M9", 329.6, 178.0], ["M9", 344.8, 166.0], ["M9", 344.8, 172.0], ["M9", 344.8, 178.0], ["M9", 387.2, 116.0], ["M9", 387.2, 122.0], ["M9", 387.2, 128.0], ["M9", 383.2, 116.0], ["M9", 383.2, 122.0], ["M9", 383.2, 128.0], ["M9", 391.2, 116.0], ["M9", 391.2, 122.0], ["M9", 391.2, 128.0], ["M9", 379.6, 116.0], ["M9", 379.6, 122.0], ["M9", 379.6, 128.0], ["M9", 394.8, 116.0], ["M9", 394.8, 122.0], ["M9", 394.8, 128.0], ["M9", 437.2, 66.0], ["M9", 437.2, 72.0], ["M9", 437.2, 78.0], ["M9", 433.2, 66.0], ["M9", 433.2, 72.0], ["M9", 433.2, 78.0], ["M9", 441.2, 66.0], ["M9", 441.2, 72.0], ["M9", 441.2, 78.0], ["M9", 429.6, 66.0], ["M9", 429.6, 72.0], ["M9", 429.6, 78.0], ["M9", 444.8, 66.0], ["M9", 444.8, 72.0], ["M9", 444.8, 78.0], ["M9", 487.2, 16.0], ["M9", 487.2, 22.0], ["M9", 487.2, 28.0], ["M9", 483.2, 16.0], ["M9", 483.2, 22.0], ["M9", 483.2, 28.0], ["M9", 491.2, 16.0], ["M9", 491.2, 22.0], ["M9", 491.2, 28.0], ["M9", 479.6, 16.0], ["M9", 479.6, 22.0], ["M9", 479.6, 28.0], ["M9", 494.8, 16.0], ["M9", 494.8, 22.0], ["M9", 494.8, 28.0], ["M9", 487.2, 166.0], ["M9", 487.2, 172.0], ["M9", 487.2, 178.0], ["M9", 483.2, 166.0], ["M9", 483.2, 172.0], ["M9", 483.2, 178.0], ["M9", 491.2, 166.0], ["M9", 491.2, 172.0], ["M9", 491.2, 178.0], ["M9", 479.6, 166.0], ["M9", 479.6, 172.0], ["M9", 479.6, 178.0], ["M9", 494.8, 166.0], ["M9", 494.8, 172.0], ["M9", 494.8, 178.0], ["M9", 537.2, 116.0], ["M9", 537.2, 122.0], ["M9", 537.2, 128.0], ["M9", 533.2, 116.0], ["M9", 533.2, 122.0], ["M9", 533.2, 128.0], ["M9", 541.2, 116.0], ["M9", 541.2, 122.0], ["M9", 541.2, 128.0], ["M9", 529.6, 116.0], ["M9", 529.6, 122.0], ["M9", 529.6, 128.0], ["M9", 544.8, 116.0], ["M9", 544.8, 122.0], ["M9", 544.8, 128.0], ["M9", 587.2, 66.0], ["M9", 587.2, 72.0], ["M9", 587.2, 78.0], ["M9", 583.2, 66.0], ["M9", 583.2, 72.0], ["M9", 583.2, 78.0], ["M9", 591.2, 66.0], ["M9", 591.2, 72.0], ["M9", 591.2, 78.0], ["M9", 579.6, 66.0], ["M9", 579.6, 72.0], ["M9", 579.6, 78.0], ["M9", 594.8, 66.0], ["M9", 594.8, 72.0], ["M9", 594.8, 78.0], ["M9", 637.2, 16.0], ["M9", 637.2, 22.0], ["M9", 637.2, 28.0], ["M9", 633.2, 16.0], ["M9", 633.2, 22.0], ["M9", 633.2, 28.0], ["M9", 641.2, 16.0], ["M9", 641.2, 22.0], ["M9", 641.2, 28.0], ["M9", 629.6, 16.0], ["M9", 629.6, 22.0], ["M9", 629.6, 28.0], ["M9", 644.8, 16.0], ["M9", 644.8, 22.0], ["M9", 644.8, 28.0], ["M9", 637.2, 166.0], ["M9", 637.2, 172.0], ["M9", 637.2, 178.0], ["M9", 633.2, 166.0], ["M9", 633.2, 172.0], ["M9", 633.2, 178.0], ["M9", 641.2, 166.0], ["M9", 641.2, 172.0], ["M9", 641.2, 178.0], ["M9", 629.6, 166.0], ["M9", 629.6, 172.0], ["M9", 629.6, 178.0], ["M9", 644.8, 166.0], ["M9", 644.8, 172.0], ["M9", 644.8, 178.0], ["M9", 687.2, 116.0], ["M9", 687.2, 122.0], ["M9", 687.2, 128.0], ["M9", 683.2, 116.0], ["M9", 683.2, 122.0], ["M9", 683.2, 128.0], ["M9", 691.2, 116.0], ["M9", 691.2, 122.0], ["M9", 691.2, 128.0], ["M9", 679.6, 116.0], ["M9", 679.6, 122.0], ["M9", 679.6, 128.0], ["M9", 694.8, 116.0], ["M9", 694.8, 122.0], ["M9", 694.8, 128.0], ["M9", 737.2, 66.0], ["M9", 737.2, 72.0], ["M9", 737.2, 78.0], ["M9", 733.2, 66.0], ["M9", 733.2, 72.0], ["M9", 733.2, 78.0], ["M9", 741.2, 66.0], ["M9", 741.2, 72.0], ["M9", 741.2, 78.0], ["M9", 729.6, 66.0], ["M9", 729.6, 72.0], ["M9", 729.6, 78.0], ["M9", 744.8, 66.0], ["M9", 744.8, 72.0], ["M9", 744.8, 78.0], ["M9", 787.2, 16.0], ["M9", 787.2, 22.0], ["M9", 787.2, 28.0], ["M9", 783.2, 16.0], ["M9", 783.2, 22.0], ["M9", 783.2, 28.0], ["M9", 791.2, 16.0], ["M9", 791.2, 22.0], ["M9", 791.2, 28.0], ["M9", 779.6, 16.0], ["M9", 779.6, 22.0], ["M9", 779.6, 28.0], ["M9", 794.8, 16.0], ["M9", 794.8, 22.0], ["M9", 794.8, 28.0], ["M9", 787.2, 166.0], ["M9", 787.2, 172.0], ["M9", 787.2, 178.0], ["M9", 783.2, 166.0], ["M9", 783.2, 172.0], ["M9", 783.2, 178.0], ["M9", 791.2, 166.0], ["M9", 791.2, 172.0], ["M9", 791.2, 178.0], ["M9", 779.6, 166.0], ["M9", 779.6, 172.0], ["M9", 779.6, 178.0], ["M9", 794.8, 166.0], ["M9", 794.8, 172.0], ["M9", 794.8, 178.0], ["M9", 837.2, 116.0], ["M9", 837.2, 122.0], ["M9", 837.2, 128.0], ["M9", 833.2, 116.0], ["M9", 833.2, 122.0], ["M9", 833.2, 128.0], ["M9", 841.2, 116.0], ["M9", 841.2, 122.0], ["M9", 841.2, 128.0], ["M9", 829.6, 116.0], ["M9", 829.6, 122.0], ["M9", 829.6, 128.0], ["M9", 844.8, 116.0], ["M9", 844.8, 122.0], ["M9", 844.8, 128.0]]
-sources.VDD = [["M9", 37.2, 66.0], ["M9", 37.2, 72.0], ["M9", 37.2, 78.0], ["M9", 33.2, 66.0], ["M9", 33.2, 72.0], ["M9", 33.2, 78.0], ["M9", 41.2, 66.0], ["M9", 41.2, 72.0], ["M9", 41.2, 78.0], ["M9", 29.6, 66.0], ["M9", 29.6, 72.0], ["M9", 29.6, 78.0], ["M9", 44.8, 66.0], ["M9", 44.8, 72.0], ["M9", 44.8, 78.0], ["M9", 87.2, 16.0], ["M9", 87.2, 22.0], ["M9", 87.2, 28.0], ["M9", 83.2, 16.0], ["M9", 83.2, 22.0], ["M9", 83.2, 28.0], ["M9", 91.2, 16.0], ["M9", 91.2, 22.0], ["M9", 91.2, 28.0], ["M9", 79.6, 16.0], ["M9", 79.6, 22.0], ["M9", 79.6, 28.0], ["M9", 94.8, 16.0], ["M9", 94.8, 22.0], ["M9", 94.8, 28.0], ["M9", 87.2, 166.0], ["M9", 87.2, 172.0], ["M9", 87.2, 178.0], ["M9", 83.2, 166.0], ["M9", 83.2, 172.0], ["M9", 83.2, 178.0], ["M9", 91.2, 166.0], ["M9", 91.2, 172.0], ["M9", 91.2, 178.0], ["M9", 79.6, 166.0], ["M9", 79.6, 172.0], ["M9", 79.6, 178.0], ["M9", 94.8, 166.0], ["M9", 94.8, 172.0], ["M9", 94.8, 178.0], ["M9", 137.2, 116.0], ["M9", 137.2, 122.0], ["M9", 137.2, 128.0], ["M9", 133.2, 116.0], ["M9", 133.2, 122.0], ["M9", 133.2, 128.0], ["M9", 141.2, 116.0], ["M9", 141.2, 122.0], ["M9", 141.2, 128.0], ["M9", 129.6, 116.0], ["M9", 129.6, 122.0], ["M9", 129.6, 128.0], ["M9", 144.8, 116.0], ["M9", 144.8, 122.0], ["M9", 144.8, 128.0], ["M9", 187.2, 66.0], ["M9", 187.2, 72.0], ["M9", 187.2, 78.0], ["M9", 183.2, 66.0], ["M9", 183.2, 72.0], ["M9", 183.2, 78.0], ["M9", 191.2, 66.0], ["M9", 191.2, 72.0], ["M9", 191.2, 78.0], ["M9", 179.6, 66.0], ["M9", 179.6, 72.0], ["M9", 179.6, 78.0], ["M9", 194.8, 66.0], ["M9", 194.8, 72.0], ["M9", 194.8, 78.0], ["M9", 237.2, 16.0], ["M9", 237.2, 22.0], ["M9", 237.2, 28.0], ["M9", 233.2, 16.0], ["M9", 233.2, 22.0], ["M9", 233.2, 28.0], ["M9", 241.2, 16.0], ["M9", 241.2, 22.0], ["M9", 241.2, 28.0], ["M9", 229.6, 16.0], ["M9", 229.6, 22.0], ["M9", 229.6, 28.0], ["M9", 244.8, 16.0], ["M9", 244.8, 22.0], ["M9", 244.8, 28.0], ["M9", 237.2, 166.0], ["M9", 237.2, 172.0], ["M9", 237.2, 178.0], ["M9", 233.2, 166.0], ["M9", 233.2, 172.0], ["M9", 233.2, 178.0], ["M9", 241.2, 166.0], ["M9", 241.2, 172.0], ["M9", 241.2, 178.0], ["M9", 229.6, 166.0], ["M9", 229.6, 172.0], ["M9", 229.6, 178.0], ["M9", 244.8, 166.0], ["M9", 244.8, 172.0], ["M9", 244.8, 178.0], ["M9", 287.2, 116.0], ["M9", 287.2, 122.0], ["M9", 287.2, 128.0], ["M9", 283.2, 116.0], ["M9", 283.2, 122.0], ["M9", 283.2, 128.0], ["M9", 291.2, 116.0], ["M9", 291.2, 122.0], ["M9", 291.2, 128.0], ["M9", 279.6, 116.0], ["M9", 279.6, 122.0], ["M9", 279.6, 128.0], ["M9", 294.8, 116.0], ["M9", 294.8, 122.0], ["M9", 294.8, 128.0], ["M9", 337.2, 66.0], ["M9", 337.2, 72.0], ["M9", 337.2, 78.0], ["M9", 333.2, 66.0], ["M9", 333.2, 72.0], ["M9", 333.2, 78.0], ["M9", 341.2, 66.0], ["M9", 341.2, 72.0], ["M9", 341.2, 78.0], ["M9", 329.6, 66.0], ["M9", 329.6, 72.0], ["M9", 329.6, 78.0], ["M9", 344.8, 66.0], ["M9", 344.8, 72.0], ["M9", 344.8, 78.0], ["M9", 387.2, 16.0], ["M9", 387.2, 22.0], ["M9", 387.2, 28.0], ["M9", 383.2, 16.0], ["M9", 383.2, 22.0], ["M9", 383.2, 28.0], ["M9", 391.2, 16.0], ["M9", 391.2, 22.0], ["M9", 391.2, 28.0], ["M9", 379.6, 16.0], ["M9", 379.6, 22.0], ["M9", 379.6, 28.0], ["M9", 394.8, 16.0], ["M9", 394.8, 22.0], ["M9", 394.8, 28.0], ["M9", 387.2, 166.0], ["M9", 387.2, 172.0], ["M9", 387.2, 178.0], ["M9", 383.2, 166.0], ["M9", 383.2, 172.0], ["M9", 383.2, 178.0], ["M9", 391.2, 166.0], ["M9", 391.2, 172.0], ["M9", 391.2, 178.0], ["M9", 379.6, 166.0], ["M9", 379.6, 172.0], ["M9", 379.6, 178.0], ["M9", 394.8, 166.0], ["M9", 394.8, 172.0], ["M9", 394.8, 178.0], ["M9", 437.2, 116.0], ["M9", 437.2, 122.0], ["M9", 437.2, 128.0], ["M9", 433.2, 116.0], ["M9", 433.2, 122.0], ["M9", 433.2, 128.0], ["M9", 441.2, 116.0], ["M9", 441.2, 122.0], ["M9", 441.2, 128.0], ["M9", 429.6, 116.0], ["M9", 429.6, 122.0], ["M9", 429.6, 128.0], ["M9", 444.8, 116.0], ["M9", 444.8, 122.0], ["M9", 444.8, 128.0], ["M9", 487.2, 66.0], ["M9", 487.2, 72.0], ["M9", 487.2, 78.0], ["M9", 483.2, 66.0], ["M9", 483.2, 72.0], ["M9", 483.2, 78.0], ["M9", 491.2, 66.0], ["M9", 491.2, 72.0], ["M9", 491.2, 78.0], ["M9", 479.6, 66.0], ["M9", 479.6, 72.0], ["M9", 479.6, 78.0], ["M9", 494.8, 66.0], ["M9", 494.8, 72.0], ["M9", 494.8, 78.0], ["M9", 537.2, 16.0], ["M9", 537.2, 22.0], ["M9", 537.2, 28.0], ["M9", 533.2, 16.0], ["M9", 533.2, 22.0], ["M9", 533.2, 28.0], ["M9", 541.2, 16.0], ["M9", 541.2, 22.0], ["M9", 541.2, 28.0], ["M9", 529.6, 16.0], ["M9", 529.6, 22.0], ["M9", 529.6, 28.0], ["M9", 544.8, 16.0], ["M9", 544.8, 22.0], ["M9", 544.8, 28.0], ["M9", 537.2, 166.0], ["M9", 537.2, 172.0], ["M9", 537.2, 178.0], ["M9", 533.2, 166.0], ["M9", 533.2, 172.0], ["M9", 533.2, 178.0], ["M9", 541.2, 166.0], ["M9", 541.2, 172.0], ["M9", 541.2, 178.0], ["M9", 529.6, 166.0], ["M9", 529.6, 172.0], ["M9", 529.6, 178.0], ["M9", 544.8, 166.0], ["M9", 544.8, 172.0], ["M9", 544.8, 178.0], ["M9", 587.2, 116.0], ["M9", 587.2, 122.0], ["M9", 587.2, 128.0], ["M9", 583.2, 116.0], ["M9", 583.2, 122.0], ["M9", 583.2, 128.0], ["M9", 591.2, 116.0], ["M9", 591.2, 122.0], ["M9", 591.2, 128.0], ["M9", 579.6, 116.0], ["M9", 579.6, 122.0], ["M9", 579.6, 128.0], ["M9", 594.8, 116.0], ["M9", 594.8, 122.0], ["M9", 594.8, 128.0], ["M9", 637.2, 66.0], ["M9", 637.2, 72.0], ["M9", 637.2, 78.0], ["M9", 633.2, 66.0], ["M9", 633.2, 72.0], ["M9", 633.2, 78.0], ["M9", 641.2, 66.0], ["M9", 641.2, 72.0], ["M9", 641.2, 78.0], ["M9", 629.6, 66.0], ["M9", 629.6, 72.0], ["M9", 629.6, 78.0], ["M9", 644.8, 66.0], ["M9", 644.8, 72.0], ["M9", 644.8, 78.0], ["M9", 687.2, 16.0], ["M9", 687.2, 22.0], ["M9", 687.2, 28.0], ["M9", 683.2, 16.0], ["M9", 683.2, 22.0], ["M9", 683.2, 28.0], ["M9", 691.2, 16.0], ["M9", 691.2, 22.0], ["M9", 691.2, 28.0], ["M9", 679.6, 16.0], ["M9", 679.6, 22.0], ["M9", 679.6, 28.0], ["M9", 694.8, 16.0], ["M9", 694.8, 22.0], ["M9", 694.8, 28.0], ["M9", 687.2, 166.0], ["M9", 687.2, 172.0], ["M9", 687.2, 178.0], ["M9", 683.2, 166.0], ["M9", 683.2, 172.0], ["M9", 683.2, 178.0], ["M9", 691.2, 166.0], ["M9", 691.2, 172.0], ["M9", 691.2, 178.0], ["M9", 679.6, 166.0], ["M9", 679.6, 172.0], ["M9", 679.6, 178.0], ["M9", 694.8, 166.0], ["M9", 694.8, 172.0], ["M9", 694.8, 178.0], ["M9", 737.2, 116.0], ["M9", 737.2, 122.0], ["M9", 737.2, 128.0], ["M9", 733.2, 116.0], ["M9", 733.2, 122.0], ["M9", 733.2, 128.0], ["M9", 741.2, 116.0], ["M9", 741.2, 122.0], ["M9", 741.2, 128.0], ["M9", 729.6, 116.0], ["M9", 729.6, 122.0], ["M9", 729.6, 128.0], ["M9", 744.8, 116.0], ["M9", 744.8, 122.0], ["M9", 744.8, 128.0], ["M9", 787.2, 66.0], ["M9", 787.2, 72.0], ["M9", 787.2, 78.0], ["M9", 783.2, 66.0], ["M9", 783.2, 72.0], ["M9", 783.2, 78.0], ["M9", 791.2, 66.0], ["M9", 791.2, 72.0], ["M9", 791.2, 78.0], ["M9", 779.6, 66.0], ["M9", 779.6, 72.0], ["M9", 779.6, 78.0], ["M9", 794.8, 66.0], ["M9", 794.8, 72.0], ["M9", 794.8, 78.0], ["M9", 837.2, 16.0], ["M9", 837.2, 22.0], ["M9", 837.2, 28.0], ["M9", 833.2, 16.0], ["M9", 833.2, 22.0], ["M9", 833.2, 28.0], ["M9", 841.2, 16.0], ["M9", 841.2, 22.0], ["M9", 841.2, 28.0], ["M9", 829.6, 16.0], ["M9", 829.6, 22.0], ["M9", 829.6, 28.0], ["M9", 844.8, 16.0], ["M9", 844.8, 22.0], ["M9", 844.8, 28.0], ["M9", 837.2, 166.0], ["M9", 837.2, 172.0], ["M9", 837.2, 178.0], ["M9", 833.2, 166.0], ["M9", 833.2, 172.0], ["M9", 833.2, 178.0], ["M9", 841.2, 166.0], ["M9", 841.2, 172.0], ["M9", 841.2, 178.0], ["M9", 829.6, 166.0], ["M9", 829.6, 172.0], ["M9", 829.6, 178.0], ["M9", 844.8, 166.0], ["M9", 844.8, 172.0], ["M9", 844.8, 178.0]]
-sources.VDD_DET = [["M9", 37.2, 116.0], ["M9", 37.2, 122.0], ["M9", 37.2, 128.0], ["M9", 33.2, 116.0], ["M9", 33.2, 122.0], ["M9", 33.2, 128.0], ["M9", 41.2, 116.0], ["M9", 41.2, 122.0], ["M9", 41.2, 128.0], ["M9", 29.6, 116.0], ["M9", 29.6, 122.0], ["M9", 29.6, 128.0], ["M9", 44.8, 116.0], ["M9", 44.8, 122.0], ["M9", 44.8, 128.0], ["M9", 87.2, 66.0], ["M9", 87.2, 72.0], ["M9", 87.2, 78.0], ["M9", 83.2, 66.0], ["M9", 83.2, 72.0], ["M9", 83.2, 78.0], ["M9", 91.2, 66.0], ["M9", 91.2, 72.0], ["M9", 91.2, 78.0], ["M9", 79.6, 66.0], ["M9", 79.6, 72.0], ["M9", 79.6, 78.0], ["M9", 94.8, 66.0], ["M9", 94.8, 72.0], ["M9", 94.8, 78.0], ["M9", 137.2, 16.0], ["M9", 137.2, 22.0], ["M9", 137.2, 28.0], ["M9", 133.2, 16.0], ["M9", 133.2, 22.0], ["M9", 133.2, 28.0], ["M9", 141.2, 16.0], ["M9", 141.2, 22.0], ["M9", 141.2, 28.0], ["M9", 129.6, 16.0], ["M9", 129.6, 22.0], ["M9", 129.6, 28.0], ["M9", 144.8, 16.0], ["M9", 144.8, 22.0], ["M9", 144.8, 28.0], ["M9", 137.2, 166.0], ["M9", 137.2, 172.0], ["M9", 137.2, 178.0], ["M9", 133.2, 166.0], ["M9", 133.2, 172.0], ["M9", 133.2, 178.0], ["M9", 141.2, 166.0], ["M9", 141.2, 172.0], ["M9", 141.2, 178.0], ["M9", 129.6, 166.0], ["M9", 129.6, 172.0], ["M9", 129.6, 178.0], ["M9", 144.8, 166.0], ["M9", 144.8, 172.0], ["M9", 144.8, 178.0], ["M9", 187.2, 116.0], ["M9", 187.2, 122.0], ["M9", 187.2, 128.0], ["M9", 183.2, 116.0], ["M9", 183.2, 122.0], ["M9", 183.2, 128.0], ["M9", 191.2, 116.0], ["M9", 191.2, 122.0], ["M9", 191.2, 128.0], ["M9", 179.6, 116.0], ["M9", 179.6, 122.0], ["M9", 179.6, 128.0], ["M9", 194.8, 116.0], ["M9", 194.8, 122.0], ["M9", 194.8, 128.0], ["M9", 237.2, 66.0], ["M9", 237.2, 72.0], ["M9", 237.2, 78.0], ["M9", 233.2, 66.0], ["M9", 233.2, 72.0], ["M9", 233.2, 78.0], ["M9", 241.2, 66.0], ["M9", 241.2, 72.0], ["M9", 241.2, 78.0], ["M9", 229.6, 66.0], ["M9", 229.6, 72.0], ["M9", 229.6, 78.0], ["M9", 244.8, 66.0], ["M9", 244.8, 72.0], ["M9", 244.8, 78.0], ["M9", 287.2, 16.0], ["M9", 287.2, 22.0], ["M9", 287.2, 28.0], ["M9", 283.2, 16.0], ["M9", 283.2, 22.0], ["M9", 283.2, 28.0], ["M9", 291.2, 16.0], ["M9", 291.2, 22.0], ["M9", 291.2, 28.0], ["M9", 279.6, 16.0], ["M9", 279.6, 22.0], ["M9", 279.6, 28.0], ["M9", 294.8, 16.0], ["M9", 294.8, 22.0], ["M9", 294.8, 28.0], ["M9", 287.2, 166.0], ["M9", 287.2, 172.0], ["M9", 287.2, 178.0], ["M9", 283.2, 166.0], ["M9", 283.2, 172.0], ["M9", 283.2, 178.0], ["M9", 291.2, 166.0], ["M9", 291.2, 172.0], ["M9", 291.2, 178.0], ["M9", 279.6, 166.0], ["M9", 279.6, 172.0], ["M9", 279.6, 178.0], ["M9", 294.8, 166.0], ["M9", 294.8, 172.0], ["M9", 294.8, 178.0], ["M9", 337.2, 116.0], ["M9", 337.2, 122.0], ["M9", 337.2, 128.0], ["M9", 333.2, 116.0], ["M9", 333.2, 122.0], ["M9", 333.2, 128.0], ["M9", 341.2, 116.0], ["M9", 341.2, 122.0], ["M9", 341.2, 128.0], ["M9", 329.6, 116.0], ["M9", 329.6, 122.0], ["M9", 329.6, 128.0], ["M9", 344.8, 116.0], ["M9", 344.8, 122.0], ["M9", 344.8, 128.0], ["M9", 387.2, 66.0], ["M9", 387.2, 72.0], ["M9", 387.2, 78.0], ["M9", 383.2, 66.0], ["M9", 383.2, 72.0], ["M9", 383.2, 78.0], ["M9", 391.2, 66.0], ["M9", 391.2, 72.0], ["M9", 391.2, 78.0], ["M9", 379.6, 66.0], ["M9", 379.6, 72.0], ["M9", 379.6, 78.0], ["M9", 394.8, 66.0], ["M9", 394.8, 72.0], ["M9", 394.8, 78.0], ["M9", 437.2, 16.0], ["M9", 437.2, 22.0], ["M9", 437.2, 28.0], ["M9", 433.2, 16.0], ["M9", 433.2, 22.0], ["M9", 433.2, 28.0], ["M9", 441.2, 16.0], ["M9", 441.2, 22.0], ["M9", 441.2, 28.0], ["M9", 429.6, 16.0], ["M9", 429.6, 22.0], ["M9", 429.6, 28.0], ["M9", 444.8, 16.0], ["M9", 444.8, 22.0], ["M9", 444.8, 28.0], ["M9", 437.2, 166.0], ["M9", 437.2, 172.0], ["M9", 437.2, 178.0], ["M9", 433.2, 166.0], ["M9", 433.2, 172.0], ["M9", 433.2, 178.0], ["M9", 441.2, 166.0], ["M9", 441.2, 172.0], ["M9", 441.2, 178.0], ["M9", 429.6, 166.0], ["M9", 429.6, 172.0], ["M9", 429.6, 178.0], ["M9", 444.8, 166.0], ["M9", 444.8, 172.0], ["M9", 444.8, 178.0], ["M9", 487.2, 116.0], ["M9", 487.2, 122.0], ["M9", 487.2, 128.0], ["M9", 483.2, 116.0], ["M9", 483.2, 122.0], ["M9", 483.2, 128.0], ["M9", 491.2, 116.0], ["M9", 491.2, 122.0], ["M9", 491.2, 128.0], ["M9", 479.6, 116.0], ["M9", 479.6, 122.0], ["M9", 479.6, 128.0], ["M9", 494.8, 116.0], ["M9", 494.8, 122.0], ["M9", 494.8, 128.0], ["M9", 537.2, 66.0], ["M9", 537.2, 72.0], ["M9", 537.2, 78.0], ["M9", 533.2, 66.0], ["M9", 533.2, 72.0], ["M9", 533.2, 78.0], ["M9", 541.2, 66.0], ["M9", 541.2, 72.0], ["M9", 541.2, 78.0], ["M9", 529.6, 66.0], ["M9", 529.6, 72.0], ["M9", 529.6, 78.0], ["M9", 544.8, 66.0], ["M9", 544.8, 72.0], ["M9", 544.8, 78.0], ["M9", 587.2, 16.0], ["M9", 587.2, 22.0], ["M9", 587.2, 28.0], ["M9", 583.2, 16.0], ["M9", 583.2, 22.0], ["M9", 583.2, 28.0], ["M9", 591.2, 16.0], ["M9", 591.2, 22.0], ["M9", 591.2, 28.0], ["M9", 579.6, 16.0], ["M9", 579.6, 22.0], ["M9", 579.6, 28.0], ["M9", 594.8, 16.0], ["M9", 594.8, 22.0], ["M9", 594.8, 28.0], ["M9", 587.2, 166.0], ["M9", 587.2, 172.0], ["M9", 587.2, 178.0], ["M9", 583.2, 166.0], ["M9", 583.2, 172.0], ["M9", 583.2, 178.0], ["M9", 591.2, 166.0], ["M9", 591.2, 172.0], ["M9", 591.2, 178.0], ["M9", 579.6, 166.0], ["M9", 579.6, 172.0], ["M9", 579.6, 178.0], ["M9", 594.8, 166.0], ["M9", 594.8, 172.0], ["M9", 594.8, 178.0], ["M9", 637.2, 116.0], ["M9", 637.2, 122.0], ["M9", 637.2, 128.0], ["M9", 633.2, 116.0], ["M9", 633.2, 122.0], ["M9", 633.2, 128.0], ["M9", 641.2, 116.0], ["M9", 641.2, 122.0], ["M9", 641.2, 128.0], ["M9", 629.6, 116.0], ["M9", 629.6, 122.0], ["M9", 629.6, 128.0], ["M9", 644.8, 116.0], ["M9", 644.8, 122.0], ["M9", 644.8, 128.0], ["M9", 687.2, 66.0], ["M9", 687.2, 72.0], ["M9", 687.2, 78.0], ["M9", 683.2, 66.0], ["M9", 683.2, 72.0], ["M9", 683.2, 78.0], ["M9", 691.2, 66.0], ["M9", 691.2, 72.0], ["M9", 691.2, 78.0], ["M9", 679.6, 66.0], ["M9", 679.6, 72.0], ["M9", 679.6, 78.0], ["M9", 694.8, 66.0], ["M9", 694.8, 72.0], ["M9", 694.8, 78.0], ["M9", 737.2, 16.0], ["M9", 737.2, 22.0], ["M9", 737.2, 28.0], ["M9", 733.2, 16.0], ["M9", 733.2, 22.0], ["M9", 733.2, 28.0], ["M9", 741.2, 16.0], ["M9", 741.2, 22.0], ["M9", 741.2, 28.0], ["M9", 729.6, 16.0], ["M9", 729.6, 22.0], ["M9", 729.6, 28.0], ["M9", 744.8, 16.0], ["M9", 744.8, 22.0], ["M9", 744.8, 28.0], ["M9", 737.2, 166.0], ["M9", 737.2, 172.0], ["M9", 737.2, 178.0], ["M9", 733.2, 166.0], ["M9", 733.2, 172.0], ["M9", 733.2, 178.0], ["M9", 741.2, 166.0], ["M9", 741.2, 172.0], ["M9", 741.2, 178.0], ["M9", 729.6, 166.0], ["M9", 729.6, 172.0], ["M9", 729.6, 178.0], ["M9", 744.8, 166.0], ["M9", 744.8, 172.0], ["M9", 744.8, 178.0], ["M9", 787.2, 116.0], ["M9", 787.2, 122.0], ["M9", 787.2, 128.0], ["M9", 783.2, 116.0], ["M9", 783.2, 122.0], ["M9", 783.2, 128.0], ["M9", 791.2, 116.0], ["M9", 791.2, 122.0], ["M9", 791.2, 128.0], ["M9", 779.6, 116.0], ["M9", 779.6, 122.0], ["M9", 779.6, 128.0], ["M9", 794.8, 116.0], ["M9", 794.8, 122.0], ["M9", 794.8, 128.0], ["M9", 837.2, 66.0], ["M9", 837.2, 72.0], ["M9", 837.2, 78.0], ["M9", 833.2, 66.0], ["M9", 833.2, 72.0], ["M9", 833.2, 78.0], ["M9", 841.2, 66.0], ["M9", 841.2, 72.0], ["M9", 841.2, 78.0], ["M9", 829.6, 66.0], ["M9", 829.6, 72.0], ["M9", 829.6, 78.0], ["M9", 844.8, 66.0], ["M9", 844.8, 72.0], ["M9", 844.8, 78.0]]
+sources.VSS = [["M9", 22.2, 16.0], ["M9", 22.2, 22.0], ["M9", 22.2, 28.0], ["M9", 18.2, 16.0], ["M9", 18.2, 22.0], ["M9", 18.2, 28.0], ["M9", 26.2, 16.0], ["M9", 26.2, 22.0], ["M9", 26.2, 28.0], ["M9", 14.6, 16.0], ["M9", 14.6, 22.0], ["M9", 14.6, 28.0], ["M9", 29.8, 16.0], ["M9", 29.8, 22.0], ["M9", 29.8, 28.0], ["M9", 22.2, 166.0], ["M9", 22.2, 172.0], ["M9", 22.2, 178.0], ["M9", 18.2, 166.0], ["M9", 18.2, 172.0], ["M9", 18.2, 178.0], ["M9", 26.2, 166.0], ["M9", 26.2, 172.0], ["M9", 26.2, 178.0], ["M9", 14.6, 166.0], ["M9", 14.6, 172.0], ["M9", 14.6, 178.0], ["M9", 29.8, 166.0], ["M9", 29.8, 172.0], ["M9", 29.8, 178.0], ["M9", 72.2, 116.0], ["M9", 72.2, 122.0], ["M9", 72.2, 128.0], ["M9", 68.2, 116.0], ["M9", 68.2, 122.0], ["M9", 68.2, 128.0], ["M9", 76.2, 116.0], ["M9", 76.2, 122.0], ["M9", 76.2, 128.0], ["M9", 64.6, 116.0], ["M9", 64.6, 122.0], ["M9", 64.6, 128.0], ["M9", 79.8, 116.0], ["M9", 79.8, 122.0], ["M9", 79.8, 128.0], ["M9", 122.2, 66.0], ["M9", 122.2, 72.0], ["M9", 122.2, 78.0], ["M9", 118.2, 66.0], ["M9", 118.2, 72.0], ["M9", 118.2, 78.0], ["M9", 126.2, 66.0], ["M9", 126.2, 72.0], ["M9", 126.2, 78.0], ["M9", 114.6, 66.0], ["M9", 114.6, 72.0], ["M9", 114.6, 78.0], ["M9", 129.8, 66.0], ["M9", 129.8, 72.0], ["M9", 129.8, 78.0], ["M9", 172.2, 16.0], ["M9", 172.2, 22.0], ["M9", 172.2, 28.0], ["M9", 168.2, 16.0], ["M9", 168.2, 22.0], ["M9", 168.2, 28.0], ["M9", 176.2, 16.0], ["M9", 176.2, 22.0], ["M9", 176.2, 28.0], ["M9", 164.6, 16.0], ["M9", 164.6, 22.0], ["M9", 164.6, 28.0], ["M9", 179.8, 16.0], ["M9", 179.8, 22.0], ["M9", 179.8, 28.0], ["M9", 172.2, 166.0], ["M9", 172.2, 172.0], ["M9", 172.2, 178.0], ["M9", 168.2, 166.0], ["M9", 168.2, 172.0], ["M9", 168.2, 178.0], ["M9", 176.2, 166.0], ["M9", 176.2, 172.0], ["M9", 176.2, 178.0], ["M9", 164.6, 166.0], ["M9", 164.6, 172.0], ["M9", 164.6, 178.0], ["M9", 179.8, 166.0], ["M9", 179.8, 172.0], ["M9", 179.8, 178.0], ["M9", 222.2, 116.0], ["M9", 222.2, 122.0], ["M9", 222.2, 128.0], ["M9", 218.2, 116.0], ["M9", 218.2, 122.0], ["M9", 218.2, 128.0], ["M9", 226.2, 116.0], ["M9", 226.2, 122.0], ["M9", 226.2, 128.0], ["M9", 214.6, 116.0], ["M9", 214.6, 122.0], ["M9", 214.6, 128.0], ["M9", 229.8, 116.0], ["M9", 229.8, 122.0], ["M9", 229.8, 128.0], ["M9", 272.2, 66.0], ["M9", 272.2, 72.0], ["M9", 272.2, 78.0], ["M9", 268.2, 66.0], ["M9", 268.2, 72.0], ["M9", 268.2, 78.0], ["M9", 276.2, 66.0], ["M9", 276.2, 72.0], ["M9", 276.2, 78.0], ["M9", 264.6, 66.0], ["M9", 264.6, 72.0], ["M9", 264.6, 78.0], ["M9", 279.8, 66.0], ["M9", 279.8, 72.0], ["M9", 279.8, 78.0], ["M9", 322.2, 16.0], ["M9", 322.2, 22.0], ["M9", 322.2, 28.0], ["M9", 318.2, 16.0], ["M9", 318.2, 22.0], ["M9", 318.2, 28.0], ["M9", 326.2, 16.0], ["M9", 326.2, 22.0], ["M9", 326.2, 28.0], ["M9", 314.6, 16.0], ["M9", 314.6, 22.0], ["M9", 314.6, 28.0], ["M9", 329.8, 16.0], ["M9", 329.8, 22.0], ["M9", 329.8, 28.0], ["M9", 322.2, 166.0], ["M9", 322.2, 172.0], ["M9", 322.2, 178.0], ["M9", 318.2, 166.0], ["M9", 318.2, 172.0], ["M9", 318.2, 178.0], ["M9", 326.2, 166.0], ["M9", 326.2, 172.0], ["M9", 326.2, 178.0], ["M9", 314.6, 166.0], ["M9", 314.6, 172.0], ["M9", 314.6, 178.0], ["M9", 329.8, 166.0], ["M9", 329.8, 172.0], ["M9", 329.8, 178.0], ["M9", 372.2, 116.0], ["M9", 372.2, 122.0], ["M9", 372.2, 128.0], ["M9", 368.2, 116.0], ["M9", 368.2, 122.0], ["M9", 368.2, 128.0], ["M9", 376.2, 116.0], ["M9", 376.2, 122.0], ["M9", 376.2, 128.0], ["M9", 364.6, 116.0], ["M9", 364.6, 122.0], ["M9", 364.6, 128.0], ["M9", 379.8, 116.0], ["M9", 379.8, 122.0], ["M9", 379.8, 128.0], ["M9", 422.2, 66.0], ["M9", 422.2, 72.0], ["M9", 422.2, 78.0], ["M9", 418.2, 66.0], ["M9", 418.2, 72.0], ["M9", 418.2, 78.0], ["M9", 426.2, 66.0], ["M9", 426.2, 72.0], ["M9", 426.2, 78.0], ["M9", 414.6, 66.0], ["M9", 414.6, 72.0], ["M9", 414.6, 78.0], ["M9", 429.8, 66.0], ["M9", 429.8, 72.0], ["M9", 429.8, 78.0], ["M9", 472.2, 16.0], ["M9", 472.2, 22.0], ["M9", 472.2, 28.0], ["M9", 468.2, 16.0], ["M9", 468.2, 22.0], ["M9", 468.2, 28.0], ["M9", 476.2, 16.0], ["M9", 476.2, 22.0], ["M9", 476.2, 28.0], ["M9", 464.6, 16.0], ["M9", 464.6, 22.0], ["M9", 464.6, 28.0], ["M9", 479.8, 16.0], ["M9", 479.8, 22.0], ["M9", 479.8, 28.0], ["M9", 472.2, 166.0], ["M9", 472.2, 172.0], ["M9", 472.2, 178.0], ["M9", 468.2, 166.0], ["M9", 468.2, 172.0], ["M9", 468.2, 178.0], ["M9", 476.2, 166.0], ["M9", 476.2, 172.0], ["M9", 476.2, 178.0], ["M9", 464.6, 166.0], ["M9", 464.6, 172.0], ["M9", 464.6, 178.0], ["M9", 479.8, 166.0], ["M9", 479.8, 172.0], ["M9", 479.8, 178.0], ["M9", 522.2, 116.0], ["M9", 522.2, 122.0], ["M9", 522.2, 128.0], ["M9", 518.2, 116.0], ["M9", 518.2, 122.0], ["M9", 518.2, 128.0], ["M9", 526.2, 116.0], ["M9", 526.2, 122.0], ["M9", 526.2, 128.0], ["M9", 514.6, 116.0], ["M9", 514.6, 122.0], ["M9", 514.6, 128.0], ["M9", 529.8, 116.0], ["M9", 529.8, 122.0], ["M9", 529.8, 128.0], ["M9", 572.2, 66.0], ["M9", 572.2, 72.0], ["M9", 572.2, 78.0], ["M9", 568.2, 66.0], ["M9", 568.2, 72.0], ["M9", 568.2, 78.0], ["M9", 576.2, 66.0], ["M9", 576.2, 72.0], ["M9", 576.2, 78.0], ["M9", 564.6, 66.0], ["M9", 564.6, 72.0], ["M9", 564.6, 78.0], ["M9", 579.8, 66.0], ["M9", 579.8, 72.0], ["M9", 579.8, 78.0], ["M9", 622.2, 16.0], ["M9", 622.2, 22.0], ["M9", 622.2, 28.0], ["M9", 618.2, 16.0], ["M9", 618.2, 22.0], ["M9", 618.2, 28.0], ["M9", 626.2, 16.0], ["M9", 626.2, 22.0], ["M9", 626.2, 28.0], ["M9", 614.6, 16.0], ["M9", 614.6, 22.0], ["M9", 614.6, 28.0], ["M9", 629.8, 16.0], ["M9", 629.8, 22.0], ["M9", 629.8, 28.0], ["M9", 622.2, 166.0], ["M9", 622.2, 172.0], ["M9", 622.2, 178.0], ["M9", 618.2, 166.0], ["M9", 618.2, 172.0], ["M9", 618.2, 178.0], ["M9", 626.2, 166.0], ["M9", 626.2, 172.0], ["M9", 626.2, 178.0], ["M9", 614.6, 166.0], ["M9", 614.6, 172.0], ["M9", 614.6, 178.0], ["M9", 629.8, 166.0], ["M9", 629.8, 172.0], ["M9", 629.8, 178.0], ["M9", 672.2, 116.0], ["M9", 672.2, 122.0], ["M9", 672.2, 128.0], ["M9", 668.2, 116.0], ["M9", 668.2, 122.0], ["M9", 668.2, 128.0], ["M9", 676.2, 116.0], ["M9", 676.2, 122.0], ["M9", 676.2, 128.0], ["M9", 664.6, 116.0], ["M9", 664.6, 122.0], ["M9", 664.6, 128.0], ["M9", 679.8, 116.0], ["M9", 679.8, 122.0], ["M9", 679.8, 128.0], ["M9", 722.2, 66.0], ["M9", 722.2, 72.0], ["M9", 722.2, 78.0], ["M9", 718.2, 66.0], ["M9", 718.2, 72.0], ["M9", 718.2, 78.0], ["M9", 726.2, 66.0], ["M9", 726.2, 72.0], ["M9", 726.2, 78.0], ["M9", 714.6, 66.0], ["M9", 714.6, 72.0], ["M9", 714.6, 78.0], ["M9", 729.8, 66.0], ["M9", 729.8, 72.0], ["M9", 729.8, 78.0], ["M9", 772.2, 16.0], ["M9", 772.2, 22.0], ["M9", 772.2, 28.0], ["M9", 768.2, 16.0], ["M9", 768.2, 22.0], ["M9", 768.2, 28.0], ["M9", 776.2, 16.0], ["M9", 776.2, 22.0], ["M9", 776.2, 28.0], ["M9", 764.6, 16.0], ["M9", 764.6, 22.0], ["M9", 764.6, 28.0], ["M9", 779.8, 16.0], ["M9", 779.8, 22.0], ["M9", 779.8, 28.0], ["M9", 772.2, 166.0], ["M9", 772.2, 172.0], ["M9", 772.2, 178.0], ["M9", 768.2, 166.0], ["M9", 768.2, 172.0], ["M9", 768.2, 178.0], ["M9", 776.2, 166.0], ["M9", 776.2, 172.0], ["M9", 776.2, 178.0], ["M9", 764.6, 166.0], ["M9", 764.6, 172.0], ["M9", 764.6, 178.0], ["M9", 779.8, 166.0], ["M9", 779.8, 172.0], ["M9", 779.8, 178.0], ["M9", 822.2, 116.0], ["M9", 822.2, 122.0], ["M9", 822.2, 128.0], ["M9", 818.2, 116.0], ["M9", 818.2, 122.0], ["M9", 818.2, 128.0], ["M9", 826.2, 116.0], ["M9", 826.2, 122.0], ["M9", 826.2, 128.0], ["M9", 814.6, 116.0], ["M9", 814.6, 122.0], ["M9", 814.6, 128.0], ["M9", 829.8, 116.0], ["M9", 829.8, 122.0], ["M9", 829.8, 128.0], ["M9", 872.2, 66.0], ["M9", 872.2, 72.0], ["M9", 872.2, 78.0], ["M9", 868.2, 66.0], ["M9", 868.2, 72.0], ["M9", 868.2, 78.0], ["M9", 876.2, 66.0], ["M9", 876.2, 72.0], ["M9", 876.2, 78.0], ["M9", 864.6, 66.0], ["M9", 864.6, 72.0], ["M9", 864.6, 78.0], ["M9", 879.8, 66.0], ["M9", 879.8, 72.0], ["M9", 879.8, 78.0]]
+sources.VDD = [["M9", 22.2, 66.0], ["M9", 22.2, 72.0], ["M9", 22.2, 78.0], ["M9", 18.2, 66.0], ["M9", 18.2, 72.0], ["M9", 18.2, 78.0], ["M9", 26.2, 66.0], ["M9", 26.2, 72.0], ["M9", 26.2, 78.0], ["M9", 14.6, 66.0], ["M9", 14.6, 72.0], ["M9", 14.6, 78.0], ["M9", 29.8, 66.0], ["M9", 29.8, 72.0], ["M9", 29.8, 78.0], ["M9", 72.2, 16.0], ["M9", 72.2, 22.0], ["M9", 72.2, 28.0], ["M9", 68.2, 16.0], ["M9", 68.2, 22.0], ["M9", 68.2, 28.0], ["M9", 76.2, 16.0], ["M9", 76.2, 22.0], ["M9", 76.2, 28.0], ["M9", 64.6, 16.0], ["M9", 64.6, 22.0], ["M9", 64.6, 28.0], ["M9", 79.8, 16.0], ["M9", 79.8, 22.0], ["M9", 79.8, 28.0], ["M9", 72.2, 166.0], ["M9", 72.2, 172.0], ["M9", 72.2, 178.0], ["M9", 68.2, 166.0], ["M9", 68.2, 172.0], ["M9", 68.2, 178.0], ["M9", 76.2, 166.0], ["M9", 76.2, 172.0], ["M9", 76.2, 178.0], ["M9", 64.6, 166.0], ["M9", 64.6, 172.0], ["M9", 64.6, 178.0], ["M9", 79.8, 166.0], ["M9", 79.8, 172.0], ["M9", 79.8, 178.0], ["M9", 122.2, 116.0], ["M9", 122.2, 122.0], ["M9", 122.2, 128.0], ["M9", 118.2, 116.0], ["M9", 118.2, 122.0], ["M9", 118.2, 128.0], ["M9", 126.2, 116.0], ["M9", 126.2, 122.0], ["M9", 126.2, 128.0], ["M9", 114.6, 116.0], ["M9", 114.6, 122.0], ["M9", 114.6, 128.0], ["M9", 129.8, 116.0], ["M9", 129.8, 122.0], ["M9", 129.8, 128.0], ["M9", 172.2, 66.0], ["M9", 172.2, 72.0], ["M9", 172.2, 78.0], ["M9", 168.2, 66.0], ["M9", 168.2, 72.0], ["M9", 168.2, 78.0], ["M9", 176.2, 66.0], ["M9", 176.2, 72.0], ["M9", 176.2, 78.0], ["M9", 164.6, 66.0], ["M9", 164.6, 72.0], ["M9", 164.6, 78.0], ["M9", 179.8, 66.0], ["M9", 179.8, 72.0], ["M9", 179.8, 78.0], ["M9", 222.2, 16.0], ["M9", 222.2, 22.0], ["M9", 222.2, 28.0], ["M9", 218.2, 16.0], ["M9", 218.2, 22.0], ["M9", 218.2, 28.0], ["M9", 226.2, 16.0], ["M9", 226.2, 22.0], ["M9", 226.2, 28.0], ["M9", 214.6, 16.0], ["M9", 214.6, 22.0], ["M9", 214.6, 28.0], ["M9", 229.8, 16.0], ["M9", 229.8, 22.0], ["M9", 229.8, 28.0], ["M9", 222.2, 166.0], ["M9", 222.2, 172.0], ["M9", 222.2, 178.0], ["M9", 218.2, 166.0], ["M9", 218.2, 172.0], ["M9", 218.2, 178.0], ["M9", 226.2, 166.0], ["M9", 226.2, 172.0], ["M9", 226.2, 178.0], ["M9", 214.6, 166.0], ["M9", 214.6, 172.0], ["M9", 214.6, 178.0], ["M9", 229.8, 166.0], ["M9", 229.8, 172.0], ["M9", 229.8, 178.0], ["M9", 272.2, 116.0], ["M9", 272.2, 122.0], ["M9", 272.2, 128.0], ["M9", 268.2, 116.0], ["M9", 268.2, 122.0], ["M9", 268.2, 128.0], ["M9", 276.2, 116.0], ["M9", 276.2, 122.0], ["M9", 276.2, 128.0], ["M9", 264.6, 116.0], ["M9", 264.6, 122.0], ["M9", 264.6, 128.0], ["M9", 279.8, 116.0], ["M9", 279.8, 122.0], ["M9", 279.8, 128.0], ["M9", 322.2, 66.0], ["M9", 322.2, 72.0], ["M9", 322.2, 78.0], ["M9", 318.2, 66.0], ["M9", 318.2, 72.0], ["M9", 318.2, 78.0], ["M9", 326.2, 66.0], ["M9", 326.2, 72.0], ["M9", 326.2, 78.0], ["M9", 314.6, 66.0], ["M9", 314.6, 72.0], ["M9", 314.6, 78.0], ["M9", 329.8, 66.0], ["M9", 329.8, 72.0], ["M9", 329.8, 78.0], ["M9", 372.2, 16.0], ["M9", 372.2, 22.0], ["M9", 372.2, 28.0], ["M9", 368.2, 16.0], ["M9", 368.2, 22.0], ["M9", 368.2, 28.0], ["M9", 376.2, 16.0], ["M9", 376.2, 22.0], ["M9", 376.2, 28.0], ["M9", 364.6, 16.0], ["M9", 364.6, 22.0], ["M9", 364.6, 28.0], ["M9", 379.8, 16.0], ["M9", 379.8, 22.0], ["M9", 379.8, 28.0], ["M9", 372.2, 166.0], ["M9", 372.2, 172.0], ["M9", 372.2, 178.0], ["M9", 368.2, 166.0], ["M9", 368.2, 172.0], ["M9", 368.2, 178.0], ["M9", 376.2, 166.0], ["M9", 376.2, 172.0], ["M9", 376.2, 178.0], ["M9", 364.6, 166.0], ["M9", 364.6, 172.0], ["M9", 364.6, 178.0], ["M9", 379.8, 166.0], ["M9", 379.8, 172.0], ["M9", 379.8, 178.0], ["M9", 422.2, 116.0], ["M9", 422.2, 122.0], ["M9", 422.2, 128.0], ["M9", 418.2, 116.0], ["M9", 418.2, 122.0], ["M9", 418.2, 128.0], ["M9", 426.2, 116.0], ["M9", 426.2, 122.0], ["M9", 426.2, 128.0], ["M9", 414.6, 116.0], ["M9", 414.6, 122.0], ["M9", 414.6, 128.0], ["M9", 429.8, 116.0], ["M9", 429.8, 122.0], ["M9", 429.8, 128.0], ["M9", 472.2, 66.0], ["M9", 472.2, 72.0], ["M9", 472.2, 78.0], ["M9", 468.2, 66.0], ["M9", 468.2, 72.0], ["M9", 468.2, 78.0], ["M9", 476.2, 66.0], ["M9", 476.2, 72.0], ["M9", 476.2, 78.0], ["M9", 464.6, 66.0], ["M9", 464.6, 72.0], ["M9", 464.6, 78.0], ["M9", 479.8, 66.0], ["M9", 479.8, 72.0], ["M9", 479.8, 78.0], ["M9", 522.2, 16.0], ["M9", 522.2, 22.0], ["M9", 522.2, 28.0], ["M9", 518.2, 16.0], ["M9", 518.2, 22.0], ["M9", 518.2, 28.0], ["M9", 526.2, 16.0], ["M9", 526.2, 22.0], ["M9", 526.2, 28.0], ["M9", 514.6, 16.0], ["M9", 514.6, 22.0], ["M9", 514.6, 28.0], ["M9", 529.8, 16.0], ["M9", 529.8, 22.0], ["M9", 529.8, 28.0], ["M9", 522.2, 166.0], ["M9", 522.2, 172.0], ["M9", 522.2, 178.0], ["M9", 518.2, 166.0], ["M9", 518.2, 172.0], ["M9", 518.2, 178.0], ["M9", 526.2, 166.0], ["M9", 526.2, 172.0], ["M9", 526.2, 178.0], ["M9", 514.6, 166.0], ["M9", 514.6, 172.0], ["M9", 514.6, 178.0], ["M9", 529.8, 166.0], ["M9", 529.8, 172.0], ["M9", 529.8, 178.0], ["M9", 572.2, 116.0], ["M9", 572.2, 122.0], ["M9", 572.2, 128.0], ["M9", 568.2, 116.0], ["M9", 568.2, 122.0], ["M9", 568.2, 128.0], ["M9", 576.2, 116.0], ["M9", 576.2, 122.0], ["M9", 576.2, 128.0], ["M9", 564.6, 116.0], ["M9", 564.6, 122.0], ["M9", 564.6, 128.0], ["M9", 579.8, 116.0], ["M9", 579.8, 122.0], ["M9", 579.8, 128.0], ["M9", 622.2, 66.0], ["M9", 622.2, 72.0], ["M9", 622.2, 78.0], ["M9", 618.2, 66.0], ["M9", 618.2, 72.0], ["M9", 618.2, 78.0], ["M9", 626.2, 66.0], ["M9", 626.2, 72.0], ["M9", 626.2, 78.0], ["M9", 614.6, 66.0], ["M9", 614.6, 72.0], ["M9", 614.6, 78.0], ["M9", 629.8, 66.0], ["M9", 629.8, 72.0], ["M9", 629.8, 78.0], ["M9", 672.2, 16.0], ["M9", 672.2, 22.0], ["M9", 672.2, 28.0], ["M9", 668.2, 16.0], ["M9", 668.2, 22.0], ["M9", 668.2, 28.0], ["M9", 676.2, 16.0], ["M9", 676.2, 22.0], ["M9", 676.2, 28.0], ["M9", 664.6, 16.0], ["M9", 664.6, 22.0], ["M9", 664.6, 28.0], ["M9", 679.8, 16.0], ["M9", 679.8, 22.0], ["M9", 679.8, 28.0], ["M9", 672.2, 166.0], ["M9", 672.2, 172.0], ["M9", 672.2, 178.0], ["M9", 668.2, 166.0], ["M9", 668.2, 172.0], ["M9", 668.2, 178.0], ["M9", 676.2, 166.0], ["M9", 676.2, 172.0], ["M9", 676.2, 178.0], ["M9", 664.6, 166.0], ["M9", 664.6, 172.0], ["M9", 664.6, 178.0], ["M9", 679.8, 166.0], ["M9", 679.8, 172.0], ["M9", 679.8, 178.0], ["M9", 722.2, 116.0], ["M9", 722.2, 122.0], ["M9", 722.2, 128.0], ["M9", 718.2, 116.0], ["M9", 718.2, 122.0], ["M9", 718.2, 128.0], ["M9", 726.2, 116.0], ["M9", 726.2, 122.0], ["M9", 726.2, 128.0], ["M9", 714.6, 116.0], ["M9", 714.6, 122.0], ["M9", 714.6, 128.0], ["M9", 729.8, 116.0], ["M9", 729.8, 122.0], ["M9", 729.8, 128.0], ["M9", 772.2, 66.0], ["M9", 772.2, 72.0], ["M9", 772.2, 78.0], ["M9", 768.2, 66.0], ["M9", 768.2, 72.0], ["M9", 768.2, 78.0], ["M9", 776.2, 66.0], ["M9", 776.2, 72.0], ["M9", 776.2, 78.0], ["M9", 764.6, 66.0], ["M9", 764.6, 72.0], ["M9", 764.6, 78.0], ["M9", 779.8, 66.0], ["M9", 779.8, 72.0], ["M9", 779.8, 78.0], ["M9", 822.2, 16.0], ["M9", 822.2, 22.0], ["M9", 822.2, 28.0], ["M9", 818.2, 16.0], ["M9", 818.2, 22.0], ["M9", 818.2, 28.0], ["M9", 826.2, 16.0], ["M9", 826.2, 22.0], ["M9", 826.2, 28.0], ["M9", 814.6, 16.0], ["M9", 814.6, 22.0], ["M9", 814.6, 28.0], ["M9", 829.8, 16.0], ["M9", 829.8, 22.0], ["M9", 829.8, 28.0], ["M9", 822.2, 166.0], ["M9", 822.2, 172.0], ["M9", 822.2, 178.0], ["M9", 818.2, 166.0], ["M9", 818.2, 172.0], ["M9", 818.2, 178.0], ["M9", 826.2, 166.0], ["M9", 826.2, 172.0], ["M9", 826.2, 178.0], ["M9", 814.6, 166.0], ["M9", 814.6, 172.0], ["M9", 814.6, 178.0], ["M9", 829.8, 166.0], ["M9", 829.8, 172.0], ["M9", 829.8, 178.0], ["M9", 872.2, 116.0], ["M9", 872.2, 122.0], ["M9", 872.2, 128.0], ["M9", 868.2, 116.0], ["M9", 868.2, 122.0], ["M9", 868.2, 128.0], ["M9", 876.2, 116.0], ["M9", 876.2, 122.0], ["M9", 876.2, 128.0], ["M9", 864.6, 116.0], ["M9", 864.6, 122.0], ["M9", 864.6, 128.0], ["M9", 879.8, 116.0], ["M9", 879.8, 122.0], ["M9", 879.8, 128.0]]
+sources.VDD_DET = [["M9", 22.2, 116.0], ["M9", 22.2, 122.0], ["M9", 22.2, 128.0], ["M9", 18.2, 116.0], ["M9", 18.2, 122.0], ["M9", 18.2, 128.0], ["M9", 26.2, 116.0], ["M9", 26.2, 122.0], ["M9", 26.2, 128.0], ["M9", 14.6, 116.0], ["M9", 14.6, 122.0], ["M9", 14.6, 128.0], ["M9", 29.8, 116.0], ["M9", 29.8, 122.0], ["M9", 29.8, 128.0], ["M9", 72.2, 66.0], ["M9", 72.2, 72.0], ["M9", 72.2, 78.0], ["M9", 68.2, 66.0], ["M9", 68.2, 72.0], ["M9", 68.2, 78.0], ["M9", 76.2, 66.0], ["M9", 76.2, 72.0], ["M9", 76.2, 78.0], ["M9", 64.6, 66.0], ["M9", 64.6, 72.0], ["M9", 64.6, 78.0], ["M9", 79.8, 66.0], ["M9", 79.8, 72.0], ["M9", 79.8, 78.0], ["M9", 122.2, 16.0], ["M9", 122.2, 22.0], ["M9", 122.2, 28.0], ["M9", 118.2, 16.0], ["M9", 118.2, 22.0], ["M9", 118.2, 28.0], ["M9", 126.2, 16.0], ["M9", 126.2, 22.0], ["M9", 126.2, 28.0], ["M9", 114.6, 16.0], ["M9", 114.6, 22.0], ["M9", 114.6, 28.0], ["M9", 129.8, 16.0], ["M9", 129.8, 22.0], ["M9", 129.8, 28.0], ["M9", 122.2, 166.0], ["M9", 122.2, 172.0], ["M9", 122.2, 178.0], ["M9", 118.2, 166.0], ["M9", 118.2, 172.0], ["M9", 118.2, 178.0], ["M9", 126.2, 166.0], ["M9", 126.2, 172.0], ["M9", 126.2, 178.0], ["M9", 114.6, 166.0], ["M9", 114.6, 172.0], ["M9", 114.6, 178.0], ["M9", 129.8, 166.0], ["M9", 129.8, 172.0], ["M9", 129.8, 178.0], ["M9", 172.2, 116.0], ["M9", 172.2, 122.0], ["M9", 172.2, 128.0], ["M9", 168.2, 116.0], ["M9", 168.2, 122.0], ["M9", 168.2, 128.0], ["M9", 176.2, 116.0], ["M9", 176.2, 122.0], ["M9", 176.2, 128.0], ["M9", 164.6, 116.0], ["M9", 164.6, 122.0], ["M9", 164.6, 128.0], ["M9", 179.8, 116.0], ["M9", 179.8, 122.0], ["M9", 179.8, 128.0], ["M9", 222.2, 66.0], ["M9", 222.2, 72.0], ["M9", 222.2, 78.0], ["M9", 218.2, 66.0], ["M9", 218.2, 72.0], ["M9", 218.2, 78.0], ["M9", 226.2, 66.0], ["M9", 226.2, 72.0], ["M9", 226.2, 78.0], ["M9", 214.6, 66.0], ["M9", 214.6, 72.0], ["M9", 214.6, 78.0], ["M9", 229.8, 66.0], ["M9", 229.8, 72.0], ["M9", 229.8, 78.0], ["M9", 272.2, 16.0], ["M9", 272.2, 22.0], ["M9", 272.2, 28.0], ["M9", 268.2, 16.0], ["M9", 268.2, 22.0], ["M9", 268.2, 28.0], ["M9", 276.2, 16.0], ["M9", 276.2, 22.0], ["M9", 276.2, 28.0], ["M9", 264.6, 16.0], ["M9", 264.6, 22.0], ["M9", 264.6, 28.0], ["M9", 279.8, 16.0], ["M9", 279.8, 22.0], ["M9", 279.8, 28.0], ["M9", 272.2, 166.0], ["M9", 272.2, 172.0], ["M9", 272.2, 178.0], ["M9", 268.2, 166.0], ["M9", 268.2, 172.0], ["M9", 268.2, 178.0], ["M9", 276.2, 166.0], ["M9", 276.2, 172.0], ["M9", 276.2, 178.0], ["M9", 264.6, 166.0], ["M9", 264.6, 172.0], ["M9", 264.6, 178.0], ["M9", 279.8, 166.0], ["M9", 279.8, 172.0], ["M9", 279.8, 178.0], ["M9", 322.2, 116.0], ["M9", 322.2, 122.0], ["M9", 322.2, 128.0], ["M9", 318.2, 116.0], ["M9", 318.2, 122.0], ["M9", 318.2, 128.0], ["M9", 326.2, 116.0], ["M9", 326.2, 122.0], ["M9", 326.2, 128.0], ["M9", 314.6, 116.0], ["M9", 314.6, 122.0], ["M9", 314.6, 128.0], ["M9", 329.8, 116.0], ["M9", 329.8, 122.0], ["M9", 329.8, 128.0], ["M9", 372.2, 66.0], ["M9", 372.2, 72.0], ["M9", 372.2, 78.0], ["M9", 368.2, 66.0], ["M9", 368.2, 72.0], ["M9", 368.2, 78.0], ["M9", 376.2, 66.0], ["M9", 376.2, 72.0], ["M9", 376.2, 78.0], ["M9", 364.6, 66.0], ["M9", 364.6, 72.0], ["M9", 364.6, 78.0], ["M9", 379.8, 66.0], ["M9", 379.8, 72.0], ["M9", 379.8, 78.0], ["M9", 422.2, 16.0], ["M9", 422.2, 22.0], ["M9", 422.2, 28.0], ["M9", 418.2, 16.0], ["M9", 418.2, 22.0], ["M9", 418.2, 28.0], ["M9", 426.2, 16.0], ["M9", 426.2, 22.0], ["M9", 426.2, 28.0], ["M9", 414.6, 16.0], ["M9", 414.6, 22.0], ["M9", 414.6, 28.0], ["M9", 429.8, 16.0], ["M9", 429.8, 22.0], ["M9", 429.8, 28.0], ["M9", 422.2, 166.0], ["M9", 422.2, 172.0], ["M9", 422.2, 178.0], ["M9", 418.2, 166.0], ["M9", 418.2, 172.0], ["M9", 418.2, 178.0], ["M9", 426.2, 166.0], ["M9", 426.2, 172.0], ["M9", 426.2, 178.0], ["M9", 414.6, 166.0], ["M9", 414.6, 172.0], ["M9", 414.6, 178.0], ["M9", 429.8, 166.0], ["M9", 429.8, 172.0], ["M9", 429.8, 178.0], ["M9", 472.2, 116.0], ["M9", 472.2, 122.0], ["M9", 472.2, 128.0], ["M9", 468.2, 116.0], ["M9", 468.2, 122.0], ["M9", 468.2, 128.0], ["M9", 476.2, 116.0], ["M9", 476.2, 122.0], ["M9", 476.2, 128.0], ["M9", 464.6, 116.0], ["M9", 464.6, 122.0], ["M9", 464.6, 128.0], ["M9", 479.8, 116.0], ["M9", 479.8, 122.0], ["M9", 479.8, 128.0], ["M9", 522.2, 66.0], ["M9", 522.2, 72.0], ["M9", 522.2, 78.0], ["M9", 518.2, 66.0], ["M9", 518.2, 72.0], ["M9", 518.2, 78.0], ["M9", 526.2, 66.0], ["M9", 526.2, 72.0], ["M9", 526.2, 78.0], ["M9", 514.6, 66.0], ["M9", 514.6, 72.0], ["M9", 514.6, 78.0], ["M9", 529.8, 66.0], ["M9", 529.8, 72.0], ["M9", 529.8, 78.0], ["M9", 572.2, 16.0], ["M9", 572.2, 22.0], ["M9", 572.2, 28.0], ["M9", 568.2, 16.0], ["M9", 568.2, 22.0], ["M9", 568.2, 28.0], ["M9", 576.2, 16.0], ["M9", 576.2, 22.0], ["M9", 576.2, 28.0], ["M9", 564.6, 16.0], ["M9", 564.6, 22.0], ["M9", 564.6, 28.0], ["M9", 579.8, 16.0], ["M9", 579.8, 22.0], ["M9", 579.8, 28.0], ["M9", 572.2, 166.0], ["M9", 572.2, 172.0], ["M9", 572.2, 178.0], ["M9", 568.2, 166.0], ["M9", 568.2, 172.0], ["M9", 568.2, 178.0], ["M9", 576.2, 166.0], ["M9", 576.2, 172.0], ["M9", 576.2, 178.0], ["M9", 564.6, 166.0], ["M9", 564.6, 172.0], ["M9", 564.6, 178.0], ["M9", 579.8, 166.0], ["M9", 579.8, 172.0], ["M9", 579.8, 178.0], ["M9", 622.2, 116.0], ["M9", 622.2, 122.0], ["M9", 622.2, 128.0], ["M9", 618.2, 116.0], ["M9", 618.2, 122.0], ["M9", 618.2, 128.0], ["M9", 626.2, 116.0], ["M9", 626.2, 122.0], ["M9", 626.2, 128.0], ["M9", 614.6, 116.0], ["M9", 614.6, 122.0], ["M9", 614.6, 128.0], ["M9", 629.8, 116.0], ["M9", 629.8, 122.0], ["M9", 629.8, 128.0], ["M9", 672.2, 66.0], ["M9", 672.2, 72.0], ["M9", 672.2, 78.0], ["M9", 668.2, 66.0], ["M9", 668.2, 72.0], ["M9", 668.2, 78.0], ["M9", 676.2, 66.0], ["M9", 676.2, 72.0], ["M9", 676.2, 78.0], ["M9", 664.6, 66.0], ["M9", 664.6, 72.0], ["M9", 664.6, 78.0], ["M9", 679.8, 66.0], ["M9", 679.8, 72.0], ["M9", 679.8, 78.0], ["M9", 722.2, 16.0], ["M9", 722.2, 22.0], ["M9", 722.2, 28.0], ["M9", 718.2, 16.0], ["M9", 718.2, 22.0], ["M9", 718.2, 28.0], ["M9", 726.2, 16.0], ["M9", 726.2, 22.0], ["M9", 726.2, 28.0], ["M9", 714.6, 16.0], ["M9", 714.6, 22.0], ["M9", 714.6, 28.0], ["M9", 729.8, 16.0], ["M9", 729.8, 22.0], ["M9", 729.8, 28.0], ["M9", 722.2, 166.0], ["M9", 722.2, 172.0], ["M9", 722.2, 178.0], ["M9", 718.2, 166.0], ["M9", 718.2, 172.0], ["M9", 718.2, 178.0], ["M9", 726.2, 166.0], ["M9", 726.2, 172.0], ["M9", 726.2, 178.0], ["M9", 714.6, 166.0], ["M9", 714.6, 172.0], ["M9", 714.6, 178.0], ["M9", 729.8, 166.0], ["M9", 729.8, 172.0], ["M9", 729.8, 178.0], ["M9", 772.2, 116.0], ["M9", 772.2, 122.0], ["M9", 772.2, 128.0], ["M9", 768.2, 116.0], ["M9", 768.2, 122.0], ["M9", 768.2, 128.0], ["M9", 776.2, 116.0], ["M9", 776.2, 122.0], ["M9", 776.2, 128.0], ["M9", 764.6, 116.0], ["M9", 764.6, 122.0], ["M9", 764.6, 128.0], ["M9", 779.8, 116.0], ["M9", 779.8, 122.0], ["M9", 779.8, 128.0], ["M9", 822.2, 66.0], ["M9", 822.2, 72.0], ["M9", 822.2, 78.0], ["M9", 818.2, 66.0], ["M9", 818.2, 72.0], ["M9", 818.2, 78.0], ["M9", 826.2, 66.0], ["M9", 826.2, 72.0], ["M9", 826.2, 78.0], ["M9", 814.6, 66.0], ["M9", 814.6, 72.0], ["M9", 814.6, 78.0], ["M9", 829.8, 66.0], ["M9", 829.8, 72.0], ["M9", 829.8, 78.0], ["M9", 872.2, 16.0], ["M9", 872.2, 22.0], ["M9", 872.2, 28.0], ["M9", 868.2, 16.0], ["M9", 868.2, 22.0], ["M9", 868.2, 28.0], ["M9", 876.2, 16.0], ["M9", 876.2, 22.0], ["M9", 876.2, 28.0], ["M9", 864.6, 16.0], ["M9", 864.6, 22.0], ["M9", 864.6, 28.0], ["M9", 879.8, 16.0], ["M9", 879.8, 22.0], ["M9", 879.8, 28.0], ["M9", 872.2, 166.0], ["M9", 872.2, 172.0], ["M9", 872.2, 178.0], ["M9", 868.2, 166.0], ["M9", 868.2, 172.0], ["M9", 868.2, 178.0], ["M9", 876.2, 166.0], ["M9", 876.2, 172.0], ["M9", 876.2, 178.0], ["M9", 864.6, 166.0], ["M9", 864.6, 172.0], ["M9", 864.6, 178.0], ["M9", 879.8, 166.0], ["M9", 879.8, 172.0], ["M9", 879.8, 178.0]]
 
 # Inputs that the specification calls asynchronous
 [[crossing]]
