@@ -6,7 +6,7 @@ Carpinus-DET is the soft-output detector array of the read channel. Eight
 detector partitions on the switched supply VDD_DET decode sectors of
 equalized samples from the sample buffer, and a top on the always-on supply
 VDD dispatches the sectors, collects the LLRs for the LDPC decoder and
-sequences the power. The block is a hard macro of 874.4 um by 194 um that
+sequences the power. The block is a hard macro of 894.368 um by 194 um that
 stands between the sample buffer on its north edge and the LDPC decoder on
 its south edge. These notes give what the block needs from the SoC around
 it. Ports and registers are in the Carpinus-DET interface description, and
@@ -64,9 +64,9 @@ Outline and pins
 ================
 
 The origin is the south-west corner of the die. The eight partitions,
-96.8 um by 164 um each, stand in one row, all in R0, between a 15.5 um strip
+99.296 um by 164 um each, stand in one row, all in R0, between a 15.5 um strip
 along the south edge and a 14.5 um strip along the north edge. The south-west
-corner of ``u_part_p`` (p = 0 to 7) lies at x = 25.008 + 106.8p um,
+corner of ``u_part_p`` (p = 0 to 7) lies at x = 25.008 + 109.296p um,
 y = 15.5 um, so the channels between partitions are 10 um wide. A 20 um block
 at the west end holds the AHB-Lite slave, the power sequencer and the buffers
 of the scan ports.
@@ -81,20 +81,20 @@ may stand anywhere along it. The pin placer sets every pin within its span
 again at each build, so take the exact coordinates from the abstract
 (``carpinus_det.lef``) of the hand-off set.
 
-================  ==========================================  ====  =====  =====  =====================
+================  ==========================================  ====  =====  =====  =========================
 Group             Ports                                       Pins  Edge   Layer  Span
-================  ==========================================  ====  =====  =====  =====================
-sample stream     ``smp_valid``, ``smp_ready``,               66    north  M5     x = 387.2 to 487.2 um
+================  ==========================================  ====  =====  =====  =========================
+sample stream     ``smp_valid``, ``smp_ready``,               66    north  M5     x = 397.184 to 497.184 um
                   ``smp_data[63:0]``
-clk_det domain    ``clk_det``, ``det_rst_n``                  2     north  M5     x = 387.2 to 487.2 um
-LLR stream        ``llr_valid``, ``llr_ready``,               66    south  M5     x = 387.2 to 487.2 um
+clk_det domain    ``clk_det``, ``det_rst_n``                  2     north  M5     x = 397.184 to 497.184 um
+LLR stream        ``llr_valid``, ``llr_ready``,               66    south  M5     x = 397.184 to 497.184 um
                   ``llr_data[63:0]``
 AHB-Lite          ``ahb_*``                                   86    west   M4     y = 0 to 194 um
 power handshake   ``pwr_req``, ``pwr_ack``, ``pwr_good``      3     west   M4     y = 0 to 194 um
 hclk domain       ``hclk``, ``hresetn``                       2     west   M4     y = 0 to 194 um
 scan test         ``scan_en``, ``test_mode``,                 38    west   M4     y = 0 to 194 um
                   ``scan_in[17:0]``, ``scan_out[17:0]``
-================  ==========================================  ====  =====  =====  =====================
+================  ==========================================  ====  =====  =====  =========================
 
 Supplies
 ========
@@ -131,36 +131,37 @@ because slew repair sizes the clamps of long nets. In runs R2 and R3 the two
 Bumps
 -----
 
-The supplies enter only through 68 bumps, which are the grid's only feed
-points. They stand on a 50 um grid centred on the die, in 17 columns at
-x = 37.2 + 50c um (c = 0 to 16) and 4 rows at y = 22 + 50r um (r = 0 to 3),
+The supplies enter only through 72 bumps, which are the grid's only feed
+points. They stand on a 50 um grid centred on the die, in 18 columns at
+x = 22.184 + 50c um (c = 0 to 17) and 4 rows at y = 22 + 50r um (r = 0 to 3),
 each with a 16 um pad. The bump in column c and row r carries element
 (c + r) mod 3 of the list VSS, VDD, VDD_DET. This rule gives the map below,
-with 23 bumps of VDD, 23 of VSS and 22 of VDD_DET, and bumps of every net in
+with 24 bumps of each net, and bumps of every net in
 every column. All four rows stand over the partition row, and no bump stands
 over a strip.
 
-======  ======  ==========  ==========  ==========  ==========
-Column  x (um)  y = 22 um   y = 72 um   y = 122 um  y = 172 um
-======  ======  ==========  ==========  ==========  ==========
-0       37.2    VSS         VDD         VDD_DET     VSS
-1       87.2    VDD         VDD_DET     VSS         VDD
-2       137.2   VDD_DET     VSS         VDD         VDD_DET
-3       187.2   VSS         VDD         VDD_DET     VSS
-4       237.2   VDD         VDD_DET     VSS         VDD
-5       287.2   VDD_DET     VSS         VDD         VDD_DET
-6       337.2   VSS         VDD         VDD_DET     VSS
-7       387.2   VDD         VDD_DET     VSS         VDD
-8       437.2   VDD_DET     VSS         VDD         VDD_DET
-9       487.2   VSS         VDD         VDD_DET     VSS
-10      537.2   VDD         VDD_DET     VSS         VDD
-11      587.2   VDD_DET     VSS         VDD         VDD_DET
-12      637.2   VSS         VDD         VDD_DET     VSS
-13      687.2   VDD         VDD_DET     VSS         VDD
-14      737.2   VDD_DET     VSS         VDD         VDD_DET
-15      787.2   VSS         VDD         VDD_DET     VSS
-16      837.2   VDD         VDD_DET     VSS         VDD
-======  ======  ==========  ==========  ==========  ==========
+======  ========  ==========  ==========  ==========  ==========
+Column  x (um)    y = 22 um   y = 72 um   y = 122 um  y = 172 um
+======  ========  ==========  ==========  ==========  ==========
+0       22.184    VSS         VDD         VDD_DET     VSS
+1       72.184    VDD         VDD_DET     VSS         VDD
+2       122.184   VDD_DET     VSS         VDD         VDD_DET
+3       172.184   VSS         VDD         VDD_DET     VSS
+4       222.184   VDD         VDD_DET     VSS         VDD
+5       272.184   VDD_DET     VSS         VDD         VDD_DET
+6       322.184   VSS         VDD         VDD_DET     VSS
+7       372.184   VDD         VDD_DET     VSS         VDD
+8       422.184   VDD_DET     VSS         VDD         VDD_DET
+9       472.184   VSS         VDD         VDD_DET     VSS
+10      522.184   VDD         VDD_DET     VSS         VDD
+11      572.184   VDD_DET     VSS         VDD         VDD_DET
+12      622.184   VSS         VDD         VDD_DET     VSS
+13      672.184   VDD         VDD_DET     VSS         VDD
+14      722.184   VDD_DET     VSS         VDD         VDD_DET
+15      772.184   VSS         VDD         VDD_DET     VSS
+16      822.184   VDD         VDD_DET     VSS         VDD
+17      872.184   VDD_DET     VSS         VDD         VDD_DET
+======  ========  ==========  ==========  ==========  ==========
 
 The block meets its IR drop limit from the bumps inward, so the package must
 deliver the nominal supply at every bump.
@@ -181,13 +182,12 @@ only straps of its own net. The block's IR drop analysis feeds each bump
 into these five straps at the bump's height and 6 um above and below it, so
 your connection to the pad must reach them there.
 
-In columns 1 to 16 the six outer straps of each band are split at y = 97 um
+In columns 1 to 17 the six outer straps of each band are split at y = 97 um
 and carry VDD, VSS or VDD_DET by half, as the specification's Straps section
-gives. Column 0 stands over partition 0, and its straps at offsets -4 and -3
-would lie east of the west block. Its three west straps therefore stand at
-offsets -7 to -5 (x = 9.2, 13.2 and 17.2 um), over the west block, and carry
-VDD, VSS and VDD over the whole height. Column 0 has no straps at offsets -4,
--3 and +3 to +5. The supply pins of the abstract hold every strap.
+gives. Column 0 stands in the gap between the west block and partition 0.
+Its three west straps stand at offsets -5 to -3 (x = 2.184, 6.184 and
+10.184 um), over the west block, and carry VDD, VSS and VDD over the whole
+height. Column 0 has no straps at offsets +3 to +5. The supply pins of the abstract hold every strap.
 
 Power control
 =============

@@ -846,8 +846,8 @@ buffer. The chain order that the shift simulation reads is the second one.
 Floorplan
 =========
 
-The die is 874.4 um by 194 um (4.51:1), with the sample buffer on its north
-edge and the LDPC decoder on its south edge. The eight partitions, 96.8 um by
+The die is 894.368 um by 194 um (4.61:1), with the sample buffer on its north
+edge and the LDPC decoder on its south edge. The eight partitions, 99.296 um by
 164 um each, stand in one row, all in R0, 10 um apart, because samples
 enter every partition from the north and LLRs leave it to the south. A
 14.5 um strip along the north edge holds the dispatcher at the centre, the
@@ -864,15 +864,15 @@ in the north strip, where the clamps of ``scan_out`` also stand.
 ============================  ===================================  ===============
 Region                        x (um)                               y (um)
 ============================  ===================================  ===============
-south strip                   0 to 874.4                           0 to 15.5
+south strip                   0 to 894.368                         0 to 15.5
 west block                    0 to 20                              15.5 to 179.5
-partition ``p`` (0 to 7)      25.008 + 106.8p to 121.808 +         15.5 to 179.5
-                              106.8p
-north strip                   0 to 874.4                           179.5 to 194
+partition ``p`` (0 to 7)      25.008 + 109.296p to 124.304 +       15.5 to 179.5
+                              109.296p
+north strip                   0 to 894.368                         179.5 to 194
 ============================  ===================================  ===============
 
 The strips run the whole length of the die, and the west block fills the west
-end between them. The width is 20 + 5 + 8 x 96.8 + 7 x 10 + 5 = 874.4 um, that
+end between them. The width is 20 + 5 + 8 x 99.296 + 7 x 10 + 5 = 894.368 um, that
 is, the west block and eight partitions with seven channels between them and
 5 um at each end of the row, before the row is put on the M5 tracks (Strips,
 west block and channels). The height is 15.5 + 164 + 14.5 = 194 um. The
@@ -885,32 +885,31 @@ Partition size
 --------------
 
 A partition must end at 53% utilization after routing, counted as the area of
-its cells, taps and SRAMs over its core. The outline is sized from run H3's
-trial T5, which took run R2's placed partition through the clock tree and the
-repair after it with the hold fixes of this release (Hold buffers and power), and from
-the 9 um2 that R2's routing stages added to its partition.
+its cells, taps and SRAMs over its core. The outline is sized from release
+1.1's routed partition (run P7) and from the registers that keep SRAM read
+data across a stall (Stalls), which add 190 um2 to the synthesized cells.
 
 ================================================  ==========
 Item                                              Area (um2)
 ================================================  ==========
 six ``fakeram7_128x64``, 16.72 um x 21.6 um each  2,166.9
 one ``fakeram7_64x256``, 33.25 um x 46.8 um       1,556.1
-standard cells and taps after the tree, T5        4,379
-added by routing, R2                              9
-total                                             8,111
+standard cells and taps after routing, P7         4,432
+read data kept across a stall, synthesized        190
+total                                             8,345
 ================================================  ==========
 
 The standard cells include the scan flip-flops, the tree, the repair buffers
-and T5's 196 hold cells. At 53% these areas need 15,304 um2 of core. The core
+and P7's 169 hold cells. At 53% these areas need 15,745 um2 of core. The core
 stands 1.08 um inside the outline on every side. The height stays at 164 um,
-which gives 599 rows of 0.27 um, and so 15,304 um2 needs 94.6 um of sites.
-The outline is therefore 96.8 um by 164 um (15,875.2 um2), whose core of 599
-rows of 1,752 sites (0.054 um) holds 15,301 um2. The same areas then fill
-53.0% of it. The cell area is only approximately the same on the smaller
-outline, because the repair and the hold cells follow the new placement. The
-cell report of the routed partition (``make cell-report``) fails outside 52.5%
-to 53.5%. The width and a 10 um channel give a pitch of 106.8 um, which is
-a multiple of 48 nm, so the partitions stay on the top's M5 tracks with
+which gives 599 rows of 0.27 um, and so 15,745 um2 needs 97.4 um of sites.
+The outline is 99.296 um by 164 um (16,284.5 um2), whose core of 599 rows of
+1,798 sites (0.054 um) holds 15,702.7 um2. The same areas then fill 53.1% of
+it. The cell area is only approximately the same on the wider outline,
+because the repair and the hold cells follow the new placement. The cell
+report of the routed partition (``make cell-report``) fails outside 52.5% to
+53.5%. The width and a 10 um channel give a pitch of 109.296 um, which is a
+multiple of 48 nm, so the partitions stay on the top's M5 tracks with
 channels of exactly 10 um (Strips, west block and channels).
 
 The area comes from the width rather than the height. Each 4 um off a
@@ -984,7 +983,7 @@ south  15.5    564     about 200: three LLR buses of 66 bits beside the      35%
 The south strip is 1 um taller for its cells. Beside each partition it holds
 the first registers, the ``llr_ready`` register and a 4-entry skid, about 330
 scan flip-flops of 0.3645 um2, which fill about 1 um of rows along the
-partition's 106.8 um pitch.
+partition's 109.296 um pitch.
 
 The west block holds the hclk domain, the weight bridge, the power sequencer
 and the buffers of the scan ports, and brings 129 pins to the west edge: 86
@@ -1017,19 +1016,16 @@ vertical M3 in run T8, so that estimate has margin.
 The bump grid sets the rest. The block's M8 is fed by three M9 straps of
 column 0 that stand over it, VDD, VSS and VDD at a pitch of 4 um (Straps),
 which take at least 9.6 um. The die reaches the specification's goal of
-180,000 um2 at a block of 73.4 um. Within that range the block's width moves
-the largest distance from the middle of a partition to the nearest bump column
-between 21.6 um and 25.0 um. A block narrower than 11.2 um has no room for the
-three straps. At 10 um, for example, column 0 stands at x = 32.2 um, and its
-straps at offsets -8 to -6 would reach 0.6 um past the west edge of the die.
-The block is 20 um, and the die has 17 columns. Column 0 stands at
-x = 37.2 um, over partition 0, where its straps at offsets -4 and -3 would lie
-east of the block, so the three stand at -7 to -5 (x = 9.2 to 17.2 um). The
-middle of partition 6 lies 23.0 um from the nearest column. The block is more
-than twice as wide as its cells and wires need. It holds its cells at 7% of
-its 3,280 um2, and the die is 169,633.6 um2. The outline is then 4.51:1. At a
-height of 194 um the area goal caps the width at 927.8 um, or 4.78:1, so no
-outline within the goal comes closer to 5:1.
+180,000 um2 at a block of 53.4 um. From 10 um to 53.4 um the block's width
+moves the largest distance from the middle of a partition to the nearest bump
+column between 20.4 um and 25.0 um. The block is 20 um, and the die has 18
+columns. Column 0 stands at x = 22.184 um, in the gap west of partition 0,
+and its three straps over the block stand at offsets -5 to -3 (x = 2.2 to
+10.2 um). The middle of partition 2 lies 21.1 um from the nearest column.
+The block is more than twice as wide as its cells and wires need. It holds
+its cells at about 7% of its 3,280 um2, and the die is 173,507.4 um2. The
+outline is then 4.61:1. At a height of 194 um the area goal caps the width
+at 927.8 um, or 4.78:1, so no outline within the goal comes closer to 5:1.
 
 The channels are 10 um wide, under the specification's limit of 12 um,
 and hold no logic. The partitions' pins stand on their own M5 tracks, and
@@ -1038,7 +1034,7 @@ the router reaches a pin only where it also lies on one of the top's, at
 multiple of 48 nm. The row starts at the first such x past the west block
 and its 5 um gap, 25.008 um, and the channel is the narrowest of at least
 10 um that keeps the partitions' pitch a multiple of 48 nm. A pitch of
-96.8 + 10 = 106.8 um is 2,225 tracks, so the channel is exactly 10 um. The
+99.296 + 10 = 109.296 um is 2,277 tracks, so the channel is exactly 10 um. The
 east margin takes up the 8 nm by which the row starts past 25 um and is
 4.992 um.
 
@@ -1128,10 +1124,10 @@ The supplies enter only through bumps of VDD, VDD_DET and VSS, which are the
 grid's only feed points (``power.sources`` in the sign-off configuration).
 The bumps stand on a 50 um grid centred on the die. Every column carries a
 band of M9 straps that reaches 20.8 um to either side (Straps), and the grid
-has as many columns as keep every band on the die. (874.4 - 2 x 20.8) / 50
-leaves room for 16 pitches, so there are 17 columns, at x = 37.2 + 50c um
-(c = 0 to 16). The 4 rows, centred on the die's height, stand at
-y = 22 + 50r um (r = 0 to 3), 68 bumps in all. The bump in column c and row r
+has as many columns as keep every band on the die. (894.368 - 2 x 20.8) / 50
+leaves room for 17 pitches, so there are 18 columns, at x = 22.184 + 50c um
+(c = 0 to 17). The 4 rows, centred on the die's height, stand at
+y = 22 + 50r um (r = 0 to 3), 72 bumps in all. The bump in column c and row r
 carries element (c + r) mod 3 of the list VSS, VDD, VDD_DET. Every column
 therefore carries every net, and along every row and every column each net
 has every third bump.
@@ -1145,19 +1141,19 @@ Row    y (um)    c mod 3 = 0     c mod 3 = 1     c mod 3 = 2
 3      172       VSS             VDD             VDD_DET
 =====  ========  ==============  ==============  ==============
 
-This gives 23 bumps of VDD, 23 of VSS and 22 of VDD_DET. The middle of every
-partition (x = 73.408 + 106.8p um) lies at most 23.0 um from a bump column,
+This gives 24 bumps of each net. The middle of every partition
+(x = 74.656 + 109.296p um) lies at most 21.1 um from a bump column,
 and every column has bumps of VDD_DET and of VSS. With one net to a column,
 same-net columns would stand 150 um apart against the partitions' pitch of
-106.8 um, and some partitions would have no VDD_DET or no VSS column over
+109.296 um, and some partitions would have no VDD_DET or no VSS column over
 them.
 
 The four rows all lie over the partition row, 6.5 um from the south strip and
 7.5 um from the north strip. No bump lies over a strip. Along the end rows
 each strip has a VDD bump and a VSS bump every 150 um, and the middle rows'
-VDD and VSS bumps reach the strips through M9 (Straps). Column 0 stands over
-partition 0, 12.192 um east of its west edge, and its three west straps stand
-over the west block.
+VDD and VSS bumps reach the strips through M9 (Straps). Column 0 stands in
+the gap between the west block and partition 0, 2.824 um west of the
+partition, and its three west straps stand over the west block.
 
 The feed points of a bump are the points of the M9 straps of its net under its
 16 um pad: the five straps within 8 um of the column, each at the bump's
@@ -1168,9 +1164,9 @@ Straps
 
 * M8 runs east-west, in straps 2.0 um wide with 1.0 um spacing, the densest
   that the deck allows. Over the partition row the straps alternate VDD_DET
-  and VSS and run at least from x = 28.4 um to 858.0 um, across the
+  and VSS and run at least from x = 25.4 um to 893.0 um, across the
   channels, that is, from the first strap of column 0 that lies wholly over
-  the row to the outermost strap of column 16. Over the strips and the west
+  the row to the outermost strap of column 17. Over the strips and the west
   block they alternate VDD and VSS.
 * M9 runs north-south, in straps 1.6 um wide. Around each bump column stand
   eleven straps at a pitch of 4.0 um, and one more stands midway between
@@ -1197,14 +1193,13 @@ Straps
   VSS bumps of the middle rows get the same bar. A bar is narrower than the
   straps to keep each crossing within the deck's M9 width limit.
 * Over the west block only VDD and VSS have M8. Column 0 has VDD, VSS and
-  VDD straps of the whole height over the block, and none at -4, -3 and +3
-  to +5. The power stage stands the three straps at offsets -5 to -3 where
-  they fit over the block, and otherwise moves them west by whole pitches
-  until they do. At offsets -4 and -3 they would lie east of the block, so
-  they stand at -7 to -5 (x = 9.2, 13.2 and 17.2 um). Column 0's row 1 VDD
+  VDD straps of the whole height over the block, and none at +3 to +5. The
+  power stage stands the three straps at offsets -5 to -3 where they fit
+  over the block, as they do (x = 2.184, 6.184 and 10.184 um), and otherwise
+  moves them west by whole pitches until they do. Column 0's row 1 VDD
   segments join the easternmost of them, a VDD strap, by a bar, and its row 2
   VDD_DET segments join the VDD_DET strap midway between columns 0 and 1
-  (x = 62.2 um) by another.
+  (x = 47.184 um) by another.
 * The VSS straps of both levels meet in M8 and M9, so the VSS of the
   partitions and that of the top are one net in metal.
 * The top reaches each partition's M6 supply pins with M7 stubs from its M8
