@@ -6,3 +6,6 @@ set final_hold_margin 4
 
 # Setup slack in ps that no swap may take a path below
 set final_setup_floor 10
+
+# Slew limit in ps on every pin, the kit's limit on every cell input
+set final_slew_limit 320
