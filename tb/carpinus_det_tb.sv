@@ -233,6 +233,7 @@ module carpinus_det_tb;
   longint inst_first_count [MAX_INSTANCES];
   real    inst_first_ns [MAX_INSTANCES];
   longint inst_last_cycle [MAX_INSTANCES];
+  longint inst_first_sample [MAX_INSTANCES];
   longint inst_last_sample [MAX_INSTANCES];
   real    inst_last_ns [MAX_INSTANCES];
   int     tag_inst [TAGS];
@@ -264,6 +265,7 @@ module carpinus_det_tb;
     inst_first_count[i] = 0;
     inst_first_ns[i] = 0.0;
     inst_last_cycle[i] = -1;
+    inst_first_sample[i] = -1;
     inst_last_sample[i] = -1;
     inst_last_ns[i] = 0.0;
     tag_inst[tag] = i;
@@ -577,6 +579,7 @@ module carpinus_det_tb;
     lane = src_lane;
     lib = (lane >= 0 && lane_beat[lane] == 0) ? lane_lib[lane] : -1;
     i = model_beat(src_beat, lib);
+    if (i >= 0 && src_beat[62]) inst_first_sample[i] = cycle;
     if (i >= 0 && src_beat[63]) inst_last_sample[i] = cycle;
     samples_in++;
     last_sample_cycle = cycle;
@@ -1194,6 +1197,26 @@ module carpinus_det_tb;
     note($sformatf("stalls: %0d sectors and %0d LLR beats matched the reference across %0d stalls", sectors_whole, llr_beats, periods));
   endtask
 
+  // Check how long the first LLR beat of a sector on an idle engine takes through its partition. The bench sees
+  // only the top's ports, so it takes off the fan-out's 3 cycles to the partition's smp_valid and the collector's
+  // 5 cycles from its llr_valid, both fixed while the first beat needs no credit and llr_ready stays high.
+  localparam int FAN_OUT_CYCLES = 3;
+  localparam int COLLECT_CYCLES = 5;
+
+  task automatic check_first_llr(input int lib, input string name, input int expected);
+    int i;
+    int figure;
+    i = lib_last_inst[lib];
+    if (i < 0 || inst_first_sample[i] < 0 || inst_first_cycle[i] < 0) fail($sformatf("bench: library sector %0d gave no LLR beat to time", lib));
+    figure = int'(inst_first_cycle[i] - COLLECT_CYCLES - (inst_first_sample[i] + FAN_OUT_CYCLES));
+    note($sformatf("drain: the first LLR beat of library sector %0d (%0d bits) left engine %0d %0d cycles after its first sample beat reached it",
+                   lib, 8 * lib_beats[lib], inst_engine[i], figure));
+    $display("FIGURE %s %0d", name, figure);
+    if (figure != expected)
+      fail($sformatf("the first LLR beat of library sector %0d (%0d bits) left its partition %0d cycles after the first sample beat reached it, not %0d",
+                     lib, 8 * lib_beats[lib], figure, expected));
+  endtask
+
   int drain_libs [ENGINES] = '{27, 28, 29, 24, 26, 40, 39, 38};
 
   // Pairs of sectors for engine 0. The sector ahead has 8, 104 or 32 valid bits in its last window, and the
@@ -1231,6 +1254,10 @@ module carpinus_det_tb;
       behind = lib_last_inst[late_behind[k]];
       if (behind == earlier || inst_sent[behind] != late_beats[k] || inst_engine[behind] != 0 || inst_engine[ahead] != 0)
         fail($sformatf("bench: library sector %0d did not stand on engine 0 with %0d beats behind library sector %0d", late_behind[k], late_beats[k], late_ahead[k]));
+
+      // Time the first sector, which met an idle engine with a full first window
+      if (k == 0) check_first_llr(late_ahead[0], "first_llr_cycles_full", 542);
+
       if (inst_got[ahead] != lib_beats[late_ahead[k]])
         fail($sformatf("library sector %0d gave %0d of %0d LLR beats in the 1,100 cycles after its last sample beat, with %0d beats of the next sector in its engine and the rest late",
                        late_ahead[k], inst_got[ahead], lib_beats[late_ahead[k]], late_beats[k]));
@@ -1248,6 +1275,10 @@ module carpinus_det_tb;
     pc_ack_ns = 100;
     power_up();
     load_weights(8, 15);
+    note("drain: an 8-bit sector alone on engine 0, llr_ready high");
+    lane_push(0, 38);
+    wait_done(5000.0, "drain, 8-bit sector");
+    check_first_llr(38, "first_llr_cycles_short", 422);
     late_samples();
     note("drain: one sector per engine, then no traffic; every LLR within 1,100 cycles of the last sample beat");
     for (int e = 0; e < ENGINES; e++) lane_push(e, drain_libs[e]);
