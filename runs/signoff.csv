@@ -18,19 +18,21 @@ carpinus_det,synth_cells,18122
 carpinus_det,timed_endpoints,27455
 carpinus_det,wire_length_um,322117
 det_part,bench_cycles,97371
+det_part,bench_first_llr_cycles_full,542
+det_part,bench_first_llr_cycles_short,422
 det_part,bench_llr_per_kcycle,7979
 det_part,bench_llr_per_kcycle_staggered,7941
 det_part,bench_window_from_ns,3402.2
 det_part,bench_window_to_ns,43492.6
-det_part,cell_area_um2,4376.9
-det_part,core_area_um2,15301
-det_part,die_area_um2,15875.2
+det_part,cell_area_um2,4559.18
+det_part,core_area_um2,15702.7
+det_part,die_area_um2,16284.5
 det_part,excepted_endpoints,0
 det_part,exceptions,5
-det_part,hold_slack_ns,0.006097
+det_part,hold_slack_ns,0.004111
 det_part,period_ns,1.111
-det_part,power_mw,41.0037
-det_part,setup_slack_ns,0.080824
-det_part,synth_cells,27421
-det_part,timed_endpoints,30865
-det_part,wire_length_um,191579
+det_part,power_mw,41.3572
+det_part,setup_slack_ns,0.090449
+det_part,synth_cells,28570
+det_part,timed_endpoints,33223
+det_part,wire_length_um,191150
