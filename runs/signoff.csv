@@ -1,22 +1,24 @@
 name,figure,value
 carpinus_det,bench_cycles,97371
+carpinus_det,bench_first_llr_cycles_full,542
+carpinus_det,bench_first_llr_cycles_short,422
 carpinus_det,bench_llr_per_kcycle,7979
 carpinus_det,bench_llr_per_kcycle_staggered,7941
 carpinus_det,bench_window_from_ns,3402.2
 carpinus_det,bench_window_to_ns,43492.6
-carpinus_det,cell_area_um2,3069.72
-carpinus_det,core_area_um2,169033
-carpinus_det,die_area_um2,169634
-carpinus_det,excepted_endpoints,784
+carpinus_det,cell_area_um2,3096.06
+carpinus_det,core_area_um2,172895
+carpinus_det,die_area_um2,173507
+carpinus_det,excepted_endpoints,778
 carpinus_det,exceptions,15
-carpinus_det,hold_slack_ns,0.002883
+carpinus_det,hold_slack_ns,0.00585
 carpinus_det,max_delays_ns,13.111
 carpinus_det,period_ns,1.111
-carpinus_det,power_mw,339.732
-carpinus_det,setup_slack_ns,0.068142
-carpinus_det,synth_cells,18122
+carpinus_det,power_mw,342.678
+carpinus_det,setup_slack_ns,0.060401
+carpinus_det,synth_cells,18075
 carpinus_det,timed_endpoints,27455
-carpinus_det,wire_length_um,322117
+carpinus_det,wire_length_um,333838
 det_part,bench_cycles,97371
 det_part,bench_first_llr_cycles_full,542
 det_part,bench_first_llr_cycles_short,422
