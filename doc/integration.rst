@@ -124,7 +124,7 @@ partition's isolation register, gated by ``test_mode``. The strategies map
 onto the 69 clamp gates of each partition that the netlist already holds,
 and add no cells. The clamps are ``AND2x2_ASAP7_75t_R`` as synthesized, and
 the UPF names every drive of the AND2 in both of the top's Vt flavours,
-because slew repair sizes the clamps of long nets. In runs R2 and R3 the two
+because slew repair sizes the clamps of long nets. In runs R2 to R4 the two
 ``scan_out`` clamps of ``u_part_2`` to ``u_part_7`` are ``AND2x4`` or
 ``AND2x6``.
 
@@ -250,20 +250,20 @@ The table below gives the insertion delay of each clock port, that is, the
 mean clock arrival at the block's port registers as sign-off measures it.
 The port budgets count from this arrival, so balance the registers on your
 side of each interface to the clock at the port plus this delay. Release
-1.1's run R3 built the same layout as run T14, and R3's sign-off measured
-the table, as T14's did. The port registers of each clock stood within 14.6 ps of their mean
-at every corner. Release 1.0's run R2 gave 709.0 ps, 533.2 ps and 430.6 ps for
-``clk_det`` and 80.9 ps, 59.1 ps and 47.3 ps for ``hclk``.
+1.2's run R4 measured the table. The port registers of each clock stood
+within 10.8 ps of their mean at every corner. Release 1.1's run R3 gave
+656.0 ps, 493.8 ps and 398.6 ps for ``clk_det`` and 82.2 ps, 60.2 ps and
+48.2 ps for ``hclk``.
 
 ===========  ================  ======  ===============
 Port         Corner            Run     Insertion delay
 ===========  ================  ======  ===============
-``clk_det``  slow (SS)         T14     656.0 ps
-``clk_det``  typical (TT)      T14     493.8 ps
-``clk_det``  fast (FF)         T14     398.6 ps
-``hclk``     slow (SS)         T14     82.2 ps
-``hclk``     typical (TT)      T14     60.2 ps
-``hclk``     fast (FF)         T14     48.2 ps
+``clk_det``  slow (SS)         R4      647.9 ps
+``clk_det``  typical (TT)      R4      492.7 ps
+``clk_det``  fast (FF)         R4      401.7 ps
+``hclk``     slow (SS)         R4      81.5 ps
+``hclk``     typical (TT)      R4      59.6 ps
+``hclk``     fast (FF)         R4      47.8 ps
 ===========  ================  ======  ===============
 
 The timing views give each clock pin the earliest and latest clock arrival
@@ -273,8 +273,9 @@ that reads them as the block's insertion delay therefore balances your
 registers to the port registers. The registers inside the partitions never
 meet your logic, so the views leave them out. Balance to the rise values,
 because the port registers take the rising edge. The fall values of
-``clk_det`` stand about 75 ps higher at SS in runs T14 and R3 (rise 628.8 ps to
-666.7 ps, fall 703.2 ps to 744.6 ps; R2: rise 680.6 ps to 719.6 ps).
+``clk_det`` stand about 75 ps higher at SS in run R4 (rise 619.8 ps to
+656.8 ps, fall 686.8 ps to 737.5 ps; R3: rise 628.8 ps to 666.7 ps, fall
+703.2 ps to 744.6 ps).
 
 Resets
 ======
@@ -385,15 +386,15 @@ starts (Power control).
 ==============  =======  =========================================  ======
 Chain           Clock    Flip-flops                                 Length
 ==============  =======  =========================================  ======
-``2p``          clk_det  first chain of partition ``p`` (0 to 7)    2,341
-``2p + 1``      clk_det  second chain of partition ``p``            2,342
-16              clk_det  the top's clk_det flip-flops               4,019
+``2p``          clk_det  first chain of partition ``p`` (0 to 7)    2,536
+``2p + 1``      clk_det  second chain of partition ``p``            2,537
+16              clk_det  the top's clk_det flip-flops               4,021
 17              hclk     the top's hclk flip-flops                  149
 ==============  =======  =========================================  ======
 
-The lengths are those of release 1.1's run R3, whose netlists are the ones
-in the hand-off set, and the same as release 1.0's run R2. Chain 16 is the longest, so a full load takes 4,019 shift
-cycles (40.2 us at 100 MHz). The tester budget of the scan ports is in the
+The lengths are those of release 1.2's run R4, whose netlists are the ones
+in the hand-off set. Chain 16 is the longest, so a full load takes 4,021
+shift cycles (40.2 us at 100 MHz). The tester budget of the scan ports is in the
 Port budgets table.
 
 Firmware
@@ -459,16 +460,14 @@ typical-only, and three kinds of figure rest on them.
 * IR drop. The drops are computed from that power, so they are estimates as
   well.
 
-The figures below are those of runs T14 (the top) and P7 (the partition),
-whose layouts release 1.1's run R3 built again; R3's sign-off gave the same
-figures. Release 1.0's run R2 gave
-341.7 mW and 41.23 mW.
+The figures below are those of release 1.2's run R4. Release 1.1's run R3
+gave 339.7 mW and 41.00 mW.
 
 =========================  ====  ====================================  =====
 Figure                     Run   Value (estimate)                      Limit
 =========================  ====  ====================================  =====
-workload power, block      T14   339.7 mW
-workload power, partition  P7    41.00 mW
-IR drop, top               T14   VDD 1.07%, VSS 1.32%, VDD_DET 1.33%   1.6%
-IR drop, partition         P7    0.43%                                 0.8%
+workload power, block      R4    342.7 mW
+workload power, partition  R4    41.36 mW
+IR drop, top               R4    VDD 1.12%, VSS 1.31%, VDD_DET 1.28%   1.6%
+IR drop, partition         R4    0.49%                                 0.8%
 =========================  ====  ====================================  =====

@@ -905,8 +905,7 @@ stands 1.08 um inside the outline on every side. The height stays at 164 um,
 which gives 599 rows of 0.27 um, and so 15,745 um2 needs 97.4 um of sites.
 The outline is 99.296 um by 164 um (16,284.5 um2), whose core of 599 rows of
 1,798 sites (0.054 um) holds 15,702.7 um2. The same areas then fill 53.1% of
-it. The cell area is only approximately the same on the wider outline,
-because the repair and the hold cells follow the new placement. The cell
+it, and run R4's routed partition fills 53.10%. The cell
 report of the routed partition (``make cell-report``) fails outside 52.5% to
 53.5%. The width and a 10 um channel give a pitch of 109.296 um, which is a
 multiple of 48 nm, so the partitions stay on the top's M5 tracks with
@@ -935,26 +934,25 @@ Size of the built design
 
 The plan counted 231,000 placed cells, 27,000 in each partition and 15,000
 at the top. The cell report (``make cell-report``) counts the placed cells
-of each level by origin. Run P7's partition and run T14's top, on the hold
-fixes of this release (Hold buffers and power), whose layouts release 1.1's
-run R3 built again, give:
+of each level by origin. Release 1.2's run R4 gives:
 
 =========================  ==========  ========  ===================
 Origin                     Partition   Top       Die (8 partitions
                                                  and the top)
 =========================  ==========  ========  ===================
-synthesized cells          25,785      17,019    223,299
+synthesized cells          26,735      16,987    230,867
 taps and end cells         1,925       3,305     18,705
-clock tree                 1,195       539       10,099
-hold buffers               169         217       1,569
-timing and slew repair     1,216       2,555     12,283
-total                      30,290      23,635    265,955
+clock tree                 1,303       531       10,955
+hold buffers               201         193       1,801
+timing and slew repair     1,152       2,704     11,920
+total                      31,316      23,720    274,248
 =========================  ==========  ========  ===================
 
-Release 1.0's run R2 placed 34,069 cells in each partition and 24,632 at the
-top, 297,184 in all, of which 34,352 were hold buffers, mostly on the SRAM
-inputs and on the scan paths between neighbouring flip-flops (run P5's
-record). The synthesized cells are 3.3% below the plan. The count goes by
+Release 1.1's run R3 placed 30,290 cells in each partition and 23,635 at the
+top, 265,955 in all, and release 1.0's run R2 34,069, 24,632 and 297,184, of
+which 34,352 were hold buffers, mostly on the SRAM inputs and on the scan
+paths between neighbouring flip-flops (run P5's record). The synthesized
+cells are 0.1% below the plan. The count goes by
 the names that each tool gives the cells it adds, by the leaf name of cells
 that a tool puts inside one of the top's modules, and every other cell
 counts as synthesized.
@@ -1358,31 +1356,39 @@ the array, against 102.2 mW of logic in all (8 x 11.30 mW and the top's
 measured 0.03 mW a partition that its longer chains and unmirrored placement
 add back, so the breakdown supports a reduction of about 2.0 mW.
 
-=================================  =================  =========  ===========  =======
-Target                             Limit              R2         Measured     Run
-=================================  =================  =========  ===========  =======
-hold cells in a partition          at most 2,000      4,163      169          P7, R3
-hold cells at the top              fewer than 454     1,048      217          T14, R3
-partition utilization after        53% +/- 0.5        53.02%     53.30%       P7, R3
+=================================  =================  =========  =========  =========
+Target                             Limit              R2         R3         R4
+=================================  =================  =========  =========  =========
+hold cells in a partition          at most 2,000      4,163      169        201
+hold cells at the top              fewer than 454     1,048      217        193
+partition utilization after        53% +/- 0.5        53.02%     53.30%     53.10%
 routing
-setup at SS, partition             at least +50 ps    +90.5 ps   +80.8 ps     P7, R3
-setup at SS, top                   at least +50 ps    +55.6 ps   +68.1 ps     T14, R3
-array workload power (estimate)    below 341.7 mW     341.7 mW   339.7 mW     T14, R3
-array logic power (estimate)       1.8 mW below R2's  102.2 mW   100.2 mW     T14, R3
-=================================  =================  =========  ===========  =======
+setup at SS, partition             at least +50 ps    +90.5 ps   +80.8 ps   +90.4 ps
+setup at SS, top                   at least +50 ps    +55.6 ps   +68.1 ps   +60.4 ps
+array workload power (estimate)    below 341.7 mW     341.7 mW   339.7 mW   342.7 mW
+array logic power (estimate)       1.8 mW below R2's  102.2 mW   100.2 mW   102.7 mW
+=================================  =================  =========  =========  =========
 
-Release 1.1's run R3 built the same layouts again from an empty build folder
-and signed them off under the release bars (its record).
+Release 1.1's run R3 met every target. It built again the layouts of runs P7
+and T14 from an empty build folder and signed them off under the release
+bars (its record). Run P6 missed the setup target at +45.7 ps on one input
+path through a hold-delay cell (its record), and the setup margin of the
+hold-delay cells comes from it. R3 counted each partition at 41.004 mW and
+the top's own cells at 11.703 mW. Its logic, all but the SRAMs, drew
+100.24 mW, 1.97 mW below R2's 102.21 mW: 1.82 mW from the partitions and
+0.15 mW from the top, whose hold buffers drew 0.039 mW against R2's
+0.083 mW.
 
-Run P6 missed the setup target at +45.7 ps on one input path through a
-hold-delay cell (its record), and the setup margin of the hold-delay cells
-comes from it. Run P7 is the partition with that margin. Run T14 is the
-top on P7's views, with 145 hold cells after the tree and 72 on the routes.
-Both are signed off (their records). The array's figure counts each
-partition at P7's 41.004 mW and the top's own cells at 11.703 mW. Its logic,
-all but the SRAMs, draws 100.24 mW, 1.97 mW below R2's 102.21 mW: 1.82 mW
-from the partitions and 0.15 mW from the top, whose hold buffers draw
-0.039 mW against R2's 0.083 mW.
+Release 1.2's run R4 misses both power targets. Each partition draws
+41.357 mW, 0.353 mW more than in R3, and the top's own cells 11.822 mW,
+so the array draws 342.7 mW and its logic 102.72 mW, 0.51 mW above R2's.
+R4's partition holds the 384 registers and six clock gates that keep SRAM
+read data across a stall (Stalls), 108 more clock tree cells and 32 more
+hold cells than R3's, on an outline 2.5 um wider. By cell group (run R4's
+record), the partition's clock network adds 0.154 mW, its registers
+0.088 mW, the SRAMs' Liberty rows 0.057 mW and its other logic 0.049 mW, and
+the top's other logic along the 20 um longer die adds 0.148 mW. Every other
+target holds.
 
 Targets
 -------
