@@ -125,10 +125,11 @@ module det_power_seq (
   assign up_take = cmd_take && !cmd_down;
   assign down_take = cmd_take && cmd_down;
 
-  // Acknowledge without taking a request that was already high when the reset ended
+  // Acknowledge without taking a request seen in reset or still high when it ended
+  // The acknowledge follows the request in reset, so that a POWER_CMD write never waits for det_rst_n.
   always_ff @(posedge clk_det) begin
     if (!reset_n) begin
-      ack_q <= 1'b0;
+      ack_q <= request_det;
       armed_q <= 1'b0;
     end else begin
       if (cmd_new)

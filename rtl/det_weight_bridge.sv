@@ -65,9 +65,10 @@ module det_weight_bridge (
 
   assign take = request_det && !ack_q && gap_q == 4'd0;
 
+  // Acknowledge a word found in reset without taking it, so that a weight write never waits for det_rst_n
   always_ff @(posedge clk_det) begin
     if (!reset_n) begin
-      ack_q <= 1'b0;
+      ack_q <= request_det;
       gap_q <= 4'd0;
       word_valid_q <= 1'b0;
     end else begin
