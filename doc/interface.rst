@@ -125,7 +125,7 @@ Bit    Name               Meaning
 0      ``ON``             sequencer in ``ON``
 1      ``OFF``            sequencer in ``OFF`` (not in ``SETTLE``)
 2      ``CMD_PENDING``    a power command has been written and not
-                          yet taken
+                          yet acknowledged on clk_det
 3      ``PWR_REQ``        the sequencer's ``pwr_req`` register,
                           without the force of ``test_mode``
 8      ``DRAIN_TIMEOUT``  sticky: a drain ended by timeout
@@ -297,9 +297,17 @@ as follows.
 | cycle of the drain in one cycle                | ``DRAIN_TIMEOUT`` flag             |
 +------------------------------------------------+------------------------------------+
 | weight write held in wait states when          | ends OKAY once the previous word   |
-| ``det_rst_n`` asserts                          | is acknowledged, after the reset   |
-|                                                | if need be; its word reaches only  |
-|                                                | partitions in reset and is dropped |
+| ``det_rst_n`` asserts                          | is acknowledged, within the few    |
+|                                                | cycles of the handshake even while |
+|                                                | the reset lasts. Both words are    |
+|                                                | dropped                            |
++------------------------------------------------+------------------------------------+
+| ``POWER_CMD`` write while ``det_rst_n`` is low | ends as any other write, and the   |
+|                                                | command is acknowledged and        |
+|                                                | dropped. ``CMD_PENDING`` reads 1   |
+|                                                | for about four clk_det and four    |
+|                                                | hclk cycles, then 0, and the       |
+|                                                | sequencer stays in ``OFF``         |
 +------------------------------------------------+------------------------------------+
 | weight write near the sequencer's entry into   | decided by ``STATUS.ON`` as the    |
 | or exit from ``ON``                            | address phase finds it, two or     |

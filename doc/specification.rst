@@ -755,13 +755,15 @@ lengths above cover that synchronizer and the one cycle that clears every
 register. Every pipeline and handshake on clk_det is cleared by one cycle of
 reset, and each handshake with hclk recovers by itself:
 
-* After ``det_rst_n``, a command or weight word whose request is already high
-  is acknowledged. A power command so found is dropped, so the sequencer waits
-  for a new power-up command. A weight word so found is broadcast to
-  partitions that are in reset, which ignore it. A weight write that the
-  slave holds in wait states behind that word ends OKAY once the word has
-  been acknowledged, because its ERROR check was made in its address phase,
-  and its own word is dropped in the same way.
+* While ``det_rst_n`` holds the clk_det side in reset, each acknowledge
+  follows its request, so a command or weight word is acknowledged within
+  the handshake's few cycles and dropped, however long the reset lasts. A
+  request still high when the reset ends stays acknowledged and is dropped
+  too. A dropped power command leaves the sequencer in ``OFF`` until a new
+  power-up command. A weight write that the slave holds in wait states behind
+  a dropped word ends OKAY once that word is acknowledged, because its ERROR
+  check was made in its address phase, and its own word is dropped in the
+  same way. The acknowledge needs clk_det to run.
 * After ``hresetn``, a request in flight falls. A command or word that the
   clk_det side had already seen is carried out, and one it had not seen is
   lost. No reset creates a command.
