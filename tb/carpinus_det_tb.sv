@@ -1630,6 +1630,116 @@ module carpinus_det_tb;
     note("resets: llr_valid fell with smp_ready at the second edge, and no LLR beat left in reset");
   endtask
 
+  // det_rst_n held far longer than any handshake (2.0 us at the rated clk_det period)
+  localparam int LONG_RESET_CYCLES = 1800;
+
+  // A POWER_CMD write that meets no command in flight is not held. One behind a command waits for the four
+  // crossings of its handshake, at least 4 wait states, so a bound of 3 tells the two apart.
+  localparam int FREE_CMD_WAITS = 3;
+
+  // A command is taken about four cycles of each clock after its write (12.4 ns). A late synchronizer edge
+  // on each side and the STATUS read itself stay inside 32 ns.
+  localparam real CMD_TAKEN_NS = 32.0;
+
+  real hclk_edge_ns = 0.0;
+
+  always @(posedge hclk) hclk_edge_ns = $realtime;
+
+  // Poll STATUS until CMD_PENDING reads 0; returns the time from the end of the write, or -1 past the bound
+  task automatic time_cmd_taken(input real written_ns, output real taken_ns);
+    logic [31:0] status;
+    forever begin
+      read_status(status);
+      if (!status[ST_CMD_PENDING]) begin
+        taken_ns = $realtime - written_ns;
+        return;
+      end
+      if ($realtime - written_ns > CMD_TAKEN_NS) begin
+        taken_ns = -1.0;
+        return;
+      end
+    end
+  endtask
+
+  // Power-up given up while det_rst_n holds the array off
+  task automatic give_up_in_reset();
+    logic [31:0] status;
+    int     up_waits;
+    int     down_waits;
+    longint fall;
+    longint up_end;
+    longint down_start;
+    longint down_end;
+    real    up_taken_ns;
+    real    down_taken_ns;
+    string  late_up;
+    note($sformatf("resets: det_rst_n low for %0d cycles with the array off; POWER_CMD UP 20 cycles in, DOWN 450 cycles later",
+                   LONG_RESET_CYCLES));
+    power_down(1'b0, 5000.0);
+    if (pwr_ack !== 1'b0 || pwr_good !== 1'b0) wait (pwr_ack === 1'b0 && pwr_good === 1'b0);
+    wait_det(20);
+    pwr_req_low_expected = 1'b1;
+    late_up = "";
+    after_clk_det();
+    fall = cycle;
+    fork
+      det_reset_pulse(LONG_RESET_CYCLES, 1'b0);
+      begin
+        repeat (20) after_clk_det();
+        ahb_write_waits(POWER_CMD_ADDR, CMD_UP, up_waits);
+        up_end = cycle;
+        read_status(status);
+        if (!status[ST_OFF] || status[ST_ON] || status[ST_PWR_REQ])
+          fail($sformatf("STATUS 0x%03h right after POWER_CMD UP in det_rst_n; expected OFF", status));
+        note($sformatf("resets: POWER_CMD UP ended %0d cycles into det_rst_n after %0d wait states, STATUS 0x%03h",
+                       up_end - fall, up_waits, status));
+        if (up_waits > FREE_CMD_WAITS)
+          fail($sformatf("POWER_CMD UP written in det_rst_n with nothing in flight was held for %0d wait states; at most %0d are allowed",
+                         up_waits, FREE_CMD_WAITS));
+
+        // Report a late CMD_PENDING only after the DOWN write, so that the log also shows how long that write is held
+        time_cmd_taken($realtime, up_taken_ns);
+        if (up_taken_ns < 0.0) begin
+          late_up = $sformatf("CMD_PENDING still read 1 %.0f ns after POWER_CMD UP in det_rst_n", CMD_TAKEN_NS);
+          note($sformatf("resets: %s", late_up));
+        end else begin
+          note($sformatf("resets: CMD_PENDING read 0 %.1f ns after POWER_CMD UP", up_taken_ns));
+        end
+        if (!det_low) fail("bench: det_rst_n rose before CMD_PENDING was judged after POWER_CMD UP");
+
+        wait_cycle(up_end + 450);
+        down_start = cycle;
+        ahb_write_waits(POWER_CMD_ADDR, CMD_DOWN, down_waits);
+        down_end = cycle;
+        if (down_waits > FREE_CMD_WAITS || !det_low)
+          fail($sformatf("POWER_CMD DOWN written %0d cycles into a %0d-cycle det_rst_n was held for %0d wait states (%0d clk_det cycles) and ended %s; at most %0d are allowed",
+                         down_start - fall, LONG_RESET_CYCLES, down_waits, down_end - down_start,
+                         either(det_low, "in the reset", $sformatf("%0d cycles after det_rst_n rose", down_end - det_rise_cycle)),
+                         FREE_CMD_WAITS));
+        if (late_up != "") fail(late_up);
+        time_cmd_taken($realtime, down_taken_ns);
+        if (down_taken_ns < 0.0) fail($sformatf("CMD_PENDING still read 1 %.0f ns after POWER_CMD DOWN in det_rst_n", CMD_TAKEN_NS));
+        if (!det_low) fail("bench: det_rst_n rose before CMD_PENDING was judged after POWER_CMD DOWN");
+        note($sformatf("resets: POWER_CMD DOWN ended %0d cycles into det_rst_n after %0d wait states, CMD_PENDING 0 after %.1f ns",
+                       down_end - fall, down_waits, down_taken_ns));
+      end
+    join
+
+    // Hold the array off well past the reset
+    wait_det(100);
+    read_status(status);
+    if (status != 32'h2) fail($sformatf("STATUS 0x%03h 100 cycles after det_rst_n rose behind a dropped power-up; expected OFF alone", status));
+    wait_det(2000);
+    read_status(status);
+    if (status != 32'h2) fail($sformatf("STATUS 0x%03h 2,100 cycles after det_rst_n rose behind a dropped power-up; expected OFF alone", status));
+    pwr_req_low_expected = 1'b0;
+    note("resets: the power-up found in det_rst_n was dropped; OFF and pwr_req low for 2,100 cycles after the reset");
+
+    power_up();
+    load_weights(8, 12);
+    one_per_engine_pool("after the power-up given up in det_rst_n");
+  endtask
+
   // Each reset alone and together, in mid-traffic and from random states
   task automatic test_resets();
     logic [31:0] status;
@@ -1731,6 +1841,99 @@ module carpinus_det_tb;
     if (pwr_req !== 1'b0) fail("pwr_req high after both resets");
     power_up();
     read_status(status);
+    give_up_in_reset();
+  endtask
+
+  // Weight words reloaded while det_rst_n falls, and the bounds that the writes keep
+  localparam int RELOAD_SET = 10;
+  localparam int RELOAD_POINTS = 13;
+
+  // A weight write waits out the 16-cycle spacing behind the word ahead (9 hclk cycles) and then that word's
+  // acknowledge, which falls about four cycles of each clock later (7 hclk cycles).
+  localparam int RELOAD_WAITS = 16;
+
+  int reload_longest = 0;
+  int reload_okay = 0;
+  int reload_refused = 0;
+  int reload_either = 0;
+  int reload_across = 0;
+
+  // One set written back to back from an address phase at this edge, det_rst_n falling offset cycles later
+  task automatic reset_in_reload(input int offset, input real stretch_ns);
+    logic [31:0] rdata;
+    real   begun_ns [16];
+    real   ended_ns [16];
+    int    held [16];
+    bit    refused [16];
+    real   fall_ns;
+    real   rise_ns;
+    real   phase_ns;
+    real   gone_ns;
+    int    longest;
+    int    okay;
+    int    word;
+    string pattern;
+    string across;
+    if (det_view != DET_ON) power_up();
+
+    // Shift hclk against clk_det before the reload starts
+    hclk_stretch_ns = stretch_ns;
+    after_hclk();
+    after_hclk();
+    fork
+      begin
+        for (int w = 0; w < 16; w++) begin
+          if (w > 0) after_hclk();
+          word = 16 * RELOAD_SET + w;
+          begun_ns[w] = $realtime;
+          ahb_transfer(1'b1, WEIGHT_ADDR + 12'(4 * word), 3'd2, ~weight_mem[word], rdata, refused[w], held[w]);
+          ended_ns[w] = $realtime;
+        end
+      end
+      begin
+        repeat (offset) after_clk_det();
+        fall_ns = $realtime;
+        phase_ns = fall_ns - hclk_edge_ns;
+        det_reset_pulse(LONG_RESET_CYCLES, 1'b0);
+        rise_ns = $realtime;
+      end
+    join
+    det_view = DET_OFF;
+
+    // STATUS.ON reads 0 in address phases from 3 clk_det and 3 hclk edges after the fall; allow one more of each
+    gone_ns = fall_ns + 4.0 * det_period_ns + 8.0;
+    longest = 0;
+    okay = 0;
+    pattern = "";
+    across = "no write in wait states at the fall";
+    for (int w = 0; w < 16; w++) begin
+      if (held[w] > RELOAD_WAITS || ended_ns[w] > rise_ns)
+        fail($sformatf("weight write %0d of set %0d, begun %0d cycles %s det_rst_n fell, was held for %0d wait states (%0d clk_det cycles) and ended %s; at most %0d are allowed",
+                       w, RELOAD_SET, int'($floor((begun_ns[w] > fall_ns ? begun_ns[w] - fall_ns : fall_ns - begun_ns[w]) / det_period_ns)),
+                       either(begun_ns[w] > fall_ns, "after", "before"), held[w], int'((ended_ns[w] - begun_ns[w]) / det_period_ns),
+                       either(ended_ns[w] > rise_ns, $sformatf("%.1f ns after det_rst_n rose", ended_ns[w] - rise_ns), "in the reset"),
+                       RELOAD_WAITS));
+      if (begun_ns[w] < fall_ns && refused[w])
+        fail($sformatf("weight write %0d of set %0d got ERROR, though its address phase began before det_rst_n fell with STATUS.ON at 1", w, RELOAD_SET));
+      if (begun_ns[w] >= gone_ns && !refused[w])
+        fail($sformatf("weight write %0d of set %0d got OKAY, though its address phase began %.1f ns after det_rst_n fell, when STATUS.ON reads 0",
+                       w, RELOAD_SET, begun_ns[w] - fall_ns));
+      if (held[w] > longest) longest = held[w];
+      if (!refused[w]) okay++;
+      if (begun_ns[w] >= fall_ns && begun_ns[w] < gone_ns) reload_either++;
+      if (begun_ns[w] < fall_ns && ended_ns[w] > fall_ns + 2.05 && held[w] > 0) begin
+        across = $sformatf("write %0d in wait states at the fall, held %0d", w, held[w]);
+        reload_across++;
+      end
+      pattern = {pattern, either(refused[w], "e", "o")};
+    end
+    if (okay == 16 || okay == 0) fail($sformatf("bench: det_rst_n at offset %0d did not fall inside the reload", offset));
+    if (longest > reload_longest) reload_longest = longest;
+    reload_okay += okay;
+    reload_refused += 16 - okay;
+    note($sformatf("transfer resets: offset %2d, det_rst_n %.2f ns after an hclk edge: writes %s (o OKAY, e ERROR), %s, at most %0d wait states, the last ended %.0f ns into the reset",
+                   offset, phase_ns, pattern, across, longest, ended_ns[15] - fall_ns));
+    wait_status(ST_OFF, 1'b1, 500.0, "OFF after det_rst_n in a reload");
   endtask
 
   // Resets at each cycle offset of a weight-word transfer between the clocks
@@ -1806,6 +2009,23 @@ module carpinus_det_tb;
     lane_push(4, 39);
     lane_push(5, 40);
     wait_done(30000.0, "after the transfer resets");
+
+    note($sformatf("transfer resets: det_rst_n for %0d cycles, falling 20 to 80 cycles into a reload of set %0d, at %0d points",
+                   LONG_RESET_CYCLES, RELOAD_SET, RELOAD_POINTS));
+    for (int point = 0; point < RELOAD_POINTS; point++)
+      reset_in_reload(20 + 5 * point, 0.13 + 0.37 * (point % 5));
+    if (reload_across == 0) fail("bench: det_rst_n never fell while a weight write was in wait states");
+    note($sformatf("transfer resets: %0d writes OKAY and %0d ERROR, %0d begun while STATUS.ON could read either, %0d in wait states at the fall; at most %0d wait states, none past the reset",
+                   reload_okay, reload_refused, reload_either, reload_across, reload_longest));
+
+    note($sformatf("transfer resets: set %0d reloaded after the resets, sectors on sets 8 to 10 decoded", RELOAD_SET));
+    power_up();
+    load_weights(RELOAD_SET, RELOAD_SET);
+    lane_push(0, 29);
+    lane_push(1, 40);
+    lane_push(2, 27);
+    lane_push(3, 28);
+    wait_done(30000.0, "after the resets in a reload");
   endtask
 
   int sweep_hold = 1 << 30;
