@@ -83,9 +83,18 @@ foreach chain $scan_chains {
     set order [concat [band_order $west_north 0] [lsort -real -increasing -index 1 $north] \
         [lsort -real -decreasing -index 1 $south] [band_order $west_south 1]]
 
-    # Move a synchronizer first stage off the end of the chain
-    while {[string match $sync_first_stage [lindex $order end 0]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # Move the last flop that is no synchronizer first stage to the end of the chain
+    # Swapping the last two flops instead never ends where both are first stages.
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [string match $sync_first_stage [lindex $order $last 0]]} {
+        incr last -1
+    }
+    if {$last < 0} {
+        error "scan: every $clock flop is a synchronizer first stage"
+    }
+    if {$last < [llength $order] - 1} {
+        puts "scan: [lindex $order $last 0] moved to the end of the $clock chain, past [expr {[llength $order] - 1 - $last}] synchronizer first stages"
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
     lappend orders $order
 }
