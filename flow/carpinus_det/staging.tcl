@@ -168,7 +168,9 @@ set west_point [list [ord::microns_to_dbu [expr {$west_block / 2}]] $partition_t
 # those pins: the fan-out's data copies, the weight broadcast of each pair, the partition resets,
 # llr_ready, and the first registers of busy, smp_credit and the LLR stream. The rest are found by
 # name: the fan-out's valid bits stand with the data copy of their half, a chain register of pair k
-# between partitions 2k and 2k + 1, and a halfway register halfway along its run.
+# between partitions 2k and 2k + 1, and a halfway register halfway along its run. The sequencer's
+# run and isolation registers and the pwr_good synchronizer's output stage stand halfway too, since
+# each feeds both the state logic in the west block and a register at every partition in one cycle.
 set anchors {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -202,7 +204,8 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^u_dispatch/credit_in_q\[(\d+)\]} $name -> index]} {
     set point [midpoint [part_pin $index smp_credit] $sample_port]
     set group {u_dispatch/credit_in_q[*]}
-  } elseif {[regexp {^u_power_seq/(first_enable|stop_req|sticky_clear|part_run|stop_ack_mid_q|sector_open_mid_q|fanout_empty_mid_q)\$} $name]} {
+  } elseif {[regexp {^u_power_seq/(first_enable|stop_req|sticky_clear|part_run|stop_ack_mid_q|sector_open_mid_q|fanout_empty_mid_q)\$} $name]
+            || [regexp {^u_power_seq/(u_sync_pwr_good/sync_out|isolate_q|run_q)\$} $name]} {
     set point [midpoint $west_point $sample_port]
     set group {u_power_seq halfway registers}
   }
@@ -262,7 +265,8 @@ proc remove_dead {net} {
 # Synthesis merges the identical input logic of duplicated registers (the eight isolation and reset
 # registers, and the fan-out's two copies), so one net would run the whole row in the cycle, after
 # the reset's detour to the west block. Each copy then sits beside its register, and only flop
-# outputs run the long way.
+# outputs run the long way. The copies reach five gates deep, which takes in the synchronizers'
+# output inverters behind the isolation registers' inverter and buffers.
 set shared {}
 foreach anchor $anchors {
   set inst [lindex $anchor 0]
@@ -275,7 +279,7 @@ dict for {net registers} $shared {
     set tag "for_[regsub -all {[^A-Za-z0-9]+} [lindex [split [$inst getName] /] end] _]"
     set data [[$inst findITerm D] getNet]
     [$inst findITerm D] disconnect
-    [$inst findITerm D] connect [clone_cone $data 4 $tag]
+    [$inst findITerm D] connect [clone_cone $data 5 $tag]
     incr cloned
   }
   remove_dead $net
