@@ -207,7 +207,35 @@ foreach net [$block getNets] {
 puts "Hold buffers: $opened more nets left without wires by global routing, to route again"
 set violations 0
 if {[dict size $touched]} {
-    detailed_route -output_drc $reports/5_5_route_drc_$top_corners.rpt -verbose 1
+    # Route again every net of a cell whose pin lost its access point (DRT-1231), and try again.
+    # In run R5 the fast session stopped so on a scan input of an untouched register.
+    set retries 0
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/5_5_route_drc_$top_corners.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin] || [incr retries] > 5} {
+            error $message
+        }
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "hold buffers: no cell found for pin $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set touched [$net getName] $net
+        }
+        puts "Hold buffers: $pin has no access point, so the nets of [$inst getName] are routed again"
+    }
     set violations [detailed_route_num_drvs]
     puts "Hold buffers: detailed routing left $violations violations"
 }
