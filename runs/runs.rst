@@ -44,6 +44,7 @@ T15    carpinus_det  global rte   -79.1 ps       -473.5 ps   -13.1 ps    0      
 T16    carpinus_det  repeat       n/a            n/a         n/a         n/a       n/a    n/a         t16_carpinus_det_gr_repeat.rst
 R3     both          release      +68.1 ps       0           +2.9 ps     0         0      3,070 um2   r3_release.rst
 R4     both          release      +60.4 ps       0           +5.9 ps     0         0      3,096 um2   r4_release.rst
+R5     both          release      not read       not read    not read    not read  104    n/a         r5_release.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.
@@ -52,6 +53,8 @@ T5's slacks are the flow's own final report, before the clock balance stage exis
 R1's and R2's slacks and cell area are the top's; their partition has P5's figures. R3's are the
 top's too; its partition has P7's figures. R4's are the top's; its partition gives setup +90.4 ps,
 hold +4.1 ps and 4,559 um2 of cells.
+R5's partition is R4's, built again from an empty folder; its top stopped in the hold buffer stage with
+104 routing violations, so no top figure was read.
 T3's slacks are the flow's own after repair at global routing, on the RTL of commit aa2a39b.
 I1 and I2 changed only the top's grid; their figures are IR drop estimates, in their records.
 

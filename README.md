@@ -17,6 +17,8 @@ What changed since 1.1 mends five defects at the ports, each with a test that fa
 
 The kept read data add 190 um2 of synthesized cells to each partition, which is widened from 96.8 um to 99.296 um to stay at 53% routed utilization (53.10%). The die grows to 894.368 um by 194 um (173,507 um2, 4.61:1), with 18 bump columns. The partition's routed hold stage also swaps a driver to a faster flavour where the routes leave a pin over the slew limit. The first LLR beat still leaves 542 and 422 cycles after the first sample beat (the drain run now measures both), and the throughput is unchanged. The array draws 342.7 mW, 3.0 mW more than release 1.1, which misses release 1.1's power targets (the specification's Hold buffers and power section).
 
+Since release 1.2, a `POWER_CMD` or weight write that meets `det_rst_n` ends within the handshake's few cycles, however long the reset lasts: the acknowledge registers of the power sequencer and the weight bridge follow their requests while the clk_det side is in reset, and the command or word is dropped (the specification's Resets section, commit a244d17). The resets and xfer_resets runs test it at both levels, and fail on release 1.2's RTL. **The top on this RTL is not yet laid out clean or signed off.** Run R5 built the partition from an empty folder, identical to R4's, and signed it off under the release bars (SIGNOFF PASS det_part, 29 passed), but the top's flow stopped in its hold buffer stage with 104 routing violations (run R5's record). Until a top on the current RTL is signed off, release 1.2 is the latest release, and the figures below are its own, apart from the bench figures, which the current RTL gives unchanged.
+
 **Release 1.1 is commit 2081bc4** (tag `release-1.1`, run R3) and **release 1.0 is commit 924e0cd** (tag `release-1.0`, run R2). Both stay buildable from their tags; R4 built neither again. What repeats on this machine (runs R3 and T16): every database of the partition, and the top's up to the tree. The top's databases from global routing on differ as files from run to run, while its extracted parasitics and final products repeat. A build on another machine of the same kind gave other layouts for release 1.0 (run H2's record); one was not tried for 1.1 or 1.2.
 
 RTL freeze is at commit aa2a39b. Later RTL changes need a reason from a report, a review or a failing test.
@@ -62,9 +64,10 @@ The SRAM models are typical-only, so every SRAM-bound timing figure, and power a
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels, with the five port defects of release 1.1 mended; the self-checking testbench, with SRAM models that lose their read data as the kit's behavioural models do, and a test of each mended defect; constraints in all three modes, with the scan ports timed against the tester's budget in shift and `det_off` holding all 552 clamps; the partition on the 53% outline of 99.296 um by 164 um, from synthesis to GDS and its per-corner views, with 201 hold cells and no pin over the slew limit, signed off whole under the release bars (run R4); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the die of 894.368 um by 194 um to GDS with no pin over a slew limit, its row crossings on M7 and 193 hold cells, signed off whole under the release bars with all ten planted faults shown (run R4); release 1.2 at commit 2c940ce, release 1.1 at commit 2081bc4 and release 1.0 at commit 924e0cd; the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; one stage script for every stage that both levels run; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
+Closed: the specification, interface and integration notes; the bit-exact reference model and its cases; the full-size RTL of both levels, with the five port defects of release 1.1 and the reset-long bus hold of release 1.2 mended; the self-checking testbench, with SRAM models that lose their read data as the kit's behavioural models do, and a test of each mended defect; constraints in all three modes, with the scan ports timed against the tester's budget in shift and `det_off` holding all 552 clamps; the partition on the 53% outline of 99.296 um by 164 um, from synthesis to GDS and its per-corner views, with 201 hold cells and no pin over the slew limit, signed off whole under the release bars (run R4); the top's floorplan, bump map, grid, clock taps and scan stitching taken from the partition by query; the top on the die of 894.368 um by 194 um to GDS with no pin over a slew limit, its row crossings on M7 and 193 hold cells, signed off whole under the release bars with all ten planted faults shown (run R4); release 1.2 at commit 2c940ce, release 1.1 at commit 2081bc4 and release 1.0 at commit 924e0cd; the UPF with one isolation strategy a partition, and its own check; the hand-off set in one folder with its manifest and read-back, with the top's timing views giving each clock the arrival at the top's own registers as its clock tree path; `make signoff` and `make ci` as branches side by side; one stage script for every stage that both levels run; the project's own checks (scan shift through all 18 chains, four-state simulation of the RTL with random unpowered outputs and of the top netlist with unknown ones, flat timing with every boundary net annotated, LVS by supply, n-well taps at every level of the GDS, the cell and area report, the power intent check, the hand-off read-back), each with a `[[fault]]` entry that a release run plants.
 
 Open:
+- The top on the current RTL has no clean layout and no sign-off. In run R5 the top's staging of commit 61a6e12 took the setup slack at SS before the hold repair from -8.0 ps to +70.7 ps, but the fast session of the hold buffer stage first stopped with DRT-1231 on `u_weight_bridge/cfg_data[63]/SI`, and, with the retry of commit aa9c60e, ended detailed routing with 104 violations, 100 of them M1 and M2 spacing between the first clock nets below the taps and the rails, each beside a clock buffer and a dummy clock load. Their cause was not found. No `make signoff` from an empty build folder has finished since release 1.1's run R3, and no hand-off set was built for the current RTL.
 - The top's crossings of the partition row run on M7 in the channels and at the partitions' edges, never over a partition's middle (run T14's record). Their far ends read 115.6 ps to 237.9 ps on T14's routes. Global routing blocks the top routing layer, M7, over a macro whose obstructions reach M6, as the partition's do (run T15). A trial at global routing with M8 as the top layer, held free of signals, put 16 of 22 crossings over the partitions and took the clamp enables' estimated far ends from at most 318.2 ps to at most 163.0 ps, but read setup 16.4 ps lower and left one partition pin 0.46 ps over the slew limit. It is not in the flow, and was not routed in detail.
 - Resistance-aware global routing gave the top +69.2 ps at global routing on T12's tree, but the slew repair after it stopped with GRT-0183 (heap underflow in 3D maze routing) each time, so it is not in the flow (run T11's record).
 - The top's hold buffer stage routes again the nets of the cells beside each new or moved cell, since T12's first attempt stopped with DRT-1231 on an untouched scan input beside a new cell (commit d8b3f59), repairs slew ahead of setup, since a resize ahead of the slew repair stopped it with RSZ-0074 (commit e8e2bbb), and routes again every net that incremental global routing leaves without wires, since one threshold swap in T14's slow session left two nets open (commit 8302d34). T14's slow session ran with that script by hand on the fast session's database; R3 and R4 ran the whole stage by make. A setup repair ahead of incremental routing crashed in global routing's netlist callback.
@@ -78,6 +81,8 @@ Open:
 - Mutant survivors of the testbench. The clamp gates and the `test_mode` gating of the clamp enable cannot show there, because the partitions' RTL holds its outputs at 0 whenever it is isolated, the testbench may not reach inside the design, and the mutant runs simulate the design flattened. The four-state RTL simulation drives every partition output with random values while VDD_DET is off and fails on a clamp that stays open or a stuck `test_mode` gate (`make xcheck-rtl BAD=2` to `4`), and the netlist simulation does so with unknown values. The other survivors are an extra warm-up read in a bubble slot (caught only by the RTL's own SRAM assertion, which mutant runs leave out), bit 0 of the warm-up unit's last-index comparison (every sector is a whole number of 8-bit beats, so that index is always odd), the `busy` terms of the partition's input, window and network, which the drain's open-sector table and 16-cycle hold cover, the port-reset gate of `smp_credit`, whose credits the dispatcher ignores while the engine is reset, and the stall enables of the backward unit's data select and one reorder entry.
 - Release 1.2 misses release 1.1's power targets: the array draws 342.7 mW against a limit below 341.7 mW, and its logic 102.72 mW, 0.51 mW above release 1.0's where 1.8 mW below was the target (estimates on the typical-only SRAM models). Each partition draws 0.353 mW more than in release 1.1, mostly in its clock network (0.154 mW) and registers (0.088 mW), which hold the kept SRAM read data and 108 more tree cells, and the top's own cells 0.118 mW more along the longer die (the specification's Hold buffers and power section). No power repair was tried.
 - Limits of the new tests: the drain run holds a finished sector's last beats to 1,100 cycles after its last sample beat, looser than the specification's bound; the `test_mode` case of the ahb run checks the wait states, `STATUS` and the final OFF, but not the timing of `CMD_PENDING`; no test depends on the 64x256 model's lost read data; the first-LLR figures are timed on engine 0 alone, at the top's ports, less the 3 and 5 cycles of the fan-out and the collector, because the testbench may not reach inside the design. The drain bound of 1,000 + 128 (k - 1) cycles is derived in the specification and was not measured for its worst case, nor for a slot in which the warm-up unit keeps its window.
+- Limits of the tests of a write that meets `det_rst_n`: the resets run gives up a power-up at one hclk phase and one offset into the reset, and writes no command in the reset's last cycles, so a request still high as the reset ends is not tested there; the xfer_resets run steps the reset's fall by 5 cycles from 20 to 80 cycles into the reload, allows 16 wait states where 6 were seen, and accepts either response for a write begun in the 4 clk_det and 4 hclk cycles after the fall; the dropped words are not shown to be dropped while the reset lasts, since the reload after it overwrites them; and the reset lasts 2.0 us, not 20 us.
+- The partition's two scan stitching scripts (`flow/scripts/scan_chains.tcl` and `flow/scripts/scan_chains_by_leaf.tcl`) still move a synchronizer first stage off a chain's end by swapping the last two flops, which never ends where two first stages end the chain, as it did at the top before commit af80421. The partition's placement ends no chain so, and the scripts were left as they are, so that the partition stays run R4's layout.
 - The scan shift simulation is two-state and tests shift only, not capture; its isolation case holds the isolation registers by a force. No capture mode is constrained, so `scan_en` has no budget.
 
 ## Using the repository
