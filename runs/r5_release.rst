@@ -167,7 +167,13 @@ so they do not come from the retry. At three of the spots that were read
 (x = 2.3, 9.9 and 241.7 um) the failed database has a clock buffer of the
 tree (``clkbuf_4_2_0_hclk``, ``clkbuf_4_6_0_clknet_tap_west``,
 ``clkbuf_2_3__f_clknet_tap_south_1``) beside a dummy clock load of the tree
-builder (``clkload1``, ``clkload36``, ``clkload24``). Their cause was not found. The stage
+builder (``clkload1``, ``clkload36``, ``clkload24``). The four clock nets of
+the most violations that were read (``clknet_0_hclk``,
+``clknet_0_clknet_tap_west``, ``clknet_0_clknet_tap_north_6`` and
+``clknet_0_clknet_tap_south_2``) carry the tree builder's non-default rules
+(``CTS_NDR_0`` to ``CTS_NDR_5``), and no cell on them moved between the
+routed hold stage's database and the failed one. The stage's own detailed
+routing of the same top ended with 0 violations. Their cause was not found. The stage
 routes no clock net again, and the first run's fast session, on the old
 placement, ended with 0 violations.
 
