@@ -172,8 +172,8 @@ the most violations that were read (``clknet_0_hclk``,
 ``clknet_0_clknet_tap_west``, ``clknet_0_clknet_tap_north_6`` and
 ``clknet_0_clknet_tap_south_2``) carry the tree builder's non-default rules
 (``CTS_NDR_0`` to ``CTS_NDR_5``), and no cell on them moved between the
-routed hold stage's database and the failed one. The stage's own detailed
-routing of the same top ended with 0 violations. Their cause was not found. The stage
+routed hold stage's database and the failed one. The top's detailed
+routing stage of the same run ended with 0 violations. Their cause was not found. The stage
 routes no clock net again, and the first run's fast session, on the old
 placement, ended with 0 violations.
 
