@@ -207,6 +207,20 @@ foreach net [$block getNets] {
 puts "Hold buffers: $opened more nets left without wires by global routing, to route again"
 set violations 0
 if {[dict size $touched]} {
+    # Lift the tree builder's rules off the clock nets that keep their wires, and put them back
+    # after routing. The router reads a routed net's tapered ends at its pins without the taper, so
+    # that on the unchanged routed top it found 93 spacing faults between those ends and the rails,
+    # and ripped the nets up. Without the rules it found none. The lifted nets keep their wires,
+    # and new wires beside them keep the layer's own spacing.
+    set lifted [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" &&
+            ![dict exists $touched [$net getName]]} {
+            dict set lifted [$net getName] [list $net [$net getNonDefaultRule]]
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "Hold buffers: rules lifted off [dict size $lifted] routed clock nets for the new routes"
     # Route again every net of a cell whose pin lost its access point (DRT-1231), and try again.
     # In run R5 the fast session stopped so on a scan input of an untouched register.
     set retries 0
@@ -238,6 +252,10 @@ if {[dict size $touched]} {
     }
     set violations [detailed_route_num_drvs]
     puts "Hold buffers: detailed routing left $violations violations"
+    dict for {name entry} $lifted {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
 }
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
