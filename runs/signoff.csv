@@ -6,19 +6,19 @@ carpinus_det,bench_llr_per_kcycle,7979
 carpinus_det,bench_llr_per_kcycle_staggered,7941
 carpinus_det,bench_window_from_ns,3402.2
 carpinus_det,bench_window_to_ns,43492.6
-carpinus_det,cell_area_um2,3096.06
+carpinus_det,cell_area_um2,3088.19
 carpinus_det,core_area_um2,172895
 carpinus_det,die_area_um2,173507
 carpinus_det,excepted_endpoints,778
 carpinus_det,exceptions,15
-carpinus_det,hold_slack_ns,0.00585
+carpinus_det,hold_slack_ns,0.003363
 carpinus_det,max_delays_ns,13.111
 carpinus_det,period_ns,1.111
-carpinus_det,power_mw,342.678
-carpinus_det,setup_slack_ns,0.060401
-carpinus_det,synth_cells,18075
+carpinus_det,power_mw,342.686
+carpinus_det,setup_slack_ns,0.08329
+carpinus_det,synth_cells,18064
 carpinus_det,timed_endpoints,27455
-carpinus_det,wire_length_um,333838
+carpinus_det,wire_length_um,334127
 det_part,bench_cycles,97371
 det_part,bench_first_llr_cycles_full,542
 det_part,bench_first_llr_cycles_short,422
