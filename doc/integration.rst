@@ -124,7 +124,7 @@ partition's isolation register, gated by ``test_mode``. The strategies map
 onto the 69 clamp gates of each partition that the netlist already holds,
 and add no cells. The clamps are ``AND2x2_ASAP7_75t_R`` as synthesized, and
 the UPF names every drive of the AND2 in both of the top's Vt flavours,
-because slew repair sizes the clamps of long nets. In runs R2 to R4 the two
+because slew repair sizes the clamps of long nets. In runs R2 to R6 the two
 ``scan_out`` clamps of ``u_part_2`` to ``u_part_7`` are ``AND2x4`` or
 ``AND2x6``.
 
@@ -250,20 +250,20 @@ The table below gives the insertion delay of each clock port, that is, the
 mean clock arrival at the block's port registers as sign-off measures it.
 The port budgets count from this arrival, so balance the registers on your
 side of each interface to the clock at the port plus this delay. Release
-1.2's run R4 measured the table. The port registers of each clock stood
-within 10.8 ps of their mean at every corner. Release 1.1's run R3 gave
-656.0 ps, 493.8 ps and 398.6 ps for ``clk_det`` and 82.2 ps, 60.2 ps and
-48.2 ps for ``hclk``.
+1.3's run R6 measured the table. The port registers of each clock stood
+within 16.6 ps of their mean at every corner. Release 1.2's run R4 gave
+647.9 ps, 492.7 ps and 401.7 ps for ``clk_det`` and 81.5 ps, 59.6 ps and
+47.8 ps for ``hclk``.
 
 ===========  ================  ======  ===============
 Port         Corner            Run     Insertion delay
 ===========  ================  ======  ===============
-``clk_det``  slow (SS)         R4      647.9 ps
-``clk_det``  typical (TT)      R4      492.7 ps
-``clk_det``  fast (FF)         R4      401.7 ps
-``hclk``     slow (SS)         R4      81.5 ps
-``hclk``     typical (TT)      R4      59.6 ps
-``hclk``     fast (FF)         R4      47.8 ps
+``clk_det``  slow (SS)         R6      666.6 ps
+``clk_det``  typical (TT)      R6      503.2 ps
+``clk_det``  fast (FF)         R6      407.3 ps
+``hclk``     slow (SS)         R6      79.6 ps
+``hclk``     typical (TT)      R6      58.3 ps
+``hclk``     fast (FF)         R6      46.7 ps
 ===========  ================  ======  ===============
 
 The timing views give each clock pin the earliest and latest clock arrival
@@ -273,9 +273,9 @@ that reads them as the block's insertion delay therefore balances your
 registers to the port registers. The registers inside the partitions never
 meet your logic, so the views leave them out. Balance to the rise values,
 because the port registers take the rising edge. The fall values of
-``clk_det`` stand about 75 ps higher at SS in run R4 (rise 619.8 ps to
-656.8 ps, fall 686.8 ps to 737.5 ps; R3: rise 628.8 ps to 666.7 ps, fall
-703.2 ps to 744.6 ps).
+``clk_det`` stand about 75 ps higher at SS in run R6 (rise 639.8 ps to
+677.1 ps, fall 713.5 ps to 757.1 ps; R4: rise 619.8 ps to 656.8 ps, fall
+686.8 ps to 737.5 ps).
 
 Resets
 ======
@@ -392,7 +392,7 @@ Chain           Clock    Flip-flops                                 Length
 17              hclk     the top's hclk flip-flops                  149
 ==============  =======  =========================================  ======
 
-The lengths are those of release 1.2's run R4, whose netlists are the ones
+The lengths are those of release 1.3's run R6, whose netlists are the ones
 in the hand-off set. Chain 16 is the longest, so a full load takes 4,021
 shift cycles (40.2 us at 100 MHz). The tester budget of the scan ports is in the
 Port budgets table.
@@ -460,14 +460,14 @@ typical-only, and three kinds of figure rest on them.
 * IR drop. The drops are computed from that power, so they are estimates as
   well.
 
-The figures below are those of release 1.2's run R4. Release 1.1's run R3
-gave 339.7 mW and 41.00 mW.
+The figures below are those of release 1.3's run R6. Release 1.2's run R4
+gave 342.7 mW as well, and release 1.1's run R3 339.7 mW and 41.00 mW.
 
 =========================  ====  ====================================  =====
 Figure                     Run   Value (estimate)                      Limit
 =========================  ====  ====================================  =====
-workload power, block      R4    342.7 mW
-workload power, partition  R4    41.36 mW
-IR drop, top               R4    VDD 1.12%, VSS 1.31%, VDD_DET 1.28%   1.6%
-IR drop, partition         R4    0.49%                                 0.8%
+workload power, block      R6    342.7 mW
+workload power, partition  R6    41.36 mW
+IR drop, top               R6    VDD 1.10%, VSS 1.31%, VDD_DET 1.28%   1.6%
+IR drop, partition         R6    0.49%                                 0.8%
 =========================  ====  ====================================  =====

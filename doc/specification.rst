@@ -713,6 +713,9 @@ partition boundary get 20 ps of hold uncertainty instead of 8 ps, because flat
 timing reads them up to 11.4 ps below the top alone at the fast corner. The
 buffers are placed in the gaps of the fill with the clock tree's drivers held
 in place, and only the nets that meet a new or moved cell are routed again.
+The clock nets that keep their wires lose the clock tree's non-default rules
+for the time of that routing, because the router reads their tapered pin
+ends as spacing faults against the rails and rips the nets up.
 
 The slow corner's session then repairs setup on the extracted routes, to a
 margin of 60 ps, by threshold swaps and larger cells alone, so that every
@@ -907,7 +910,7 @@ stands 1.08 um inside the outline on every side. The height stays at 164 um,
 which gives 599 rows of 0.27 um, and so 15,745 um2 needs 97.4 um of sites.
 The outline is 99.296 um by 164 um (16,284.5 um2), whose core of 599 rows of
 1,798 sites (0.054 um) holds 15,702.7 um2. The same areas then fill 53.1% of
-it, and run R4's routed partition fills 53.10%. The cell
+it, and run R6's routed partition fills 53.10%. The cell
 report of the routed partition (``make cell-report``) fails outside 52.5% to
 53.5%. The width and a 10 um channel give a pitch of 109.296 um, which is a
 multiple of 48 nm, so the partitions stay on the top's M5 tracks with
@@ -936,21 +939,22 @@ Size of the built design
 
 The plan counted 231,000 placed cells, 27,000 in each partition and 15,000
 at the top. The cell report (``make cell-report``) counts the placed cells
-of each level by origin. Release 1.2's run R4 gives:
+of each level by origin. Release 1.3's run R6 gives:
 
 =========================  ==========  ========  ===================
 Origin                     Partition   Top       Die (8 partitions
                                                  and the top)
 =========================  ==========  ========  ===================
-synthesized cells          26,735      16,987    230,867
+synthesized cells          26,735      16,974    230,854
 taps and end cells         1,925       3,305     18,705
-clock tree                 1,303       531       10,955
-hold buffers               201         193       1,801
-timing and slew repair     1,152       2,704     11,920
-total                      31,316      23,720    274,248
+clock tree                 1,303       542       10,966
+hold buffers               201         191       1,799
+timing and slew repair     1,152       2,697     11,913
+total                      31,316      23,709    274,237
 =========================  ==========  ========  ===================
 
-Release 1.1's run R3 placed 30,290 cells in each partition and 23,635 at the
+Release 1.2's run R4 placed the same cells in each partition and 23,720 at
+the top. Release 1.1's run R3 placed 30,290 cells in each partition and 23,635 at the
 top, 265,955 in all, and release 1.0's run R2 34,069, 24,632 and 297,184, of
 which 34,352 were hold buffers, mostly on the SRAM inputs and on the scan
 paths between neighbouring flip-flops (run P5's record). The synthesized
@@ -1358,18 +1362,18 @@ the array, against 102.2 mW of logic in all (8 x 11.30 mW and the top's
 measured 0.03 mW a partition that its longer chains and unmirrored placement
 add back, so the breakdown supports a reduction of about 2.0 mW.
 
-=================================  =================  =========  =========  =========
-Target                             Limit              R2         R3         R4
-=================================  =================  =========  =========  =========
-hold cells in a partition          at most 2,000      4,163      169        201
-hold cells at the top              fewer than 454     1,048      217        193
-partition utilization after        53% +/- 0.5        53.02%     53.30%     53.10%
+=================================  =================  =========  =========  =========  =========
+Target                             Limit              R2         R3         R4         R6
+=================================  =================  =========  =========  =========  =========
+hold cells in a partition          at most 2,000      4,163      169        201        201
+hold cells at the top              fewer than 454     1,048      217        193        191
+partition utilization after        53% +/- 0.5        53.02%     53.30%     53.10%     53.10%
 routing
-setup at SS, partition             at least +50 ps    +90.5 ps   +80.8 ps   +90.4 ps
-setup at SS, top                   at least +50 ps    +55.6 ps   +68.1 ps   +60.4 ps
-array workload power (estimate)    below 341.7 mW     341.7 mW   339.7 mW   342.7 mW
-array logic power (estimate)       1.8 mW below R2's  102.2 mW   100.2 mW   102.7 mW
-=================================  =================  =========  =========  =========
+setup at SS, partition             at least +50 ps    +90.5 ps   +80.8 ps   +90.4 ps   +90.4 ps
+setup at SS, top                   at least +50 ps    +55.6 ps   +68.1 ps   +60.4 ps   +83.3 ps
+array workload power (estimate)    below 341.7 mW     341.7 mW   339.7 mW   342.7 mW   342.7 mW
+array logic power (estimate)       1.8 mW below R2's  102.2 mW   100.2 mW   102.7 mW   102.7 mW
+=================================  =================  =========  =========  =========  =========
 
 Release 1.1's run R3 met every target. It built again the layouts of runs P7
 and T14 from an empty build folder and signed them off under the release
@@ -1391,6 +1395,12 @@ record), the partition's clock network adds 0.154 mW, its registers
 0.088 mW, the SRAMs' Liberty rows 0.057 mW and its other logic 0.049 mW, and
 the top's other logic along the 20 um longer die adds 0.148 mW. Every other
 target holds.
+
+Release 1.3's run R6 has the partition of R4 and a top that differs from
+R4's in the two acknowledge registers of the clk_det handshakes and in its
+layout. The top's own cells draw 0.008 mW more than in R4, so the array
+still draws 342.7 mW (342.686 mW against 342.678 mW), and both power targets
+are still missed. Every other target holds.
 
 Targets
 -------

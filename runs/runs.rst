@@ -45,6 +45,7 @@ T16    carpinus_det  repeat       n/a            n/a         n/a         n/a    
 R3     both          release      +68.1 ps       0           +2.9 ps     0         0      3,070 um2   r3_release.rst
 R4     both          release      +60.4 ps       0           +5.9 ps     0         0      3,096 um2   r4_release.rst
 R5     both          release      not read       not read    not read    not read  104    n/a         r5_release.rst
+R6     both          release      +83.3 ps       0           +3.4 ps     0         0      3,088 um2   r6_release.rst
 =====  ============  ===========  =============  ==========  ==========  ========  =====  ==========  ===========================
 
 hclk at the top: +434.1 ps in T1 and +442.8 ps in T2.
